@@ -1,0 +1,135 @@
+# Lacerta-MCR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN      := mcr
+BUILD_DIR   ?= build/$(DESIGN)
+NUM_THREADS ?= 4
+CLOCK_PERIOD_PS := 893
+
+# A stage that runs past its limit is stopped rather than waited for
+STAGE_TIMEOUT ?= 90m
+
+# RTL file list, from design.json when the project has one
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+endif
+RTL_FILES ?=
+
+PYTHON_EXE ?= python3
+export DESIGN BUILD_DIR NUM_THREADS CLOCK_PERIOD_PS RTL_FILES FLOW_HOME PYTHON_EXE
+export TMPDIR := /tmp
+
+include flow/tech.mk
+
+FUNC_SDC  := flow/sdc/mcr_func.sdc
+SHIFT_SDC := flow/sdc/mcr_shift.sdc
+export FUNC_SDC SHIFT_SDC
+
+OPENROAD := timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(NUM_THREADS)
+YOSYS    := timeout $(STAGE_TIMEOUT) yosys -q
+
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative clean-flow FORCE
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Stage input stamps
+# A stage reruns when the content of one of its inputs changes. Each stamp
+# holds the inputs' hashes and is rewritten only when they differ.
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON_TCL := flow/settings.tcl flow/scripts/load.tcl flow/tech.mk
+
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/cell_count.tcl flow/tech.mk,$(RTL_FILES) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl,)
+
+$(BUILD_DIR)/2_pdn.stamp: $(BUILD_DIR)/2_2_scan.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) flow/scripts/pdn.tcl,)
+
+$(BUILD_DIR)/3_global_place.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl,)
+
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_global_place.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/layout_image.py,)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp $(TECH_LIBS)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: write design.json or set RTL_FILES"; exit 1; }
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c flow/scripts/synth.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/1_synth_count.log flow/scripts/cell_count.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+
+floorplan: $(BUILD_DIR)/2_2_scan.odb
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/logs/2_1_floorplan.log flow/scripts/floorplan.tcl
+
+$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_1_floorplan.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/2_2_scan.log flow/scripts/scan_swap.tcl
+
+pdn: $(BUILD_DIR)/2_3_pdn.odb
+
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_pdn.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/logs/2_3_pdn.log flow/scripts/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+
+global-place: $(BUILD_DIR)/3_1_global_place.odb
+
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/3_global_place.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global_place.log flow/scripts/global_place.tcl
+
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/logs/3_2_place.log flow/scripts/place.tcl
+
+# ---------------------------------------------------------------------------
+# Checks
+
+# Floorplan and scan targets, on the placed database
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	START_ODB=$(BUILD_DIR)/2_1_floorplan.odb PLACED_ODB=$< \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The same check on a copy with one macro turned to R180 must fail
+check-floorplan-negative: $(BUILD_DIR)/3_1_global_place.odb
+	PLACED_ODB=$< ROTATED_ODB=$(BUILD_DIR)/negative/rotated_macro.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/rotate_macro.log flow/scripts/rotate_macro.tcl
+	if START_ODB=$(BUILD_DIR)/2_1_floorplan.odb PLACED_ODB=$(BUILD_DIR)/negative/rotated_macro.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_negative.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a rotated macro"; exit 1; \
+	else echo "check_floorplan failed on the rotated macro, as it must"; fi
+
+# CI: through global placement, with the design checks that gate a landing
+ci-flow: $(BUILD_DIR)/3_1_global_place.odb
+	CHECK_ODB=$< CHECK_SDC=$(FUNC_SDC) CHECK_LAYOUT=1 \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_checks_func.log flow/scripts/ci_checks.tcl
+	CHECK_ODB=$< CHECK_SDC=$(SHIFT_SDC) CHECK_LAYOUT=0 \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_checks_shift.log flow/scripts/ci_checks.tcl
+	START_ODB=$(BUILD_DIR)/2_1_floorplan.odb PLACED_ODB=$< \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_ci.log scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan-negative
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

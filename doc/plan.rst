@@ -1,0 +1,493 @@
+Lacerta-MCR design plan
+=======================
+
+Lacerta-MCR is the hairpin multicast replicator of the DPU's virtual switch. It sits between the packet parser and the egress queue behind the 400GbE port. For every tunneled frame it receives the first 128 bytes, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a hashed group table and walks the group's list of member nodes. For each member it sends one copy header to the egress queue, a local vport getting the inner header and a remote VTEP a new outer header. IGMP and malformed frames go to firmware on the punt port, and firmware writes every table over APB.
+
+The block is one flat level, ``mcr``, on ASAP7 at 1.12 GHz (893 ps), with 15 SRAM macros. What is seen at the ports and registers is given in the specification (Lacerta-MCR interface), and this plan describes the design behind them.
+
+Units
+-----
+
+Every unit is one module in one file. The wrappers are the only modules that name a macro, an ICG cell or a synchronizer flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress
+     - ``mcr_ingress``
+     - takes the two header beats into a 1,024-bit header register, captures ``in_tuser``, frames by ``in_tlast``, keeps ``in_tready`` on a flop with a skid buffer
+   * - decap
+     - ``mcr_decap``
+     - finds the outer and inner offsets, extracts the key, the 64-byte inner header, the frame length and the entropy hash, and classifies the frame (forward, IGMP punt, exception punt, drop)
+   * - punt
+     - ``mcr_punt``
+     - queues two punt messages and sends them as 17 beats of 64 bits
+   * - group table
+     - ``mcr_group_table``
+     - hashes the key, reads four ways, compares tags and gives the root of the lowest matching way, stamps each lookup with the walk epoch
+   * - header store
+     - ``mcr_header_store``
+     - holds the inner headers of 64 frames in two macros and keeps the free slot list
+   * - tree walker
+     - ``mcr_walker``
+     - runs eight walk contexts, issues one node read per cycle to the oldest ready context, checks the list order, keeps the walk fence
+   * - node memory
+     - ``mcr_node_memory``
+     - holds 1,024 nodes of 256 bits in four banks of two macros, with the bank select and read mux
+   * - copy builder
+     - ``mcr_copy_builder``
+     - registers each node on arrival, prunes the bitmap, picks one member per cycle, builds local and remote copy headers with the IPv4 checksum, sends release beats, drives egress through a skid buffer
+   * - template table
+     - ``mcr_template_table``
+     - holds 256 outer-header templates of 128 bits in one macro
+   * - vport table
+     - ``mcr_vport_table``
+     - holds the attributes and the copy and drop counters of ``LOCAL_VPORTS`` vports in flip-flops
+   * - APB registers
+     - ``mcr_apb_regs``
+     - APB slave with the indirect access window, in the APB clock
+   * - table access
+     - ``mcr_table_access``
+     - carries each command across the clocks and executes it on the table ports in the core clock, holds the configuration registers and the global counters
+   * - wrappers
+     - ``mcr_sram_256x64``, ``mcr_sram_256x128``, ``mcr_sram_64x256``, ``mcr_clock_gate``, ``mcr_sync``, ``mcr_reset_sync``
+     - one macro, ICG or synchronizer each
+
+``LOCAL_VPORTS`` sizes the vport table, its counters, its read muxes and the pruning masks. It moves the cell count more than any other choice. We plan 64 and accept 32 to 96, and the value is fixed at the first synthesis as the one in range that comes nearest the planned 50,000 cells.
+
+Data flow of a frame
+--------------------
+
+Take a VXLAN frame for VNI 5000 and group 239.1.1.1 that arrived over a tunnel. Its group's list has two nodes. Node 12 is local, with base 0 and members 3, 7 and 20, and has bit 245 (last local node) set. Node 300 is remote, with base 512 and members 512 and 540, and has the last bit set.
+
+The ingress takes beat 0 and beat 1 on consecutive cycles and hands the 128-byte header to decap. Decap finds the inner header at offset ``O`` = 50 (14 bytes of Ethernet, 20 of IPv4, 8 of UDP and 8 of VXLAN), writes bytes 50 to 113 into a free header-store slot, and sends the key (5000, 239.1.1.1) with a small frame descriptor to the group table. The descriptor carries the handle, source vport, tunnel bit, frame length, ``O``, the entropy hash, the slot and, after the lookup, the epoch. The header itself stays in the store.
+
+The group table hits in one way and gives root 12. The frame waits in the frame queue until one of the eight walker contexts is free, and the context then reads node 12. Because the frame came over a tunnel, bit 245 makes node 12 its last node, so the walk ends after one hop. The copy builder registers the node, reads the frame's header slot once, and sends three local copies on three consecutive cycles, to vports 3, 7 and 20. The copy to vport 20 carries the final flag in ``eg_tuser``. The slot is freed after the header read, and the frame leaves its epoch's count when vport 20's copy is taken on egress.
+
+A frame of the same group from local vport 7 walks both nodes. Vport 7 is pruned from node 12, so vports 3 and 20 get local copies. Node 300 then gives two remote copies, each built from its template with the block's source MAC and IPv4 and the entropy source port. The copy to VTEP 540 is the final beat.
+
+Latency
+-------
+
+Header in to first copy out must be at most 18 cycles without contention. We plan 16 and keep two cycles for register stages that placement may ask for. Cycle 0 is the cycle in which beat 0 is accepted, and a step that ends at cycle N has its result in a register during cycle N.
+
+.. list-table:: Cycle budget, header in to first copy out (planned)
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - ends at
+   * - ingress, beat 1 and the header register
+     - 2
+     - 2
+   * - decap, offsets, then byte-lane extract and key, header-store write
+     - 2
+     - 4
+   * - group table, address register, macro read, tag compare
+     - 3
+     - 7
+   * - first hop, walker address register, macro read, node register
+     - 3
+     - 10
+   * - transport from the node cluster to the copy builder's input register
+     - 1
+     - 11
+   * - copy builder, prune and pick, header and template address, macro read, build and checksum, egress register
+     - 5
+     - 16
+
+The planned latency is 16 cycles, so the margin is 2 cycles (1.79 ns) against the limit of 18.
+
+A node hop, from the walker's address register to the next address register of the same context, is exactly three cycles. In the first cycle the address register drives the macros. In the second the selected bank is read, and the bank mux feeds the node register. In the third the next pointer passes the list-order check and the context mux into the address register. The testbench measures the hop at the ports, as the spacing of copies from consecutive single-member nodes of one frame and as the latency difference between a member in node 1 and one in node k.
+
+Throughput
+----------
+
+A minimum-size VXLAN frame at 400 Gb/s arrives every three cycles (373 Mpps). The ingress takes a header every two cycles (560 Mpps), which leaves a third of its cycles to absorb bursts after back-pressure.
+
+Egress runs at one copy per cycle for nodes of three or more members after pruning, with ``eg_tready`` high. One walker context alone delivers a node every three cycles, which is just enough for three-member nodes. The eight contexts keep the node stream full across short lists, group misses and the copy builder's pauses, and the node queue between walker and copy builder covers the copy builder's latency.
+
+.. list-table:: Port demand at the targets
+   :header-rows: 1
+
+   * - port
+     - demand
+     - capacity
+   * - node memory
+     - one read per hop
+     - one access per cycle
+   * - header store
+     - one write per frame, at most every other cycle, and one read per node that still has a local member
+     - one access per cycle
+   * - template table
+     - one read per remote copy, up to every cycle
+     - one access per cycle
+   * - group table
+     - one lookup per frame
+     - one access per cycle per way
+
+The header store carries the tightest share. Decap writes take at most 1/2 of its cycles, and with three or more members per node the copy builder reads at most one slot every three cycles, another 1/3. That is 5/6 of the port. Decap writes always win, so any three consecutive cycles hold at most two writes and leave at least one for the next node's header read. To use that cycle, the copy builder reads the next node's header while it sends the current node's copies. Decap never waits for a read, so the ingress rate does not depend on the egress side. A node whose local members are all pruned costs no header read, and a remote node never needs one.
+
+Firmware commands share the group, node and template ports with the data path. A command takes a free cycle of its port. After it has waited 16 cycles it takes the next cycle, and the reader holds for that cycle, so an APB transfer never waits without bound. The cost matters only on a port that the data path keeps busy on every cycle, such as the template port under an all-remote stream. A template write needs six APB transfers (four data words, the address and the command), at least 12 APB cycles or 48 ns, which is 54 core cycles. Even if firmware wrote templates back to back and took one cycle in 54 from a saturated port, egress would lose under 2%, and only while firmware writes. A node write needs ten transfers (90 core cycles), which bounds its cost at about 1.1%.
+
+Split horizon
+-------------
+
+A frame that arrived over a tunnel must not go back to any remote VTEP, so every remote member is pruned for it. Because local nodes come first in every list, such a walk is over at the last local node. Bit 245 of a node (last local node, see the specification's Member nodes section) tells the walker this at that node.
+
+Without bit 245 the walker learns that the walk is over only when it reads the first remote node, and by then the last local copy has left without the final flag. The frame then needs a release beat. With one local node of three members followed by a remote node, a tunnel frame takes four egress beats for three copies, a copy rate of 75% against the target of one copy per cycle, and it also costs an extra hop. With bit 245 the walk ends at the local node, and the third copy carries the final flag. If firmware leaves bit 245 clear, the walk still ends correctly at the first remote node, with the extra release beat.
+
+Walk fence
+----------
+
+Firmware changes a tree by writing new nodes, swinging the group entry to the new root, and then writing the fence. The fence tells firmware when no frame can still use the old tree. The rules seen by firmware are in the specification's Walk fence section. Here is why they have that form.
+
+Each lookup is stamped with a one-bit epoch, and the walker keeps two counts of unfinished frames, one per epoch, each wide enough for every frame that can be in flight. A frame enters its epoch's count at its group lookup and leaves it when its final beat is taken on egress. A fence write flips the epoch, and the fence reads done when the old epoch's count reaches zero.
+
+The count runs until the final beat, not until the end of the walk. A copy can sit in the node queue or the copy builder after the walker has read the frame's last node, and it still reads its template and its vport attributes there. If the fence were done at the end of the walk, firmware could rewrite a template while a queued remote copy had yet to read it, and that copy would go to the new VTEP. For the same reason firmware may reuse a template or vport entry that it removed from every tree only after the fence.
+
+A second fence written before the first is done cannot flip the one-bit epoch again. Consider frames A looked up in epoch 0, a fence that flips to epoch 1, frames B, and a second fence. Flipping back to 0 would merge new frames into A's count, and the second fence would read done when B's count reached zero, even while A still walked the old tree. The second fence is therefore held as a request (``fence[1]`` reads 1) and flips the epoch when the first fence completes. It then covers every frame looked up before it, so further fence writes while one is held add nothing.
+
+Memories
+--------
+
+The release withdraws the 256x256 shape, and the technology set-up removes ``fakeram7_256x256`` from the macro list at build time, so no netlist can instantiate it. Every memory is a single-port macro of the release behind its wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - group table
+     - ``fakeram_256x64``
+     - 4
+     - one way per macro, 256 sets
+   * - node memory
+     - ``fakeram_256x128``
+     - 8
+     - four banks of a low half (bits 127:0) and a high half (bits 255:128)
+   * - template table
+     - ``fakeram_256x128``
+     - 1
+     - 256 templates
+   * - header store
+     - ``fakeram7_64x256``
+     - 2
+     - side by side, bytes 0-31 and 32-63 of each slot
+
+Node memory
+~~~~~~~~~~~
+
+The node memory was planned as four ``fakeram7_256x256`` macros, with macro = node[9:8] and row = node[7:0]. It is now rebanked onto eight ``fakeram_256x128`` macros. The bank is node[9:8], the row is node[7:0], and each bank is a low macro for bits 127:0 and a high macro for bits 255:128. A read enables both macros of the selected bank only. A node is written whole, 256 bits in one cycle, so a walk sees either the old or the new node.
+
+Each old macro splits into the two halves of one new bank at the same row. The table maps old node addresses to the new macros. The firmware view does not change, since the node index is still 0 to 1023.
+
+.. list-table:: Node address map, old macros to new banks
+   :header-rows: 1
+
+   * - nodes
+     - old macro and row
+     - bits 127:0, new macro and row
+     - bits 255:128, new macro and row
+   * - 0-255
+     - macro 0, row r = node[7:0]
+     - ``u_node_memory.g_bank[0].u_low``, row r
+     - ``u_node_memory.g_bank[0].u_high``, row r
+   * - 256-511
+     - macro 1, row r
+     - ``u_node_memory.g_bank[1].u_low``, row r
+     - ``u_node_memory.g_bank[1].u_high``, row r
+   * - 512-767
+     - macro 2, row r
+     - ``u_node_memory.g_bank[2].u_low``, row r
+     - ``u_node_memory.g_bank[2].u_high``, row r
+   * - 768-1023
+     - macro 3, row r
+     - ``u_node_memory.g_bank[3].u_low``, row r
+     - ``u_node_memory.g_bank[3].u_high``, row r
+
+Both latencies are kept because nothing on the hop path changes. The bank and row come from the same address bits, and the two halves of a bank are read in the same cycle with one enable. The 256x128 macro has the same 218 ps read and 50 ps setup as the withdrawn shape, and the same 84 um height with its read pins in the lowest 37 um. The bank mux stays a 4:1 select of 256 bits. The hop therefore stays three cycles and the first copy stays at cycle 16. The rebank doubles the node macros but hardly their footprint, which grows from 133.0 to 133.76 um of width.
+
+Macro area
+~~~~~~~~~~
+
+The sizes are those of the release's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area each (um2)
+     - count
+     - area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.24
+     - 4
+     - 2,808.96
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404.48
+     - 9
+     - 12,640.32
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.10
+     - 2
+     - 3,112.20
+   * - total
+     -
+     -
+     - 15
+     - 18,561.48
+
+Every macro has its signal pins on one M4 edge, the west edge at R0. Read data lies in the lowest part of the edge (37 um on the 84 um macros), write data above it, and the address, enables and clock at the top. The macros block M1 to M4 only, so M5 and above cross them.
+
+Floorplan
+---------
+
+The block is a 4:1 strip with the packet parser on the north long edge and the egress queue on the south. Standard cells and macros fill 52% of the core at the start. With the planned 8,000 um2 of standard cells (50,000 cells at about 0.16 um2 each) and 18,561 um2 of macros, the core is (8,000 + 18,561) / 0.52 = 51,080 um2. At 4:1 that gives a width of 2 x sqrt(51,080) = 452 um and a height of 113 um. The floorplan script takes the cell area from the first synthesis, rounds the height to whole rows and the width to whole sites, and the outline is frozen at RTL freeze. The room left for standard cells is 51,080 - 18,561 = 32,519 um2, so cells fill about a quarter of it on average, more in the south band under the node memory and in the copy builder.
+
+The data flow sets the order of the units from west to east. Firmware and slow-path logic sit at the west end near their pins, the ingress and copy builder lie over their buses, and the lookup and walk take the east end.
+
+.. list-table:: First cut, west to east (planned)
+   :header-rows: 1
+
+   * - x (um)
+     - north band
+     - middle
+     - south band
+   * - 0-60
+     - APB registers, table access, punt queue
+     - vport table and counters
+     - vport table and counters
+   * - 60-220
+     - ingress registers and decap, under the ingress pins
+     - header store, two macros sharing a pin channel
+     - copy builder and egress registers over the egress pins, template macro on the south edge at the west end
+   * - 220-278
+     - group table, four macros in a 2 x 2 stack on the north edge, abutting the node memory
+     -
+     - group compare, frame queue
+   * - 278-452
+     - node memory, eight macros in four facing pairs on the north edge
+     -
+     - walker contexts, bank mux, node register, node queue
+
+.. list-table:: Macro placement (planned, for a 452 x 113 um core)
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - x (um)
+     - y (um)
+   * - node memory, bank k = 0 to 3
+     - low MY, high R0
+     - pair k from 278.24 + 43.44k, flush with the east edge
+     - 29.0-113.0, flush north
+   * - group table, ways 0 and 2 (west), 1 and 3 (east)
+     - west MY, east R0
+     - 234.8-278.2, abutting the node memory
+     - 29.0-113.0, flush north, ways 0 and 1 on top
+   * - header store, low and high
+     - low MY, high R0
+     - 101.75-178.25, centred on x = 140
+     - 33.1-79.9
+   * - template table
+     - MY
+     - 60.0-76.72
+     - 0-84.0, flush south
+
+Each node bank is a facing pair, low macro mirrored (MY) and high macro at R0, so both pin edges face a 10 um channel between them. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, and the pairs abut back to back, since their back edges carry no pins. Four pairs take 173.76 um, and the hop loop stays inside this cluster of about 175 um. The channels are for pin access only and carry a soft placement blockage. The bank mux, node register and hold buffers sit in the 29 um south band below the macros, within about 60 um of every read pin. The group table pair faces a channel the same way, and so do the two header-store macros.
+
+Macros keep R0 or MY so that their pins face their logic. Every macro sits flush with a core edge or at least 14 um from one, so that every row segment still gets taps, and a halo of 2 um keeps cells off the other macro edges.
+
+The 512-bit byte lanes of ingress and egress run north to south through the header-store channel and over the macros on M5 and M7. Both buses use the same west-to-east lane order, so each byte lane runs straight from the north edge to the south edge.
+
+.. list-table:: Pins (planned)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - order
+   * - north, x 60-220
+     - ingress
+     - 540
+     - ``in_tvalid``, ``in_tready``, ``in_tlast``, ``in_tuser[0:24]``, then ``in_tdata[0:511]`` west to east
+   * - north, centre
+     - core clock and reset
+     - 2
+     - ``clk``, ``rst_n``
+   * - south, x 60-220
+     - egress
+     - 636
+     - ``eg_tvalid``, ``eg_tready``, ``eg_tlast``, ``eg_tuser[0:56]``, then byte lanes 0 to 63 west to east, each lane's eight ``eg_tdata`` bits followed by its ``eg_tkeep`` bit
+   * - west, south to north
+     - punt, then APB
+     - 68 + 87
+     - ``punt_valid``, ``punt_ready``, ``punt_first``, ``punt_last``, ``punt_data[0:63]``, then the APB control, address and data pins
+   * - east, below the node memory
+     - scan
+     - 33
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for each chain
+
+The long edges carry their pins on M5 at an average pitch of 0.30 um (north) and 0.25 um (south), about one pin per five to six M5 tracks. The short edges use M4.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - ``clk``
+     - 0.893 ns
+     - everything but the APB slave
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 4.0 ns
+     - ``mcr_apb_regs`` and the APB side of ``mcr_table_access``
+
+The two clocks are asynchronous, and every crossing lies in ``mcr_table_access``. A command crosses as a request toggle through a two-flop synchronizer, with its table, index and data held stable while the toggle is in flight. The acknowledge and the read data come back the same way. Each domain's reset is synchronized into the other domain for the handshake flops, and the APB side sees a synchronized core-ready level. Every register that the core reads lives in the core domain, so an APB reset changes no core state.
+
+Every crossing path and every asynchronous input carries a ``set_max_delay`` of one core period (0.893 ns) instead of a clock-group exception. The held data must settle before the toggle that announces it has passed two synchronizer flops, and one core period keeps these wires short and still timed.
+
+Resets
+------
+
+The effect and the minimum length of each reset are given in the specification's Resets section. This section explains how the design meets them.
+
+``rst_n`` and ``apb_presetn`` are asynchronous at their ports. Each passes through its own ``mcr_reset_sync`` of three flops in its clock, and the logic behind it resets synchronously, because the scan library has no flop with an asynchronous reset. The first two flops form the synchronizer proper, and the third delays the main reset by one edge. The port handshake flops (``in_tready``, ``eg_tvalid``, ``punt_valid``) are in reset while either the second or the third flop shows reset, and the rest of the domain follows the third alone. After ``rst_n`` falls, the port flops are cleared at the third ``clk`` edge and the rest of the core at the fourth. After it rises, both leave reset together after the third edge.
+
+The early port reset closes a hazard at the ports. If a port could accept a beat in the cycle that the logic behind it enters reset, that beat would be lost, and the next beat from the parser would be taken as the start of a header. With the port flops one edge ahead, no port accepts or offers a transfer in that cycle. The ingress also frames by ``in_tlast`` and drops a lone tail beat, and each punt message marks its first beat with ``punt_first``, so both sides recover after a reset in mid-transfer.
+
+Every clock gate's enable is ORed with its domain's reset, so flops behind a gate see the synchronous reset. The handshake flops on both sides of ``mcr_table_access`` are held in reset while either domain is in reset. The minimum length of 16 ns and 16 ``clk`` cycles is long enough for one domain's reset to pass its own synchronizer, cross the two-flop synchronizer into the other clock, and clear the handshake there. For a core reset, 16 ns is four APB cycles, so the APB side samples it with room to spare.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - ``core_clk`` 0.893 ns, ``apb_clk`` 4.0 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - ``scan_en`` = 1, ``rst_n`` = ``apb_presetn`` = 1
+
+Every flop is scanned. Synthesis maps flops to ``DFFHQNx1``. The flow swaps them for ``SDFHx1`` at the floorplan and, after global placement, stitches 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) in placement order. The scan flops have a QN output only, so every flop inverts the bit it passes on, and a bit that has passed an odd number of flops comes out inverted. Chains never mix the two clocks, so no lockup latches are needed. The chains are shared between the clocks in proportion to their flops and balanced within each clock. The APB domain holds about 2% of the flops (planned) and gets one chain (chain 15), and the core gets the other 15.
+
+Clock gating
+------------
+
+Clock gating uses ``mcr_clock_gate`` around the ASAP7 ICG (``ICGx1_ASAP7_75t_L``), with its test enable on ``scan_en``, so every flop shifts in ``shift``. Gates are placed where they save power: the per-context walker state, the vport counters (64 vports x 2 x 32 bits, mostly idle), and the wide pipeline registers of units that are often idle. The enable path is timed against the ICG's own setup at the gate, which sees the clock earlier than the flops below it, so each gate is placed next to its flop group.
+
+Power grid
+----------
+
+M8 and M9 carry power only, and signals route on M2 to M7. The grid has these layers:
+
+- M1 and M2 rails along the standard-cell rows.
+- M5 and M6 straps over the logic and the macros. The macros take their supply from their M4 stripes through M5.
+- M7 straps that join M6 to M8, since M6 and M8 are both horizontal.
+- An M8 and M9 mesh, with the block's supply pins (``VDD``, ``VSS``) on M9.
+
+The M7 straps take tracks from the byte lanes that cross the macros on M7, so their share is counted against those lanes.
+
+Static IR drop is at most 3% per rail, with 2.5 mW taken for every SRAM macro at the full access rate. The macros alone then draw 15 x 2.5 = 37.5 mW, of which 20 mW falls in the node cluster of 174 x 84 um. The standard-cell power comes from the activity of the workload run.
+
+Timing
+------
+
+Setup is closed at SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 27 ps uncertainty, so 866 ps of each cycle is usable. Hold is closed at SS and at FF (0.77 V, 0 C) with 8 ps uncertainty. The macros have a typical view only, so their paths carry a 10% derate, and their read data is 218 ps after the clock, 240 ps with the derate. Figures that rest on these macro views are estimates.
+
+The paths to watch are the hop loop's three stages, the 224-bit prune and priority pick, the checksum tree and header mux at the south edge, the decap offset chain, the 64-way vport attribute read, and the port paths. A path that placed timing at SS (with scan flops, clock gates, OCV and uncertainty) shows more than 5% of the period (45 ps) short is cut in the RTL rather than left to repair.
+
+Hop loop
+~~~~~~~~
+
+The estimates below use SS figures from the libraries (about 70 ps clock to output and 30 ps setup for a flop, 40 ps per mux or buffer level) and about 0.7 ps per um of buffered wire, with 5% added to cells and wires. The address pins sit at the top of the macros, so the address crosses the macro height as well as half the cluster.
+
+.. list-table:: Hop loop at SS, per stage (planned)
+   :header-rows: 1
+
+   * - stage
+     - path
+     - estimate (ps)
+     - margin (ps)
+   * - address
+     - address register, two fan-out levels to eight macros over about 170 um, macro setup (55 with the derate)
+     - 340
+     - 525
+   * - read
+     - macro read (240 with the derate), 50 um to the pair's mux, 4:1 bank mux, 90 um to the node register, setup
+     - 455
+     - 410
+   * - next pointer
+     - node register, list-order and last checks, oldest-first pick of eight contexts, 10-bit select, address register setup
+     - 505
+     - 360
+
+Every stage keeps more than 350 ps of its 866 ps, so the loop can absorb routes well beyond these lengths.
+
+Port budgets
+~~~~~~~~~~~~
+
+Ports with a budget of 360 to 490 ps go straight into a flop near their pins or come straight from one. The figure left inside is the period less the outside budget and the setup uncertainty. For an output it must also cover the clock tree's insertion delay to the port flop, so these flops sit on short branches near their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - budget outside (ps)
+     - left inside (ps)
+   * - ingress ``in_*``
+     - ``core_clk``
+     - 360
+     - 506
+   * - egress ``eg_*``
+     - ``core_clk``
+     - 400
+     - 466
+   * - punt ``punt_*``
+     - ``core_clk``
+     - 490
+     - 376
+   * - APB ``apb_*``
+     - ``apb_clk``
+     - 2,000
+     - 1,973
+   * - ``rst_n``, scan ports in ``func``
+     - ``core_clk``
+     - 446
+     - 420
+   * - every port in ``shift``
+     - both, 10 ns
+     - 4,000
+     - 5,973
+
+Vt mix
+------
+
+SLVT cells may be at most 28% of cells, and LVT is unrestricted. Synthesis maps to LVT only, and timing repair may swap cells to SLVT on critical paths. The share is counted on the placed and the final design.
+
+Measured
+--------
+
+Measured figures come from the runs recorded in runs/, and this section is filled from them.

@@ -1,0 +1,125 @@
+# Back end: clock tree, routing, ECO, final layout and hand-off views
+
+HOLD_MARGIN_PS ?= 10
+GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.25 M6=0.05 M7=0.25
+GRT_CONGESTION_ITERATIONS ?= 30
+FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export HOLD_MARGIN_PS GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS FILL_CELLS
+
+BACKEND_TCL := $(COMMON_TCL) flow/scripts/backend.tcl
+BACKEND_SDC := $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+export HANDOFF_DIR
+
+# GDS streaming with the platform's layer map, cells kept as instances.
+# The fakeram macros ship no layout, so their cells stay empty, as the
+# platform allows.
+KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+export GDS_ALLOW_EMPTY
+
+.PHONY: cts route eco final handoff
+
+# ---------------------------------------------------------------------------
+# Stage input stamps
+
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/backend.mk $(ECO_SPEF_SS) $(ECO_SPEF_FF),$(HOLD_MARGIN_PS) $(FILL_CELLS) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb FORCE
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/final.tcl flow/backend.mk,$(FILL_CELLS))
+
+$(BUILD_DIR)/6_gds.stamp: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(GDS_FILES) $(KLAYOUT_TECH_FILE) $(FLOW_HOME)/util/def2stream.py flow/backend.mk,$(GDS_ALLOW_EMPTY))
+
+$(BUILD_DIR)/7_handoff.stamp: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/handoff.tcl flow/backend.mk,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair, functional mode then shift
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(TECH_LIBS)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log flow/scripts/cts.tcl
+	REPAIR_MODE=shift REPAIR_STAGE=4_cts REPAIR_IN=$(BUILD_DIR)/4_2_cts_func.odb REPAIR_OUT=$@ \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts_shift.log flow/scripts/mode_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Global routing, repair, detailed routing
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(TECH_LIBS)
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_route.log flow/scripts/route.tcl
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+# Parasitics come from a session of their own, because extraction drops
+# the router's patches from the database that it runs on.
+
+eco: $(BUILD_DIR)/5_eco.odb
+
+ECO_SPEF := $(BUILD_DIR)/eco/5_route.spef
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(TECH_LIBS)
+	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(ECO_SPEF) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_extract.log flow/scripts/extract.tcl
+	EXTRACT_SPEF=$(ECO_SPEF) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco.log flow/scripts/eco.tcl
+
+# ---------------------------------------------------------------------------
+# Fill, final database, DEF, netlist, reports and GDS
+
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(TECH_LIBS)
+	FINAL_MODE=func $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/scripts/final.tcl
+	FINAL_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_shift.log flow/scripts/final.tcl
+
+# The technology file's LEF paths count from the DEF's folder, or the GDS
+# loses its vias with a warning only.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_gds.stamp
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KLAYOUT_TECH_FILE) --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(BUILD_DIR)
+	klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@.tmp.gds \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
+	mv $@.tmp.gds $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# Each corner's timing model comes from a session with only that corner
+# loaded, since with several the fast view takes the slow clock-to-output.
+
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).lef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/7_handoff.stamp $(TECH_LIBS)
+	HANDOFF_PART=views $(OPENROAD) -log $(BUILD_DIR)/logs/7_handoff_views.log flow/scripts/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/7_handoff.stamp $(TECH_LIBS)
+	HANDOFF_PART=mode_$* $(OPENROAD) -log $(BUILD_DIR)/logs/7_handoff_$*_sdc.log flow/scripts/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/7_handoff.stamp $(TECH_LIBS)
+	HANDOFF_PART=$* $(OPENROAD) -log $(BUILD_DIR)/logs/7_handoff_$*.log flow/scripts/handoff.tcl

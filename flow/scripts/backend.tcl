@@ -1,0 +1,254 @@
+# Shared set-up of the back-end stages: scenes, parasitics, reports
+source [file join [file dirname [info script]] load.tcl]
+
+set_thread_count $::env(NUM_THREADS)
+
+# Corners and modes
+# A session times one mode, at the slow and the fast corner, so each repair
+# sees setup and hold wherever sign-off looks for them. OpenSTA drops the
+# reference pins of port delays in a named mode of a multi-mode session,
+# and the SDCs time ports from the mean clock arrival that way, so every
+# mode gets a session of its own. The macros have a typical view only,
+# read into every corner.
+set backend_corners {ss ff}
+
+proc corner_libs {corner} {
+  set cells $::env([string toupper $corner]_STDCELL_LIBS)
+  return [concat $cells $::env(MACRO_LIBS)]
+}
+
+proc mode_sdc {mode} {
+  return $::env([string toupper $mode]_SDC)
+}
+
+proc read_corner_libraries {corners} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The SDC is read once the parasitics are set, and again by
+# read_constraints after each change of parasitics that moves the mean
+# clock arrival.
+proc read_constraints {mode} {
+  set ::backend_mode $mode
+  read_sdc [mode_sdc $mode]
+}
+
+proc load_backend {odb mode {corners {}}} {
+  if {$corners eq ""} { set corners $::backend_corners }
+  read_technology
+  read_corner_libraries $corners
+  read_db $odb
+  set_backend_parasitics
+  read_constraints $mode
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Wire parasitics
+# The platform's clock estimate is 51 ohm/um, an M2-like figure, while the
+# tree is routed on M5 at 19 ohm/um. M8 and M9 have no resistance in the
+# platform, which stops the power-grid analysis (PSM-0021), so they get the
+# extraction rules' values.
+proc set_backend_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Fill, taps and other cells without logic, left out of netlists
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
+# Macros and clock pins
+proc macro_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macro_clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "clk"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clk pin"
+}
+
+# Timing summary
+# One line for each scene and check, in ps, for the stage's report.
+proc timing_summary {file title} {
+  set path [file join $::build reports $file]
+  file mkdir [file dirname $path]
+  set handle [open $path w]
+  puts $handle $title
+  puts $handle [format "%-6s %-6s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
+  foreach scene [get_scenes *] {
+    set object [sta::find_scene $scene]
+    set setup [sta::worst_slack_scene $object max]
+    set hold [sta::worst_slack_scene $object min]
+    set setup_tns [sta::total_negative_slack_scene_cmd $object max]
+    set hold_tns [sta::total_negative_slack_scene_cmd $object min]
+    puts $handle [format "%-6s %-6s %10.1f %10.1f %10.1f %10.1f" $::backend_mode $scene \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] \
+      [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
+  }
+  close $handle
+  puts [exec cat $path]
+}
+
+proc report_file {file command {mode w}} {
+  set path [file join $::build reports $file]
+  file mkdir [file dirname $path]
+  if {$mode eq "a"} {
+    set handle [open $path a]
+    puts $handle "\n== $command"
+    close $handle
+    tee -file $path -append -quiet $command
+  } else {
+    tee -file $path -quiet $command
+  }
+}
+
+proc report_stage {prefix} {
+  report_file ${prefix}_setup.rpt {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+  report_file ${prefix}_hold.rpt {report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1}
+  report_file ${prefix}_drv.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_file ${prefix}_area.rpt {report_design_area}
+}
+
+proc write_stage {odb} {
+  save_stage $odb
+}
+
+# Clock tree report
+# Latency is the late arrival of the rising edge at each clock pin. Flops
+# behind a clock gate, free flops and macros are counted apart, so that the
+# balance of gated branches and the macros' place on the tree show.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return gated
+    }
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return free
+    }
+    set net $next
+  }
+  return free
+}
+
+proc clock_pin_groups {clock} {
+  set groups [dict create free {} gated {} macro {}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups macro $pin
+    } else {
+      dict lappend groups [clock_branch $iterm] $pin
+    }
+  }
+  return $groups
+}
+
+# Late arrival of the rising clock edge at a pin, for each corner (ps)
+proc clock_pin_latency {pin clock} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} [$path tag] -> corner name]
+        && $name eq $clock} {
+      dict set found $corner [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc report_clock_tree {file} {
+  # Arrivals are read from the timing graph, so it is brought up to date
+  sta::worst_slack_cmd max
+  set path [file join $::build reports $file]
+  file mkdir [file dirname $path]
+  set handle [open $path w]
+  puts $handle "Clock tree in mode $::backend_mode, late latency of the rising edge at clock pins (ps)"
+  puts $handle ""
+  puts $handle [format "%-9s %-6s %-7s %6s %8s %8s %8s %8s %9s" clock corner group pins min mean max spread max_slew]
+  foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    set groups [clock_pin_groups $clock]
+    set latency {}
+    set slew {}
+    dict for {group pins} $groups {
+      foreach pin $pins {
+        dict for {corner value} [clock_pin_latency $pin $clock] {
+          dict lappend latency $corner,$group $value
+          if {$group ne "macro"} {
+            dict lappend latency $corner,flops $value
+          }
+        }
+        dict lappend slew $group [get_property $pin slew_max_rise]
+      }
+    }
+    foreach corner [get_scenes *] {
+      foreach group {free gated macro flops} {
+        if {![dict exists $latency $corner,$group]} continue
+        set values [dict get $latency $corner,$group]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set slews {}
+        foreach part [expr {$group eq "flops" ? {free gated} : $group}] {
+          if {[dict exists $slew $part]} {
+            lappend slews {*}[dict get $slew $part]
+          }
+        }
+        set worst_slew [tcl::mathfunc::max {*}$slews]
+        puts $handle [format "%-9s %-6s %-7s %6d %8.1f %8.1f %8.1f %8.1f %9.1f" $clock $corner $group \
+          [llength $values] $low $mean $high [expr {$high - $low}] $worst_slew]
+      }
+    }
+  }
+  puts $handle ""
+  puts $handle "Slew is the worst over corners. Skew between launching and capturing flops, as the timer reports it:"
+  close $handle
+  foreach corner [get_scenes *] {
+    report_file $file "report_clock_skew -setup -scenes $corner -digits 1" a
+    report_file $file "report_clock_skew -hold -scenes $corner -digits 1" a
+  }
+  puts [exec cat $path]
+}

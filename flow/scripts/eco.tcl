@@ -1,0 +1,118 @@
+# ECO on the routed database: last setup, hold and slew repairs
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 1
+load_backend [file join $build 5_route.odb] func
+
+# Parasitics
+# Each corner reads its own SPEF: sign-off's where ECO_SPEF_SS and
+# ECO_SPEF_FF name them, else the extraction of the routed database.
+foreach corner $backend_corners {
+  set variable ECO_SPEF_[string toupper $corner]
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set spef $::env($variable)
+  } else {
+    set spef $::env(EXTRACT_SPEF)
+  }
+  read_spef -corner $corner $spef
+}
+read_constraints func
+timing_summary 5_eco_before.rpt "func on extracted parasitics, before the ECO (ps)"
+
+# Cells and connections before the edits
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_signature $net]
+}
+
+# Edits
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+
+# Placement of new and resized cells only
+# Every other cell is locked while the placer runs, then set back.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO: [llength $changed] new or resized cells"
+
+# Nets to reroute
+# A net is rerouted when its pins changed or one of its cells moved.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to reroute"
+
+global_route -end_incremental -congestion_report_file [file join $build reports 5_eco_congestion.rpt]
+if {[dict size $touched]} {
+  detailed_route \
+    -output_drc [file join $build reports 5_eco_drc.rpt] \
+    -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
+    -verbose 1
+} else {
+  puts "ECO: nothing to reroute"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+timing_summary 5_eco.rpt "func after the ECO, new nets estimated (ps)"
+write_stage [file join $build 5_eco.odb]

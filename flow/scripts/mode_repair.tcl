@@ -1,0 +1,19 @@
+# Hold repair and timing report in one further mode
+source [file join [file dirname [info script]] backend.tcl]
+
+set mode $::env(REPAIR_MODE)
+set stage $::env(REPAIR_STAGE)
+set ::clock_tree_built 1
+load_backend $::env(REPAIR_IN) $mode
+estimate_parasitics -placement
+read_constraints $mode
+
+timing_summary ${stage}_${mode}_before_repair.rpt "$mode before repair (ps)"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+timing_summary ${stage}_${mode}.rpt "$mode after repair (ps)"
+report_stage ${stage}_${mode}
+write_stage $::env(REPAIR_OUT)

@@ -1,0 +1,79 @@
+# Global routing, repair on routed parasitics, detailed routing
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 1
+load_backend [file join $build 4_cts.odb] func
+estimate_parasitics -placement
+read_constraints func
+
+# Layers
+# Signals use M2 to M7 and the tree M4 to M7. M8 and M9 carry only the
+# grid.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Capacity
+# With the platform's flat 0.25 the congestion report showed overflow on
+# the horizontal layers only (M2 1,300, M4 1,139, M6 840 after three
+# rounds), west and north of the template macro, where east-west traffic
+# squeezes past it, while M5 and M7 stayed under 12% used. M4 and M6
+# therefore keep more of their tracks (0.10 and 0.05), which took the
+# overflow from 3,282 to 471 after three rounds. M2 keeps 0.25 for pin
+# access.
+foreach entry $::env(GRT_ADJUSTMENTS) {
+  lassign [split $entry =] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+set congestion_report [file join $build reports 5_congestion.rpt]
+# Routing goes on past leftover overflow, which the report and the
+# detailed router's markers then show.
+tee -file [file join $build reports 5_global_route.rpt] [list \
+  global_route -congestion_report_file $congestion_report \
+    -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose]
+write_stage [file join $build 5_1_global_route.odb]
+
+# Repair on routed parasitics
+estimate_parasitics -global_routing
+timing_summary 5_global_route_timing_before_repair.rpt "after global routing, before repair (ps)"
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
+estimate_parasitics -global_routing
+timing_summary 5_global_route_timing.rpt "after global routing and repair (ps)"
+report_stage 5_global_route
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules and the library no diode,
+# so there is nothing to repair. The check still runs, to show that.
+check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
+
+# Detailed routing
+set drc_report [file join $build reports 5_route_drc.rpt]
+detailed_route \
+  -output_drc $drc_report \
+  -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
+  -verbose 1
+
+check_antennas -report_file [file join $build reports 5_antenna.rpt]
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "detailed routing left $markers markers"
+write_stage [file join $build 5_route.odb]
