@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 DESIGN      := mcr
 BUILD_DIR   ?= build/$(DESIGN)
@@ -12,14 +13,22 @@ CLOCK_PERIOD_PS := 893
 # A stage that runs past its limit is stopped rather than waited for
 STAGE_TIMEOUT ?= 90m
 
+# Timing-driven global placement (1 or 0). The CI checks on the global
+# placement (constraints, macros, legality, supplies, floorplan and scan)
+# don't depend on net weights, so ci-flow places without them and saves
+# about ten minutes. The stamp holds the value, so a later 'make place'
+# places again with weights.
+GPL_TIMING_DRIVEN ?= 1
+ci-flow: GPL_TIMING_DRIVEN = 0
+
 # RTL file list, from design.json when the project has one
 ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell jq -r '.files[]' design.json)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 RTL_FILES ?=
 
 PYTHON_EXE ?= python3
-export DESIGN BUILD_DIR NUM_THREADS CLOCK_PERIOD_PS RTL_FILES FLOW_HOME PYTHON_EXE
+export DESIGN BUILD_DIR NUM_THREADS CLOCK_PERIOD_PS RTL_FILES FLOW_HOME PYTHON_EXE GPL_TIMING_DRIVEN
 export TMPDIR := /tmp
 
 include flow/tech.mk
@@ -31,7 +40,8 @@ export FUNC_SDC SHIFT_SDC
 OPENROAD := timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(NUM_THREADS)
 YOSYS    := timeout $(STAGE_TIMEOUT) yosys -q
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative clean-flow FORCE
+.PHONY: all synth floorplan pdn global-place place check-floorplan ci-checks check-floorplan-ci \
+  check-floorplan-negative ci-flow four-state ci clean-flow FORCE
 
 all: place
 
@@ -59,7 +69,7 @@ $(BUILD_DIR)/2_pdn.stamp: $(BUILD_DIR)/2_2_scan.odb FORCE
 	$(call stamp,$< $(COMMON_TCL) flow/scripts/pdn.tcl,)
 
 $(BUILD_DIR)/3_global_place.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
-	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl,)
+	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl,timing_driven=$(GPL_TIMING_DRIVEN))
 
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_global_place.odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/layout_image.py,)
@@ -107,29 +117,53 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 # ---------------------------------------------------------------------------
 # Checks
 
+CHECK_FLOORPLAN := START_ODB=$(BUILD_DIR)/2_1_floorplan.odb $(OPENROAD)
+
 # Floorplan and scan targets, on the placed database
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	START_ODB=$(BUILD_DIR)/2_1_floorplan.odb PLACED_ODB=$< \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	PLACED_ODB=$< $(CHECK_FLOORPLAN) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# The same check on a copy with one macro turned to R180 must fail
-check-floorplan-negative: $(BUILD_DIR)/3_1_global_place.odb
-	PLACED_ODB=$< ROTATED_ODB=$(BUILD_DIR)/negative/rotated_macro.odb \
+# Landing checks on the global placement. The functional mode also
+# legalizes a copy, which the floorplan checks below then read.
+CI_DIR    := $(BUILD_DIR)/ci
+LEGAL_ODB := $(CI_DIR)/3_1_legalized.odb
+CI_CHECK  := CHECK_ODB=$(BUILD_DIR)/3_1_global_place.odb $(OPENROAD)
+
+$(LEGAL_ODB): $(BUILD_DIR)/3_1_global_place.odb $(COMMON_TCL) $(FUNC_SDC) flow/scripts/ci_checks.tcl
+	mkdir -p $(@D)
+	CHECK_SDC=$(FUNC_SDC) CHECK_LAYOUT=1 LEGAL_ODB=$@ \
+	  $(CI_CHECK) -log $(BUILD_DIR)/logs/ci_checks_func.log flow/scripts/ci_checks.tcl
+
+ci-checks: $(LEGAL_ODB)
+	CHECK_SDC=$(SHIFT_SDC) CHECK_LAYOUT=0 \
+	  $(CI_CHECK) -log $(BUILD_DIR)/logs/ci_checks_shift.log flow/scripts/ci_checks.tcl
+
+check-floorplan-ci: $(LEGAL_ODB)
+	PLACED_ODB=$< $(CHECK_FLOORPLAN) -log $(BUILD_DIR)/logs/check_floorplan_ci.log scripts/check_floorplan.tcl
+
+# The same check on a copy with one macro turned to R180 must fail, and
+# on that macro's orientation
+check-floorplan-negative: $(LEGAL_ODB)
+	PLACED_ODB=$< ROTATED_ODB=$(CI_DIR)/rotated_macro.odb \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/rotate_macro.log flow/scripts/rotate_macro.tcl
-	if START_ODB=$(BUILD_DIR)/2_1_floorplan.odb PLACED_ODB=$(BUILD_DIR)/negative/rotated_macro.odb \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_negative.log scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a rotated macro"; exit 1; \
-	else echo "check_floorplan failed on the rotated macro, as it must"; fi
+	if PLACED_ODB=$(CI_DIR)/rotated_macro.odb \
+	  $(CHECK_FLOORPLAN) -log $(BUILD_DIR)/logs/check_floorplan_negative.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a rotated macro"; exit 1; fi
+	grep -q '^FAIL orientation .*R180' $(BUILD_DIR)/logs/check_floorplan_negative.log || \
+	  { echo "check_floorplan failed, but not on the rotated macro"; exit 1; }
+	echo "check_floorplan failed on the rotated macro, as it must"
 
-# CI: through global placement, with the design checks that gate a landing
-ci-flow: $(BUILD_DIR)/3_1_global_place.odb
-	CHECK_ODB=$< CHECK_SDC=$(FUNC_SDC) CHECK_LAYOUT=1 \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_checks_func.log flow/scripts/ci_checks.tcl
-	CHECK_ODB=$< CHECK_SDC=$(SHIFT_SDC) CHECK_LAYOUT=0 \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_checks_shift.log flow/scripts/ci_checks.tcl
-	START_ODB=$(BUILD_DIR)/2_1_floorplan.odb PLACED_ODB=$< \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_ci.log scripts/check_floorplan.tcl
-	$(MAKE) check-floorplan-negative
+# CI: the flow through global placement and the checks on it
+ci-flow: ci-checks check-floorplan-ci check-floorplan-negative
+
+# Four-state simulation, which must also see the X when reset is withheld
+# (the script expects the failure with --no-reset and exits 0 on it)
+four-state:
+	bash scripts/four_state.sh
+	bash scripts/four_state.sh --no-reset
+
+ci:
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -36,7 +36,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ingress +seed=2",
+      "+test=latency +seed=3",
+      "+test=parsing +seed=4",
+      "+test=punt +seed=5",
+      "+test=fence +seed=6",
+      "+test=writes +seed=7",
+      "+test=lists +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_apb +seed=10",
+      "+test=reset_both +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcr_ref_pkg.sv",

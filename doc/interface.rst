@@ -309,7 +309,7 @@ Pruning removes from each node, before its copies are made:
 - the source vport, for a frame from a local vport (``in_tuser[24]`` = 0);
 - every remote VTEP, for a frame that arrived over a tunnel;
 - every invalid ID, and every remote ID whose template is not valid, counted per bit in ``invalid_members``;
-- every local vport that is disabled or whose maximum frame length is below the inner frame length (frame length - ``O``), counted per bit in that vport's drop counter.
+- every local vport that is disabled or whose maximum frame length is below the inner frame length (frame length - ``O``), counted per bit in that vport's drop counter. The source vport is pruned as the source and is not counted as a drop.
 
 Egress
 ------
@@ -376,7 +376,7 @@ A remote copy carries a new 50-byte outer header in bytes 0 to 49, ``eg_tkeep`` 
 
 The header checksum is the ones' complement of the ones' complement sum of the ten 16-bit words of bytes 14-33, with bytes 24-25 taken as 0.
 
-A release beat has ``eg_tkeep`` = 0, ``eg_tdata`` = 0, kind 2 and final 1. It is sent when the frame gives no copy (decap drop, punt queue full, group miss, list error, every member pruned), or when its last node gives no copy after earlier nodes gave some. Every other final beat is the frame's last copy.
+A release beat has ``eg_tkeep`` = 0, ``eg_tdata`` = 0, offset 0, kind 2 and final 1. It is sent when the frame gives no copy (decap drop, punt queue full, group miss, list error, every member pruned), or when its last node gives no copy after earlier nodes gave some. Because a remote member's template is read only when its copy is built, a final node whose last remote member has an invalid template also ends in a release beat, after that node's earlier copies. Every other final beat is the frame's last copy.
 
 Template table
 --------------

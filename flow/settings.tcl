@@ -24,3 +24,5 @@ set sync_first_stage {*stage1_q*}
 
 # Placement
 set place_density 0.62
+set place_max_phi 1.03
+set place_timing_overflow 30

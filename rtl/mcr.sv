@@ -2,7 +2,7 @@
 module mcr
   import mcr_pkg::*;
 #(
-  parameter int LOCAL_VPORTS = 64
+  parameter int LOCAL_VPORTS = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -431,6 +431,7 @@ module mcr
   mcr_apb_regs u_apb_regs (
     .apb_pclk    (apb_pclk),
     .apb_rst     (apb_rst),
+    .apb_rst_port (apb_rst_port),
     .scan_en     (scan_en),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),

@@ -9,6 +9,7 @@
 module mcr_apb_regs (
   input  logic         apb_pclk,
   input  logic         apb_rst,
+  input  logic         apb_rst_port,
   input  logic         scan_en,
 
   // APB
@@ -147,16 +148,22 @@ module mcr_apb_regs (
   end
 
   // Response
-  // apb_pready is low throughout the APB side's reset, so a transfer
-  // started then waits for it.
+  // apb_pready takes the early port reset, so it is low from before the
+  // rest of the APB side enters reset until after it leaves, and a transfer
+  // started then waits. A done that arrives with no command in progress
+  // (the handshake clearing after a reset) answers nothing.
+  logic command_end;
+
+  assign command_end = cmd_done & busy_q;
+
   always_ff @(posedge apb_pclk) begin
-    if (apb_rst) begin
+    if (apb_rst_port) begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
-      apb_pready  <= plain | cmd_done;
-      apb_pslverr <= (plain & ~mapped) | (cmd_done & cmd_error);
+      apb_pready  <= plain | command_end;
+      apb_pslverr <= (plain & ~mapped) | (command_end & cmd_error);
       if (plain & ~apb_pwrite) begin
         apb_prdata <= read_value;
       end

@@ -64,7 +64,7 @@ module mcr_copy_builder
   output logic [EG_USER_W-1:0]       eg_tuser
 );
 
-  localparam int WORD_W   = NODE_NEXT_LSB + FRAME_INFO_W + 2;
+  localparam int WORD_W   = NODE_NEXT_LSB + FRAME_INFO_W + 10;
   localparam int GROUPS   = NODE_MEMBERS / 16;
   localparam int REMOTE_W = 400;
 
@@ -87,7 +87,8 @@ module mcr_copy_builder
   // Transport register
   // nd_ready comes from a flop, so a node is taken only into an empty
   // register. One node every two cycles still feeds one copy per cycle for
-  // nodes of two or more members. The inner length is formed on the way in.
+  // nodes of two or more members. The inner length and the valid-ID limit
+  // are formed on the way in.
 
   logic              nd_ready_q;
   logic              take;
@@ -95,15 +96,27 @@ module mcr_copy_builder
   logic              m_valid_next;
   logic              m_clk;
   logic [15:0]       in_inner_length;
+  logic [9:0]        in_base;
+  logic [10:0]       in_limit_wide;
+  logic [7:0]        in_limit;
   logic [WORD_W-1:0] in_word;
   logic [WORD_W-1:0] m_word;
 
+  assign take         = nd_valid & nd_ready_q;
+  assign nd_ready     = nd_ready_q;
+  assign m_valid_next = (m_valid & ~consume) | take;
+
+  // Valid-ID limit
+  // The valid IDs of a node are a prefix of its bitmap, bit i being valid
+  // when i is below the limit.
+  assign in_base       = nd_node[NODE_BASE_LSB +: MEMBER_W];
+  assign in_limit_wide = (in_base[9] ? 11'(REMOTE_LAST + 1) : 11'(LOCAL_VPORTS)) - {1'b0, in_base};
+  assign in_limit      = in_limit_wide[10] ? 8'd0
+                       : ((in_limit_wide[9:0] >= 10'(NODE_MEMBERS)) ? 8'(NODE_MEMBERS) : in_limit_wide[7:0]);
+
   assign in_inner_length = nd_info[FI_LENGTH_LSB +: 16] - 16'(nd_info[FI_OFFSET_LSB +: 7]);
-  assign in_word         = {nd_empty, nd_final, nd_info[FRAME_INFO_W-1:FI_LENGTH_LSB+16], in_inner_length,
-                            nd_info[FI_LENGTH_LSB-1:0], nd_node[NODE_NEXT_LSB-1:0]};
-  assign take            = nd_valid & nd_ready_q;
-  assign nd_ready        = nd_ready_q;
-  assign m_valid_next    = (m_valid & ~consume) | take;
+  assign in_word         = {in_limit, nd_empty, nd_final, nd_info[FRAME_INFO_W-1:FI_LENGTH_LSB+16],
+                            in_inner_length, nd_info[FI_LENGTH_LSB-1:0], nd_node[NODE_NEXT_LSB-1:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,6 +148,7 @@ module mcr_copy_builder
   logic [FRAME_INFO_W-1:0] m_info;
   logic                    m_final;
   logic                    m_empty;
+  logic [7:0]              m_limit;
   logic                    m_remote;
   logic                    m_tunnel;
   logic                    m_dead;
@@ -143,8 +157,9 @@ module mcr_copy_builder
   assign m_bitmap       = m_word[NODE_MEMBERS-1:0];
   assign m_base         = m_word[NODE_BASE_LSB +: MEMBER_W];
   assign m_info         = m_word[NODE_NEXT_LSB +: FRAME_INFO_W];
-  assign m_final        = m_word[WORD_W-2];
-  assign m_empty        = m_word[WORD_W-1];
+  assign m_final        = m_word[WORD_W-10];
+  assign m_empty        = m_word[WORD_W-9];
+  assign m_limit        = m_word[WORD_W-8 +: 8];
   assign m_remote       = m_base[9];
   assign m_tunnel       = m_info[FI_TUNNEL_BIT];
   assign m_dead         = m_empty | m_info[FI_RELEASE_BIT] | (m_remote & m_tunnel);
@@ -192,23 +207,15 @@ module mcr_copy_builder
   assign m_drop      = m_member & ~m_attr_ok;
   assign m_local_any = |m_keep;
 
-  // Valid IDs in bitmap order
-  // The valid IDs of a node are a prefix of its bitmap, bit i being valid
-  // when i is below the limit. The limit is decoded by nibbles.
+  // Valid IDs in bitmap order, limit decoded by nibbles
   logic [NODE_MEMBERS-1:0] m_valid_id;
   logic [NODE_MEMBERS-1:0] m_invalid;
   logic [NODE_MEMBERS-1:0] m_candidates;
-  logic [10:0]             limit_wide;
-  logic [7:0]              limit;
-
-  assign limit_wide = (m_remote ? 11'(REMOTE_LAST + 1) : 11'(LOCAL_VPORTS)) - {1'b0, m_base};
-  assign limit      = limit_wide[10] ? 8'd0
-                    : ((limit_wide[9:0] >= 10'(NODE_MEMBERS)) ? 8'(NODE_MEMBERS) : limit_wide[7:0]);
 
   always_comb begin
     for (int h = 0; h < NODE_MEMBERS / 16; h++) begin
       for (int l = 0; l < 16; l++) begin
-        m_valid_id[16*h+l] = (4'(h) < limit[7:4]) | ((4'(h) == limit[7:4]) & (4'(l) < limit[3:0]));
+        m_valid_id[16*h+l] = (4'(h) < m_limit[7:4]) | ((4'(h) == m_limit[7:4]) & (4'(l) < m_limit[3:0]));
       end
     end
   end
@@ -300,10 +307,12 @@ module mcr_copy_builder
       tree_index[i] = 8'd0;
     end
     for (int level = 0; level < 8; level++) begin
-      for (int i = 0; i < (128 >> level); i++) begin
-        tree_two[i]   = tree_two[2*i] | tree_two[2*i+1] | (tree_any[2*i] & tree_any[2*i+1]);
-        tree_index[i] = tree_any[2*i] ? tree_index[2*i] : (tree_index[2*i+1] | 8'(1 << level));
-        tree_any[i]   = tree_any[2*i] | tree_any[2*i+1];
+      for (int i = 0; i < 128; i++) begin
+        if (i < (128 >> level)) begin
+          tree_two[i]   = tree_two[2*i] | tree_two[2*i+1] | (tree_any[2*i] & tree_any[2*i+1]);
+          tree_index[i] = tree_any[2*i] ? tree_index[2*i] : (tree_index[2*i+1] | 8'(1 << level));
+          tree_any[i]   = tree_any[2*i] | tree_any[2*i+1];
+        end
       end
     end
   end
@@ -323,9 +332,10 @@ module mcr_copy_builder
   assign consume = m_valid & c_load;
 
   // Header read
-  // H holds one node's header until that node's first copy leaves the build
-  // stage; later copies of the node take the data the egress register still
-  // holds. A read is issued only when its capture cannot overwrite H early.
+  // The header register serves only the first copy of its node, because the
+  // later copies reuse the data that the egress register and skid still
+  // hold. The next node's read is issued once that first copy leaves the
+  // build stage by the capture cycle, which lets it run ahead of its node.
   logic                 a_valid;
   logic                 a_header_pending;
   logic [SLOT_W-1:0]    a_slot;
@@ -382,7 +392,7 @@ module mcr_copy_builder
     end else if (c_load) begin
       c_valid          <= m_valid;
       c_first          <= 1'b1;
-      c_header_pending <= m_local_any;
+      c_header_pending <= m_valid & m_local_any;
     end else begin
       c_first          <= c_first & ~c_fire;
       c_header_pending <= c_header_pending & ~c_fire & ~c_header_grant;
@@ -484,7 +494,7 @@ module mcr_copy_builder
       hs_free_slot <= '0;
     end else begin
       hs_free      <= a_moving & a_final;
-      hs_free_slot <= a_slot;
+      hs_free_slot <= a_slot & {SLOT_W{a_moving & a_final}};
     end
   end
 
@@ -642,9 +652,24 @@ module mcr_copy_builder
     t_valid  <= tp_data[TPL_VALID_BIT];
   end
 
+  // Source address
+  // A local copy of the register and of its word sum, taken together, so
+  // every copy sees one value in its header and its checksum.
+  logic [31:0] source_ipv4;
+  logic [16:0] source_sum_wide;
+  logic [15:0] source_sum;
+
+  assign source_sum_wide = {1'b0, cfg_source_ipv4[31:16]} + {1'b0, cfg_source_ipv4[15:0]};
+
+  always_ff @(posedge clk) begin
+    source_ipv4 <= cfg_source_ipv4;
+    source_sum  <= source_sum_wide[15:0] + 16'(source_sum_wide[16]);
+  end
+
   // IPv4 header checksum
-  // Ones' complement carry-save: each carry word rotates left by one, so
-  // the carry out of bit 15 re-enters at bit 0. One end-around add folds it.
+  // Carry words rotate left by one, so the carry out of bit 15 re-enters at
+  // bit 0 as ones' complement addition needs. One end-around add folds the
+  // last two words.
   function automatic logic [31:0] csa(input logic [15:0] x, input logic [15:0] y,
                                       input logic [15:0] z);
     logic [15:0] sum;
@@ -656,15 +681,13 @@ module mcr_copy_builder
 
   logic [31:0] csa_first;
   logic [31:0] csa_second;
-  logic [31:0] csa_third;
   logic [16:0] sum_wide;
   logic [15:0] sum_folded;
   logic [15:0] checksum;
 
-  assign csa_first  = csa(d_sum_base, cfg_source_ipv4[31:16], cfg_source_ipv4[15:0]);
-  assign csa_second = csa(t_ipv4[31:16], t_ipv4[15:0], csa_first[15:0]);
-  assign csa_third  = csa(csa_first[31:16], csa_second[31:16], csa_second[15:0]);
-  assign sum_wide   = {1'b0, csa_third[15:0]} + {1'b0, csa_third[31:16]};
+  assign csa_first  = csa(d_sum_base, source_sum, t_ipv4[31:16]);
+  assign csa_second = csa(t_ipv4[15:0], csa_first[15:0], csa_first[31:16]);
+  assign sum_wide   = {1'b0, csa_second[15:0]} + {1'b0, csa_second[31:16]};
   assign sum_folded = sum_wide[15:0] + 16'(sum_wide[16]);
   assign checksum   = ~sum_folded;
 
@@ -687,7 +710,7 @@ module mcr_copy_builder
     remote_header[8*24 +: 8] = checksum[15:8];
     remote_header[8*25 +: 8] = checksum[7:0];
     for (int b = 0; b < 4; b++) begin
-      remote_header[8*(26+b) +: 8] = cfg_source_ipv4[8*(3-b) +: 8];
+      remote_header[8*(26+b) +: 8] = source_ipv4[8*(3-b) +: 8];
       remote_header[8*(30+b) +: 8] = t_ipv4[8*(3-b) +: 8];
     end
     remote_header[8*34 +: 8] = {2'b11, d_hash[13:8]};
@@ -873,9 +896,9 @@ module mcr_copy_builder
       cnt_copy_vport <= '0;
     end else begin
       fin_valid      <= e_taken & eg_tuser[EU_FINAL_BIT];
-      fin_epoch      <= e_epoch;
+      fin_epoch      <= e_epoch & e_taken;
       cnt_copy       <= e_taken & (eg_tuser[EU_KIND_LSB +: 2] == KIND_LOCAL);
-      cnt_copy_vport <= eg_tuser[EU_DEST_LSB +: 8];
+      cnt_copy_vport <= eg_tuser[EU_DEST_LSB +: 8] & {8{e_taken}};
     end
   end
 

@@ -188,10 +188,11 @@ module mcr_table_access
   logic        finish;
   logic        index_valid;
   logic        config_access;
+  logic        config_q;
   logic        port_done;
 
   assign start  = request_core & ~acknowledge_q & ~active_q & ~core_handshake_reset;
-  assign finish = (check_q & (~index_valid | config_access)) | port_done;
+  assign finish = (check_q & ~index_valid) | config_q | port_done;
 
   // Index ranges
   always_comb begin
@@ -313,13 +314,37 @@ module mcr_table_access
   assign vp_fw_wdata    = data_q[63:0];
 
   // Configuration and counters
-  logic        config_write;
-  logic        config_read;
-  logic [31:0] config_value;
+  // A configuration command runs in the cycle after the check, from a
+  // registered one-hot select, so the index decode never drives the
+  // register enables or the read mux directly.
+  logic             config_go;
+  logic [4:0]       register_select_q;
+  logic [7:0]       counter_select_q;
+  logic [4:0]       register_write;
+  logic             config_read;
+  logic [31:0]      config_value;
   logic [7:0][31:0] counter_word;
 
-  assign config_write = check_q & index_valid & config_access & write_q;
-  assign config_read  = check_q & index_valid & config_access & ~write_q;
+  assign config_go = check_q & index_valid & config_access;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_q          <= 1'b0;
+      register_select_q <= '0;
+      counter_select_q  <= '0;
+    end else begin
+      config_q <= config_go;
+      for (int i = 0; i < 5; i++) begin
+        register_select_q[i] <= config_go & (index_q[3:0] == 4'(i));
+      end
+      for (int c = 0; c < 8; c++) begin
+        counter_select_q[c] <= config_go & (index_q[3:0] == 4'(8 + c));
+      end
+    end
+  end
+
+  assign register_write = register_select_q & {5{write_q}};
+  assign config_read    = config_q & ~write_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -328,36 +353,39 @@ module mcr_table_access
       cfg_enable      <= 1'b0;
       fence_write     <= 1'b0;
     end else begin
-      fence_write <= config_write & (index_q == 12'd4);
-      if (config_write & (index_q == 12'd0)) begin
+      fence_write <= register_write[4];
+      if (register_write[0]) begin
         cfg_source_mac[31:0] <= data_q[31:0];
       end
-      if (config_write & (index_q == 12'd1)) begin
+      if (register_write[1]) begin
         cfg_source_mac[47:32] <= data_q[15:0];
       end
-      if (config_write & (index_q == 12'd2)) begin
+      if (register_write[2]) begin
         cfg_source_ipv4 <= data_q[31:0];
       end
-      if (config_write & (index_q == 12'd3)) begin
+      if (register_write[3]) begin
         cfg_enable <= data_q[0];
       end
     end
   end
 
   always_comb begin
-    case (index_q[3:0])
-      4'd0:    config_value = cfg_source_mac[31:0];
-      4'd1:    config_value = {16'd0, cfg_source_mac[47:32]};
-      4'd2:    config_value = cfg_source_ipv4;
-      4'd3:    config_value = {31'd0, cfg_enable};
-      4'd4:    config_value = {30'd0, fence_status};
-      default: config_value = counter_word[index_q[2:0]];
-    endcase
+    config_value = (cfg_source_mac[31:0] & {32{register_select_q[0]}})
+                 | ({16'd0, cfg_source_mac[47:32]} & {32{register_select_q[1]}})
+                 | (cfg_source_ipv4 & {32{register_select_q[2]}})
+                 | ({31'd0, cfg_enable} & {32{register_select_q[3]}})
+                 | ({30'd0, fence_status} & {32{register_select_q[4]}});
+    for (int c = 0; c < 8; c++) begin
+      config_value = config_value | (counter_word[c] & {32{counter_select_q[c]}});
+    end
   end
 
   // Event counters
   // Events are registered first since they come from across the block. A
-  // firmware write in the cycle of an increment keeps the written value.
+  // counter is an 8-bit low part and a 24-bit high part that steps when
+  // the low part carries out, so no adder spans the whole word and a read
+  // needs no correction. A firmware write in the cycle of an increment
+  // keeps the written value.
   logic [7:0] event_q;
   logic [7:0] invalid_q;
 
@@ -374,39 +402,63 @@ module mcr_table_access
   for (genvar c = 0; c < 8; c++) begin : g_counter
     logic        counter_write;
     logic        counter_step;
-    logic [31:0] increment;
-    logic        counter_clk;
-    logic [31:0] counter_q;
+    logic [7:0]  increment;
+    logic [8:0]  low_sum;
+    logic        low_clk;
+    logic        high_clk;
+    logic [7:0]  low_q;
+    logic [23:0] high_q;
 
-    assign counter_write = config_write & (index_q == 12'(8 + c));
-
-    assign counter_step = event_q[c];
+    assign counter_write = counter_select_q[c] & write_q;
+    assign counter_step  = event_q[c];
 
     if (c == 6) begin : g_count
-      assign increment = {24'd0, invalid_q};
+      assign increment = invalid_q;
     end else begin : g_pulse
-      assign increment = 32'd1;
+      assign increment = 8'd1;
     end
 
-    mcr_clock_gate u_gate (
+    assign low_sum = {1'b0, low_q} + {1'b0, increment};
+
+    // Low part
+    mcr_clock_gate u_low_gate (
       .clk         (clk),
       .enable      (counter_write | counter_step),
       .reset       (rst),
       .test_enable (scan_en),
-      .clk_gated   (counter_clk)
+      .clk_gated   (low_clk)
     );
 
-    always_ff @(posedge counter_clk) begin
+    always_ff @(posedge low_clk) begin
       if (rst) begin
-        counter_q <= '0;
+        low_q <= '0;
       end else if (counter_write) begin
-        counter_q <= data_q[31:0];
+        low_q <= data_q[7:0];
       end else begin
-        counter_q <= counter_q + increment;
+        low_q <= low_sum[7:0];
       end
     end
 
-    assign counter_word[c] = counter_q;
+    // High part
+    mcr_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (counter_write | (counter_step & low_sum[8])),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .clk_gated   (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      if (rst) begin
+        high_q <= '0;
+      end else if (counter_write) begin
+        high_q <= data_q[31:8];
+      end else begin
+        high_q <= high_q + 24'd1;
+      end
+    end
+
+    assign counter_word[c] = {high_q, low_q};
   end
 
   // Data register
@@ -420,17 +472,14 @@ module mcr_table_access
 
   assign data_load = ~rst & (start | config_read | (port_done & ~write_q));
 
+  // The sources are exclusive, since every select but the command start
+  // is a register set only while its own access runs. They are ORed
+  // without priority, which keeps the late port data close to the register.
   always_comb begin
-    data_next = '0;
-    if (start) begin
-      data_next = cmd_wdata;
-    end else if (config_read) begin
-      data_next[31:0] = config_value;
-    end else begin
-      data_next          = node_fw_rdata & {256{node_req_q}};
-      data_next[127:0]   = data_next[127:0] | (tpl_fw_rdata & {128{tpl_req_q}});
-      data_next[63:0]    = data_next[63:0] | (grp_fw_rdata & {64{grp_req_q}}) | (vp_fw_rdata & {64{vp_req_q}});
-    end
+    data_next          = (cmd_wdata & {256{start}}) | (node_fw_rdata & {256{node_req_q}});
+    data_next[127:0]   = data_next[127:0] | (tpl_fw_rdata & {128{tpl_req_q}});
+    data_next[63:0]    = data_next[63:0] | (grp_fw_rdata & {64{grp_req_q}}) | (vp_fw_rdata & {64{vp_req_q}});
+    data_next[31:0]    = data_next[31:0] | config_value;
   end
 
   mcr_clock_gate u_data_gate (

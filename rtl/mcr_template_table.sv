@@ -36,7 +36,8 @@ module mcr_template_table
   assign pending       = tpl_fw_req & ~done_q;
   assign force_command = pending & (wait_q == 5'(FW_WAIT_LIMIT));
   assign command       = pending & (force_command | ~tp_read);
-  assign tp_grant      = tp_read & ~force_command;
+  // Grant does not wait for tp_read, which keeps it off the read loop
+  assign tp_grant      = ~force_command;
 
   always_ff @(posedge clk) begin
     if (rst) begin

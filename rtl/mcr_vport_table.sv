@@ -1,18 +1,16 @@
 // Vport attributes and per-vport copy and drop counters
 //
-// Each local vport keeps its attributes and two 32-bit counters in flops.
-// A counter is split into an 8-bit low part with its own incrementer and a
-// 24-bit high part. When a low part wraps it leaves a carry flag, and one
-// shared carry unit adds the carries into the high parts, one counter per
-// cycle in two stages (pick, then add). A counter wraps its low part at
-// most once in 256 cycles and the unit serves all of them well within
-// that, so no carry waits for a second one. A read adds the counter's
-// outstanding carry, so it always returns the exact count.
+// Each local vport keeps its attributes and two 32-bit counters in flops. A
+// counter is an 8-bit low part with its own incrementer, a 24-bit high part
+// and a carry flag that the low part sets when it wraps. A fold engine visits
+// the vports in turn, two cycles each: a one-hot select register brings the
+// vport's counters into a read register, and in the next cycle the carries
+// are added back into the high parts over a shared bus.
 //
-// Every low part, high part and attribute word sits behind its own clock
-// gate. Firmware commands never wait: a write lands at the end of the
-// request cycle and wins over an increment in that cycle, and a read
-// returns the contents with done, one cycle later.
+// Firmware commands take the engine between folds and run through the same
+// registers. A read returns high plus carry and low of one cycle with done,
+// two cycles after the request, and a write lands in the cycle after the
+// request, where it wins over an increment.
 module mcr_vport_table
   import mcr_pkg::*;
 #(
@@ -42,114 +40,161 @@ module mcr_vport_table
   input  logic [LOCAL_VPORTS-1:0]    cnt_drop_mask
 );
 
-  localparam int COUNTERS = 2 * LOCAL_VPORTS;
-  localparam int INDEX_W  = $clog2(COUNTERS);
-  localparam int LOW_W    = 8;
-  localparam int HIGH_W   = 32 - LOW_W;
+  localparam int SCAN_W = $clog2(LOCAL_VPORTS);
+  localparam int LOW_W  = 8;
+  localparam int HIGH_W = 32 - LOW_W;
 
-  // Command cycle
-  // The request stays high in the done cycle, so done_q masks it there.
+  // Command sequence
+  // The request stays high until the cycle after done, so a new command
+  // starts only once issue_q and done_q are both clear.
+  logic issue_q;
   logic done_q;
-  logic command;
+  logic start;
+  logic attr_read;
   logic attr_write;
   logic count_write;
 
-  assign command     = vp_fw_req & ~done_q;
-  assign attr_write  = command & vp_fw_write & ~vp_fw_counters;
-  assign count_write = command & vp_fw_write & vp_fw_counters;
+  assign start       = vp_fw_req & ~issue_q & ~done_q;
+  assign attr_read   = issue_q & ~vp_fw_write & ~vp_fw_counters;
+  assign attr_write  = issue_q & vp_fw_write & ~vp_fw_counters;
+  assign count_write = issue_q & vp_fw_write & vp_fw_counters;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_q <= 1'b0;
+      issue_q <= 1'b0;
+      done_q  <= 1'b0;
     end else begin
-      done_q <= command;
+      issue_q <= start;
+      done_q  <= issue_q;
     end
   end
 
   assign vp_fw_done = done_q;
 
-  // Carry unit
-  // Counters 0 to LOCAL_VPORTS-1 count copies, the rest drops. A counter
-  // write takes the shared high-part bus, so the unit picks nothing in that
-  // cycle and puts back a carry that reaches its add stage then.
-  localparam int GROUPS = (COUNTERS + 7) / 8;
+  // Fold engine
+  // A scan step reads a vport in one cycle and folds its carries in the
+  // next. A command arriving in the read cycle cancels the step, which is
+  // repeated later. A low part wraps at most once in 256 cycles, and a round
+  // takes 2 * LOCAL_VPORTS cycles plus at most three per firmware command,
+  // and commands come tens of cycles apart. So every carry is folded before
+  // its counter can wrap again, even at 96 vports.
+  logic              scan_q;
+  logic              fold_q;
+  logic              scan_load;
+  logic [SCAN_W-1:0] scan_index_q;
 
-  logic [COUNTERS-1:0]             carry_q;
-  logic [GROUPS*8-1:0]             carry_padded;
-  logic [COUNTERS-1:0][HIGH_W-1:0] high_word;
-  logic [GROUPS-1:0]               group_any;
-  logic [2:0]                      lane_pick [GROUPS];
-  logic [INDEX_W-1:0]              group_base;
-  logic [2:0]                      group_lane;
-  logic                            pick_valid;
-  logic                            pick_take;
-  logic [INDEX_W-1:0]              pick_index;
-  logic                           add_valid_q;
-  logic [INDEX_W-1:0]             add_index_q;
-  logic                           add_apply;
-  logic                           add_return;
-  logic [HIGH_W-1:0]              add_sum;
-  logic [HIGH_W-1:0]              copy_high_next;
-  logic [HIGH_W-1:0]              drop_high_next;
-
-  // Lowest carry, by groups of eight
-  assign carry_padded = {{(GROUPS * 8 - COUNTERS){1'b0}}, carry_q};
-
-  always_comb begin
-    group_base = '0;
-    group_lane = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |carry_padded[g*8 +: 8];
-      lane_pick[g] = 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (carry_padded[g*8 + i]) begin
-          lane_pick[g] = 3'(i);
-        end
-      end
-    end
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_base = INDEX_W'(g * 8);
-        group_lane = lane_pick[g];
-      end
-    end
-  end
-
-  assign pick_valid = |group_any;
-  assign pick_take  = pick_valid & ~count_write;
-  assign pick_index = group_base | INDEX_W'(group_lane);
+  assign scan_load = ~start & ~issue_q & ~scan_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      add_valid_q <= 1'b0;
-      add_index_q <= '0;
+      scan_q       <= 1'b0;
+      fold_q       <= 1'b0;
+      scan_index_q <= '0;
     end else begin
-      add_valid_q <= pick_take;
-      add_index_q <= pick_index;
+      scan_q <= scan_load;
+      fold_q <= (scan_q & ~start) | (issue_q & ~vp_fw_write);
+      if (scan_q & ~start) begin
+        scan_index_q <= (32'(scan_index_q) == LOCAL_VPORTS - 1) ? '0 : scan_index_q + SCAN_W'(1);
+      end
     end
   end
 
-  assign add_apply      = add_valid_q & ~count_write;
-  assign add_return     = add_valid_q & count_write;
-  assign add_sum        = high_word[add_index_q] + HIGH_W'(1);
-  assign copy_high_next = count_write ? vp_fw_wdata[31:LOW_W] : add_sum;
-  assign drop_high_next = count_write ? vp_fw_wdata[63:32 + LOW_W] : add_sum;
+  // Vport select
+  logic                    select_clk;
+  logic [7:0]              select_index;
+  logic [LOCAL_VPORTS-1:0] select_q;
 
-  // Entries
-  logic [LOCAL_VPORTS-1:0]                   select;
+  assign select_index = start ? vp_fw_index : 8'(scan_index_q);
+
+  mcr_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (start | scan_load),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .clk_gated   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int v = 0; v < LOCAL_VPORTS; v++) begin
+      select_q[v] <= select_index == 8'(v);
+    end
+  end
+
+  // Read register
+  // Loaded in every scan read and command cycle. An attribute read puts the
+  // attributes in the copy word and clears the rest, so nothing is folded.
   logic [LOCAL_VPORTS-1:0][VPORT_ATTR_W-1:0] attr_word;
-  logic [COUNTERS-1:0][LOW_W-1:0]            low_word;
+  logic [LOCAL_VPORTS-1:0][31:0]             copy_word;
+  logic [LOCAL_VPORTS-1:0][31:0]             drop_word;
+  logic [LOCAL_VPORTS-1:0]                   copy_carry;
+  logic [LOCAL_VPORTS-1:0]                   drop_carry;
+  logic [VPORT_ATTR_W-1:0]                   attr_pick;
+  logic [31:0]                               copy_pick;
+  logic [31:0]                               drop_pick;
+  logic                                      copy_carry_pick;
+  logic                                      drop_carry_pick;
 
+  always_comb begin
+    attr_pick       = '0;
+    copy_pick       = '0;
+    drop_pick       = '0;
+    copy_carry_pick = 1'b0;
+    drop_carry_pick = 1'b0;
+    for (int v = 0; v < LOCAL_VPORTS; v++) begin
+      attr_pick       = attr_pick | (attr_word[v] & {VPORT_ATTR_W{select_q[v]}});
+      copy_pick       = copy_pick | (copy_word[v] & {32{select_q[v]}});
+      drop_pick       = drop_pick | (drop_word[v] & {32{select_q[v]}});
+      copy_carry_pick = copy_carry_pick | (copy_carry[v] & select_q[v]);
+      drop_carry_pick = drop_carry_pick | (drop_carry[v] & select_q[v]);
+    end
+  end
+
+  logic        read_clk;
+  logic [31:0] read_copy_q;
+  logic [31:0] read_drop_q;
+  logic        read_copy_carry_q;
+  logic        read_drop_carry_q;
+
+  mcr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (scan_q | issue_q),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_copy_q       <= attr_read ? 32'(attr_pick) : copy_pick;
+    read_drop_q       <= drop_pick & {32{~attr_read}};
+    read_copy_carry_q <= copy_carry_pick & ~attr_read;
+    read_drop_carry_q <= drop_carry_pick & ~attr_read;
+  end
+
+  // Fold and write bus
+  logic [HIGH_W-1:0] copy_sum;
+  logic [HIGH_W-1:0] drop_sum;
+  logic [HIGH_W-1:0] copy_high_next;
+  logic [HIGH_W-1:0] drop_high_next;
+  logic              copy_fold;
+  logic              drop_fold;
+
+  assign copy_sum       = read_copy_q[31:LOW_W] + HIGH_W'(read_copy_carry_q);
+  assign drop_sum       = read_drop_q[31:LOW_W] + HIGH_W'(read_drop_carry_q);
+  assign copy_high_next = count_write ? vp_fw_wdata[31:LOW_W] : copy_sum;
+  assign drop_high_next = count_write ? vp_fw_wdata[63:32 + LOW_W] : drop_sum;
+  assign copy_fold      = fold_q & read_copy_carry_q;
+  assign drop_fold      = fold_q & read_drop_carry_q;
+
+  assign vp_fw_rdata = {drop_sum, read_drop_q[LOW_W-1:0], copy_sum, read_copy_q[LOW_W-1:0]};
+
+  // Attributes
   for (genvar v = 0; v < LOCAL_VPORTS; v++) begin : g_vport
     logic                    attr_clk;
     logic [VPORT_ATTR_W-1:0] attr_q;
 
-    assign select[v] = vp_fw_index == 8'(v);
-
-    // Attributes
     mcr_clock_gate u_attr_gate (
       .clk         (clk),
-      .enable      (attr_write & select[v]),
+      .enable      (attr_write & select_q[v]),
       .reset       (rst),
       .test_enable (scan_en),
       .clk_gated   (attr_clk)
@@ -171,28 +216,30 @@ module mcr_vport_table
     assign vp_tag[v*12 +: 12]    = attr_q[VP_TAG_LSB +: 12];
   end
 
-  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+  // Counters
+  // Counters 0 to LOCAL_VPORTS-1 count copies, the rest drops.
+  for (genvar k = 0; k < 2 * LOCAL_VPORTS; k++) begin : g_counter
     localparam int VPORT = k % LOCAL_VPORTS;
     localparam int DROPS = k / LOCAL_VPORTS;
 
     logic              step;
     logic              write;
-    logic              wrap;
-    logic              added;
+    logic              fold;
     logic              low_clk;
     logic              high_clk;
     logic [LOW_W-1:0]  low_q;
     logic [HIGH_W-1:0] high_q;
+    logic              carry_q;
 
     if (DROPS == 1) begin : g_drop
       assign step = cnt_drop_mask[VPORT];
+      assign fold = drop_fold & select_q[VPORT];
     end else begin : g_copy
       assign step = cnt_copy & (cnt_copy_vport == 8'(VPORT));
+      assign fold = copy_fold & select_q[VPORT];
     end
 
-    assign write = count_write & select[VPORT];
-    assign wrap  = step & (&low_q) & ~write;
-    assign added = add_apply & (add_index_q == INDEX_W'(k));
+    assign write = count_write & select_q[VPORT];
 
     // Low part
     mcr_clock_gate u_low_gate (
@@ -216,7 +263,7 @@ module mcr_vport_table
     // High part
     mcr_clock_gate u_high_gate (
       .clk         (clk),
-      .enable      (write | added),
+      .enable      (write | fold),
       .reset       (rst),
       .test_enable (scan_en),
       .clk_gated   (high_clk)
@@ -231,65 +278,26 @@ module mcr_vport_table
     end
 
     // Carry flag
-    // The pick clears the flag, and a put-back sets it again.
+    // A wrap in the fold cycle is a new carry, so it wins over the clear.
     always_ff @(posedge clk) begin
       if (rst) begin
-        carry_q[k] <= 1'b0;
+        carry_q <= 1'b0;
       end else if (write) begin
-        carry_q[k] <= 1'b0;
-      end else if (wrap | (add_return & (add_index_q == INDEX_W'(k)))) begin
-        carry_q[k] <= 1'b1;
-      end else if (pick_take & (pick_index == INDEX_W'(k))) begin
-        carry_q[k] <= 1'b0;
+        carry_q <= 1'b0;
+      end else if (step & (&low_q)) begin
+        carry_q <= 1'b1;
+      end else if (fold) begin
+        carry_q <= 1'b0;
       end
     end
 
-    assign low_word[k]  = low_q;
-    assign high_word[k] = high_q;
-  end
-
-  // Read mux
-  // The index is held by the table access unit, so the selected word is
-  // stable in the done cycle, where it is sampled. A carry still waiting,
-  // or in the add stage, is added to the high part.
-  logic [VPORT_ATTR_W-1:0] attr_read;
-  logic [LOW_W-1:0]        copy_low_read;
-  logic [LOW_W-1:0]        drop_low_read;
-  logic [HIGH_W-1:0]       copy_high_read;
-  logic [HIGH_W-1:0]       drop_high_read;
-  logic                    copy_carry_read;
-  logic                    drop_carry_read;
-
-  always_comb begin
-    attr_read       = '0;
-    copy_low_read   = '0;
-    drop_low_read   = '0;
-    copy_high_read  = '0;
-    drop_high_read  = '0;
-    copy_carry_read = 1'b0;
-    drop_carry_read = 1'b0;
-    for (int v = 0; v < LOCAL_VPORTS; v++) begin
-      attr_read       = attr_read | (attr_word[v] & {VPORT_ATTR_W{select[v]}});
-      copy_low_read   = copy_low_read | (low_word[v] & {LOW_W{select[v]}});
-      drop_low_read   = drop_low_read | (low_word[LOCAL_VPORTS + v] & {LOW_W{select[v]}});
-      copy_high_read  = copy_high_read | (high_word[v] & {HIGH_W{select[v]}});
-      drop_high_read  = drop_high_read | (high_word[LOCAL_VPORTS + v] & {HIGH_W{select[v]}});
-      copy_carry_read = copy_carry_read | (carry_q[v] & select[v]);
-      drop_carry_read = drop_carry_read | (carry_q[LOCAL_VPORTS + v] & select[v]);
-    end
-    if (add_valid_q & (add_index_q == INDEX_W'(vp_fw_index))) begin
-      copy_carry_read = 1'b1;
-    end
-    if (add_valid_q & (add_index_q == INDEX_W'(LOCAL_VPORTS) + INDEX_W'(vp_fw_index))) begin
-      drop_carry_read = 1'b1;
+    if (DROPS == 1) begin : g_drop_word
+      assign drop_word[VPORT]  = {high_q, low_q};
+      assign drop_carry[VPORT] = carry_q;
+    end else begin : g_copy_word
+      assign copy_word[VPORT]  = {high_q, low_q};
+      assign copy_carry[VPORT] = carry_q;
     end
   end
-
-  logic [31:0] copies_read;
-  logic [31:0] drops_read;
-
-  assign copies_read = {copy_high_read + HIGH_W'(copy_carry_read), copy_low_read};
-  assign drops_read  = {drop_high_read + HIGH_W'(drop_carry_read), drop_low_read};
-  assign vp_fw_rdata = vp_fw_counters ? {drops_read, copies_read} : {{(64 - VPORT_ATTR_W){1'b0}}, attr_read};
 
 endmodule

@@ -1,7 +1,7 @@
 // Lacerta-MCR reference model: expected punt message or egress beats of one header
 package mcr_ref_pkg;
 
-  localparam int LOCAL_VPORTS = 64;
+  localparam int LOCAL_VPORTS = 32;
 
   // Table numbers of the access window
   localparam int TABLE_GROUP    = 0;
@@ -61,6 +61,7 @@ package mcr_ref_pkg;
     bit [31:0]  config_entry [16];
     bit         known [int];
     bit [255:0] override [int];
+    int         read_sequence [$];
     int         unknown_reads;
     int         last_unknown;
 
@@ -87,6 +88,8 @@ package mcr_ref_pkg;
     function bit [255:0] get(int table_id, int index);
       int key;
       key = entry_key(table_id, index);
+      if (table_id == TABLE_GROUP || table_id == TABLE_NODE)
+        read_sequence.push_back(key);
       if (!known.exists(key)) begin
         unknown_reads++;
         last_unknown = key;
@@ -289,7 +292,8 @@ package mcr_ref_pkg;
     descriptor[31:16] = f.tuser[15:0];
     descriptor[39:32] = f.tuser[23:16];
     descriptor[40] = f.tuser[24];
-    if (f.offset_found && f.offset <= 127)
+    // The offset is reported only once the inner header lies within the header
+    if (f.offset_found && !(f.code >= 1 && f.code <= 7))
       descriptor[47:41] = 7'(f.offset);
     if (f.length_found)
       descriptor[63:48] = 16'(f.length);
@@ -410,6 +414,7 @@ package mcr_ref_pkg;
     bit [47:0] source_mac;
     bit [31:0] source_ipv4;
     bit [255:0] entry;
+    bit template_pruned_last;
 
     e = new;
     handle = f.tuser[15:0];
@@ -470,6 +475,7 @@ package mcr_ref_pkg;
 
       // Prune and copy in ascending member order
       copies = 0;
+      template_pruned_last = 0;
       for (int i = 0; i < 224; i++) begin
         int id;
         if (!word[i])
@@ -497,8 +503,10 @@ package mcr_ref_pkg;
           template_value = t.get(TABLE_TEMPLATE, id - 512);
           if (!template_value[105]) begin
             e.invalid_members++;
+            template_pruned_last = 1;
             continue;
           end
+          template_pruned_last = 0;
           begin
             beat_t beat;
             beat.data = remote_header(f, template_value, source_mac, source_ipv4);
@@ -514,9 +522,11 @@ package mcr_ref_pkg;
       if (copies > 0)
         any_copy = 1;
 
+      // The template is read only when the copy is built, so a final node whose last
+      // remaining member has an invalid template ends in a release beat
       last = word[244] || (tunnel && word[245]);
       if (last) begin
-        if (copies > 0) begin
+        if (copies > 0 && !template_pruned_last) begin
           e.beats[e.beats.size() - 1].user[44] = 1'b1;
           return e;
         end
@@ -546,8 +556,6 @@ package mcr_ref_pkg;
     bit [56:0] mask;
     mask = '1;
     mask[56:45] = '0;
-    if (expected.user[27:26] == 2'(KIND_RELEASE))
-      mask[43:28] = '0;
     return expected.keep == seen.keep && (expected.user & mask) == (seen.user & mask);
   endfunction
 

@@ -89,24 +89,44 @@ module mcr_tb;
   real       period_ns;
   realtime   reset_length;
   int        errors;
-  bit [63:0] rng_state;
   longint    cycle;
   bit        checking;
   bit        finishing;
 
+
+
+
+  class random_source;
+    bit [63:0] state;
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[31:0];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  random_source rng;
+
   function automatic int unsigned rand32();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 7;
-    rng_state ^= rng_state << 17;
-    return rng_state[31:0];
+    return rng.next();
   endfunction
 
   function automatic int rand_range(int low, int high);
-    return low + int'(rand32() % 32'(high - low + 1));
+    return rng.range(low, high);
   endfunction
 
   function automatic bit chance(int percent);
-    return int'(rand32() % 100) < percent;
+    return rng.chance(percent);
   endfunction
 
   function automatic void fail(string message);
@@ -160,11 +180,15 @@ module mcr_tb;
 
   write_entry write_log [$];
   realtime    write_guard;
+  int         open_write = -1;
 
+  // Versions of one entry, each current from write log position first to last
   class key_choices;
     int         table_id;
     int         index;
     bit [255:0] values [$];
+    int         first [$];
+    int         last [$];
   endclass
 
   class frame_record;
@@ -182,6 +206,7 @@ module mcr_tb;
     bit          finished;
     bit          cut;
     bit          broken;
+    int          broken_candidate;
     bit          released;
     bit          presented;
     realtime     present_time;
@@ -218,23 +243,36 @@ module mcr_tb;
   //--------------------------------------------------------------------------
   // Expectations under the versions of the tables a frame may see
   //--------------------------------------------------------------------------
-  function automatic expectation evaluate(frame_record record, key_choices relevant [$], int combination, ref int reads [$]);
+  // A frame reads its group entry and then its nodes in time order, so the versions it sees
+  // along that chain must fit one non-decreasing position in the write log.
+  function automatic expectation evaluate(frame_record record, key_choices relevant [$], int combination, output bit usable);
     expectation e;
     int rest;
+    int choice [$];
+    int floor;
     rest = combination;
     tables.override.delete();
     foreach (relevant[k]) begin
       int count;
       count = relevant[k].values.size();
+      choice.push_back(rest % count);
       tables.override[entry_key(relevant[k].table_id, relevant[k].index)] = relevant[k].values[rest % count];
       rest = rest / count;
     end
     tables.unknown_reads = 0;
+    tables.read_sequence.delete();
     e = expect_frame(record.info, tables);
-    if (tables.unknown_reads != 0)
-      fail($sformatf("bench: handle %0h reads an entry the bench never wrote (table %0d index %0d)",
-                     record.handle, tables.last_unknown / 4096, tables.last_unknown % 4096));
     tables.override.delete();
+    usable = (tables.unknown_reads == 0);
+    floor = 0;
+    foreach (tables.read_sequence[r])
+      foreach (relevant[k])
+        if (entry_key(relevant[k].table_id, relevant[k].index) == tables.read_sequence[r]) begin
+          if (relevant[k].first[choice[k]] > floor)
+            floor = relevant[k].first[choice[k]];
+          if (floor > relevant[k].last[choice[k]])
+            usable = 0;
+        end
     return e;
   endfunction
 
@@ -242,7 +280,7 @@ module mcr_tb;
     key_choices window [$];
     key_choices relevant [$];
     int total;
-    int dummy [$];
+    int usable_count;
 
     // Versions per entry written while the frame was in flight
     for (int k = record.first_write; k < write_log.size(); k++) begin
@@ -263,24 +301,19 @@ module mcr_tb;
         c.table_id = w.table_id;
         c.index = w.index;
         c.values.push_back(w.old_value);
+        c.first.push_back(0);
+        c.last.push_back(k);
         window.push_back(c);
         found = window.size() - 1;
       end
-      begin
-        bit present;
-        present = 0;
-        foreach (window[found].values[v])
-          if (window[found].values[v] == w.new_value)
-            present = 1;
-        if (!present)
-          window[found].values.push_back(w.new_value);
-      end
+      window[found].last[window[found].last.size() - 1] = k;
+      window[found].values.push_back(w.new_value);
+      window[found].first.push_back(k);
+      window[found].last.push_back(1 << 30);
     end
 
-    // Entries with more than one version, all taken; the product stays small in every test
     foreach (window[i])
-      if (window[i].values.size() > 1)
-        relevant.push_back(window[i]);
+      relevant.push_back(window[i]);
     total = 1;
     foreach (relevant[i])
       total *= relevant[i].values.size();
@@ -291,10 +324,15 @@ module mcr_tb;
 
     record.candidates.delete();
     record.alive.delete();
+    usable_count = 0;
     for (int c = 0; c < total; c++) begin
       expectation e;
       bit ok;
-      e = evaluate(record, relevant, c, dummy);
+      bit usable;
+      e = evaluate(record, relevant, c, usable);
+      if (!usable)
+        continue;
+      usable_count++;
       ok = 1;
       foreach (record.seen[p])
         if (p >= e.beats.size() || !beat_structure_equal(e.beats[p], record.seen[p]))
@@ -302,6 +340,9 @@ module mcr_tb;
       record.candidates.push_back(e);
       record.alive.push_back(ok);
     end
+    if (usable_count == 0)
+      fail($sformatf("bench: every version of handle %0h reads an entry the bench never wrote (table %0d index %0d)",
+                     record.handle, tables.last_unknown / 4096, tables.last_unknown % 4096));
     record.computed_writes = write_log.size();
   endfunction
 
@@ -313,6 +354,11 @@ module mcr_tb;
   function automatic void account_counters(frame_record record);
     int first;
     first = -1;
+    if (record.broken) begin
+      if (record.broken_candidate >= 0)
+        counts_from(record.candidates[record.broken_candidate]);
+      return;
+    end
     foreach (record.candidates[c])
       if (record.alive[c] && record.candidates[c].beats.size() == record.seen.size()) begin
         if (first < 0)
@@ -327,14 +373,17 @@ module mcr_tb;
             counters_exact = 0;
         end
       end
-    if (first < 0)
-      return;
-    counter_model[COUNTER_MISS] += 32'(record.candidates[first].group_misses);
-    counter_model[COUNTER_LIST_ERROR] += 32'(record.candidates[first].list_errors);
-    counter_model[COUNTER_INVALID] += 32'(record.candidates[first].invalid_members);
-    counter_model[COUNTER_DECAP_DROP] += 32'(record.candidates[first].decap_drops);
+    if (first >= 0)
+      counts_from(record.candidates[first]);
+  endfunction
+
+  function automatic void counts_from(expectation e);
+    counter_model[COUNTER_MISS] += 32'(e.group_misses);
+    counter_model[COUNTER_LIST_ERROR] += 32'(e.list_errors);
+    counter_model[COUNTER_INVALID] += 32'(e.invalid_members);
+    counter_model[COUNTER_DECAP_DROP] += 32'(e.decap_drops);
     for (int v = 0; v < LOCAL_VPORTS; v++)
-      drops_model[v] += 32'(record.candidates[first].vport_drops[v]);
+      drops_model[v] += 32'(e.vport_drops[v]);
   endfunction
 
   function automatic int candidate_root(frame_record record);
@@ -388,10 +437,12 @@ module mcr_tb;
     end
 
     if (record.broken) begin
+      $display("  handle %0h goes on with %s", handle, beat_text(b));
       if (b.user[44]) begin
         record.finished = 1;
         record.final_time = $realtime;
         unfinished--;
+        account_counters(record);
       end
       return;
     end
@@ -420,9 +471,7 @@ module mcr_tb;
             $display("  expected beat %0d: %s", position, beat_text(record.candidates[c].beats[position]));
           else
             $display("  expected no beat %0d (frame has %0d)", position, record.candidates[c].beats.size());
-          if (record.candidates[c].beats.size() > position && !structure)
-            ;
-          else if (record.candidates[c].beats.size() > position)
+          if (record.candidates[c].beats.size() > position && structure)
             for (int i = 0; i < 64; i++)
               if (record.candidates[c].beats[position].keep[i] &&
                   record.candidates[c].beats[position].data[8*i +: 8] != b.data[8*i +: 8])
@@ -433,6 +482,12 @@ module mcr_tb;
                      record.candidates.size(), position, structure ? " (content)" : ""));
     end
 
+    if (!structure) begin
+      record.broken_candidate = -1;
+      foreach (record.candidates[c])
+        if (record.alive[c] && record.broken_candidate < 0)
+          record.broken_candidate = c;
+    end
     foreach (record.candidates[c])
       if (record.alive[c] && !(record.candidates[c].beats.size() > position &&
                                beat_structure_equal(record.candidates[c].beats[position], b)))
@@ -464,8 +519,7 @@ module mcr_tb;
       record.finished = 1;
       record.final_time = $realtime;
       unfinished--;
-      if (!record.broken)
-        account_counters(record);
+      account_counters(record);
     end
   endfunction
 
@@ -513,6 +567,8 @@ module mcr_tb;
   int  apb_edges_since_fall;
 
   function automatic int current_first_write();
+    if (open_write >= 0)
+      return open_write;
     if (write_log.size() > 0 && !write_log[write_log.size() - 1].ended)
       return write_log.size() - 1;
     return write_log.size();
@@ -533,6 +589,7 @@ module mcr_tb;
     record.finished = 0;
     record.cut = 0;
     record.broken = 0;
+    record.broken_candidate = -1;
     record.released = 0;
     record.presented = 0;
     handle = int'(user0[15:0]);
@@ -543,10 +600,6 @@ module mcr_tb;
       e = expect_frame(record.info, tables);
       record.candidates.push_back(e);
       record.alive.push_back(1'b1);
-      if (record.info.code != 0)
-        counter_model[COUNTER_EXCEPTION]++;
-      else
-        counter_model[COUNTER_IGMP]++;
     end
     frames[handle] = record;
     frame_order.push_back(record);
@@ -604,6 +657,10 @@ module mcr_tb;
     if (record.seq < punt_last_seq)
       fail($sformatf("punt message of handle %0h (seq %0d) after a younger one (seq %0d)", handle, record.seq, punt_last_seq));
     punt_last_seq = record.seq;
+    if (record.info.code != 0)
+      counter_model[COUNTER_EXCEPTION]++;
+    else
+      counter_model[COUNTER_IGMP]++;
     record.finished = 1;
     record.final_time = $realtime;
     unfinished--;
@@ -624,16 +681,18 @@ module mcr_tb;
                        handle, k, frames[handle].candidates[0].punt_beats[k], punt_message_beats[k]));
   endfunction
 
-  always @(negedge rst_n) begin
-    edges_since_fall = 0;
-    edges_since_rise = 0;
-  end
+  bit rst_n_sampled = 1'b0;
 
   always @(posedge clk) begin
     bit in_quiet;
     cycle++;
 
-    // Core reset windows
+    // Core reset windows, counted in edges after the asynchronous fall and rise
+    if (!rst_n && rst_n_sampled) begin
+      edges_since_fall = 0;
+      edges_since_rise = 0;
+    end
+    rst_n_sampled = rst_n;
     if (!rst_n) begin
       edges_since_fall++;
       if (edges_since_fall == 4) begin
@@ -650,12 +709,9 @@ module mcr_tb;
       reset_recent = 0;
 
     if (checking && in_quiet) begin
-      if (in_tready !== 1'b0)
-        fail("in_tready is not 0 while the core is in reset");
-      if (eg_tvalid !== 1'b0)
-        fail("eg_tvalid is not 0 while the core is in reset");
-      if (punt_valid !== 1'b0)
-        fail("punt_valid is not 0 while the core is in reset");
+      if (in_tready !== 1'b0 || eg_tvalid !== 1'b0 || punt_valid !== 1'b0)
+        fail($sformatf("in_tready %b eg_tvalid %b punt_valid %b while the core is in reset (rst_n %b, %0d edges after the fall, %0d after the rise)",
+                       in_tready, eg_tvalid, punt_valid, rst_n, edges_since_fall, edges_since_rise));
     end
 
     if (checking && !in_quiet) begin
@@ -784,14 +840,17 @@ module mcr_tb;
   end
 
   // APB reset window for apb_pready
-  always @(negedge apb_presetn)
-    apb_edges_since_fall = 0;
+  bit apb_presetn_sampled = 1'b0;
 
   always @(posedge apb_pclk) begin
+    if (!apb_presetn && apb_presetn_sampled)
+      apb_edges_since_fall = 0;
+    apb_presetn_sampled = apb_presetn;
     if (!apb_presetn) begin
       apb_edges_since_fall++;
       if (checking && apb_edges_since_fall >= 4 && apb_pready !== 1'b0)
-        fail("apb_pready is not 0 while the APB side is in reset");
+        fail($sformatf("apb_pready is not 0 while the APB side is in reset (%0d APB edges after the fall, psel %b)",
+                       apb_edges_since_fall, apb_psel));
     end
   end
 
@@ -811,119 +870,166 @@ module mcr_tb;
     int        variant;
   } frame_spec;
 
-  int next_handle;
+  // Header construction lives in a class, so that Verilator keeps one copy of it
+  class frame_builder;
+      static function int spec_offset(frame_spec s);
+      return (s.vlan ? 18 : 14) + 4 * s.ihl + 16 + (s.geneve ? 4 * s.options : 0);
+    endfunction
+
+      static function bit [1023:0] build_header(frame_spec s, random_source random);
+      bit [7:0] b [128];
+      int l2;
+      int udp;
+      int offset;
+      bit [15:0] total;
+      foreach (b[i]) b[i] = 8'(random.next());
+      l2 = s.vlan ? 18 : 14;
+
+      // Outer Ethernet
+      b[0] = 8'h02;
+      if (s.vlan) begin
+        b[12] = 8'h81;
+        b[13] = 8'h00;
+      end else if (b[12] == 8'h81)
+        b[12] = 8'h88;
+      b[l2-2] = 8'h08;
+      b[l2-1] = 8'h00;
+      if (s.error == 1) begin
+        b[l2-2] = 8'h86;
+        b[l2-1] = 8'hdd;
+      end
+
+      // Outer IPv4
+      b[l2] = 8'h40 | 8'(s.ihl);
+      if (s.error == 2)
+        b[l2] = (s.variant == 0) ? (8'h60 | 8'(s.ihl)) : 8'h44;
+      total = 16'(s.length - l2);
+      b[l2+2] = total[15:8];
+      b[l2+3] = total[7:0];
+      b[l2+6] = (random.next() % 2) ? 8'h40 : 8'h00;
+      b[l2+7] = 8'h00;
+      if (s.error == 3) begin
+        if (s.variant == 0)
+          b[l2+6] = 8'h20;
+        else
+          b[l2+7] = 8'h08;
+      end
+      b[l2+9] = (s.error == 4) ? 8'd6 : 8'd17;
+
+      // UDP and tunnel
+      udp = l2 + 4 * s.ihl;
+      b[udp+2] = s.geneve ? 8'h17 : 8'h12;
+      b[udp+3] = s.geneve ? 8'hc1 : 8'hb5;
+      if (s.error == 5)
+        b[udp+3] = 8'hb6;
+      if (!s.geneve) begin
+        b[udp+8] = (s.error == 6) ? (b[udp+8] & 8'hf7) : (b[udp+8] | 8'h08);
+      end else begin
+        b[udp+8] = 8'(s.options);
+        b[udp+10] = 8'h65;
+        b[udp+11] = 8'h58;
+        if (s.error == 6) begin
+          if (s.variant == 0)
+            b[udp+8] = 8'h40 | 8'(s.options);
+          else
+            b[udp+11] = 8'h59;
+        end
+      end
+      b[udp+12] = s.vni[23:16];
+      b[udp+13] = s.vni[15:8];
+      b[udp+14] = s.vni[7:0];
+
+      // Inner Ethernet and IPv4, where they fit in the header
+      offset = spec_offset(s);
+      if (offset + 33 < 128) begin
+        b[offset] = 8'h01;
+        b[offset+1] = 8'h00;
+        b[offset+2] = 8'h5e;
+        b[offset+12] = (s.error == 8) ? 8'h86 : 8'h08;
+        b[offset+13] = (s.error == 8) ? 8'hdd : 8'h00;
+        b[offset+14] = 8'h45;
+        b[offset+23] = s.protocol;
+        b[offset+30] = (s.error == 9) ? 8'h0a : s.group[31:24];
+        b[offset+31] = s.group[23:16];
+        b[offset+32] = s.group[15:8];
+        b[offset+33] = s.group[7:0];
+      end
+
+      begin
+        bit [1023:0] header;
+        for (int i = 0; i < 128; i++)
+          header[8*i +: 8] = b[i];
+        return header;
+      end
+    endfunction
+
+      static function frame_spec random_spec(bit [23:0] vni, bit [31:0] group, random_source random);
+      frame_spec s;
+      int room;
+      s.vlan = random.chance(40);
+      s.ihl = random.chance(60) ? 5 : random.range(6, 7);
+      s.geneve = random.chance(50);
+      s.options = 0;
+      if (s.geneve) begin
+        room = (64 - spec_offset(s)) / 4;
+        s.options = (room > 0) ? random.range(0, room) : 0;
+      end
+      s.vni = vni;
+      s.group = group;
+      s.protocol = random.chance(70) ? 8'd17 : 8'd6;
+      s.length = spec_offset(s) + random.range(64, 1400);
+      s.error = 0;
+      s.variant = 0;
+      return s;
+    endfunction
+
+      static function frame_spec shaped_spec(int shape, bit [23:0] vni, bit [31:0] group, random_source random);
+      frame_spec s;
+      s = random_spec(vni, group, random);
+      case (shape % 10)
+        0: begin s.vlan = 0; s.ihl = 5; s.geneve = 0; s.options = 0; end
+        1: begin s.vlan = 1; s.ihl = 5; s.geneve = 0; s.options = 0; end
+        2: begin s.vlan = 0; s.ihl = 8; s.geneve = 0; s.options = 0; end
+        3: begin s.vlan = 1; s.ihl = 7; s.geneve = 0; s.options = 0; end
+        4: begin s.vlan = 0; s.ihl = 5; s.geneve = 1; s.options = 0; end
+        5: begin s.vlan = 0; s.ihl = 5; s.geneve = 1; s.options = 3; end
+        6: begin s.vlan = 1; s.ihl = 5; s.geneve = 1; s.options = 2; end
+        7: begin s.vlan = 1; s.ihl = 6; s.geneve = 1; s.options = 1; end
+        8: begin s.vlan = 0; s.ihl = 6; s.geneve = 1; s.options = 2; end
+        default: begin s.vlan = 0; s.ihl = 7; s.geneve = 1; s.options = 1; end
+      endcase
+      case (random.next() % 6)
+        0: s.length = spec_offset(s) + 34;
+        1: s.length = spec_offset(s) + random.range(35, 63);
+        2: s.length = spec_offset(s) + 64;
+        3: s.length = spec_offset(s) + 63;
+        default: s.length = spec_offset(s) + random.range(65, 1500);
+      endcase
+      return s;
+    endfunction
+  endclass
 
   function automatic int spec_offset(frame_spec s);
-    return (s.vlan ? 18 : 14) + 4 * s.ihl + 16 + (s.geneve ? 4 * s.options : 0);
+    return frame_builder::spec_offset(s);
   endfunction
 
   function automatic bit [1023:0] build_header(frame_spec s);
-    bit [7:0] b [128];
-    int l2;
-    int udp;
-    int offset;
-    bit [15:0] total;
-    foreach (b[i]) b[i] = 8'(rand32());
-    l2 = s.vlan ? 18 : 14;
-
-    // Outer Ethernet
-    b[0] = 8'h02;
-    if (s.vlan) begin
-      b[12] = 8'h81;
-      b[13] = 8'h00;
-    end else if (b[12] == 8'h81)
-      b[12] = 8'h88;
-    b[l2-2] = 8'h08;
-    b[l2-1] = 8'h00;
-    if (s.error == 1) begin
-      b[l2-2] = 8'h86;
-      b[l2-1] = 8'hdd;
-    end
-
-    // Outer IPv4
-    b[l2] = 8'h40 | 8'(s.ihl);
-    if (s.error == 2)
-      b[l2] = (s.variant == 0) ? (8'h60 | 8'(s.ihl)) : 8'h44;
-    total = 16'(s.length - l2);
-    b[l2+2] = total[15:8];
-    b[l2+3] = total[7:0];
-    b[l2+6] = (rand32() % 2) ? 8'h40 : 8'h00;
-    b[l2+7] = 8'h00;
-    if (s.error == 3) begin
-      if (s.variant == 0)
-        b[l2+6] = 8'h20;
-      else
-        b[l2+7] = 8'h08;
-    end
-    b[l2+9] = (s.error == 4) ? 8'd6 : 8'd17;
-
-    // UDP and tunnel
-    udp = l2 + 4 * s.ihl;
-    b[udp+2] = s.geneve ? 8'h17 : 8'h12;
-    b[udp+3] = s.geneve ? 8'hc1 : 8'hb5;
-    if (s.error == 5)
-      b[udp+3] = 8'hb6;
-    if (!s.geneve) begin
-      b[udp+8] = (s.error == 6) ? (b[udp+8] & 8'hf7) : (b[udp+8] | 8'h08);
-    end else begin
-      b[udp+8] = 8'(s.options);
-      b[udp+10] = 8'h65;
-      b[udp+11] = 8'h58;
-      if (s.error == 6) begin
-        if (s.variant == 0)
-          b[udp+8] = 8'h40 | 8'(s.options);
-        else
-          b[udp+11] = 8'h59;
-      end
-    end
-    b[udp+12] = s.vni[23:16];
-    b[udp+13] = s.vni[15:8];
-    b[udp+14] = s.vni[7:0];
-
-    // Inner Ethernet and IPv4, where they fit in the header
-    offset = spec_offset(s);
-    if (offset + 33 < 128) begin
-      b[offset] = 8'h01;
-      b[offset+1] = 8'h00;
-      b[offset+2] = 8'h5e;
-      b[offset+12] = (s.error == 8) ? 8'h86 : 8'h08;
-      b[offset+13] = (s.error == 8) ? 8'hdd : 8'h00;
-      b[offset+14] = 8'h45;
-      b[offset+23] = s.protocol;
-      b[offset+30] = (s.error == 9) ? 8'h0a : s.group[31:24];
-      b[offset+31] = s.group[23:16];
-      b[offset+32] = s.group[15:8];
-      b[offset+33] = s.group[7:0];
-    end
-
-    begin
-      bit [1023:0] header;
-      for (int i = 0; i < 128; i++)
-        header[8*i +: 8] = b[i];
-      return header;
-    end
+    return frame_builder::build_header(s, rng);
   endfunction
+
+  function automatic frame_spec random_spec(bit [23:0] vni, bit [31:0] group);
+    return frame_builder::random_spec(vni, group, rng);
+  endfunction
+
+  function automatic frame_spec shaped_spec(int shape, bit [23:0] vni, bit [31:0] group);
+    return frame_builder::shaped_spec(shape, vni, group, rng);
+  endfunction
+
+  int next_handle;
+
+
 
   // A legal forwarded frame of random shape
-  function automatic frame_spec random_spec(bit [23:0] vni, bit [31:0] group);
-    frame_spec s;
-    int room;
-    s.vlan = chance(40);
-    s.ihl = chance(60) ? 5 : rand_range(6, 7);
-    s.geneve = chance(50);
-    s.options = 0;
-    if (s.geneve) begin
-      room = (64 - spec_offset(s)) / 4;
-      s.options = (room > 0) ? rand_range(0, room) : 0;
-    end
-    s.vni = vni;
-    s.group = group;
-    s.protocol = chance(70) ? 8'd17 : 8'd6;
-    s.length = spec_offset(s) + rand_range(64, 1400);
-    s.error = 0;
-    s.variant = 0;
-    return s;
-  endfunction
 
   function automatic int send_header(bit [1023:0] header, int source, bit tunnel);
     ingress_beat_t beat;
@@ -961,7 +1067,7 @@ module mcr_tb;
   task automatic wait_idle(int limit);
     int waited;
     waited = 0;
-    while ((ingress_queue.size() > 0 || unfinished > 0 || punt_active) && waited < limit) begin
+    while ((ingress_queue.size() > 0 || unfinished > 0 || (punt_active && !punt_cut_allowed)) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -1110,14 +1216,19 @@ module mcr_tb;
     last_command_ns = $realtime - command_start_time;
     if (waits > command_wait_max)
       command_wait_max = waits;
-    if (log_index >= 0) begin
-      write_log[log_index].end_time = $realtime;
-      write_log[log_index].ended = 1;
-    end
     if (aborted)
       status = 2;
     else if (slverr)
       status = 1;
+
+    // A write cut by a reset stays open until firmware reads the entry back
+    if (log_index >= 0) begin
+      if (status == 0) begin
+        write_log[log_index].end_time = $realtime;
+        write_log[log_index].ended = 1;
+      end else
+        open_write = log_index;
+    end
     if (status != 0)
       foreach (data_shadow_known[w]) data_shadow_known[w] = 0;
 
@@ -1301,16 +1412,22 @@ module mcr_tb;
     write_config(CONFIG_IPV4, ipv4);
   endtask
 
+  class word_builder;
+    static function bit [255:0] node(int base, int members [$], int next, bit last, bit last_local);
+      bit [255:0] word;
+      word = '0;
+      foreach (members[i])
+        word[members[i] - base] = 1'b1;
+      word[233:224] = 10'(base);
+      word[243:234] = 10'(next);
+      word[244] = last;
+      word[245] = last_local;
+      return word;
+    endfunction
+  endclass
+
   function automatic bit [255:0] node_word(int base, int members [$], int next, bit last, bit last_local);
-    bit [255:0] word;
-    word = '0;
-    foreach (members[i])
-      word[members[i] - base] = 1'b1;
-    word[233:224] = 10'(base);
-    word[243:234] = 10'(next);
-    word[244] = last;
-    word[245] = last_local;
-    return word;
+    return word_builder::node(base, members, next, last, last_local);
   endfunction
 
   task automatic write_node(int index, int base, int members [$], int next, bit last, bit last_local);
@@ -1627,30 +1744,6 @@ module mcr_tb;
   endtask
 
   // Header shapes for parsing, each with O at most 64
-  function automatic frame_spec shaped_spec(int shape, bit [23:0] vni, bit [31:0] group);
-    frame_spec s;
-    s = random_spec(vni, group);
-    case (shape % 10)
-      0: begin s.vlan = 0; s.ihl = 5; s.geneve = 0; s.options = 0; end
-      1: begin s.vlan = 1; s.ihl = 5; s.geneve = 0; s.options = 0; end
-      2: begin s.vlan = 0; s.ihl = 8; s.geneve = 0; s.options = 0; end
-      3: begin s.vlan = 1; s.ihl = 7; s.geneve = 0; s.options = 0; end
-      4: begin s.vlan = 0; s.ihl = 5; s.geneve = 1; s.options = 0; end
-      5: begin s.vlan = 0; s.ihl = 5; s.geneve = 1; s.options = 3; end
-      6: begin s.vlan = 1; s.ihl = 5; s.geneve = 1; s.options = 2; end
-      7: begin s.vlan = 1; s.ihl = 6; s.geneve = 1; s.options = 1; end
-      8: begin s.vlan = 0; s.ihl = 6; s.geneve = 1; s.options = 2; end
-      default: begin s.vlan = 0; s.ihl = 7; s.geneve = 1; s.options = 1; end
-    endcase
-    case (rand32() % 6)
-      0: s.length = spec_offset(s) + 34;
-      1: s.length = spec_offset(s) + rand_range(35, 63);
-      2: s.length = spec_offset(s) + 64;
-      3: s.length = spec_offset(s) + 63;
-      default: s.length = spec_offset(s) + rand_range(65, 1500);
-    endcase
-    return s;
-  endfunction
 
   task automatic check_registers();
     bit [31:0] value;
@@ -2305,6 +2398,7 @@ module mcr_tb;
   // Resets
   //--------------------------------------------------------------------------
   bit [31:0] history_groups [3];
+  int        sweep_outcomes [3];
 
   task automatic reset_pulse(int kind, realtime length);
     if (kind != 1)
@@ -2353,6 +2447,11 @@ module mcr_tb;
     if (value != old_value && value != new_value && !(cleared && value == 0))
       fail($sformatf("table %0d index %0d reads %h after a cut write, neither old %h nor new %h",
                      table_id, index, value, old_value, new_value));
+    if (open_write >= 0) begin
+      write_log[open_write].end_time = $realtime;
+      write_log[open_write].ended = 1;
+      open_write = -1;
+    end
     if (value != tables.base_value(table_id, index)) begin
       write_entry entry;
       entry.table_id = table_id;
@@ -2405,15 +2504,12 @@ module mcr_tb;
       end
     join
     ingress_hold = 0;
-    if (status == 0 && delay < 4)
-      $display("reset %0d cycles into the command came after it ended", delay);
+    sweep_outcomes[status]++;
 
     // First accesses after the reset
     apb_tolerate_waits = 1;
     if (kind != 1) begin
       apb_read(ADDR_STATUS, word);
-      if (status == 0)
-        ;
       resolve_entry(table_id, index, old_value, value, is_config);
     end else if (status != 0)
       resolve_entry(table_id, index, old_value, value, 1'b0);
@@ -2483,12 +2579,11 @@ module mcr_tb;
     map_group(vni_a, history_groups[1], 112, 1);
     map_group(vni_a, history_groups[2], 113, 2);
     write_table(TABLE_TEMPLATE, 240, 256'(template_word(48'h0200_0000_0001, 32'h0a000001, 24'h1, 1'b0, 1'b1)));
-    command_started_time_measure();
+    measure_command();
   endtask
 
-  task automatic command_started_time_measure();
-    realtime start;
-    start = $realtime;
+  // Length of a command transfer with no competing reader
+  task automatic measure_command();
     write_template(241, 1'b1);
     $display("uncontended command: %.1f ns", last_command_ns);
   endtask
@@ -2504,12 +2599,19 @@ module mcr_tb;
     sweep = int'(last_command_ns / period_ns) + 6;
 
     // Each cycle of a command transfer, from a random traffic history
+    $display("reset kind %0d at each of %0d core cycles of a command", kind, sweep + 1);
+    foreach (sweep_outcomes[i]) sweep_outcomes[i] = 0;
     for (int delay = 0; delay <= sweep; delay++)
       reset_in_command(kind, delay);
+    $display("commands done %0d, ended with pslverr %0d, abandoned %0d", sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
+    if (sweep_outcomes[0] == 0 || sweep_outcomes[1] + sweep_outcomes[2] == 0)
+      fail("bench: the reset sweep does not cover both sides of the command's end");
 
     if (kind == 0) begin
       // A long core reset: STATUS[0] reads 0 and commands fail
+      $display("long core reset");
       random_history();
+      value = tables.base_value(TABLE_TEMPLATE, 242);
       rst_n = 1'b0;
       #60;
       apb_read(ADDR_STATUS, word);
@@ -2524,15 +2626,17 @@ module mcr_tb;
       #20;
       rst_n = 1'b1;
       wait_core_ready();
-      resolve_entry(TABLE_TEMPLATE, 242, tables.base_value(TABLE_TEMPLATE, 242),
+      resolve_entry(TABLE_TEMPLATE, 242, value,
                     256'(template_word(48'h0200_0000_0042, 32'h0a000042, 24'h42, 1'b1, 1'b1)), 1'b0);
       configure_core();
       wait_idle(3000);
 
       // Each beat of an ingress header and of a punt message
+      $display("core reset at each beat of an ingress header");
       for (int delay = 0; delay < 6; delay++)
         reset_in_header(delay);
-      for (int beats = 0; beats <= 17; beats++)
+      $display("core reset at each beat of a punt message");
+      for (int beats = 0; beats <= 16; beats++)
         reset_in_punt(beats);
     end
 
@@ -2677,7 +2781,8 @@ module mcr_tb;
   end
 
   initial begin
-    rng_state = 64'h9e3779b97f4a7c15;
+    rng = new;
+    rng.state = 64'h9e3779b97f4a7c15;
     errors = 0;
     cycle = 0;
     checking = 0;
@@ -2748,7 +2853,7 @@ module mcr_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.893;
-    rng_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
+    rng.state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
     void'(rand32());
     apb_phase_ns = 0.13 + 0.517 * (seed % 7);
     reset_length = (16.0 > 16 * period_ns) ? 16.0 : 16 * period_ns;

@@ -77,6 +77,7 @@ if {$layout} {
   if {[catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
   }
+  write_db $::env(LEGAL_ODB)
 
   # Supplies
   global_connect

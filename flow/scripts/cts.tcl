@@ -73,12 +73,11 @@ reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SRAM clock pins onto the register tree
-# Each macro takes the leaf net, among those of its own flops, whose
-# buffer is nearest its clock pin. Where that buffer is farther than
-# macro_leaf_reach_um, the macro gets a leaf buffer of its own, of the
-# leaves' cell, on the nearest of their parent nets, placed at its pin.
-set macro_leaf_reach_um 60.0
-
+# Each macro gets a leaf buffer of its own, of the leaves' cell, on the
+# parent net nearest its clock pin among those that feed its flops'
+# leaves. Joined straight to a leaf, macros far from their flops loaded it
+# to 400 ps of slew. The buffer stands beside the parent's driver, so the
+# long wire to the macro is its own, and repair_clock_nets then splits it.
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -113,33 +112,25 @@ set macro_index 0
 dict for {name entry} $macro_clocks {
   lassign $entry iterm flops
   lassign [iterm_centre $iterm] macro_x macro_y
-  set leaves {}
-  foreach flop $flops {
-    lappend leaves [$flop getNet]
-  }
-  lassign [nearest_driver [lsort -unique $leaves] $macro_x $macro_y] leaf distance
-  if {$leaf eq ""} {
-    error "no leaf net found for $name"
-  }
-  set distance_um [expr {$distance / double($dbu)}]
-  if {$distance_um <= $macro_leaf_reach_um} {
-    $iterm connect [$leaf getNet]
-    puts [format "%s clock on %s, %.1f um from its buffer" $name [[$leaf getNet] getName] $distance_um]
-    continue
-  }
   set parents {}
-  foreach net [lsort -unique $leaves] {
-    set driver [$net getFirstOutput]
+  set leaf ""
+  foreach flop $flops {
+    set driver [[$flop getNet] getFirstOutput]
     if {$driver ne "NULL"} {
-      lappend parents [input_net [$driver getInst]]
+      set leaf [$driver getInst]
+      lappend parents [input_net $leaf]
     }
   }
-  lassign [nearest_driver [lsort -unique $parents] $macro_x $macro_y] parent parent_distance
-  set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] clkbuf_macro_$macro_index]
+  if {$leaf eq ""} {
+    error "no leaf buffer found for $name"
+  }
+  lassign [nearest_driver [lsort -unique $parents] $macro_x $macro_y] parent distance
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$macro_index]
   set net [odb::dbNet_create $block clknet_macro_$macro_index]
   $net setSigType CLOCK
   incr macro_index
-  $buffer setLocation $macro_x $macro_y
+  lassign [iterm_centre $parent] parent_x parent_y
+  $buffer setLocation $parent_x $parent_y
   $buffer setPlacementStatus PLACED
   foreach buffer_iterm [$buffer getITerms] {
     if {[$buffer_iterm isInputSignal]} {
@@ -149,12 +140,18 @@ dict for {name entry} $macro_clocks {
     }
   }
   $iterm connect $net
-  puts [format "%s clock on its own %s under %s, %.1f um from the parent, nearest leaf %.1f um" $name \
-    [[[$leaf getInst] getMaster] getName] [[$parent getNet] getName] [expr {$parent_distance / double($dbu)}] $distance_um]
+  puts [format "%s clock on its own %s under %s, %.1f um away" $name \
+    [[$leaf getMaster] getName] [[$parent getNet] getName] [expr {$distance / double($dbu)}]]
 }
 global_connect
 
 # Legal placement of the tree buffers
+detailed_placement
+estimate_parasitics -placement
+set_dont_use *_ASAP7_75t_SL
+repair_clock_nets
+reset_dont_use
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
 write_stage [file join $build 4_1_tree.odb]

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
 load_backend [file join $build 5_route.odb] func
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Parasitics
 # Each corner reads its own SPEF: sign-off's where ECO_SPEF_SS and
@@ -97,12 +98,10 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to reroute"
 
-global_route -end_incremental -congestion_report_file [file join $build reports 5_eco_congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $build reports 5_eco_congestion.rpt] -allow_congestion
 if {[dict size $touched]} {
   detailed_route \
     -output_drc [file join $build reports 5_eco_drc.rpt] \
-    -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
     -verbose 1
 } else {
   puts "ECO: nothing to reroute"

@@ -7,8 +7,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Timing-driven placement weighs nets by a virtual repair whose buffers
 # are dropped again, so the scan_en tree below starts from the bare net.
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+# Each reweighting costs about ten minutes (the repair rebuffers every
+# driver), so it is done once. Routability mode is left off: it never
+# reached its target here and only reverted to its best try.
+set timing_args {}
+if {$::env(GPL_TIMING_DRIVEN)} {
+  set timing_args [list -timing_driven -timing_driven_net_reweight_overflow $place_timing_overflow \
+    -keep_resize_below_overflow 0]
+}
+
+# With the stock step bound (1.05) the density penalty outgrew the
+# wirelength near an overflow of 0.16 and placement diverged, with or
+# without timing weights.
+global_placement {*}$timing_args -density $place_density -max_phi_coef $place_max_phi \
+  -pad_left 1 -pad_right 1
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]

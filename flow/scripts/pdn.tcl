@@ -2,9 +2,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_technology
-read_corners
 read_db [file join $build 2_2_scan.odb]
-set_parasitics
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

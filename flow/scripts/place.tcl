@@ -11,12 +11,19 @@ estimate_parasitics -placement
 # build scan_en and the other wide nets as shallow trees.
 buffer_ports -inputs -outputs
 set_max_fanout 20 [current_design]
-repair_design -max_utilization 75
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
 detailed_placement
 estimate_parasitics -placement
 
 # Setup repair, which is bound by the slow corner
 repair_timing -setup -setup_margin 5 -max_utilization 75
+detailed_placement
+estimate_parasitics -placement
+
+# Resizing and legalization leave a few slew misses behind (SI inputs at
+# the end of long chain hops among them), so electrical repair runs once
+# more on the legal placement.
+repair_design -max_utilization 75
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,20 +9,24 @@ report_to place_summary.txt {report_design_area}
 tee -file [file join $build reports place_summary.txt] -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # Worst endpoints by unit, the top-level name of start and end
-set worst [file join $build reports place_worst_endpoints.txt]
-tee -file $worst -quiet {report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end}
 proc unit_of {name} {
-  set name [string map {\\ {}} $name]
-  set first [lindex [split $name ./] 0]
+  set first [lindex [split [string map {\\ {}} $name] ./] 0]
   return [expr {[string match u_* $first] ? $first : "top"}]
 }
-set handle [open $worst a]
-puts $handle "\nstart unit -> end unit, slack (ps), endpoint"
-set path_ends [find_timing_paths -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-foreach path_end [lrange $path_ends 0 9] {
-  set start [get_full_name [lindex [[$path_end path] pins] end]]
-  set end [get_full_name [$path_end pin]]
-  puts $handle [format "%-22s -> %-22s %8.1f  %s <- %s" [unit_of $start] [unit_of $end] [expr {[$path_end slack] * 1e12}] $end $start]
+tee -variable paths -quiet {report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format full}
+set rows {}
+foreach line [split $paths \n] {
+  if {[regexp {^Startpoint: (\S+)} $line -> start]} continue
+  if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
+  if {[regexp {^\s+(-?[0-9.]+)\s+slack} $line -> slack]} {
+    lappend rows [list $slack $start $end]
+  }
+}
+set handle [open [file join $build reports place_worst_endpoints.txt] w]
+puts $handle [format "%-20s %-20s %9s  %s" "start unit" "end unit" "slack ps" "start -> end"]
+foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+  lassign $row slack start end
+  puts $handle [format "%-20s %-20s %9.1f  %s -> %s" [unit_of $start] [unit_of $end] $slack $start $end]
 }
 close $handle
 

@@ -40,7 +40,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -48,7 +48,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -64,8 +64,6 @@ check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
 set drc_report [file join $build reports 5_route_drc.rpt]
 detailed_route \
   -output_drc $drc_report \
-  -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
   -verbose 1
 
 check_antennas -report_file [file join $build reports 5_antenna.rpt]

@@ -58,9 +58,12 @@ close $handle
 abc -script $abc_script {*}$abc_libs {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 # Clean-up and ties
+# Every constant bit gets its own tie cell. A single shared one drove
+# output buffers along the whole south edge at over 1 ns of slew, and
+# repair leaves tie nets alone.
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIE_HI_CELL) -locell {*}$::env(TIE_LO_CELL)
+hilomap -hicell {*}$::env(TIE_HI_CELL) -locell {*}$::env(TIE_LO_CELL)
 insbuf -buf $::env(BUFFER_CELL) A Y
 
 # Reports
