@@ -472,14 +472,17 @@ module mcr_table_access
 
   assign data_load = ~rst & (start | config_read | (port_done & ~write_q));
 
-  // The sources are exclusive, since every select but the command start
-  // is a register set only while its own access runs. They are ORed
-  // without priority, which keeps the late port data close to the register.
   always_comb begin
-    data_next          = (cmd_wdata & {256{start}}) | (node_fw_rdata & {256{node_req_q}});
-    data_next[127:0]   = data_next[127:0] | (tpl_fw_rdata & {128{tpl_req_q}});
-    data_next[63:0]    = data_next[63:0] | (grp_fw_rdata & {64{grp_req_q}}) | (vp_fw_rdata & {64{vp_req_q}});
-    data_next[31:0]    = data_next[31:0] | config_value;
+    data_next = '0;
+    if (start) begin
+      data_next = cmd_wdata;
+    end else if (config_read) begin
+      data_next[31:0] = config_value;
+    end else begin
+      data_next          = node_fw_rdata & {256{node_req_q}};
+      data_next[127:0]   = data_next[127:0] | (tpl_fw_rdata & {128{tpl_req_q}});
+      data_next[63:0]    = data_next[63:0] | (grp_fw_rdata & {64{grp_req_q}}) | (vp_fw_rdata & {64{vp_req_q}});
+    end
   end
 
   mcr_clock_gate u_data_gate (
