@@ -15,9 +15,9 @@ STAGE_TIMEOUT ?= 90m
 
 # Timing-driven global placement (1 or 0). The CI checks on the global
 # placement (constraints, macros, legality, supplies, floorplan and scan)
-# don't depend on net weights, so ci-flow places without them and saves
-# about ten minutes. The stamp holds the value, so a later 'make place'
-# places again with weights.
+# don't depend on net weights, so ci-flow places without them, which
+# saves about eight minutes. The stamp holds the value, so a later
+# 'make place' places again with weights.
 GPL_TIMING_DRIVEN ?= 1
 ci-flow: GPL_TIMING_DRIVEN = 0
 
@@ -165,5 +165,71 @@ four-state:
 ci:
 	bash scripts/ci.sh
 
+# ---------------------------------------------------------------------------
+# Own checks: scan shift, Vt share, floorplan figures
+# They read CHECK_ODB (placed or final) as it stands and rebuild nothing.
+# Each negative target runs its check on a bad input and fails if the
+# check passes or stops for another reason.
+
+CHECK_ODB    ?= $(BUILD_DIR)/3_place.odb
+OWNCHECK_DIR ?= build/owncheck
+SCAN_SHIFT   := python3 scripts/scan_shift.py --odb $(CHECK_ODB) --chains $(BUILD_DIR)/scan_chains.txt \
+                  --lib-dir $(TECH_DIR)/lib --threads $(NUM_THREADS)
+
+.PHONY: own-checks own-checks-negative scan-shift scan-shift-negative vt-share vt-share-negative \
+        floorplan-figures floorplan-figures-negative
+
+own-checks: scan-shift vt-share floorplan-figures
+
+own-checks-negative: scan-shift-negative vt-share-negative floorplan-figures-negative
+
+scan-shift: $(SS_STDCELL_LIBS)
+	$(SCAN_SHIFT) --out $(OWNCHECK_DIR)/scan_shift
+
+# Two neighbouring flops of chain 7 exchange their SI nets in a copy of the netlist
+scan-shift-negative: $(SS_STDCELL_LIBS)
+	mkdir -p $(OWNCHECK_DIR)
+	if $(SCAN_SHIFT) --out $(OWNCHECK_DIR)/scan_shift_swapped --swap-chain 7 > $(OWNCHECK_DIR)/scan_shift_negative.log; then \
+	  cat $(OWNCHECK_DIR)/scan_shift_negative.log; echo "FAIL scan-shift-negative: a swapped chain passed"; exit 1; fi
+	cat $(OWNCHECK_DIR)/scan_shift_negative.log
+	grep -q '^FAIL scan_shift: [0-9]* of [0-9]* chains' $(OWNCHECK_DIR)/scan_shift_negative.log || \
+	  { echo "FAIL scan-shift-negative: the check stopped before judging the chains"; exit 1; }
+	@echo "PASS scan-shift-negative: the swapped chain fails the shift simulation"
+
+vt-share:
+	mkdir -p $(OWNCHECK_DIR)
+	VT_ODB=$(CHECK_ODB) $(OPENROAD) -log $(OWNCHECK_DIR)/vt_share.log scripts/vt_share.tcl
+
+# A limit of 0% must fail on any design with an SLVT cell
+vt-share-negative:
+	mkdir -p $(OWNCHECK_DIR)
+	if VT_ODB=$(CHECK_ODB) VT_SLVT_LIMIT=0 $(OPENROAD) -log $(OWNCHECK_DIR)/vt_share_negative.log scripts/vt_share.tcl; then \
+	  echo "FAIL vt-share-negative: a limit of 0% passed"; exit 1; fi
+	grep -q '^FAIL vt_share: SLVT' $(OWNCHECK_DIR)/vt_share_negative.log || \
+	  { echo "FAIL vt-share-negative: the check stopped before counting"; exit 1; }
+	@echo "PASS vt-share-negative: a limit of 0% fails"
+
+floorplan-figures:
+	mkdir -p $(OWNCHECK_DIR)
+	FIGURES_START_ODB=$(BUILD_DIR)/2_1_floorplan.odb FIGURES_END_ODB=$(CHECK_ODB) \
+	  $(OPENROAD) -log $(OWNCHECK_DIR)/floorplan_figures.log scripts/floorplan_figures.tcl
+
+# A start target of 56%, a macro range of 16 to 23 and a withdrawn
+# fakeram_256x128 must each fail on the current design
+floorplan-figures-negative:
+	mkdir -p $(OWNCHECK_DIR)
+	for bad in FIGURES_START_UTILIZATION=0.56:start_utilization FIGURES_MACRO_MIN=16:macro_count \
+	           FIGURES_WITHDRAWN_MACROS=fakeram_256x128:withdrawn_macros; do \
+	  log=$(OWNCHECK_DIR)/floorplan_figures_negative_$${bad##*:}.log; \
+	  if env $${bad%%:*} FIGURES_START_ODB=$(BUILD_DIR)/2_1_floorplan.odb FIGURES_END_ODB=$(CHECK_ODB) \
+	    $(OPENROAD) -log $$log scripts/floorplan_figures.tcl > /dev/null; then \
+	    echo "FAIL floorplan-figures-negative: $${bad%%:*} passed"; exit 1; fi; \
+	  grep "^FAIL $${bad##*:}" $$log || { echo "FAIL floorplan-figures-negative: $${bad%%:*} stopped the check"; exit 1; }; \
+	done
+	@echo "PASS floorplan-figures-negative: each bad value fails its item"
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Back end: clock tree, routing, ECO, final database and hand-off views
+include flow/backend.mk

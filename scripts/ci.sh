@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants, flow through global placement with its floorplan checks, early sign-off, four-state
+# Landing checks: bench, mutants and coverage, flow through global placement with its floorplan checks, early sign-off, four-state
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,24 +44,30 @@ signoff_step() {
   [ "$status" -eq 0 ] && [ -n "$verdict" ] && ! echo "$verdict" | grep -qE 'FAIL|ERROR'
 }
 
-mkdir -p build/ci
+logs="$BUILD/ci"
+mkdir -p "$logs"
 
 # The bench and mutants need no layout, so they run beside the flow, on
 # cores that the flow leaves free
 echo "=== function: started beside the flow"
-function_start=$SECONDS
-signoff_step build/ci/function.log signoff/mcr.toml -j "${CI_FUNCTION_CORES:-8}" \
-  --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/function > build/ci/function.out 2>&1 &
+(
+  start=$SECONDS
+  signoff_step "$logs/function.log" signoff/mcr.toml -j "${CI_FUNCTION_CORES:-8}" \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out "$logs/function"
+  status=$?
+  echo $((SECONDS - start)) > "$logs/function.seconds"
+  exit $status
+) > "$logs/function.out" 2>&1 &
 function_pid=$!
 
 step flow make ci-flow NUM_THREADS="$THREADS"
 
 wait "$function_pid"
 function_status=$?
-cat build/ci/function.out
-record function "$function_status" $((SECONDS - function_start))
+cat "$logs/function.out"
+record function "$function_status" "$(cat "$logs/function.seconds" 2>/dev/null || echo ?)"
 
-step early signoff_step build/ci/early.log signoff/mcr.toml --early "$BUILD/3_1_global_place.odb" --out build/ci/early
+step early signoff_step "$logs/early.log" signoff/mcr.toml --early "$BUILD/3_1_global_place.odb" --out "$logs/early"
 step four_state make four-state
 
 echo "failed steps:${failed_steps:- none}"

@@ -12,6 +12,7 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 HEADER = re.compile(r"^ (\S+) (\\\S+ |\S+) ?\(", re.M)
 INSTANCE = re.compile(r"^ (\S+) (\\\S+ |\S+) ?\((.*?)\);", re.M | re.S)
+SCAN_INPUT = re.compile(r"\.SI\(\s*(\\\S+ |[^\s()]+)\s*\)")
 
 
 def fail(message):
@@ -68,8 +69,8 @@ def swap_scan_inputs(netlist, chain):
         start = netlist.find(f" {SCAN_FLOP} {verilog_name(name)}")
         if start < 0:
             fail(f"flop {name} of chain {chain['index']} is not in the netlist")
-        end = netlist.index(");", start)
-        pin = re.compile(r"\.SI\((.*?)\)(?=,|\)$)", re.S).search(netlist, start, end + 1)
+        end = netlist.index(";", start)
+        pin = SCAN_INPUT.search(netlist, start, end)
         spans.append((pin.start(1), pin.end(1), pin.group(1)))
     (first_start, first_end, first_net), (second_start, second_end, second_net) = sorted(spans)
     print(f"negative run: SI nets of {names[0]} and {names[1]} exchanged in chain {chain['index']}")
@@ -107,16 +108,15 @@ def main():
         netlist = text.read()
 
     # Every listed flop is a scan flop of the netlist
-    masters = {}
+    masters = set()
     connected = set()
+    flop_names = set()
     for master, name, pins in INSTANCE.findall(netlist):
-        masters.setdefault(master, 0)
-        masters[master] += 1
+        masters.add(master)
         if pins.strip():
             connected.add(master)
         if master == SCAN_FLOP:
-            masters.setdefault("flop names", set()).add(name.strip().lstrip("\\"))
-    flop_names = masters.pop("flop names", set())
+            flop_names.add(name.strip().lstrip("\\"))
     listed = [name for chain in chains for name in chain["flops"]]
     unknown = [name for name in listed if name not in flop_names]
     if unknown:
@@ -176,10 +176,12 @@ def main():
     build = os.path.join(args.out, "obj_dir")
     run(["verilator", "--binary", "--top-module", "scan_shift_tb", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "0", "--x-initial", "unique",
-         "-j", str(args.threads), "--Mdir", build, "-o", "scan_shift_sim",
+         "-j", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+         "--Mdir", build, "-o", "scan_shift_sim",
          os.path.join(SCRIPTS, "scan_shift_tb.sv"), os.path.join(SCRIPTS, "scan_shift_cells.v"),
          cells_path, macros_path, stubs_path, netlist_path],
         os.path.join(args.out, "verilator.log"), 3600)
+    # Flops and latches start from random values, so no chain passes on its start state
     plusargs = [f"+length{chain['index']}={chain['length']}" for chain in chains]
     sim_log = os.path.join(args.out, "simulation.log")
     with open(sim_log, "w") as out:
@@ -202,4 +204,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        fail(f"stopped on {type(error).__name__}: {error}")

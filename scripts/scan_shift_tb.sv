@@ -72,6 +72,7 @@ module scan_shift_tb;
   initial begin
     int longest = 0;
     int value;
+    bit expected;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), value) || value < 1 || value > MAX_LENGTH) begin
         $display("FAIL scan_shift: no usable length for chain %0d", chain);
@@ -93,7 +94,7 @@ module scan_shift_tb;
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (n >= length[chain]) begin
-          bit expected = sent[chain][n - length[chain]] ^ bit'(length[chain] % 2);
+          expected = sent[chain][n - length[chain]] ^ bit'(length[chain] % 2);
           compared[chain]++;
           if (scan_out[chain] !== expected) begin
             wrong[chain]++;

@@ -7,9 +7,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Timing-driven placement weighs nets by a virtual repair whose buffers
 # are dropped again, so the scan_en tree below starts from the bare net.
-# Each reweighting costs about ten minutes (the repair rebuffers every
-# driver), so it is done once. Routability mode is left off: it never
-# reached its target here and only reverted to its best try.
+# A reweighting takes longer than the rest of the placement (the repair
+# rebuffers every driver), so it is done once. Routability mode is left
+# off, because it never reached its target here and only reverted to its
+# best try.
 set timing_args {}
 if {$::env(GPL_TIMING_DRIVEN)} {
   set timing_args [list -timing_driven -timing_driven_net_reweight_overflow $place_timing_overflow \

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 # A fanout limit of the flow's own, not in the constraints, makes repair
-# build scan_en and the other wide nets as shallow trees.
+# build the wide nets as shallow trees. scan_en has its own tree already.
 buffer_ports -inputs -outputs
 set_max_fanout 20 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
@@ -20,9 +20,8 @@ repair_timing -setup -setup_margin 5 -max_utilization 75
 detailed_placement
 estimate_parasitics -placement
 
-# Resizing and legalization leave a few slew misses behind (SI inputs at
-# the end of long chain hops among them), so electrical repair runs once
-# more on the legal placement.
+# Resizing and legalization can leave slew misses behind, so electrical
+# repair runs once more on the legal placement.
 repair_design -max_utilization 75
 detailed_placement
 optimize_mirroring
