@@ -19,22 +19,22 @@ First review
      - A tunnel frame whose list ends in a remote node pruned to nothing, a group miss or a drop sends no beat that ends its handle, so the egress queue never frees the frame buffer.
      - serious
      - Final flag in ``eg_tuser``. A release beat with no bytes is sent when the last node or the whole frame gives no copy.
-     - every bench run checks one final beat per accepted handle, and 'list_errors' and 'punt' drive misses, list errors and punt-full drops
+     - every bench run checks one final beat per accepted handle, and 'lists' and 'punt' drive misses, list errors and punt-full drops
    * - R2
      - Frames of group A wait under back-pressure with root 5. Firmware moves A to node 40 and reuses node 5 for group B, and the waiting frames are copied to B's members.
      - serious
      - Walk fence with a one-bit epoch per lookup, a count of frames per epoch and a done bit. Old nodes are reused only after the fence.
-     - 'backpressure_fence'
+     - 'fence'
    * - R3
      - A core reset returns the acknowledge toggle to the request's value, so the APB side ends a write with OKAY that the core never performed. An APB reset alone starts a request that firmware never made.
      - serious
-     - Handshake flops on both sides are held in reset while either domain is in reset. The APB side sees a synchronized core-ready level and ends a command with PSLVERR when the core is or goes into reset.
+     - The request and acknowledge are levels of a four-phase handshake, so 0 is the idle state after any reset. Handshake flops on both sides are held in reset while either domain is in reset. The APB side sees a synchronized core-ready level and ends a command with PSLVERR when the core is or goes into reset.
      - 'reset_core', 'reset_apb', 'reset_both', with a reset in each cycle of the handshake and an access in the first cycle after it
    * - R4
      - The source IPv4 is written over APB while remote copies leave, and a copy samples it across the clock boundary with old and new bits mixed. An APB reset zeroes the source address under traffic.
      - serious
      - Every register that the core reads lives in the core domain and is written by a command.
-     - 'table_writes' (configuration change in mid-traffic), 'reset_apb'
+     - 'writes' (configuration change in mid-traffic), 'reset_apb'
    * - R5
      - A core reset in mid-walk finds a clock gate closed, so context 3 stays busy and slot 17 is later given to a second frame. Gated flops stay unknown after the power-up reset.
      - serious
@@ -49,7 +49,7 @@ First review
      - A local vport streams to 200 remote VTEPs, so the template port is read on every cycle. A template write never gets a cycle and ``apb_pready`` stays low for good. The node port can starve the same way.
      - serious
      - A command that has waited 16 cycles takes the next cycle of its port, and the reader holds for that cycle.
-     - 'table_writes', template and node writes under an all-remote stream with a bound on the APB wait
+     - 'writes', template and node writes under an all-remote stream with a bound on the APB wait
    * - R8
      - A tunnel frame with one local node and two remote nodes gives three copies but needs four header-store accesses (one write, three reads) in those three cycles.
      - moderate
@@ -69,7 +69,7 @@ First review
      - Node 7 names itself as next, and every member gets up to 1,024 copies.
      - moderate
      - Bases must rise by at least 224 along a list. The walk ends at the first node that breaks this, before its copies, and the error is counted.
-     - 'list_errors', looping and out-of-order lists with no duplicate copy
+     - 'lists', looping and out-of-order lists with no duplicate copy
    * - R12
      - A 106-byte VXLAN frame (inner header at byte 50) gives a local copy with 8 bytes past the frame's end and an offset beyond it.
      - moderate
@@ -119,12 +119,12 @@ The changes that refined the architecture during the design were reviewed in the
      - The fence read done when the last walk ended, while a remote copy of that walk still waited in the copy builder for its template. Firmware rewrites the template and the copy goes to the new VTEP.
      - serious
      - A frame counts from its lookup until its final beat is taken on egress. The specification states that templates and vport entries removed from every tree are reused only after the fence.
-     - 'backpressure_fence'
+     - 'fence'
    * - S3
      - A second fence written before the first is done flips the one-bit epoch back. New frames join the oldest frames' count, and the second fence reads done while the oldest frames still walk the old list.
      - serious
      - The second fence is held as a request (``fence[1]``) and flips the epoch when the first completes.
-     - 'backpressure_fence'
+     - 'fence'
    * - S4
      - A core reset cuts a punt message after beat 5. The receiver takes the first 12 beats of the next message as the rest of the old one, since the beat count in a descriptor cannot be told apart from header data.
      - moderate

@@ -56,7 +56,7 @@ Every unit is one module in one file. The wrappers are the only modules that nam
      - ``mcr_sram_256x64``, ``mcr_sram_256x128``, ``mcr_sram_64x256``, ``mcr_clock_gate``, ``mcr_sync``, ``mcr_reset_sync``
      - one macro, ICG or synchronizer each
 
-``LOCAL_VPORTS`` sizes the vport table, its counters, its read muxes and the pruning masks. It moves the cell count more than any other choice. We plan 64 and accept 32 to 96, and the value is fixed at the first synthesis as the one in range that comes nearest the planned 50,000 cells.
+``LOCAL_VPORTS`` sizes the vport table, its counters, its read muxes and the pruning masks. It moves the cell count more than any other choice. The architecture planned 64 and accepts 32 to 96, with the value fixed at the first synthesis as the one in range that comes nearest the planned 50,000 cells. The first synthesis gave 82,409 instances at 64 and 54,390 at 32, so ``LOCAL_VPORTS`` is 32. After the timing rework of the vport counters the synthesized netlist holds 50,045 instances at 32 (runs, placement 2), which is the planned size.
 
 Data flow of a frame
 --------------------
@@ -252,7 +252,7 @@ Every macro has its signal pins on one M4 edge, the west edge at R0. Read data l
 Floorplan
 ---------
 
-The block is a 4:1 strip with the packet parser on the north long edge and the egress queue on the south. Standard cells and macros fill 52% of the core at the start. With the planned 8,000 um2 of standard cells (50,000 cells at about 0.16 um2 each) and 18,561 um2 of macros, the core is (8,000 + 18,561) / 0.52 = 51,080 um2. At 4:1 that gives a width of 2 x sqrt(51,080) = 452 um and a height of 113 um. The floorplan script takes the cell area from the first synthesis, rounds the height to whole rows and the width to whole sites, and the outline is frozen at RTL freeze. The room left for standard cells is 51,080 - 18,561 = 32,519 um2, so cells fill about a quarter of it on average, more in the south band under the node memory and in the copy builder.
+The block is a 4:1 strip with the packet parser on the north long edge and the egress queue on the south. Standard cells and macros fill 52% of the core at the start. With the planned 8,000 um2 of standard cells (50,000 cells at about 0.16 um2 each) and 18,561 um2 of macros, the core is (8,000 + 18,561) / 0.52 = 51,080 um2. At 4:1 that gives a width of 2 x sqrt(51,080) = 452 um and a height of 113 um. The floorplan script does this sum with the synthesized cell area, including the taps it will add and the scan flops' larger area, and placement 2 got a core of 50,111 um2 (52.00% at the start). The floorplan script takes the cell area from the first synthesis, rounds the height to whole rows and the width to whole sites, and the outline is frozen at RTL freeze. The room left for standard cells is 51,080 - 18,561 = 32,519 um2, so cells fill about a quarter of it on average, more in the south band under the node memory and in the copy builder.
 
 The data flow sets the order of the units from west to east. Firmware and slow-path logic sit at the west end near their pins, the ingress and copy builder lie over their buses, and the lookup and walk take the east end.
 
@@ -359,9 +359,9 @@ Clocks
      - 4.0 ns
      - ``mcr_apb_regs`` and the APB side of ``mcr_table_access``
 
-The two clocks are asynchronous, and every crossing lies in ``mcr_table_access``. A command crosses as a request toggle through a two-flop synchronizer, with its table, index and data held stable while the toggle is in flight. The acknowledge and the read data come back the same way. Each domain's reset is synchronized into the other domain for the handshake flops, and the APB side sees a synchronized core-ready level. Every register that the core reads lives in the core domain, so an APB reset changes no core state.
+The two clocks are asynchronous, and every crossing lies in ``mcr_table_access``. A command crosses as a four-phase handshake: a request level goes through a two-flop synchronizer, with its table, index and data held stable while it is high, and an acknowledge level comes back the same way with the read data held behind it. Both levels return to 0 before the next command. A toggle handshake was planned first, but a reset of one side clears its toggle, and the other side then reads that change as a request or an acknowledge. With levels, 0 is the idle state after any reset. Each domain's reset is synchronized into the other domain for the handshake flops, and the APB side sees a synchronized core-ready level. Every register that the core reads lives in the core domain, so an APB reset changes no core state.
 
-Every crossing path and every asynchronous input carries a ``set_max_delay`` of one core period (0.893 ns) instead of a clock-group exception. The held data must settle before the toggle that announces it has passed two synchronizer flops, and one core period keeps these wires short and still timed.
+Every crossing path and every asynchronous input carries a ``set_max_delay`` of one core period (0.893 ns) instead of a clock-group exception. The held data must settle before the level that announces it has passed two synchronizer flops, and one core period keeps these wires short and still timed.
 
 Resets
 ------

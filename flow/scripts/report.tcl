@@ -1,5 +1,10 @@
 # Placed reports: timing at the slow corner, area and cell mix, picture
 
+# Each run writes its reports afresh, since report_to appends
+foreach name {place_timing.txt place_summary.txt} {
+  file delete -force [file join $build reports $name]
+}
+
 # Timing
 report_to place_timing.txt {report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
 report_to place_summary.txt {report_worst_slack -max -digits 1}

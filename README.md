@@ -1,0 +1,67 @@
+# Lacerta-MCR
+
+Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
+
+<img src="runs/place_2.png" alt="placed layout of mcr" width="640">
+
+The placed layout (run placement 2): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the header store's two macros and the template macro in the west half, standard cells in the south band and the west end.
+
+**Not signed off.** The design has been placed, and the clock tree, routing and a whole sign-off run are the next work.
+
+## Targets and results
+
+Figures come from the runs named, on the commit given in each run record (runs/).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS -14.4 ps, TNS -22.2 ps, ideal clocks | placement 2 |
+| hold | 8 ps uncertainty, SS and FF | -2.0 ps at SS with ideal clocks; FF after the clock tree not yet measured | placement 2 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path at placement | placement 2 |
+| node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
+| header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
+| egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
+| ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
+| size | about 50,000 cell instances | 50,045 instances after synthesis, `LOCAL_VPORTS` = 32 | placement 2 |
+| utilization at the start | 52% | 52.00%, core 446.148 x 112.320 um | placement 2 |
+| SLVT share | at most 28% of cells | 1.1% | placement 2 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | placement 2 |
+| layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
+| static IR drop | at most 3% per rail | not yet measured | |
+| line and branch coverage | 90% | 99.4% lines, 98.9% branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 21 of 30, 13 of 20 (listed in `tb/pending`) | signoff mutants |
+
+## What is closed and what is open
+
+Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database.
+
+Open:
+- The clock tree, routing, the ECO stage, GDS and the hand-off views have scripts but no complete run on this design yet.
+- No whole `signoff run` has been made, so slack after extraction, IR drop, DRC and LVS have no figure yet.
+- The mutant bars are not met yet (`tb/pending`).
+- RTL freeze is not declared, so the outline can still change.
+
+## Tools
+
+The project's sign-off is the installed `signoff` command (`signoff run signoff/mcr.toml`), and only its SIGNOFF PASS counts as signed off. The build also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Python 3.
+
+## Building and testing
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan and scan targets, and that check's failure on a rotated macro), `signoff run --early` on the placed database, and the four-state simulation.
+
+Other targets: `make synth floorplan pdn place` (stages with a saved database each, redone when an input's content changes), `make cts route final handoff` (back end), `make own-checks` (scan shift simulation, SLVT share, floorplan figures) and `make own-checks-negative` (the same on bad inputs, which must fail). `build/` holds every result and can be deleted.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level bench, reference model, macro and clock-gate simulation models, four-state bench |
+| flow/ | synthesis and OpenROAD stage scripts, constraints per mode (flow/sdc) |
+| scripts/ | CI driver and the project's own checks |
+| signoff/ | sign-off configuration and the specification's limits |
+| doc/ | specification, plan, review table, integration notes |
+| runs/ | run records and layout pictures |
