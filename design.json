@@ -47,7 +47,8 @@
       "+test=lists +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
-      "+test=reset_both +seed=11"
+      "+test=reset_both +seed=11",
+      "+test=members +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -868,6 +868,7 @@ module mcr_tb;
     int        length;
     int        error;
     int        variant;
+    int        port;
   } frame_spec;
 
   // Header construction lives in a class, so that Verilator keeps one copy of it
@@ -922,6 +923,10 @@ module mcr_tb;
       b[udp+3] = s.geneve ? 8'hc1 : 8'hb5;
       if (s.error == 5)
         b[udp+3] = 8'hb6;
+      if (s.port != 0) begin
+        b[udp+2] = 8'(s.port >> 8);
+        b[udp+3] = 8'(s.port);
+      end
       if (!s.geneve) begin
         b[udp+8] = (s.error == 6) ? (b[udp+8] & 8'hf7) : (b[udp+8] | 8'h08);
       end else begin
@@ -980,6 +985,7 @@ module mcr_tb;
       s.length = spec_offset(s) + random.range(64, 1400);
       s.error = 0;
       s.variant = 0;
+      s.port = 0;
       return s;
     endfunction
 
@@ -1551,6 +1557,8 @@ module mcr_tb;
   function automatic real watchdog_ns();
     if (test_name == "reset_core" || test_name == "reset_apb" || test_name == "reset_both")
       return 150000.0;
+    if (test_name == "members")
+      return 120000.0;
     return 60000.0;
   endfunction
 
@@ -2035,6 +2043,30 @@ module mcr_tb;
     end
     wait_idle(3000);
 
+    // UDP port at every IHL, with and without the tag: both tunnel ports, each
+    // one-bit miss of them and a random port
+    for (int ihl = 5; ihl <= 15; ihl++)
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        int ports [$];
+        ports = '{4789, 6081, int'(rand32() % 65536)};
+        for (int j = 0; j < 16; j++) begin
+          ports.push_back(4789 ^ (1 << j));
+          ports.push_back(6081 ^ (1 << j));
+        end
+        foreach (ports[p]) begin
+          s = random_spec(vni_a, group);
+          s.vlan = vlan;
+          s.ihl = ihl;
+          s.geneve = (ports[p] == 6081) || (ports[p] != 4789 && chance(50));
+          s.options = s.geneve ? rand_range(0, 2) : 0;
+          s.length = spec_offset(s) + rand_range(64, 600);
+          s.port = ports[p];
+          void'(send_frame(s, rand_range(1, 8), chance(50)));
+          wait_cycles(20);
+        end
+      end
+    wait_idle(3000);
+
     // Full queue: two messages kept, the rest released on egress
     punt_drop_allowed = 1;
     punt_stall = 1;
@@ -2394,10 +2426,210 @@ module mcr_tb;
     check_counters();
   endtask
 
+  // Member bitmaps, valid-ID windows, length limits and counter values
+  int        probe_roots [8] = '{0, 255, 256, 511, 512, 767, 768, 1023};
+  bit [31:0] probe_groups [8];
+  int        probe_count;
+  int        max_length [LOCAL_VPORTS];
+
+  // One node at the next probe root and one frame through it. The roots take
+  // turns, so a root is rewritten only long after its last frame has left.
+  task automatic probe(bit [255:0] word, int source, bit tunnel, int inner_length);
+    frame_spec s;
+    int root;
+    root = probe_count % 8;
+    probe_count++;
+    write_table(TABLE_NODE, probe_roots[root], word);
+    s = random_spec(vni_b, probe_groups[root]);
+    s.protocol = 8'd17;
+    s.length = spec_offset(s) + inner_length;
+    void'(send_frame(s, source, tunnel));
+  endtask
+
+  function automatic bit [255:0] raw_node(int base, bit [223:0] bitmap);
+    return {10'd0, 2'b01, 10'd0, 10'(base), bitmap};
+  endfunction
+
+  task automatic check_invalid_count(string what);
+    bit [255:0] value;
+    wait_idle(2000);
+    read_table(TABLE_CONFIG, COUNTER_INVALID, value);
+    if (value[31:0] != counter_model[COUNTER_INVALID])
+      fail($sformatf("invalid_members reads %0d after %s, model %0d", value[31:0], what, counter_model[COUNTER_INVALID]));
+  endtask
+
+  task automatic test_members();
+    bit [255:0] value;
+    int all_vports [$];
+
+    use_vports(0, LOCAL_VPORTS - 1);
+    all_vports = vports_in_use;
+    bring_up();
+
+    // Event counters take odd and even values
+    for (int i = 8; i < 16; i++)
+      for (int j = 0; j < 2; j++) begin
+        bit [31:0] written;
+        written = (j == 0) ? (rand32() | 32'h1) : (rand32() & ~32'h1);
+        write_table(TABLE_CONFIG, i, 256'(written));
+        read_table(TABLE_CONFIG, i, value);
+        if (value[31:0] != written)
+          fail($sformatf("counter %0d reads %08h after a write of %08h", i, value[31:0], written));
+      end
+    for (int i = 8; i < 16; i++)
+      write_table(TABLE_CONFIG, i, 256'({24'(rand32()), 8'(rand_range(200, 255))}));
+
+    // Vport counters with distinct high parts, some low parts near the wrap
+    for (int v = 0; v < LOCAL_VPORTS; v++) begin
+      bit [63:0] written;
+      written = {rand32(), rand32()};
+      if (v % 2 == 0)
+        written[7:0] = 8'(rand_range(250, 255));
+      if (v % 3 == 0)
+        written[39:32] = 8'(rand_range(240, 255));
+      write_table(TABLE_COUNTER, v, 256'(written));
+      read_table(TABLE_COUNTER, v, value);
+      if (value[63:0] != written)
+        fail($sformatf("vport %0d counters read %h after a write of %h", v, value[63:0], written));
+    end
+
+    // Vport limits over the whole 16-bit range
+    for (int v = 0; v < LOCAL_VPORTS; v++) begin
+      case (v % 4)
+        0: max_length[v] = rand_range(16'h8000, 16'hff00);
+        1: max_length[v] = rand_range(16'h4000, 16'h7fff);
+        2: max_length[v] = rand_range(64, 4000);
+        default: max_length[v] = pick('{0, 63, 255, 256, 16'h3fff, 16'h7fff, 16'h8000, 16'hffff});
+      endcase
+      write_vport(v, v != 13, max_length[v], rand_range(0, 4095));
+    end
+
+    // Every template, a few of them invalid
+    for (int t = 0; t < 256; t++)
+      write_table(TABLE_TEMPLATE, t, 256'(template_word(48'h0200_0000_0000 | 48'(rand32()), 32'h0a0b0c0d,
+                                                        24'h00beef, t[0], !chance(6))));
+
+    // Probe roots in every bank, at both ends of each
+    for (int r = 0; r < 8; r++) begin
+      probe_groups[r] = group_in_set(vni_b, 8'hc3 + 8'(r / 4), r % 4);
+      map_group(vni_b, probe_groups[r], probe_roots[r], r % 4);
+    end
+    probe_count = 0;
+
+    // The last two members meet at every node of the pick tree
+    $display("member pairs");
+    for (int level = 0; level < 8; level++)
+      for (int i = 0; (i << (level + 1)) + (1 << level) < 224; i++) begin
+        bit [223:0] bitmap;
+        int low;
+        int high;
+        low = (i << (level + 1)) + rand_range(0, (1 << level) - 1);
+        high = (i << (level + 1)) + (1 << level);
+        high = high + rand_range(0, ((high + (1 << level) <= 224) ? (1 << level) : (224 - high)) - 1);
+        bitmap = '0;
+        bitmap[low] = 1'b1;
+        bitmap[high] = 1'b1;
+        if (low > 0 && chance(40))
+          bitmap[rand_range(0, low - 1)] = 1'b1;
+        probe(raw_node(512, bitmap), rand_range(0, LOCAL_VPORTS - 1), 1'b0, rand_range(34, 200));
+      end
+    wait_idle(4000);
+
+    // Valid-ID windows: local and remote bases whose window ends inside the node
+    $display("valid-ID windows");
+    foreach (probe_roots[r]) begin
+      read_table(TABLE_NODE, probe_roots[r], value);
+      if (value != tables.base_value(TABLE_NODE, probe_roots[r]))
+        fail($sformatf("node %0d reads back differently", probe_roots[r]));
+    end
+    begin
+      int bases [$] = '{0, 1, 2, 5, 10, 15, 16, 17, 30, 31, 32, 40, 200, 288, 289,
+                        512, 513, 530, 544, 560, 600, 640, 660, 700, 704, 720, 736, 740, 750,
+                        752, 760, 766, 767, 768, 800, 960, 1000};
+      // A window end in every group of 16 members
+      for (int group = 0; group < 14; group++)
+        bases.push_back(768 - 16 * group - rand_range((group == 0) ? 1 : 0, 15));
+      bases.push_back(LOCAL_VPORTS - rand_range(1, 15));
+      bases.push_back(LOCAL_VPORTS - rand_range(16, 31));
+      foreach (bases[n]) begin
+        bit [223:0] bitmap;
+        int limit;
+        limit = (bases[n] >= 512) ? 768 - bases[n] : LOCAL_VPORTS - bases[n];
+        bitmap = '0;
+        for (int k = -2; k <= 40; k++)
+          if (limit + k >= 0 && limit + k < 224 && (k <= 2 || chance(50)))
+            bitmap[limit + k] = 1'b1;
+        for (int k = 0; k < 6; k++)
+          bitmap[rand_range(0, 223)] = 1'b1;
+        for (int h = 0; h < 14; h++)
+          if (chance(30))
+            bitmap[16 * h + rand_range(0, 15)] = 1'b1;
+        probe(raw_node(bases[n], bitmap), rand_range(0, LOCAL_VPORTS - 1), 1'b0, rand_range(34, 63));
+        check_invalid_count($sformatf("a node with base %0d", bases[n]));
+      end
+    end
+
+    // 0, 1, 2, 3 and many invalid IDs in one node
+    $display("invalid counts");
+    for (int count = 0; count < 8; count++) begin
+      int number;
+      bit [223:0] bitmap;
+      int placed;
+      number = (count < 4) ? count : pick('{15, 16, 17, 100, 192});
+      bitmap = '0;
+      bitmap[rand_range(0, LOCAL_VPORTS - 1)] = 1'b1;
+      placed = 0;
+      while (placed < number) begin
+        int bit_index;
+        bit_index = rand_range(LOCAL_VPORTS, 223);
+        if (!bitmap[bit_index]) begin
+          bitmap[bit_index] = 1'b1;
+          placed++;
+        end
+      end
+      probe(raw_node(0, bitmap), rand_range(0, LOCAL_VPORTS - 1), chance(50), rand_range(34, 63));
+      check_invalid_count($sformatf("a node with %0d invalid IDs", number));
+    end
+
+    // Inner lengths at, above and below every vport limit
+    $display("length limits");
+    write_table(TABLE_NODE, probe_roots[0], raw_node(0, 224'({LOCAL_VPORTS{1'b1}})));
+    for (int v = 0; v <= LOCAL_VPORTS; v++) begin
+      int lengths [$];
+      if (v < LOCAL_VPORTS) begin
+        lengths = '{max_length[v] - 1, max_length[v], max_length[v] + 1};
+        // Equal above bit j and different at j, so the carry decides at each bit
+        for (int j = 0; j < 16; j++) begin
+          int upper;
+          int lower;
+          upper = max_length[v] & ~((2 << j) - 1);
+          lower = int'(rand32()) & ((1 << j) - 1);
+          lengths.push_back(max_length[v][j] ? (upper | lower) : (upper | (1 << j) | lower));
+        end
+      end else
+        for (int k = 0; k < 100; k++)
+          lengths.push_back(rand_range(34, 65400));
+      foreach (lengths[k])
+        if (lengths[k] >= 34 && lengths[k] <= 65400) begin
+          frame_spec s;
+          s = random_spec(vni_b, probe_groups[0]);
+          s.protocol = 8'd17;
+          s.length = spec_offset(s) + lengths[k];
+          void'(send_frame(s, rand_range(0, 40), chance(50)));
+        end
+    end
+    wait_idle(60000);
+
+    check_counters();
+    check_vport_counters(all_vports);
+  endtask
+
   //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
   bit [31:0] history_groups [3];
+  bit [31:0] stream_group;
+  bit [31:0] busy_group;
   int        sweep_outcomes [3];
 
   task automatic reset_pulse(int kind, realtime length);
@@ -2526,6 +2758,43 @@ module mcr_tb;
     wait_idle(6000);
   endtask
 
+  // APB reset into a template write that waits for its port under a stream of
+  // remote copies, so the core is still running the command when the reset arrives
+  task automatic reset_in_busy_command(int delay);
+    bit [255:0] value;
+    bit [255:0] old_value;
+    bit [255:0] rdata;
+    int status;
+    int index;
+
+    index = 240 + delay % 8;
+    value = 256'(template_word({16'h0200, rand32()}, rand32(), 24'(rand32()), 1'b0, 1'b1));
+    old_value = tables.base_value(TABLE_TEMPLATE, index);
+    foreach (feed_groups[g]) feed_groups[g] = busy_group;
+    feed_mix = 0;
+    feeding = 1;
+    fork
+      feeder();
+    join_none
+    wait_cycles(40);
+
+    fork
+      table_command(1'b1, TABLE_TEMPLATE, index, value, rdata, status);
+      begin
+        @(command_started);
+        #(delay * period_ns + 0.11);
+        reset_pulse(1, reset_length);
+      end
+    join
+    feeding = 0;
+    sweep_outcomes[status]++;
+    apb_tolerate_waits = 1;
+    if (status != 0)
+      resolve_entry(TABLE_TEMPLATE, index, old_value, value, 1'b0);
+    apb_tolerate_waits = 0;
+    wait_idle(6000);
+  endtask
+
   // Core reset at each beat of an ingress header
   task automatic reset_in_header(int delay);
     wait_idle(3000);
@@ -2538,6 +2807,23 @@ module mcr_tb;
     #(0.2 * period_ns);
     reset_pulse(0, reset_length);
     configure_core();
+    wait_idle(3000);
+    check_counters();
+  endtask
+
+  // Core reset into a stream of frames whose node holds only invalid IDs, so the
+  // invalid-member count is in flight at the reset and must not survive it
+  task automatic reset_in_stream(int delay);
+    wait_idle(3000);
+    eg_ready_percent = 100;
+    for (int n = 0; n < 40; n++)
+      void'(send_frame(random_spec(vni_a, stream_group), rand_range(1, 4), n % 2));
+    wait_cycles(30 + delay);
+    ingress_hold = 1;
+    #(0.2 * period_ns);
+    reset_pulse(0, reset_length);
+    configure_core();
+    ingress_hold = 0;
     wait_idle(3000);
     check_counters();
   endtask
@@ -2573,11 +2859,17 @@ module mcr_tb;
     write_node(111, 512, '{512, 513, 514}, 0, 1, 0);
     write_node(112, 0, '{2, 4}, 0, 1, 0);
     write_node(113, 512, '{515}, 0, 1, 0);
+    write_table(TABLE_NODE, 114, {10'd0, 2'b01, 10'd0, 10'd32, {224{1'b1}}});
     for (int g = 0; g < 3; g++)
       history_groups[g] = group_in_set(vni_a, 8'hb0, g);
+    stream_group = group_in_set(vni_a, 8'hb0, 3);
     map_group(vni_a, history_groups[0], 110, 0);
     map_group(vni_a, history_groups[1], 112, 1);
     map_group(vni_a, history_groups[2], 113, 2);
+    map_group(vni_a, stream_group, 114, 3);
+    write_node(115, 512, '{512, 513, 514, 515}, 0, 1, 0);
+    busy_group = group_in_set(vni_a, 8'hb1, 0);
+    map_group(vni_a, busy_group, 115, 0);
     write_table(TABLE_TEMPLATE, 240, 256'(template_word(48'h0200_0000_0001, 32'h0a000001, 24'h1, 1'b0, 1'b1)));
     measure_command();
   endtask
@@ -2638,9 +2930,18 @@ module mcr_tb;
       $display("core reset at each beat of a punt message");
       for (int beats = 0; beats <= 16; beats++)
         reset_in_punt(beats);
+      $display("core reset into a stream of invalid members");
+      for (int delay = 0; delay < 4; delay++)
+        reset_in_stream(delay);
     end
 
     if (kind == 1) begin
+      $display("APB reset at each of %0d core cycles of a command held by template reads", sweep + 21);
+      foreach (sweep_outcomes[i]) sweep_outcomes[i] = 0;
+      for (int delay = 0; delay <= sweep + 20; delay++)
+        reset_in_busy_command(delay);
+      $display("commands done %0d, ended with pslverr %0d, abandoned %0d", sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
+
       // A transfer started during a long APB reset waits for its end
       random_history();
       apb_presetn = 1'b0;
@@ -2687,7 +2988,7 @@ module mcr_tb;
   function automatic bit known_test(string name);
     return name == "workload" || name == "ingress" || name == "latency" || name == "parsing" || name == "punt" ||
            name == "fence" || name == "writes" || name == "lists" || name == "reset_core" || name == "reset_apb" ||
-           name == "reset_both";
+           name == "reset_both" || name == "members";
   endfunction
 
   initial begin
@@ -2757,6 +3058,15 @@ module mcr_tb;
     wait (test_started);
     if (test_name == "lists") begin
       test_lists();
+      wait_idle(10000);
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "members") begin
+      test_members();
       wait_idle(10000);
       test_done = 1;
     end
@@ -2871,6 +3181,7 @@ module mcr_tb;
         if (!frames[h].finished && !frames[h].cut)
           $display("  handle %0h seq %0d", h, frames[h].seq);
     end
+    $display("run ends at %0.1f ns", $realtime);
     if (errors == 0)
       $display("BENCH PASS");
     else
