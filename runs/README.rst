@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree. Area is the placed design area (standard cells, taps and macros) unless the stage is synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis 1
+     - 71485ab
+     - synthesis, ``LOCAL_VPORTS`` 64
+     -
+     -
+     -
+     -
+     -
+     - 11,152.6 of cells, 82,409 instances
+     - first_synthesis.rst
+   * - synthesis 1b
+     - 71485ab, 32 vports
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,792.8 of cells, 54,390 instances
+     - first_synthesis.rst
+   * - placement 1
+     - after 9f5a198, 64 vports
+     - detailed placement
+     - -205.0
+     - -626,632
+     - -2.9
+     -
+     -
+     - 31,425 (57%)
+     - place_1.rst
+   * - clock tree 1
+     - as placement 1
+     - clock tree, stopped in repair
+     - -700.6 before repair
+     -
+     - -128 (SS), -115 (FF)
+     -
+     -
+     -
+     - clock_tree.rst
+   * - placement 2
+     - RTL 26e4c6c, flow 80d544b
+     - detailed placement
+     - -14.4
+     - -22.2
+     - -2.0
+     -
+     -
+     - 28,100 (56%)
+     - place_2.rst

@@ -1,0 +1,38 @@
+Bench, mutants and coverage
+===========================
+
+The bench's twelve runs pass on the RTL (``signoff run signoff/mcr.toml --only design,bench,mutants``, commit after 5e4cb04 with the ``members`` run). The first mutant run, with eleven runs, missed both bars:
+
+.. code-block:: text
+
+   FAIL  mutants      0 of 2 items passed, 337 s
+         fail all: 70 % (at least 85), 21 of 30 caught
+         fail control: 65 % (at least 70), 13 of 20 caught
+
+Most survivors sat in the copy builder's valid-ID window, its length comparators and its invalid-member count, in decap's Geneve port constant (port 6085 was never sent), and in the clock pin of a node macro in bank 2 (no list used nodes 512 to 767). The bench gained a twelfth run, ``members``, that writes and reads back every counter, puts probe roots at both ends of all four node banks, sets members up to bit 223, ends valid-ID windows in every group of 16 members, drives every length comparator at its maximum and one either side, and reads ``invalid_members`` back after every frame. The ``punt`` run now sends every one-bit miss of ports 4789 and 6081, and the reset runs reset into a full invalid count and into a waiting template write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants, all
+     - 21 of 30
+     - 28 of 30
+   * - mutants, control
+     - 13 of 20
+     - 18 of 20
+   * - line coverage
+     - 99.4%
+     - 100%
+   * - branch coverage
+     - 98.9%
+     - 99.7%
+
+Four survivors remain, and each was looked at in the RTL:
+
+- ``mcr_node_memory`` bank select without ``nm_read``: it changes the read data only in cycles after a non-read, which neither the walker nor the table access unit samples.
+- ``mcr_group_table`` force flag stuck at 0: a firmware command forces its cycle only after 16 lookup cycles in a row, and decap releases lookups at least two cycles apart, so the force never happens. This branch is also the only one that coverage does not reach. The logic stays because the specification gives the 16-cycle rule to every table port.
+- ``mcr_group_table`` wait-counter clear inverted: about one group command in 32 then takes its cycle one cycle early and holds a lookup for that cycle. Entries, order and rate are unchanged, and the specification states no latency that this breaks.
+- ``mcr_table_access`` core handshake reset stuck at 0: what it protects is also cleared or held by the core reset itself, and in an APB reset the command it could start is never acknowledged.

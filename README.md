@@ -27,17 +27,16 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 | SRAM macros | 15 to 23, no 256x256 | 15 | placement 2 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
 | static IR drop | at most 3% per rail | not yet measured | |
-| line and branch coverage | 90% | 99.4% lines, 98.9% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 21 of 30, 13 of 20 (listed in `tb/pending`) | signoff mutants |
+| line and branch coverage | 90% | 100% lines, 99.7% branches | signoff coverage (runs/bench_mutants.rst) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants (runs/bench_mutants.rst) |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database.
+Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), mutants and coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database.
 
 Open:
 - The clock tree, routing, the ECO stage, GDS and the hand-off views have scripts but no complete run on this design yet.
 - No whole `signoff run` has been made, so slack after extraction, IR drop, DRC and LVS have no figure yet.
-- The mutant bars are not met yet (`tb/pending`).
 - RTL freeze is not declared, so the outline can still change.
 
 ## Tools
