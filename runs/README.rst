@@ -66,3 +66,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,100 (56%)
      - place_2.rst
+   * - clock tree 2
+     - as placement 2
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -182.9 after repair
+     - -39,107
+     - -141.1 (after 12,854 buffers)
+     -
+     -
+     -
+     - clock_tree.rst

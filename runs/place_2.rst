@@ -29,3 +29,15 @@ The worst path is the copy builder's header-pending flag, from the transport reg
 The synthesized netlist now holds 50,045 instances, against the planned 50,000. It was 54,390 at 32 vports before the vport rework and the tie-cell change.
 
 The layout picture of this run is ``runs/place_2.png``.
+
+The project's own checks ran on this database (``make own-checks``):
+
+.. code-block:: text
+
+   PASS scan_shift: 16 chains shifted 1862 cycles, every bit at scan_out after its chain length
+   PASS vt_share: SLVT 1.12% of standard cells, limit 28.00%
+   PASS start_utilization: 52.00% at the floorplan, target 52.0% +- 0.5
+   FIGURE end_utilization 55.66% (build/mcr/3_place.odb)
+   PASS macro_count end: 15 macros (4 fakeram_256x64, 2 fakeram7_64x256, 9 fakeram_256x128), allowed 15 to 23
+
+Each of these checks was also run on a bad input (``make own-checks-negative``) on the database of placement 1 and failed as it must: two flops of chain 7 with their scan inputs swapped, an SLVT limit of 0%, and a start target of 56%.
