@@ -25,7 +25,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - 11,152.6 of cells, 82,409 instances
-     - first_synthesis.rst
+     - First synthesis and the vport count
    * - synthesis 1b
      - 71485ab, 32 vports
      - synthesis
@@ -35,7 +35,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - 7,792.8 of cells, 54,390 instances
-     - first_synthesis.rst
+     - First synthesis and the vport count
    * - placement 1
      - after 9f5a198, 64 vports
      - detailed placement
@@ -45,7 +45,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - 31,425 (57%)
-     - place_1.rst
+     - Placement 1
    * - clock tree 1
      - as placement 1
      - clock tree, stopped in repair
@@ -55,7 +55,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      -
-     - clock_tree.rst
+     - Clock tree runs
    * - placement 2
      - RTL 26e4c6c, flow 80d544b
      - detailed placement
@@ -65,7 +65,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - 28,100 (56%)
-     - place_2.rst
+     - Placement 2
    * - clock tree 2
      - as placement 2
      - clock tree, stopped in hold repair (RSZ-0060)
@@ -75,4 +75,4 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      -
-     - clock_tree.rst
+     - Clock tree runs

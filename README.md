@@ -27,12 +27,12 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 | SRAM macros | 15 to 23, no 256x256 | 15 | placement 2 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
 | static IR drop | at most 3% per rail | not yet measured | |
-| line and branch coverage | 90% | 100% lines, 99.7% branches | signoff coverage (runs/bench_mutants.rst) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants (runs/bench_mutants.rst) |
+| line and branch coverage | 90% | 100% lines, 99.7% branches | signoff coverage (runs: Bench, mutants and coverage) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants (runs: Bench, mutants and coverage) |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the review table (doc/design_review.rst), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), mutants and coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), mutants and coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database.
 
 Open:
 - The clock tree, routing, the ECO stage, GDS and the hand-off views have scripts but no complete run on this design yet.
