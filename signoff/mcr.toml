@@ -40,3 +40,38 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the port and pass a synchronizer in their own clock"
+
+# Command handshake between apb_clk and core_clk (four-phase, levels)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_access.request_q", "u_table_access.acknowledge_q"]
+reason = "request and acknowledge levels of the command handshake, each through a two-flop mcr_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2_q", "u_apb_reset.stage3_q", "u_core_reset.stage3_q"]
+modes = ["func"]
+reason = "each domain's synchronized reset enters the other domain through an mcr_sync, to hold the handshake flops there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.write_q", "u_apb_regs.address_q", "u_apb_regs.g_data[*].data_q"]
+to = ["u_table_access.write_q", "u_table_access.index_q", "u_table_access.table_q", "u_table_access.data_q"]
+reason = "command held stable by the APB side while the request is high; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_access.result_error_q", "u_table_access.data_q"]
+to = ["u_table_access.cmd_error", "u_apb_regs.g_data[*].data_q"]
+reason = "result held stable by the core while the acknowledge is high; the APB side loads it on the synchronized acknowledge"
+
+# Outputs constant by the specification
+[[allow]]
+what = "constant_output"
+names = ["eg_tlast", "eg_tuser[24]", "eg_tuser[36]", "eg_tuser[37]", "eg_tuser[38]", "eg_tuser[39]", "eg_tuser[40]", "eg_tuser[41]", "eg_tuser[42]", "eg_tuser[43]"]
+reason = "every copy is one beat, so eg_tlast is 1; member IDs stop at 767, so destination bit 8 is 0; offsets stop at 128, so offset bits 8 to 15 are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, and the slave answers from its own state after the setup phase, so it needs no penable"

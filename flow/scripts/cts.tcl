@@ -26,28 +26,17 @@ set farthest_um [expr {$core_width / 2.0 + $core_height}]
 
 # SRAM clock pins off the tree
 # The builder gives macros a tree of their own and clocks them well ahead
-# of the flops around them. Their clock pins are taken off here and joined
-# to the register tree once it is built. The flops that share each macro's
-# clock net are noted, so that their leaf nets can be found afterwards.
+# of the flops around them. Their clock pins are taken off here and hung
+# on the register tree once it is built. Every macro runs on the ungated
+# core clock, which is what lets any net of that tree feed it.
 set macro_clocks {}
 foreach inst [macro_insts] {
   set iterm [macro_clock_iterm $inst]
   set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName] has an unconnected clock pin"
+  if {$net eq "NULL" || [$net getName] ne "clk"} {
+    error "[$inst getName] is not clocked by the clk port"
   }
-  set flops {}
-  foreach other [$net getITerms] {
-    set master [[$other getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    if {[[$other getMTerm] getSigType] eq "CLOCK"} {
-      lappend flops $other
-    }
-  }
-  if {![llength $flops]} {
-    error "no flop shares the clock net [$net getName] of [$inst getName]"
-  }
-  dict set macro_clocks [$inst getName] [list $iterm $flops]
+  dict set macro_clocks [$inst getName] $iterm
   $iterm disconnect
 }
 puts "clock pins of [dict size $macro_clocks] macros taken off the tree"
@@ -56,6 +45,9 @@ puts "clock pins of [dict size $macro_clocks] macros taken off the tree"
 # Buffers are placed about a sixth of the strip's width apart, which gives
 # three segments from the entry to either end.
 # The tree and its wire repair take LVT buffers only.
+# The clock gates count as macro sinks, and with the default clusters of
+# four gates up to 168 um apart their clock pins spread widely. Pairs
+# within 30 um gave the gated flops 89 ps of spread at SS instead of 151.
 repair_clock_inverters
 set_dont_use *_ASAP7_75t_SL
 set buffer_distance [expr {round($core_width / 6.0)}]
@@ -67,81 +59,162 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 30 \
   -distance_between_buffers $buffer_distance \
   -repair_clock_nets
 reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Timing of the bare tree
+# The parasitics are estimated again once the clocks are propagated.
+detailed_placement
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
 # SRAM clock pins onto the register tree
-# Each macro gets a leaf buffer of its own, of the leaves' cell, on the
-# parent net nearest its clock pin among those that feed its flops'
-# leaves. Joined straight to a leaf, macros far from their flops loaded it
-# to 400 ps of slew. The buffer stands beside the parent's driver, so the
-# long wire to the macro is its own, and repair_clock_nets then splits it.
+# Each macro is hung on the ungated tree net that brings its clock pin to
+# 10 ps under the flops' mean latency at SS, since an SRAM clocked after
+# its flops loses hold on every input. A chain of BUFx12 runs from that
+# net's driver to the pin, the last one beside it, so that the pin sees a
+# sharp edge and no wire in between is longer than 80 um. The first pick
+# uses a rough delay model. The macros are then timed, and any that lands
+# more than 10 ps off is hung again with its own error added to the model.
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc input_net {inst} {
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      return [$input getNet]
-    }
+proc slow_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set latency [clock_pin_latency $pin core_clk]
+  if {![dict exists $latency ss]} {
+    return ""
   }
-  error "[$inst getName] has no input net"
+  return [dict get $latency ss]
 }
 
-proc nearest_driver {nets x y} {
+proc pick_net {x y offset} {
+  global macro_nets dbu macro_target
   set best ""
-  set best_distance 0
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [iterm_centre $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+  foreach candidate $macro_nets {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$distance > 300} continue
+    set fewest [expr {max(1, int(ceil($distance / 80.0)))}]
+    for {set stages $fewest} {$stages <= $fewest + 4} {incr stages} {
+      set estimate [expr {$arrival + $offset + 20.0 + $stages * 28.0 + 0.25 * $distance}]
+      set cost [expr {abs($estimate - $macro_target) + 2.0 * $stages + 0.02 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $net $stages $estimate $distance]
+        set best_cost $cost
+      }
     }
   }
-  return [list $best $best_distance]
+  if {$best eq ""} {
+    error "no ungated clock net within 300 um of ($x, $y)"
+  }
+  return $best
 }
 
-set macro_index 0
-dict for {name entry} $macro_clocks {
-  lassign $entry iterm flops
-  lassign [iterm_centre $iterm] macro_x macro_y
-  set parents {}
-  set leaf ""
-  foreach flop $flops {
-    set driver [[$flop getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      set leaf [$driver getInst]
-      lappend parents [input_net $leaf]
-    }
-  }
-  if {$leaf eq ""} {
-    error "no leaf buffer found for $name"
-  }
-  lassign [nearest_driver [lsort -unique $parents] $macro_x $macro_y] parent distance
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$macro_index]
-  set net [odb::dbNet_create $block clknet_macro_$macro_index]
-  $net setSigType CLOCK
-  incr macro_index
-  lassign [iterm_centre $parent] parent_x parent_y
-  $buffer setLocation $parent_x $parent_y
-  $buffer setPlacementStatus PLACED
-  foreach buffer_iterm [$buffer getITerms] {
-    if {[$buffer_iterm isInputSignal]} {
-      $buffer_iterm connect [$parent getNet]
-    } elseif {[$buffer_iterm isOutputSignal]} {
-      $buffer_iterm connect $net
-    }
+proc hang_macro {index iterm net stages} {
+  global block dbu
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  lassign [iterm_centre [$net getFirstOutput]] from_x from_y
+  lassign [iterm_centre $iterm] to_x to_y
+  set buffers {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set name clkbuf_macro_${index}_$stage
+    set buffer [odb::dbInst_create $block $master $name]
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {round($from_x + ($to_x - $from_x) * $fraction)}]
+    set y [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_macro_${index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
   }
   $iterm connect $net
-  puts [format "%s clock on its own %s under %s, %.1f um away" $name \
-    [[$leaf getMaster] getName] [[$parent getNet] getName] [expr {$distance / double($dbu)}]]
+  return $buffers
+}
+
+proc unhang_macro {iterm buffers} {
+  $iterm disconnect
+  set nets {}
+  foreach buffer $buffers {
+    lappend nets [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Target and candidate nets
+sta::worst_slack_cmd max
+set latencies {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  lappend latencies [dict get [clock_pin_latency $pin core_clk] ss]
+}
+set macro_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - 10.0}]
+puts [format "macro clock target %.1f ps, 10 ps under the mean of %d flops" $macro_target [llength $latencies]]
+
+set macro_nets {}
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set arrival [slow_arrival $output]
+    if {$arrival eq ""} continue
+    lassign [iterm_centre $output] x y
+    lappend macro_nets [list [$output getNet] $arrival $x $y]
+    lappend queue [$output getNet]
+  }
+}
+puts "[llength $macro_nets] ungated tree nets"
+
+# First pick
+set hung {}
+set macro_index 0
+dict for {name iterm} $macro_clocks {
+  lassign [iterm_centre $iterm] x y
+  lassign [pick_net $x $y 0] net stages estimate distance
+  set buffers [hang_macro $macro_index $iterm $net $stages]
+  dict set hung $name [list $iterm $buffers $estimate]
+  incr macro_index
+  puts [format "%s on %s, %d buffers, %.0f um, estimate %.1f" $name [$net getName] $stages $distance $estimate]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Later picks from the measured error
+for {set pass 2} {$pass <= 3} {incr pass} {
+  sta::worst_slack_cmd max
+  set moved 0
+  dict for {name entry} $hung {
+    lassign $entry iterm buffers estimate
+    set arrival [slow_arrival $iterm]
+    if {abs($arrival - $macro_target) <= 10} continue
+    unhang_macro $iterm $buffers
+    lassign [iterm_centre $iterm] x y
+    lassign [pick_net $x $y [expr {$arrival - $estimate}]] net stages estimate distance
+    set buffers [hang_macro $macro_index $iterm $net $stages]
+    dict set hung $name [list $iterm $buffers $estimate]
+    incr macro_index
+    incr moved
+    puts [format "%s at %.1f, again on %s, %d buffers, %.0f um, estimate %.1f" $name $arrival [$net getName] $stages $distance $estimate]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$moved} break
 }
 global_connect
 

@@ -35,9 +35,11 @@ while {[llength $loads] > $tree_fanout} {
   set next {}
   set index 0
   foreach group [group_loads $loads] {
+    # Buffer and net take different names, since a netlist reader
+    # refuses a cell that has the name of a wire
     set name "scan_enable_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
