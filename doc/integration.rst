@@ -132,3 +132,5 @@ Not signed off yet
 ------------------
 
 Until the block signs off at every target, each open item stands in signoff/pending with its best figure, and the run table in runs/ records how it was measured. This section lists those items for the chip team at each hand-off.
+
+At this hand-off the block is placed but not routed. The clock tree stage has not yet produced a tree that meets hold with a bounded number of buffers, so no routed database, GDS, SPEF, abstract or timing model exists yet, and the make targets that write them have not completed on this design. Every check that needs those views is listed as open.

@@ -490,4 +490,46 @@ SLVT cells may be at most 28% of cells, and LVT is unrestricted. Synthesis maps 
 Measured
 --------
 
-Measured figures come from the runs recorded in runs/, and this section is filled from them.
+The figures below come from the run records in runs/. Placement figures are at SS with 5% OCV, the 27 ps uncertainty and ideal clocks, and rest on the macros' typical-only Liberty view with its 10% derate, so they are estimates until extracted timing exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - measured
+     - run
+   * - synthesized instances
+     - 50,000
+     - 50,045
+     - placement 2
+   * - core outline
+     - 452 x 113 um
+     - 446.148 x 112.320 um, 50,111 um2
+     - placement 2
+   * - utilization at the start, after placement
+     - 52%
+     - 52.00%, 55.66%
+     - placement 2
+   * - setup WNS at placement
+     - -45 ps or better
+     - -14.4 ps
+     - placement 2
+   * - header in to first copy out
+     - 16 cycles
+     - 16 cycles
+     - bench, latency
+   * - node hop
+     - 3 cycles
+     - 3 cycles
+     - bench, latency
+   * - egress copy rate
+     - 100%
+     - 100.0%
+     - bench, workload
+   * - SLVT share
+     - at most 28%
+     - 1.1%
+     - placement 2
+
+The first clock trees showed that the macros must be clocked near the flops' mean arrival and that the clock gates arrive early at their enables (runs, Clock tree runs). Routing, extraction, IR drop, DRC and LVS have not been run yet.
