@@ -27,3 +27,14 @@ Each of these follows from the specification: every copy is one beat, member IDs
    PASS  crossings    7 of 7 items passed, 77 s
 
 Both checks still have to run on the final netlist.
+
+Gate-level simulation
+---------------------
+
+With the same scratch configuration (``files.synth`` the synthesized netlist of that CI flow, ``files.odb`` its globally placed database), ``signoff run --only gatesim`` ran all twelve bench runs on both netlists from random starts and from all ones:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 388 s
+
+It still has to run on the final netlist.
