@@ -76,3 +76,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - Clock tree runs
+   * - clock tree 3
+     - after 8b9832b
+     - clock tree, setup repair stopped after 22 min
+     - -421 before repair
+     - -35,843
+     - -70 (SS), -56 (FF) before repair; +10.4 / +9.0 after a separate hold repair
+     -
+     -
+     -
+     - Clock tree runs

@@ -44,4 +44,35 @@ The macros are clocked 140 ps after the flops' mean (662 against 524 ps at SS), 
 
 The gated flops' clock gates sit at the top of their subtrees, so a gate's clock pin arrives up to 150 ps before its flops, and the enable loses that much of its cycle. The copy builder's pick gate, whose enable comes from the stall logic, was still 183 ps short after repair. This needs either a tree that keeps the gates close to their flops' latency or an enable taken straight from a register.
 
-Clock tree 3 follows with these changes.
+Clock tree 3
+------------
+
+Same database, with two changes in ``cts.tcl``. The tree builder treats the 222 clock gates as macro sinks and grouped them four at a time, up to 168 um apart, so the gates are now clustered two at a time within 30 um (``-macro_clustering_size 2 -macro_clustering_max_diameter 30``). Each SRAM clock pin is hung by its measured arrival, from the net of the ungated tree whose latency brings it 10 ps under the flops' mean, through one to four BUFx12 with the last beside the pin, and is timed and re-hung at most twice.
+
+.. code-block:: text
+
+   clock     corner group     pins      min     mean      max   spread  max_slew
+   core_clk  ss     free       890    474.8    492.0    521.2     46.4      67.8
+   core_clk  ss     gated    13003    447.0    486.7    535.7     88.7      67.3
+   core_clk  ss     macro       15    465.8    475.1    488.4     22.6      28.6
+   core_clk  ff     flops    13893    257.3    284.7    317.8     60.5      67.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - before repair (WNS / TNS, ps)
+     - clock tree 2
+     - clock tree 3
+   * - setup at SS
+     - -456 / -93,713
+     - -421 / -35,843
+   * - hold at SS
+     - -168 / -195,283
+     - -70 / -44,929
+   * - hold at FF
+     - -144 / -213,408
+     - -56 / -61,565
+
+Setup repair ran for 22 minutes without finishing and was stopped, so no repaired setup figure exists. Hold repair alone on this tree, in a session of its own, ran out of buffers again (RSZ-0060 after 12,866, at -26 ps), nearly all on scan-in paths between clock branches. With the HB delay cells allowed for hold repair only, it converged with 6,867 cells in 206 s at +10.4 ps (SS) and +9.0 ps (FF). The stage now allows them for hold repair only.
+
+Still open: the worst setup path ends at the copy builder's pick gate enable, 1,062 ps after its launching clock pin with a weak NAND2 driving 40 fF, and the gate's clock arrives 160 ps before its flops. It misses by about 260 ps even without that gap, so it needs an RTL change (an enable taken from a register) or a better placement of its cone. Stitching the scan chains in clock-leaf order would cut the scan-in hold buffers.

@@ -243,7 +243,14 @@ timing_summary 4_cts_func_before_repair.rpt "func after the tree, before repair 
 # parasitics.
 repair_design
 repair_timing -setup -repair_tns 100
+# Hold repair may use the HB delay cells, which the platform bars for
+# general use. With buffers alone the scan-in paths ran out of buffers
+# (RSZ-0060 after 12,866), and with the delay cells the same repair
+# converged with 6,867.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose
