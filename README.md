@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The placed layout (run placement 2): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the header store's two macros and the template macro in the west half, standard cells in the south band and the west end.
 
-**Not signed off.** The design has been placed, and the clock tree, routing and a whole sign-off run are the next work.
+**Not signed off.** The design is placed, and the clock tree is being brought to closure. Routing, the GDS and a whole sign-off run are the next work.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS -14.4 ps, TNS -22.2 ps, ideal clocks | placement 2 |
-| hold | 8 ps uncertainty, SS and FF | -2.0 ps at SS with ideal clocks; FF after the clock tree not yet measured | placement 2 |
+| hold | 8 ps uncertainty, SS and FF | -2.0 ps at SS with ideal clocks; +10.4 ps (SS) and +9.0 ps (FF) after the tree, before setup repair | placement 2, clock tree 3 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path at placement | placement 2 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
@@ -32,10 +32,11 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), mutants and coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit, the top-level bench with its reference model (twelve runs, all passing), mutants and coverage, the four-state X check, and the flow through placement with the floorplan, power grid, 16 scan chains and its checks. The scan shift simulation passes on all 16 chains of the placed database, and the sign-off checks gatesim, crossings and structure pass on the synthesized and globally placed netlists (runs: Structure and crossings).
 
 Open:
-- The clock tree, routing, the ECO stage, GDS and the hand-off views have scripts but no complete run on this design yet.
+- The clock tree stage does not finish yet. Clock tree 3 puts the macros at the flops' mean latency and converges in hold, but setup repair after the tree is too slow, and its worst path, into the copy builder's pick clock gate, needs an RTL change (runs: Clock tree runs).
+- Routing, the ECO stage, GDS and the hand-off views have scripts but no complete run on this design yet.
 - No whole `signoff run` has been made, so slack after extraction, IR drop, DRC and LVS have no figure yet.
 - RTL freeze is not declared, so the outline can still change.
 
