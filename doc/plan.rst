@@ -372,7 +372,7 @@ The effect and the minimum length of each reset are given in the specification's
 
 The early port reset closes a hazard at the ports. If a port could accept a beat in the cycle that the logic behind it enters reset, that beat would be lost, and the next beat from the parser would be taken as the start of a header. With the port flops one edge ahead, no port accepts or offers a transfer in that cycle. The ingress also frames by ``in_tlast`` and drops a lone tail beat, and each punt message marks its first beat with ``punt_first``, so both sides recover after a reset in mid-transfer.
 
-Every clock gate's enable is ORed with its domain's reset, so flops behind a gate see the synchronous reset. The handshake flops on both sides of ``mcr_table_access`` are held in reset while either domain is in reset. The minimum length of 16 ns and 16 ``clk`` cycles is long enough for one domain's reset to pass its own synchronizer, cross the two-flop synchronizer into the other clock, and clear the handshake there. For a core reset, 16 ns is four APB cycles, so the APB side samples it with room to spare.
+A clock gate whose flops have a synchronous reset has its enable ORed with its domain's reset, so those flops see the reset. Gates over flops without a reset leave the reset out, since the reset net crosses the die and the gate's enable is timed against its early clock. The handshake flops on both sides of ``mcr_table_access`` are held in reset while either domain is in reset. The minimum length of 16 ns and 16 ``clk`` cycles is long enough for one domain's reset to pass its own synchronizer, cross the two-flop synchronizer into the other clock, and clear the handshake there. For a core reset, 16 ns is four APB cycles, so the APB side samples it with room to spare.
 
 Modes and scan
 --------------
@@ -395,7 +395,7 @@ Every flop is scanned. Synthesis maps flops to ``DFFHQNx1``. The flow swaps them
 Clock gating
 ------------
 
-Clock gating uses ``mcr_clock_gate`` around the ASAP7 ICG (``ICGx1_ASAP7_75t_L``), with its test enable on ``scan_en``, so every flop shifts in ``shift``. Gates are placed where they save power: the per-context walker state, the vport counters (64 vports x 2 x 32 bits, mostly idle), and the wide pipeline registers of units that are often idle. The enable path is timed against the ICG's own setup at the gate, which sees the clock earlier than the flops below it, so each gate is placed next to its flop group.
+Clock gating uses ``mcr_clock_gate`` around the ASAP7 ICG (``ICGx1_ASAP7_75t_L``), with its test enable on ``scan_en``, so every flop shifts in ``shift``. Gates are placed where they save power: the per-context walker state, the vport counters (64 vports x 2 x 32 bits, mostly idle), and the wide pipeline registers of units that are often idle. The enable path is timed against the ICG's own setup at the gate, which sees the clock earlier than the flops below it, so each gate is placed next to its flop group. Where the exact load condition comes late in the cycle (the copy builder's pick and candidate registers, behind the member tree, and the punt send register, behind ``punt_ready``), the gate opens on a wider condition taken from registers, and the late condition selects in the data path. Clock tree 3 showed those enables 188 to 421 ps short at SS (runs, Clock tree runs).
 
 Power grid
 ----------

@@ -7,7 +7,10 @@ module mcr_clock_gate (
   output logic clk_gated
 );
 
-  // Reset opens the gate so that gated flops see a synchronous reset
+  // Reset opens the gate so that gated flops see a synchronous reset. Gates
+  // whose flops have no reset tie it to 0: the reset net crosses the die,
+  // and on a gate's enable it is timed against the gate's early clock
+  // (-118 ps at SS after clock tree 3).
   logic open_gate;
 
   assign open_gate = enable | reset;

@@ -131,7 +131,7 @@ module mcr_copy_builder
   mcr_clock_gate u_transport_gate (
     .clk         (clk),
     .enable      (take),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (m_clk)
   );
@@ -374,7 +374,7 @@ module mcr_copy_builder
   mcr_clock_gate u_header_gate (
     .clk         (clk),
     .enable      (header_capture),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (h_clk)
   );
@@ -399,36 +399,48 @@ module mcr_copy_builder
     end
   end
 
+  // c_load and c_fire come through the member tree and the handshakes
+  // behind it, too late for a clock-gate enable, which is timed against
+  // the gate's early clock (-421 ps at SS after clock tree 3). The gates
+  // therefore open on registered conditions that cover every load: a
+  // waiting node (m_valid) for the pick registers, and a waiting or picked
+  // node for the candidates. c_load and c_fire then select in the data path.
   mcr_clock_gate u_pick_gate (
     .clk         (clk),
-    .enable      (c_load),
-    .reset       (rst),
+    .enable      (m_valid),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (c_clk)
   );
 
   always_ff @(posedge c_clk) begin
-    c_remote       <= m_remote;
-    c_base         <= m_remote ? m_base[7:0] : 8'd0;
-    c_final        <= m_final;
-    c_handle       <= m_info[FI_HANDLE_LSB +: HANDLE_W];
-    c_inner_length <= m_inner_length;
-    c_offset       <= m_info[FI_OFFSET_LSB +: 7];
-    c_hash         <= m_info[FI_ENTROPY_LSB +: 14];
-    c_slot         <= m_info[FI_SLOT_LSB +: SLOT_W];
-    c_epoch        <= m_info[FI_EPOCH_BIT];
+    if (c_load) begin
+      c_remote       <= m_remote;
+      c_base         <= m_remote ? m_base[7:0] : 8'd0;
+      c_final        <= m_final;
+      c_handle       <= m_info[FI_HANDLE_LSB +: HANDLE_W];
+      c_inner_length <= m_inner_length;
+      c_offset       <= m_info[FI_OFFSET_LSB +: 7];
+      c_hash         <= m_info[FI_ENTROPY_LSB +: 14];
+      c_slot         <= m_info[FI_SLOT_LSB +: SLOT_W];
+      c_epoch        <= m_info[FI_EPOCH_BIT];
+    end
   end
 
   mcr_clock_gate u_candidates_gate (
     .clk         (clk),
-    .enable      (c_load | c_fire),
-    .reset       (rst),
+    .enable      (m_valid | c_valid),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (c_candidates_clk)
   );
 
   always_ff @(posedge c_candidates_clk) begin
-    c_candidates <= c_load ? m_candidates : (c_candidates & (c_candidates - 1'b1));
+    if (c_load) begin
+      c_candidates <= m_candidates;
+    end else if (c_fire) begin
+      c_candidates <= c_candidates & (c_candidates - 1'b1);
+    end
   end
 
   // ------------------------------------------------------------------
@@ -469,7 +481,7 @@ module mcr_copy_builder
   mcr_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (c_emit),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (a_clk)
   );
@@ -537,7 +549,7 @@ module mcr_copy_builder
   mcr_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (a_moving),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (r_clk)
   );
@@ -614,7 +626,7 @@ module mcr_copy_builder
   mcr_clock_gate u_build_gate (
     .clk         (clk),
     .enable      (r_moving),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (d_clk)
   );
@@ -639,7 +651,7 @@ module mcr_copy_builder
   mcr_clock_gate u_template_gate (
     .clk         (clk),
     .enable      (r_moving & r_remote),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (t_clk)
   );
@@ -828,7 +840,7 @@ module mcr_copy_builder
   mcr_clock_gate u_skid_out_gate (
     .clk         (clk),
     .enable      (s_load),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (s_clk)
   );
@@ -844,7 +856,7 @@ module mcr_copy_builder
   mcr_clock_gate u_skid_data_gate (
     .clk         (clk),
     .enable      (s_data_load),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (s_data_clk)
   );
@@ -856,7 +868,7 @@ module mcr_copy_builder
   mcr_clock_gate u_egress_gate (
     .clk         (clk),
     .enable      (e_load),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (e_clk)
   );
@@ -872,7 +884,7 @@ module mcr_copy_builder
   mcr_clock_gate u_egress_data_gate (
     .clk         (clk),
     .enable      (e_data_load),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (e_data_clk)
   );

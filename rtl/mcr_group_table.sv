@@ -234,7 +234,7 @@ module mcr_group_table
     mcr_clock_gate u_desc_gate (
       .clk         (clk),
       .enable      (accept && (write_ptr_q == PTR_W'(e))),
-      .reset       (rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .clk_gated   (desc_clk)
     );

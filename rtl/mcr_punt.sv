@@ -86,9 +86,14 @@ module mcr_punt
     .clk_gated   (hold_clk)
   );
 
+  // The send register's gate opens while a message waits or leaves, which
+  // registers alone decide. punt_ready comes from the port late in the
+  // cycle, too late for a clock-gate enable, which is timed against the
+  // gate's early clock (-188 ps at SS after clock tree 3), so it selects in
+  // the data path instead.
   mcr_clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (move | shift),
+    .enable      (hold_valid_q | send_valid_q),
     .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (send_clk)
@@ -101,8 +106,10 @@ module mcr_punt
   // The top beat of a shift is never sent, so it takes the holding
   // register's top beat and needs no select.
   always_ff @(posedge send_clk) begin
-    send_q[MESSAGE_W-1 -: 64]  <= hold_q[MESSAGE_W-1 -: 64];
-    send_q[MESSAGE_W-65:0]     <= move ? hold_q[MESSAGE_W-65:0] : send_q[MESSAGE_W-1:64];
+    if (move | shift) begin
+      send_q[MESSAGE_W-1 -: 64] <= hold_q[MESSAGE_W-1 -: 64];
+      send_q[MESSAGE_W-65:0]    <= move ? hold_q[MESSAGE_W-65:0] : send_q[MESSAGE_W-1:64];
+    end
   end
 
   assign punt_valid = send_valid_q;

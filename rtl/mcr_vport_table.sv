@@ -109,7 +109,7 @@ module mcr_vport_table
   mcr_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (start | scan_load),
-    .reset       (rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (select_clk)
   );

@@ -305,7 +305,7 @@ module mcr_walker
     mcr_clock_gate u_info_gate (
       .clk         (clk),
       .enable      (load && (free_ctx == CTX_W'(c))),
-      .reset       (rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .clk_gated   (info_clk)
     );
@@ -313,7 +313,7 @@ module mcr_walker
     mcr_clock_gate u_pointer_gate (
       .clk         (clk),
       .enable      (d_read_q && (d_ctx_q == CTX_W'(c))),
-      .reset       (rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .clk_gated   (pointer_clk)
     );
@@ -368,7 +368,7 @@ module mcr_walker
     mcr_clock_gate u_node_gate (
       .clk         (clk),
       .enable      (d_read_q && (write_ptr_q == PTR_W'(e))),
-      .reset       (rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .clk_gated   (node_clk)
     );
