@@ -228,6 +228,31 @@ floorplan-figures-negative:
 	done
 	@echo "PASS floorplan-figures-negative: each bad value fails its item"
 
+# Clock skew and insertion delay on the final database, against the plan
+clock-tree-check:
+	mkdir -p $(OWNCHECK_DIR)
+	$(OPENROAD) -log $(OWNCHECK_DIR)/clock_tree.log scripts/clock_tree_check.tcl
+
+# A skew limit of 1 ps must fail on any real tree
+clock-tree-check-negative:
+	mkdir -p $(OWNCHECK_DIR)
+	if CLOCK_LIMITS="{core_clk ss skew 1}" $(OPENROAD) -log $(OWNCHECK_DIR)/clock_tree_negative.log \
+	    scripts/clock_tree_check.tcl > /dev/null; then \
+	  echo "FAIL clock-tree-check-negative: a skew limit of 1 ps passed"; exit 1; fi
+	grep -q '^FAIL clock_tree core_clk ss skew' $(OWNCHECK_DIR)/clock_tree_negative.log || \
+	  { echo "FAIL clock-tree-check-negative: the check stopped before judging the skew"; exit 1; }
+	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps fails"
+
+# ---------------------------------------------------------------------------
+# Whole sign-off: the flow to GDS and hand-off views, the project's own
+# checks on the final database with their failing inputs, and the whole
+# signoff run in every mode
+
+.PHONY: signoff clock-tree-check clock-tree-check-negative
+
+signoff:
+	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 

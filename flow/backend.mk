@@ -3,8 +3,11 @@
 HOLD_MARGIN_PS ?= 10
 GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.25 M6=0.05 M7=0.25
 GRT_CONGESTION_ITERATIONS ?= 15
+# Setup repair stops after this many path iterations, so that a stage ends
+# even where a path cannot be repaired by sizing and buffering.
+SETUP_REPAIR_ITERATIONS ?= 4000
 FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-export HOLD_MARGIN_PS GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS FILL_CELLS
+export HOLD_MARGIN_PS GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS FILL_CELLS SETUP_REPAIR_ITERATIONS
 
 BACKEND_TCL := $(COMMON_TCL) flow/scripts/backend.tcl
 BACKEND_SDC := $(FUNC_SDC) $(SHIFT_SDC)
@@ -27,13 +30,13 @@ export GDS_ALLOW_EMPTY
 # Stage input stamps
 
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(DONT_USE_CELLS))
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/backend.mk $(ECO_SPEF_SS) $(ECO_SPEF_FF),$(HOLD_MARGIN_PS) $(FILL_CELLS) $(DONT_USE_CELLS))
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/backend.mk $(ECO_SPEF_SS) $(ECO_SPEF_FF),$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(FILL_CELLS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/final.tcl flow/backend.mk,$(FILL_CELLS))

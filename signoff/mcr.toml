@@ -75,3 +75,15 @@ reason = "every copy is one beat, so eg_tlast is 1; member IDs stop at 767, so d
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word aligned, and the slave answers from its own state after the setup phase, so it needs no penable"
+
+# Power for the workload run (the bench's run named workload), with the
+# supply fed at the block's M9 pins. The grid script (flow/scripts/pdn.tcl)
+# makes 11 M9 straps per net, 43.2 um apart, each a block pin running the
+# core's height; the points stand at a quarter and three quarters of each
+# pin's length (y 30.2 and 86.4 um), about where a 50 um bump array lands on
+# such straps. The SRAM macros' 2.5 mW each stays as the locked limit.
+[power]
+mode = "func"
+workload = "+test=workload +seed=1"
+sources.VDD = [["M9", 11.36, 30.2], ["M9", 11.36, 86.4], ["M9", 54.56, 30.2], ["M9", 54.56, 86.4], ["M9", 97.76, 30.2], ["M9", 97.76, 86.4], ["M9", 140.96, 30.2], ["M9", 140.96, 86.4], ["M9", 184.16, 30.2], ["M9", 184.16, 86.4], ["M9", 227.36, 30.2], ["M9", 227.36, 86.4], ["M9", 270.56, 30.2], ["M9", 270.56, 86.4], ["M9", 313.76, 30.2], ["M9", 313.76, 86.4], ["M9", 356.96, 30.2], ["M9", 356.96, 86.4], ["M9", 400.16, 30.2], ["M9", 400.16, 86.4], ["M9", 443.36, 30.2], ["M9", 443.36, 86.4]]
+sources.VSS = [["M9", 8.16, 30.2], ["M9", 8.16, 86.4], ["M9", 51.36, 30.2], ["M9", 51.36, 86.4], ["M9", 94.56, 30.2], ["M9", 94.56, 86.4], ["M9", 137.76, 30.2], ["M9", 137.76, 86.4], ["M9", 180.96, 30.2], ["M9", 180.96, 86.4], ["M9", 224.16, 30.2], ["M9", 224.16, 86.4], ["M9", 267.36, 30.2], ["M9", 267.36, 86.4], ["M9", 310.56, 30.2], ["M9", 310.56, 86.4], ["M9", 353.76, 30.2], ["M9", 353.76, 86.4], ["M9", 396.96, 30.2], ["M9", 396.96, 86.4], ["M9", 440.16, 30.2], ["M9", 440.16, 86.4]]

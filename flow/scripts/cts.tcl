@@ -242,7 +242,7 @@ timing_summary 4_cts_func_before_repair.rpt "func after the tree, before repair 
 # own. The hold margin covers the step from estimated to extracted
 # parasitics.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 # Hold repair may use the HB delay cells, which the platform bars for
 # general use. With buffers alone the scan-in paths ran out of buffers
 # (RSZ-0060 after 12,866), and with the delay cells the same repair

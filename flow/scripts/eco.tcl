@@ -48,7 +48,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 
 # Placement of new and resized cells only

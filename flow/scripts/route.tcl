@@ -43,7 +43,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 
 global_route -start_incremental
@@ -58,6 +58,10 @@ report_stage 5_global_route
 # Antennas
 # The ASAP7 technology LEF has no antenna rules and the library no diode,
 # so there is nothing to repair. The check still runs, to show that.
+# Antenna repair
+# The ASAP7 technology LEF states no antenna rules and the platform has no
+# diode cell, so repair_antennas has nothing to act on; check_antennas runs
+# and its report is kept.
 check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
 
 # Detailed routing

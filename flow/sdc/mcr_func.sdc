@@ -61,8 +61,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 # clock.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 446 [concat [get_ports rst_n] $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [concat [get_ports rst_n] $core_scan_in]
+set_input_delay {*}$core_outside -max 446 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 446 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 446 [get_ports {scan_in[15]}]
@@ -84,7 +84,11 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Asynchronous resets
 # rst_n is asserted at any time and enters through its own reset
 # synchronizer, so its path is bounded to one core period and has no hold
-# relation.
+# relation. Like apb_presetn it carries no input delay: after the tree, an
+# input delay counts from the registers' mean clock arrival (about 490 ps at
+# SS), which the bound ignores, so 446 ps of budget and the bound together
+# left less than nothing for the wire to the synchronizer (-85 ps in clock
+# tree 3).
 set_max_delay -ignore_clock_latency 893 -from [get_ports rst_n]
 # Reset assertion has no hold relation to core_clk
 set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,118 @@
+# Clock skew and insertion delay against the plan (Implementation plan,
+# Clocks and clock trees)
+#
+# Reads the final database with its extracted parasitics at SS and FF, the
+# functional SDC with propagated clocks, and takes the late arrival of the
+# rising edge at every register clock pin. For each clock and corner:
+#   insertion  mean latency of the flops' clock pins from the clock port
+#   skew       largest minus smallest latency over the flops
+#   macros     largest distance of a macro clock pin from the flops' mean
+# Each figure is printed as a PASS or FAIL line against the plan's limit;
+# any FAIL, a missing input or a clock without pins exits 1.
+#
+# Inputs: CLOCK_ODB, CLOCK_SPEF (default: the final database and SPEF),
+# CLOCK_LIMITS (default: the plan's), a list of
+# {clock corner figure limit_ps} entries.
+
+source [file join [file dirname [info script]] .. flow scripts backend.tcl]
+
+set odb_path [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : [file join $build 6_final.odb]}]
+set spef_path [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : [file join $build 6_final.spef]}]
+
+# The plan's limits (ps)
+set limits {
+  {core_clk ss insertion 540}
+  {core_clk ss skew      120}
+  {core_clk ss macros     30}
+  {core_clk ff insertion 340}
+  {core_clk ff skew       90}
+  {core_clk ff macros     30}
+  {apb_clk  ss insertion 350}
+  {apb_clk  ss skew       30}
+  {apb_clk  ff insertion 220}
+  {apb_clk  ff skew       30}
+}
+if {[info exists ::env(CLOCK_LIMITS)]} {
+  set limits $::env(CLOCK_LIMITS)
+}
+
+foreach path [list $odb_path $spef_path] {
+  if {![file isfile $path]} {
+    puts "FAIL clock_tree: $path is missing"
+    exit 1
+  }
+}
+
+set ::clock_tree_built 1
+load_backend $odb_path func
+foreach corner $backend_corners {
+  read_spef -corner $corner $spef_path
+}
+read_constraints func
+sta::worst_slack_cmd max
+
+set failed 0
+set figures {}
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set groups [clock_pin_groups $clock]
+  foreach corner $backend_corners {
+    set flops {}
+    set macros {}
+    dict for {group pins} $groups {
+      foreach pin $pins {
+        set latency [clock_pin_latency $pin $clock]
+        if {![dict exists $latency $corner]} {
+          puts "FAIL clock_tree: [get_full_name $pin] has no $clock arrival at $corner"
+          incr failed
+          continue
+        }
+        if {$group eq "macro"} {
+          lappend macros [dict get $latency $corner]
+        } else {
+          lappend flops [dict get $latency $corner]
+        }
+      }
+    }
+    if {![llength $flops]} {
+      puts "FAIL clock_tree: $clock has no flop clock pins at $corner"
+      incr failed
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops])}]
+    dict set figures $clock,$corner,insertion $mean
+    dict set figures $clock,$corner,skew \
+      [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
+    if {[llength $macros]} {
+      set distance 0.0
+      foreach value $macros {
+        set distance [expr {max($distance, abs($value - $mean))}]
+      }
+      dict set figures $clock,$corner,macros $distance
+    }
+    puts [format "clock_tree: %s %s, %d flops, latency %.1f to %.1f ps, mean %.1f; %d macros" \
+      $clock $corner [llength $flops] [tcl::mathfunc::min {*}$flops] \
+      [tcl::mathfunc::max {*}$flops] $mean [llength $macros]]
+  }
+}
+
+foreach entry $limits {
+  lassign $entry clock corner figure limit
+  if {![dict exists $figures $clock,$corner,$figure]} {
+    puts "FAIL clock_tree: no figure $figure for $clock at $corner"
+    incr failed
+    continue
+  }
+  set value [dict get $figures $clock,$corner,$figure]
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  puts [format "%s clock_tree %s %s %s: %.1f ps (at most %s)" $verdict $clock $corner $figure $value $limit]
+}
+
+if {$failed} {
+  puts "FAIL clock_tree: $failed items"
+  exit 1
+}
+puts "PASS clock_tree: [llength $limits] items"
