@@ -363,6 +363,44 @@ The two clocks are asynchronous, and every crossing lies in ``mcr_table_access``
 
 Every crossing path and every asynchronous input carries a ``set_max_delay`` of one core period (0.893 ns) instead of a clock-group exception. The held data must settle before the level that announces it has passed two synchronizer flops, and one core period keeps these wires short and still timed.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter on the north edge near the middle of the strip, so the farthest flops sit at the east and west ends, about half the width plus the height (335 um) from the entry. The tree is built from LVT buffers (BUFx4f to BUFx12), about a sixth of the strip's width (74 um) apart, with its wires estimated on M5 (19 ohm/um against the platform's default of 51) and routed on M4 to M7. The clock gates are sinks of the tree, clustered in pairs within 30 um, and the flops below each gate get a subtree of their own. The SRAM macros are taken off the tree while it is built and hung afterwards, each on the ungated net that brings its clock pin to 10 ps under the flops' mean latency, since a macro clocked after its flops loses hold on every input.
+
+The tree is built for these figures, measured on the final layout with extracted parasitics by the project's clock tree check (``make clock-tree-check``). Insertion delay is the mean latency of the rising edge at the flops' clock pins from the clock port, skew is the largest minus the smallest such latency, and the macro offset is the largest distance of an SRAM clock pin from the flops' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay
+     - skew
+     - macro offset
+   * - ``core_clk``
+     - SS
+     - at most 540 ps
+     - at most 120 ps
+     - at most 30 ps
+   * - ``core_clk``
+     - FF
+     - at most 340 ps
+     - at most 90 ps
+     - at most 30 ps
+   * - ``apb_clk``
+     - SS
+     - at most 350 ps
+     - at most 30 ps
+     -
+   * - ``apb_clk``
+     - FF
+     - at most 220 ps
+     - at most 30 ps
+     -
+
+Clock tree 3, on estimated parasitics, gave ``core_clk`` 487 ps of insertion and 89 ps of skew at SS (285 and 61 ps at FF), the macros 12 ps under the flops' mean, and ``apb_clk`` 282 ps with 7 ps of skew (runs, Clock tree runs). The skew is mostly that of the gated branches against each other; port budgets count from the mean arrival, so the skew costs internal paths only.
+
 Resets
 ------
 

@@ -1,5 +1,5 @@
-# Clock skew and insertion delay against the plan (Implementation plan,
-# Clocks and clock trees)
+# Clock skew and insertion delay against the plan (Lacerta-MCR design plan,
+# Clock trees)
 #
 # Reads the final database with its extracted parasitics at SS and FF, the
 # functional SDC with propagated clocks, and takes the late arrival of the
