@@ -2,8 +2,8 @@
 //
 // A message is the descriptor followed by the 128 header bytes. A new
 // message waits in the holding register, moves to the send register once
-// that is empty, and leaves from its low 64 bits while it shifts down one
-// beat per transfer. The queue thus holds two messages, and a message that
+// that is empty, and leaves one beat per transfer through a 64-bit output
+// register. The queue thus holds two messages, and a message that
 // follows another goes out after one idle cycle.
 module mcr_punt
   import mcr_pkg::*;
@@ -73,10 +73,20 @@ module mcr_punt
   end
 
   // Message registers
-  logic                 hold_clk;
-  logic                 send_clk;
-  logic [MESSAGE_W-1:0] hold_q;
-  logic [MESSAGE_W-1:0] send_q;
+  // A message waits in the holding register and is copied whole to the send
+  // register when that is free. Its beat 0 goes straight to the output
+  // register, and each transfer loads the output register with the next
+  // beat, picked from the send register by the beat count. punt_ready thus
+  // selects for the 64 output flops only: as the select of the whole send
+  // register (1,088 flops) it left -97 ps at SS in placement, and as a
+  // clock-gate enable -188 ps after clock tree 3.
+  logic                    hold_clk;
+  logic                    send_clk;
+  logic                    out_clk;
+  logic [MESSAGE_W-1:0]    hold_q;
+  logic [MESSAGE_W-1:64]   send_q;
+  logic [63:0]             out_q;
+  logic [63:0]             next_beat;
 
   mcr_clock_gate u_hold_gate (
     .clk         (clk),
@@ -86,34 +96,52 @@ module mcr_punt
     .clk_gated   (hold_clk)
   );
 
-  // The send register's gate opens while a message waits or leaves, which
-  // registers alone decide. punt_ready comes from the port late in the
-  // cycle, too late for a clock-gate enable, which is timed against the
-  // gate's early clock (-188 ps at SS after clock tree 3), so it selects in
-  // the data path instead.
   mcr_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (move),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .clk_gated   (send_clk)
+  );
+
+  // The output register's gate opens while a message waits or leaves,
+  // which registers alone decide; move and shift select in the data path.
+  mcr_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (hold_valid_q | send_valid_q),
     .reset       (1'b0),
     .test_enable (scan_en),
-    .clk_gated   (send_clk)
+    .clk_gated   (out_clk)
   );
 
   always_ff @(posedge hold_clk) begin
     hold_q <= {pu_header, pu_desc};
   end
 
-  // The top beat of a shift is never sent, so it takes the holding
-  // register's top beat and needs no select.
   always_ff @(posedge send_clk) begin
-    if (move | shift) begin
-      send_q[MESSAGE_W-1 -: 64] <= hold_q[MESSAGE_W-1 -: 64];
-      send_q[MESSAGE_W-65:0]    <= move ? hold_q[MESSAGE_W-65:0] : send_q[MESSAGE_W-1:64];
+    send_q <= hold_q[MESSAGE_W-1:64];
+  end
+
+  // Beat beat_q + 1 of the message; after the last beat nothing follows
+  always_comb begin
+    next_beat = '0;
+    for (int b = 1; b < PUNT_BEATS; b++) begin
+      if (beat_q == 5'(b - 1)) begin
+        next_beat = send_q[64*b +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (move) begin
+      out_q <= hold_q[63:0];
+    end else if (shift) begin
+      out_q <= next_beat;
     end
   end
 
   assign punt_valid = send_valid_q;
-  assign punt_data  = send_q[63:0];
+  assign punt_data  = out_q;
   assign punt_first = first_q;
   assign punt_last  = last_q;
 
