@@ -172,6 +172,8 @@ while {[llength $queue]} {
     set inst [$sink getInst]
     if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
+    # A buffer whose output drives nothing carries no net to hang a macro on
+    if {[$output getNet] eq "NULL"} continue
     set arrival [slow_arrival $output]
     if {$arrival eq ""} continue
     lassign [iterm_centre $output] x y
