@@ -36,3 +36,20 @@ Four survivors remain, and each was looked at in the RTL:
 - ``mcr_group_table`` force flag stuck at 0: a firmware command forces its cycle only after 16 lookup cycles in a row, and decap releases lookups at least two cycles apart, so the force never happens. This branch is also the only one that coverage does not reach. The logic stays because the specification gives the 16-cycle rule to every table port.
 - ``mcr_group_table`` wait-counter clear inverted: about one group command in 32 then takes its cycle one cycle early and holds a lookup for that cycle. Entries, order and rate are unchanged, and the specification states no latency that this breaks.
 - ``mcr_table_access`` core handshake reset stuck at 0: what it protects is also cleared or held by the core reset itself, and in an APB reset the command it could start is never acknowledged.
+
+After the clock-gate changes
+----------------------------
+
+The clock-gate enable changes (9f75e87) and the punt output register (aed6919) changed the copy builder's pick and candidate registers, the punt queue and the reset inputs of sixteen gates. ``signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`` on the RTL of aed6919:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+         lines 100 % (at least 90), 966 of 966 covered
+         branches 99.735 % (at least 90), 377 of 378 covered; not rtl/mcr_group_table.sv:112 (else)
+   PASS  mutants      2 of 2 items passed
+         all 96.667 % (at least 85), 29 of 30 caught (2 set aside)
+         control 90 % (at least 70), 18 of 20 caught (1 proved equivalent, 1 set aside)
+
+The three survivors of this draw are among the four above: the group table's force flag stuck at 0, its wait-counter clear inverted, and the table access unit's core handshake reset stuck at 0. The four-state run passes on the same RTL.
