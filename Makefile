@@ -243,12 +243,17 @@ clock-tree-check-negative:
 	  { echo "FAIL clock-tree-check-negative: the check stopped before judging the skew"; exit 1; }
 	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps fails"
 
+# Picture of the final layout, by KLayout from the final DEF
+final-picture:
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/reports/6_final.png \
+	  $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
+
 # ---------------------------------------------------------------------------
 # Whole sign-off: the flow to GDS and hand-off views, the project's own
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
-.PHONY: signoff clock-tree-check clock-tree-check-negative
+.PHONY: signoff clock-tree-check clock-tree-check-negative final-picture
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh

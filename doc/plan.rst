@@ -269,7 +269,7 @@ The data flow sets the order of the units from west to east. Firmware and slow-p
      - vport table and counters
    * - 60-220
      - ingress registers and decap, under the ingress pins
-     - header store, two macros sharing a pin channel
+     - header store, two macros back to back, pins facing out
      - copy builder and egress registers over the egress pins, template macro on the south edge at the west end
    * - 220-278
      - group table, four macros in a 2 x 2 stack on the north edge, abutting the node memory
@@ -296,19 +296,19 @@ The data flow sets the order of the units from west to east. Firmware and slow-p
      - 234.8-278.2, abutting the node memory
      - 29.0-113.0, flush north, ways 0 and 1 on top
    * - header store, low and high
-     - low MY, high R0
-     - 101.75-178.25, centred on x = 140
+     - low R0, high MY
+     - 106.75-173.25, back to back, centred on x = 140
      - 33.1-79.9
    * - template table
      - MY
      - 60.0-76.72
      - 0-84.0, flush south
 
-Each node bank is a facing pair, low macro mirrored (MY) and high macro at R0, so both pin edges face a 10 um channel between them. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, and the pairs abut back to back, since their back edges carry no pins. Four pairs take 173.76 um, and the hop loop stays inside this cluster of about 175 um. The channels are for pin access only and carry a soft placement blockage. The bank mux, node register and hold buffers sit in the 29 um south band below the macros, within about 60 um of every read pin. The group table pair faces a channel the same way, and so do the two header-store macros.
+Each node bank is a facing pair, low macro mirrored (MY) and high macro at R0, so both pin edges face a 10 um channel between them. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, and the pairs abut back to back, since their back edges carry no pins. Four pairs take 173.76 um, and the hop loop stays inside this cluster of about 175 um. The channels are for pin access only and carry a soft placement blockage. The bank mux, node register and hold buffers sit in the 29 um south band below the macros, within about 60 um of every read pin. The group table pair faces a channel the same way. The two header-store macros stand back to back instead, with their pins facing out: each has 523 pins, the 256 read-data pins on consecutive M4 tracks, and facing into one 10 um channel their 512 read nets met only about 192 M6 tracks across it. Global routing of the clock tree 3 database, with the channel, still had overflow after 22 extra iterations (runs, First full pass).
 
 Macros keep R0 or MY so that their pins face their logic. Every macro sits flush with a core edge or at least 14 um from one, so that every row segment still gets taps, and a halo of 2 um keeps cells off the other macro edges.
 
-The 512-bit byte lanes of ingress and egress run north to south through the header-store channel and over the macros on M5 and M7. Both buses use the same west-to-east lane order, so each byte lane runs straight from the north edge to the south edge.
+The 512-bit byte lanes of ingress and egress run north to south beside the header-store macros and over them on M5 and M7. Both buses use the same west-to-east lane order, so each byte lane runs straight from the north edge to the south edge.
 
 .. list-table:: Pins (planned)
    :header-rows: 1

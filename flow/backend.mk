@@ -3,9 +3,10 @@
 HOLD_MARGIN_PS ?= 10
 GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.25 M6=0.05 M7=0.25
 GRT_CONGESTION_ITERATIONS ?= 15
-# Setup repair stops after this many path iterations, so that a stage ends
-# even where a path cannot be repaired by sizing and buffering.
-SETUP_REPAIR_ITERATIONS ?= 4000
+# Setup repair stops after this many path iterations. After the tree an
+# iteration took 4 to 6 s on this design (two corners, 60,000 cells), and
+# 4,000 had not passed the first report line in 23 minutes.
+SETUP_REPAIR_ITERATIONS ?= 150
 FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export HOLD_MARGIN_PS GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS FILL_CELLS SETUP_REPAIR_ITERATIONS
 

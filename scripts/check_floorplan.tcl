@@ -132,7 +132,7 @@ foreach left $macros {
     }
   }
 }
-check channels [expr {$channels == 7 && [llength $open] == 0}] "$channels pin channels, without soft blockage: $open"
+check channels [expr {$channels == 6 && [llength $open] == 0}] "$channels pin channels, without soft blockage: $open"
 
 # Pin sides and lane order
 proc side_of {bterm} {

@@ -74,17 +74,20 @@ foreach way {0 1 2 3} {
 channel_blockage $way_inst(0) $way_inst(1)
 channel_blockage $way_inst(2) $way_inst(3)
 
-# Header store: low and high halves side by side in the middle band,
-# centred on x = 140 um of the 452 um plan, sharing one pin channel
+# Header store: low and high halves back to back in the middle band,
+# centred on x = 140 um of the 452 um plan, pins facing out. Each half has
+# 523 pins, its 256 read-data pins on consecutive M4 tracks. Facing into
+# one 10 um channel, 512 read nets met 192 M6 tracks there, and global
+# routing of placement 2 kept overflowing; facing out, each half's pins
+# open onto the cell area.
 set header_low [find_macro fakeram7_64x256 u_header_store.u_low.u_macro]
 set header_high [find_macro fakeram7_64x256 u_header_store.u_high.u_macro]
 set header_width [expr {[[$header_low getMaster] getWidth] / double($dbu)}]
 set header_height [expr {[[$header_low getMaster] getHeight] / double($dbu)}]
-set x [expr {140.0 * $scale - $header_width - $macro_channel_um / 2}]
+set x [expr {140.0 * $scale - $header_width}]
 set y [expr {($core_height - $header_height) / 2}]
-put_macro $header_low $x $y MY
-put_macro $header_high [expr {$x + $header_width + $macro_channel_um}] $y R0
-channel_blockage $header_low $header_high
+put_macro $header_low $x $y R0
+put_macro $header_high [expr {$x + $header_width}] $y MY
 
 # Template table: south edge at x = 60 um of the plan, pins facing east to
 # the copy builder
