@@ -24,6 +24,23 @@ foreach entry $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Over the macros no cell needs pin access, so the reserve that the layer
+# adjustments keep for the detailed router is given back on M5 to M7
+# there. A congestion probe on the placed database of 5023411 (global
+# routing with 3 extra iterations) left 32,207 of overflow, 81% of it
+# vertical on M3 and M5, over and beside the header store and the group
+# table, where nets between decap (north band) and the copy builder
+# (south band) cross the macros on M5 and M7.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  foreach layer {M5 M6 M7} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
+  }
+}
+
 pin_access
 set congestion_report [file join $build reports 5_congestion.rpt]
 # Routing goes on past leftover overflow, which the report and the
@@ -66,8 +83,13 @@ check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
 
 # Detailed routing
 set drc_report [file join $build reports 5_route_drc.rpt]
+# Detailed routing stops after DRT_END_ITERATION passes (default 24 of the
+# router's 64), so that a congested first pass ends with its markers
+# counted instead of running on.
+set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 24}]
 detailed_route \
   -output_drc $drc_report \
+  -droute_end_iter $end_iteration \
   -verbose 1
 
 check_antennas -report_file [file join $build reports 5_antenna.rpt]
