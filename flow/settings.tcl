@@ -23,6 +23,13 @@ set scan_ports_apb {15}
 set sync_first_stage {*stage1_q*}
 
 # Placement
-set place_density 0.62
+# Cells fill about 30% of the room beside the macros. At a target density
+# of 0.62 the placer packed decap, the header store's logic and the copy
+# builder to that density in the middle of the strip, and global routing
+# of that placement kept 32,207 of overflow, 81% vertical, in the band
+# from x = 60 to 260 um (runs, First full pass). A lower target spreads
+# them, and routability-driven placement widens cells where the router's
+# estimate still overflows.
+set place_density 0.48
 set place_max_phi 1.03
 set place_timing_overflow 30

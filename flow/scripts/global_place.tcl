@@ -20,7 +20,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 # With the stock step bound (1.05) the density penalty outgrew the
 # wirelength near an overflow of 0.16 and placement diverged, with or
 # without timing weights.
-global_placement {*}$timing_args -density $place_density -max_phi_coef $place_max_phi \
+global_placement {*}$timing_args -routability_driven -density $place_density -max_phi_coef $place_max_phi \
   -pad_left 1 -pad_right 1
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
