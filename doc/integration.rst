@@ -6,7 +6,7 @@ Lacerta-MCR is delivered as one hard block, ``mcr``, placed between the packet p
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and collects them in ``build/handoff/``. The routed database stays where the flow writes it.
+``make final handoff`` builds every view from a clean checkout. The hand-off views are collected in ``build/handoff/``; the GDS, the routed database, its SPEF and the scan chain list stay where the flow writes them.
 
 .. list-table::
    :header-rows: 1
@@ -15,31 +15,31 @@ Hand-off views
      - file
      - notes
    * - GDS
-     - ``build/handoff/mcr.gds``
-     - standard cells merged in. The release ships the SRAMs as abstracts only, so their cells are empty and the chip merges the memory layouts of the release.
+     - ``build/mcr/6_final.gds``
+     - standard cells merged in, streamed with the platform's layer map. The release ships the SRAMs as abstracts only, so their cells are empty and the chip merges the memory layouts of the release.
    * - routed database
      - ``build/mcr/6_final.odb``
-     - OpenROAD database of the final layout
+     - OpenROAD database of the final layout, with fill
    * - LEF abstract
      - ``build/handoff/mcr.lef``
      - outline, signal pins, supply pins on M9 and obstructions on the layers that the block uses
    * - Liberty timing model
-     - ``build/handoff/mcr_ss.lib``, ``build/handoff/mcr_ff.lib``
-     - one per corner, SS 0.63 V 100 C and FF 0.77 V 0 C, in ``func`` mode
+     - ``build/handoff/mcr_ss.lib``, ``build/handoff/mcr_tt.lib``, ``build/handoff/mcr_ff.lib``
+     - one per corner (SS 0.63 V 100 C, TT, FF 0.77 V 0 C), each written in a session with only that corner loaded, in ``func`` mode, from an SDC without the driving cell
    * - netlist
      - ``build/handoff/mcr.v``
      - final netlist with the scan chains stitched, without physical-only cells
    * - SPEF
-     - ``build/handoff/mcr.spef``
-     - parasitics extracted from the final routing with the kit's extraction rules
+     - ``build/mcr/6_final.spef``
+     - parasitics extracted from the final routing with the platform's extraction rules
    * - SDC
      - ``build/handoff/mcr_func.sdc``, ``build/handoff/mcr_shift.sdc``
-     - the block's constraints, one file per mode
+     - the block's constraints, one file per mode, as read after the tree
    * - pin order
-     - ``build/handoff/mcr_pins.txt``
-     - every pin with its edge, layer and position, in order along each edge
+     - ``build/handoff/mcr_pin_order.txt``, ``build/handoff/mcr_pins.tcl``
+     - every pin with its edge, layer and position, in order along each edge; and the pin placement as OpenROAD commands
    * - scan chains
-     - ``build/handoff/mcr_scan_chains.txt``
+     - ``build/mcr/scan_chains.txt``
      - the flops of each chain in shift order
 
 The macros have a typical-corner view only, so the block's paths through them were timed with a 10% derate. Figures in the timing models that pass through a macro are estimates.

@@ -2,7 +2,10 @@
 
 HOLD_MARGIN_PS ?= 10
 GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.25 M6=0.05 M7=0.25
-GRT_CONGESTION_ITERATIONS ?= 15
+# Global routing of placement 4 took 2 to 5 minutes for each extra
+# iteration against overflow and had not converged after 11; a placement
+# that routes converges in a few, so 5 bound the stage.
+GRT_CONGESTION_ITERATIONS ?= 5
 # Setup repair stops after this many path iterations. After the tree an
 # iteration took 4 to 6 s on this design (two corners, 60,000 cells), and
 # 4,000 had not passed the first report line in 23 minutes.
