@@ -41,6 +41,19 @@ foreach inst [macro_insts] {
   }
 }
 
+# Clock nets lose the tree builder's non-default rule (double spacing).
+# With it, global routing of placement 5 ran one round of extra iterations
+# after another, each releasing a few of the 496 rule nets (GRT-0273), and
+# had not ended after four rounds.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "non-default rule taken off $released clock nets"
+
 pin_access
 set congestion_report [file join $build reports 5_congestion.rpt]
 # Routing goes on past leftover overflow, which the report and the
