@@ -86,3 +86,43 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - Clock tree runs
+   * - placement 3
+     - 9f75e87
+     - detailed placement
+     - -96.6
+     - -94,625
+     - -2.4
+     -
+     -
+     - 28,275 (56%)
+     - First full pass
+   * - placement 4
+     - RTL aed6919, floorplan 5023411
+     - detailed placement
+     - -42.0
+     - -531
+     - -11.9
+     - 32,207 (probe, 3 extra iterations)
+     -
+     - 28,132 (56%)
+     - First full pass
+   * - clock tree 4
+     - 5023411 (clean clone)
+     - clock tree with 150 iterations of setup repair, hold repair, shift hold repair
+     - -193.7
+     - -20,468
+     - +10.4 (SS), -21.5 (FF)
+     -
+     -
+     - 29,507 (59%)
+     - First full pass
+   * - route 4
+     - 9306784, on clock tree 4
+     - global routing, stopped at the 11th extra iteration
+     -
+     -
+     -
+     - not converging
+     -
+     -
+     - First full pass

@@ -96,10 +96,10 @@ check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
 
 # Detailed routing
 set drc_report [file join $build reports 5_route_drc.rpt]
-# Detailed routing stops after DRT_END_ITERATION passes (default 16 of the
+# Detailed routing stops after DRT_END_ITERATION passes (default 10 of the
 # router's 64), so that a congested first pass ends with its markers
 # counted instead of running on.
-set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 16}]
+set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 10}]
 detailed_route \
   -output_drc $drc_report \
   -droute_end_iter $end_iteration \
