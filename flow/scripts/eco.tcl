@@ -45,11 +45,23 @@ foreach net [$block getNets] {
 }
 
 # Edits
+# An ECO is for the last violations. With more violating endpoints than
+# ECO_MAX_ENDPOINTS (default 200) the stage makes no edit, says so and
+# writes the database unchanged, since a repair of that size belongs in
+# an earlier stage and its rerouting would not end within a pass.
+set eco_limit [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX_ENDPOINTS) : 200}]
+set setup_violations [sta::endpoint_violation_count max]
+set hold_violations [sta::endpoint_violation_count min]
+puts "ECO: $setup_violations setup and $hold_violations hold endpoints violate, limit $eco_limit"
+set eco_edits [expr {$setup_violations + $hold_violations <= $eco_limit}]
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+if {$eco_edits} {
+  repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+} else {
+  puts "ECO: no edit, [expr {$setup_violations + $hold_violations}] violating endpoints are over the limit of $eco_limit"
+}
 
 # Placement of new and resized cells only
 # Every other cell is locked while the placer runs, then set back.

@@ -1,4 +1,4 @@
-# Global routing, repair on routed parasitics, detailed routing
+# Global routing, timing on routed parasitics, detailed routing
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
@@ -63,26 +63,12 @@ tee -file [file join $build reports 5_global_route.rpt] [list \
     -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose]
 write_stage [file join $build 5_1_global_route.odb]
 
-# Repair on routed parasitics
+# Timing on routed parasitics
+# No repair runs here in this pass: on placement 5, repair_design on
+# global-routing parasitics had not finished its first report line after
+# 18 minutes. The ECO stage repairs on extracted parasitics instead.
 estimate_parasitics -global_routing
-timing_summary 5_global_route_timing_before_repair.rpt "after global routing, before repair (ps)"
-repair_design
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
-check_placement -verbose
-
-estimate_parasitics -global_routing
-timing_summary 5_global_route_timing.rpt "after global routing and repair (ps)"
+timing_summary 5_global_route_timing.rpt "after global routing, no repair (ps)"
 report_stage 5_global_route
 
 # Antennas
