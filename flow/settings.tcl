@@ -5,6 +5,12 @@ set core_period_ps 893
 
 # Floorplan
 set start_utilization 0.52
+# Outline frozen at RTL freeze: the core that the sum in the floorplan
+# script gave for the frozen RTL (cells 7,506.6 um2, counted with the taps
+# to come and the scan flops' larger area, and macros 18,561.5 um2, at
+# 52.00%). The die adds the 2.16 um margin: 450.630 x 116.640 um. An empty
+# list computes the outline from the netlist again.
+set frozen_core_um {446.310 112.320}
 set utilization_tolerance 0.01
 set aspect_ratio 4.0
 set macro_halo_um 2.0

@@ -18,6 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 # is also a whole number of M4 tracks (0.048 um), so a macro whose pins sit
 # on track can be flush with the north edge. The width takes up the
 # rounding, to a whole site, so utilization stays within 0.01% of target.
+# Since RTL freeze the outline is frozen (frozen_core_um in
+# flow/settings.tcl), as this sum gave it for the frozen RTL, and the sum
+# only reports the utilization that results.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,9 +39,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set height_step 2.16
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {$height_step * round(sqrt($core_area / $aspect_ratio) / $height_step)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[llength $frozen_core_um]} {
+  # The outline is frozen (flow/settings.tcl)
+  lassign $frozen_core_um core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set core_height [expr {$height_step * round(sqrt($core_area / $aspect_ratio) / $height_step)}]
+  set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+}
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
