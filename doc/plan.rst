@@ -252,7 +252,7 @@ Every macro has its signal pins on one M4 edge, the west edge at R0. Read data l
 Floorplan
 ---------
 
-The block is a 4:1 strip with the packet parser on the north long edge and the egress queue on the south. Standard cells and macros fill 52% of the core at the start. With the planned 8,000 um2 of standard cells (50,000 cells at about 0.16 um2 each) and 18,561 um2 of macros, the core is (8,000 + 18,561) / 0.52 = 51,080 um2. At 4:1 that gives a width of 2 x sqrt(51,080) = 452 um and a height of 113 um. The floorplan script does this sum with the synthesized cell area, including the taps it will add and the scan flops' larger area, and placement 2 got a core of 50,111 um2 (52.00% at the start). The floorplan script takes the cell area from the first synthesis, rounds the height to whole rows and the width to whole sites, and the outline is frozen at RTL freeze. The room left for standard cells is 51,080 - 18,561 = 32,519 um2, so cells fill about a quarter of it on average, more in the south band under the node memory and in the copy builder.
+The block is a 4:1 strip with the packet parser on the north long edge and the egress queue on the south. Standard cells and macros fill 52% of the core at the start. With the planned 8,000 um2 of standard cells (50,000 cells at about 0.16 um2 each) and 18,561 um2 of macros, the core is (8,000 + 18,561) / 0.52 = 51,080 um2. At 4:1 that gives a width of 2 x sqrt(51,080) = 452 um and a height of 113 um. The floorplan script did this sum with the synthesized cell area, including the taps it will add and the scan flops' larger area, rounding the height to whole rows and the width to whole sites. For the frozen RTL it gave a core of 446.310 x 112.320 um (50,129.5 um2, 52.00% at the start), and the outline is frozen at those figures (RTL freeze, below). The room left for standard cells is 51,080 - 18,561 = 32,519 um2, so cells fill about a quarter of it on average, more in the south band under the node memory and in the copy builder.
 
 The data flow sets the order of the units from west to east. Firmware and slow-path logic sit at the west end near their pins, the ingress and copy builder lie over their buses, and the lookup and walk take the east end.
 
@@ -524,6 +524,31 @@ Vt mix
 ------
 
 SLVT cells may be at most 28% of cells, and LVT is unrestricted. Synthesis maps to LVT only, and timing repair may swap cells to SLVT on critical paths. The share is counted on the placed and the final design.
+
+RTL freeze
+----------
+
+The RTL is frozen at aed6919 (the clock-gate enables and the punt output register were its last changes, each with its reason in runs, First full pass). From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it (``frozen_core_um`` in ``flow/settings.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width
+     - height
+     - area
+   * - core
+     - 446.310 um
+     - 112.320 um
+     - 50,129.5 um2
+   * - die
+     - 450.630 um
+     - 116.640 um
+     - 52,561.5 um2
+
+The core holds the synthesized cells (7,506.6 um2 with taps and scan flops) and the macros (18,561.5 um2) at 52.00%. The die adds 2.16 um on every side.
+
+One path is open against the freeze. From the template table's ``done_q`` through the template grant, the address stage's move and ``c_fire`` to the copy builder's candidate register, placement 4 left -42.0 ps, within the 45 ps that this plan leaves to repair; with the cells spread for routing (placement 5) it left -195.4 ps. Its length is wire between the template macro at the west end and the copy builder, so the next step is the floorplan (the template macro beside the copy builder's candidate logic). Should that leave the path more than 45 ps short at placement, the report is the reason for an RTL change, a register on the template grant.
 
 Measured
 --------

@@ -1,0 +1,149 @@
+First full pass
+===============
+
+Two clean clones ran ``make signoff`` (``STAGE_TIMEOUT=240m SIGNOFF_RECORD=1``), each stage saving its database:
+
+- The first, of 5023411 at 8 threads, reached the clock tree (clock tree 4). Its clock tree stage had first stopped on aed6919 (a tree buffer without an output net, fixed in 1ad4804), and its route stage (route 4, on 9306784, whose only change is in ``flow/scripts/route.tcl``) was stopped in global routing, which was not converging.
+- The second, of 54835f2 (placement density 0.48, routability-driven global placement), took the first clone's synthesis (the same inputs), ran floorplan and global placement at 6 threads; it was then resumed on 35717c7 (bounds on global and detailed routing iterations) at 12 threads from detailed placement on. This is the run whose layout, GDS and signoff figures are recorded below.
+
+RTL changes that the runs called for
+------------------------------------
+
+Each with the report that asked for it:
+
+- Clock tree 3 (runs, Clock tree runs): the copy builder's pick clock gate enable was 421 ps short at SS, the punt send gate enable (behind ``punt_ready``) 188 ps, and eleven gate enables whose worst path started at the core reset synchronizer 85 to 118 ps, each against the gate's early clock. 9f75e87 opens the pick and candidate gates on registers (``m_valid``, ``m_valid | c_valid``), lets ``c_load``, ``c_fire`` and ``punt_ready`` select in the data path, and takes the reset off the sixteen gates whose flops have no reset.
+- Placement 3 (9f75e87): ``punt_ready`` as the select of the 1,088-bit send register left -96.6 ps at SS and TNS -94.6 ns, every failing endpoint. aed6919 sends the beats through a 64-bit output register.
+- Clock tree 3: ``rst_n`` carried an input delay of 446 ps from the flops' mean clock arrival under a one-period bound that ignores clock latency, which left -84.9 ps at the reset synchronizer. The SDC now bounds it like ``apb_presetn``, without an input delay (0aa350b).
+
+Floorplan change
+----------------
+
+A global-routing probe on the clock tree 3 database (placement 2, header-store macros facing one 10 um channel) was still removing overflow after 22 extra iterations (about 50 minutes) and was stopped. Each header-store macro has 523 pins, its 256 read-data pins on consecutive M4 tracks, and facing into one channel their 512 read nets met about 192 M6 tracks there. 5023411 puts the two macros back to back with their pins facing out.
+
+Placement 4
+-----------
+
+RTL aed6919, floorplan 5023411. Ideal clocks, SS, 5% OCV, 27 ps setup uncertainty.
+
+.. code-block:: text
+
+   instances after synthesis  50,453 (50,438 standard cells)
+   cells (no taps)            55,706, SLVT 708 (1.3%)
+   cell area with taps        9,570.4 um2; macros 18,561.5 um2; core 50,129.5 um2
+   utilization                56.12% (52.00% at the floorplan)
+   worst slack max            -42.0 ps, TNS -531.1 ps
+   worst slack min            -11.9 ps
+
+Every failing endpoint is a copy-builder candidate bit, from the template table's ``done_q`` through the template grant, the address stage's move, ``c_fire`` and the candidate select. After the tree, seven wire buffers on this path take 407 ps of it.
+
+Congestion probe on placement 4: ``global_route`` with three extra iterations left 32,207 of overflow (M2 650, M3 8,904, M4 1,691, M5 15,399, M6 2,031, M7 3,532; 40.8% of resources used overall). 81% was vertical, in a band from x = 60 to 260 um and y = 20 to 80 um, over and beside the header store and the group table. Most nets there are internal logic between decap in the north band and the copy builder in the south band, which can cross the macros only on M5 and M7; 3,268 gcell entries were header-store write data. Overflow by 20 um column (x from, gcell overflow summed over the band):
+
+.. code-block:: text
+
+   x   60   80  100  120  140  160  180  200  220  240
+       749 1820 2894 4115 3570 2093 1872 1438 3131 1238
+
+The route stage (9306784) therefore gives the macros' area back its full M5 to M7 capacity, since no cell there needs pin access.
+
+Clock tree 4
+------------
+
+.. code-block:: text
+
+   clock     corner group     pins      min     mean      max   spread  max_slew
+   core_clk  ss     free       890    434.6    489.7    557.4    122.8      48.9
+   core_clk  ss     gated    13003    394.9    464.1    564.0    169.1     139.7
+   core_clk  ss     macro       15    430.6    455.9    492.9     62.3      28.5
+   core_clk  ff     flops    13893    228.6    278.4    357.4    128.8     139.7
+   apb_clk   ss     flops      320    279.8    283.3    286.7      6.9      17.6
+
+   func after the tree, before repair
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -203.6   -60297.0     -120.4   -87369.6
+   func   ff           85.4        0.0     -109.8  -112721.9
+
+   after 150 iterations of setup repair and hold repair (458 buffers)
+   func   ss         -193.7   -20468.4       10.4        0.0
+   func   ff           85.1        0.0      -21.5      -80.3
+   shift  ss          609.2        0.0       33.9        0.0
+   shift  ff          750.7        0.0       10.4        0.0
+
+The tree is worse balanced than clock tree 3 (169 ps of spread at SS against 89), and the gated branches reach 140 ps of slew. The worst path is the candidate path above with 145 ps of skew against it: the template table's ``done_q`` is clocked at 535 ps and the candidate flops, behind their gate, at 390 ps. Hold at FF keeps -21.5 ps on the copy builder's node register, where repair met setup limits (RSZ-0064).
+
+Placement 5
+-----------
+
+54835f2: global placement at a target density of 0.48 (0.62 before), routability-driven. The placer's own routability estimate ended at 1.004 of weighted congestion after one routability iteration (target 1.01).
+
+.. code-block:: text
+
+   cells (no taps)            56,257, SLVT 954 (1.7%)
+   utilization                56.37% (52.00% at the floorplan)
+   worst slack max            -206.8 ps, TNS -57,107 ps
+   worst slack min            -12.5 ps
+
+Spreading the cells cost setup on the same path as before, from the template table's ``done_q`` to the copy builder's candidates (-195.4 ps), since the template macro at the west end and the copy builder now lie farther apart.
+
+Clock tree 5
+------------
+
+.. code-block:: text
+
+   clock     corner group     pins      min     mean      max   spread  max_slew
+   core_clk  ss     free       890    531.2    558.1    592.0     60.8      47.0
+   core_clk  ss     gated    13003    485.9    538.4    603.2    117.3     100.7
+   core_clk  ss     macro       15    491.9    525.9    536.6     44.7      28.6
+   core_clk  ff     flops    13893    287.7    318.3    365.0     77.3     100.7
+   apb_clk   ss     flops      320    246.4    273.3    277.7     31.3     169.5
+
+   func after the tree, before repair
+   func   ss         -329.4  -152438.0     -112.2   -62960.7
+   func   ff            9.8        0.0      -84.3   -81051.5
+
+   after 150 iterations of setup repair and hold repair (7,901 buffers)
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -338.6   -78881.8       10.0        0.0
+   func   ff          -21.1      -88.7        3.9        0.0
+   shift  ss          494.8        0.0       32.8        0.0
+   shift  ff          678.8        0.0       10.1        0.0
+
+One free ``apb_clk`` branch shows 169.5 ps of slew. The hold buffers cost setup at FF too (-21.1 ps).
+
+Route 5
+-------
+
+On clock tree 5, with the macros' M5 to M7 reserve given back (9306784), the clock nets' non-default rule taken off (1bda80d; with it, global routing kept starting new rounds of extra iterations, each releasing a few of the 496 rule nets) and at most 5 extra iterations (35717c7). Global routing ended with 7,924 of overflow, a quarter of placement 4's:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              869594        350372           40.29%             4 /  1 / 176
+   M3             1166989        639428           54.79%             0 /  5 / 649
+   M4             1017494        541197           53.19%             7 /  1 / 1852
+   M5             2553296        460571           18.04%             1 /  7 / 770
+   M6             3518428        496799           14.12%             8 /  0 / 3889
+   M7             1487129        253662           17.06%             1 /  6 / 588
+   Total         10612930       2742029           25.84%            21 / 20 / 7924
+
+Three quarters of it is now horizontal. Overflow summed by 40 um column and 20 um row of the congestion report (x and y from, um):
+
+.. code-block:: text
+
+   y\x    40    80   120   160   200   240   280   320   360   400
+    100     0     0     0     0   204    78    31     2    26    22
+     80     1   190     8    41   344   155    75     6    55    42
+     60    53   704   106   136   685   206    65     3    45    30
+     40   441   156   129    10   269    61    42     0    19    13
+     20  1011   167   257   564    99    11    18     2    10     1
+      0  1364     0     0     0     0     0     0     0     0     0
+
+The largest part lies in the south-west corner (x 40 to 80 um, y 0 to 40 um), between the template macro and the west edge, and the next along the west side of the group table (x 200 to 240 um).
+
+.. code-block:: text
+
+   after global routing, before repair
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -421.9  -208604.8      -52.4    -4779.3
+   func   ff          -92.0    -1131.2      -82.8   -60519.6
+
+The stage's repair on global-routing parasitics was then stopped: ``repair_design`` had not passed its first report line after 18 minutes. From 28b4d4a the route stage reports timing after global routing and goes straight to detailed routing, bounded to 10 passes (f8ae87c), and the ECO stage makes its edits only when at most 200 endpoints violate. The route stage was run again from the start on that commit.
