@@ -113,7 +113,7 @@ puts "ECO: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $build reports 5_eco_congestion.rpt] -allow_congestion
 if {[dict size $touched]} {
   # Bounded like the route stage's detailed routing
-  set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 10}]
+  set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 1}]
   detailed_route \
     -output_drc [file join $build reports 5_eco_drc.rpt] \
     -droute_end_iter $end_iteration \

@@ -82,10 +82,12 @@ check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
 
 # Detailed routing
 set drc_report [file join $build reports 5_route_drc.rpt]
-# Detailed routing stops after DRT_END_ITERATION passes (default 10 of the
-# router's 64), so that a congested first pass ends with its markers
-# counted instead of running on.
-set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 10}]
+# Detailed routing stops after DRT_END_ITERATION passes. The first full
+# pass takes only the router's first pass (default 1 of its 64): on
+# placement 5 that pass alone took about 22 minutes on 12 threads with
+# some 13,000 markers at 40% of it, and ten passes would not have ended
+# within the session. The markers that it leaves are counted.
+set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 1}]
 detailed_route \
   -output_drc $drc_report \
   -droute_end_iter $end_iteration \
