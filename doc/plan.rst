@@ -553,7 +553,7 @@ One path is open against the freeze. From the template table's ``done_q`` throug
 Measured
 --------
 
-The figures below come from the run records in runs/. Placement figures are at SS with 5% OCV, the 27 ps uncertainty and ideal clocks, and rest on the macros' typical-only Liberty view with its 10% derate, so they are estimates until extracted timing exists.
+The figures below come from the run records in runs/. Placement figures are at SS with 5% OCV, the 27 ps uncertainty and ideal clocks; later ones use propagated clocks and estimated parasitics. All rest on the macros' typical-only Liberty view with its 10% derate, so they are estimates until extracted timing exists.
 
 .. list-table::
    :header-rows: 1
@@ -564,20 +564,32 @@ The figures below come from the run records in runs/. Placement figures are at S
      - run
    * - synthesized instances
      - 50,000
-     - 50,045
-     - placement 2
+     - 50,453
+     - placement 4
    * - core outline
      - 452 x 113 um
-     - 446.148 x 112.320 um, 50,111 um2
-     - placement 2
+     - 446.310 x 112.320 um, 50,129.5 um2 (frozen)
+     - placement 4
    * - utilization at the start, after placement
      - 52%
-     - 52.00%, 55.66%
-     - placement 2
+     - 52.00%, 56.37%
+     - placement 5
    * - setup WNS at placement
      - -45 ps or better
-     - -14.4 ps
-     - placement 2
+     - -42.0 ps at density 0.62, -206.8 ps at 0.48
+     - placements 4 and 5
+   * - clock tree, ``core_clk`` at SS
+     - insertion at most 540 ps, skew at most 120 ps
+     - mean 539.6 ps, skew 117.3 ps (estimated parasitics)
+     - clock tree 5
+   * - global-routing overflow
+     - none
+     - 7,924
+     - route 5
+   * - setup WNS after global routing
+     - 0
+     - -421.9 ps
+     - route 5
    * - header in to first copy out
      - 16 cycles
      - 16 cycles
@@ -592,7 +604,7 @@ The figures below come from the run records in runs/. Placement figures are at S
      - bench, workload
    * - SLVT share
      - at most 28%
-     - 1.1%
-     - placement 2
+     - 1.7%
+     - placement 5
 
-The first clock trees showed that the macros must be clocked near the flops' mean arrival and that the clock gates arrive early at their enables (runs, Clock tree runs). Routing, extraction, IR drop, DRC and LVS have not been run yet.
+The first full pass (runs, First full pass) showed three things for the next floorplan and flow: the header-store macros and the cells between decap and the copy builder crowd the middle of the strip (7,924 of overflow remain after spreading the cells and giving the macros' area its full M5 to M7), the gated clock branches spread about 120 ps, and the hop loop and the template grant path need both the skew and the wire taken out. Extraction, IR drop, DRC and LVS have not been run on a final layout yet.

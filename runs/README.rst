@@ -126,3 +126,33 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - First full pass
+   * - placement 5
+     - 54835f2 (clean clone)
+     - detailed placement, density 0.48, routability-driven
+     - -206.8
+     - -57,107
+     - -12.5
+     -
+     -
+     - 28,258 (56%)
+     - First full pass
+   * - clock tree 5
+     - 35717c7, on placement 5
+     - clock tree with 150 iterations of setup repair, hold repair (7,901 buffers), shift hold repair
+     - -338.6
+     - -78,882
+     - +10.0 (SS), +3.9 (FF)
+     -
+     -
+     -
+     - First full pass
+   * - route 5
+     - ea0d9c6 route and ECO scripts, on clock tree 5
+     - global routing, first detailed-routing pass
+     - -421.9 after global routing
+     - -208,605
+     - -52.4 (SS), -82.8 (FF)
+     - 7,924
+     - 47,298 router markers after the first pass
+     -
+     - First full pass

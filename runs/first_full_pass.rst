@@ -147,3 +147,23 @@ The largest part lies in the south-west corner (x 40 to 80 um, y 0 to 40 um), be
    func   ff          -92.0    -1131.2      -82.8   -60519.6
 
 The stage's repair on global-routing parasitics was then stopped: ``repair_design`` had not passed its first report line after 18 minutes. From 28b4d4a the route stage reports timing after global routing and goes straight to detailed routing, bounded to 10 passes (f8ae87c), and the ECO stage makes its edits only when at most 200 endpoints violate. The route stage was run again from the start on that commit.
+
+The first detailed-routing run of the stage was stopped after 10 minutes of its first pass, when the pass alone was seen to need about 25 minutes on 12 threads; ea0d9c6 bounds the stage to the router's first passes. The route stage then ran again from the start (its global routing gave the same 7,924 of overflow) with these scripts. The clone's other flow files stayed at 28b4d4a; the RTL freeze commit (c3e9bb3), which fixes the outline at the figures this run computed, was not taken into it. The first pass of detailed routing ended with:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47298.
+   Total wire length = 1586004 um.
+   Total number of vias = 1025490.
+
+``-droute_end_iter 1`` then went on into the router's second pass, so the bound stops detailed routing after two passes, not one.
+
+Timing after global routing (estimated parasitics, no repair in the stage), the worst setup and hold endpoints from the stage's reports:
+
+.. code-block:: text
+
+   setup, SS: u_node_memory.bank_q[1] -> u_walker.entry_final_q[2]    -421.9 ps
+              launch clock 611.9 ps, capture clock 512.0 ps, data path 1,148 ps
+   hold, FF:  u_walker.g_context[6].info_q[46] -> u_copy_builder.m_word[291]   -82.8 ps
+
+The worst setup path is now the hop loop's bank select into the walker's entry register, through the node macros' read and the bank mux, with 100 ps of clock skew against it. The worst hold endpoints are the copy builder's transport register, fed from the walker contexts.
