@@ -86,7 +86,7 @@ set drc_report [file join $build reports 5_route_drc.rpt]
 # pass takes only the router's first pass (default 1 of its 64): on
 # placement 5 that pass alone took about 22 minutes on 12 threads with
 # some 13,000 markers at 40% of it, and ten passes would not have ended
-# within the session. The markers that it leaves are counted.
+# within a few hours. The markers that it leaves are counted.
 set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 1}]
 detailed_route \
   -output_drc $drc_report \
