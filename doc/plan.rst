@@ -586,6 +586,10 @@ The figures below come from the run records in runs/. Placement figures are at S
      - none
      - 7,924
      - route 5
+   * - router markers after two detailed-routing passes
+     - none
+     - 14,018
+     - route 5
    * - setup WNS after global routing
      - 0
      - -421.9 ps

@@ -148,11 +148,11 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - First full pass
    * - route 5
      - ea0d9c6 route and ECO scripts, on clock tree 5
-     - global routing, first detailed-routing pass
+     - detailed routing, two passes
      - -421.9 after global routing
      - -208,605
      - -52.4 (SS), -82.8 (FF)
      - 7,924
-     - 47,298 router markers after the first pass
+     - 14,018 router markers (47,298 after the first pass)
      -
      - First full pass

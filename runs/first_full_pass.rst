@@ -156,7 +156,17 @@ The first detailed-routing run of the stage was stopped after 10 minutes of its 
    Total wire length = 1586004 um.
    Total number of vias = 1025490.
 
-``-droute_end_iter 1`` then went on into the router's second pass, so the bound stops detailed routing after two passes, not one.
+``-droute_end_iter 1`` then went on into the router's second pass, so the bound stops detailed routing after two passes, not one. The second pass ended the stage (about 50 minutes for both on 12 threads) with:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14018.
+   Total wire length = 1585881 um.
+   Total number of vias = 1044926.
+   [INFO ANT-0002] Found 0 net violations.
+   detailed routing left 14018 markers
+
+check_antennas finds nothing, as expected with no antenna rules in the technology LEF.
 
 Timing after global routing (estimated parasitics, no repair in the stage), the worst setup and hold endpoints from the stage's reports:
 

@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The placed layout of the first full pass (run placement 5): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at the west end, and standard cells around them at a target density of 0.48.
 
-**Not signed off.** The first full pass (runs, First full pass) took the full-size design through synthesis, floorplan, scan, placement, clock trees with post-tree repair in both modes, global routing and the first pass of detailed routing, from `make signoff` on clean clones. Its detailed routing leaves 47,298 router markers over 7,924 of global-routing overflow, and setup is -421.9 ps at SS after global routing, so the layout is far from clean, and no whole signoff run has been made on it yet.
+**Not signed off.** The first full pass (runs, First full pass) took the full-size design through synthesis, floorplan, scan, placement, clock trees with post-tree repair in both modes, global routing and two passes of detailed routing, from `make signoff` on clean clones. Its detailed routing leaves 14,018 router markers over 7,924 of global-routing overflow, and setup is -421.9 ps at SS after global routing, so the layout is far from clean, and no whole signoff run has been made on it yet.
 
 ## RTL freeze
 
@@ -29,7 +29,7 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 | hold | 8 ps uncertainty, SS and FF | -52.4 ps (SS) and -82.8 ps (FF) after global routing; +10.0 and +3.9 ps after the tree's repair (7,901 buffers) | route 5, clock tree 5 |
 | scan shift | 10 ns, both clocks | setup +494.8 ps, hold +32.8 ps (SS) and +10.1 ps (FF) after the tree's repair | clock tree 5 |
 | clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | `core_clk` flops 485.9 to 603.2 ps at SS (mean 539.6, 117.3 ps of skew), macros within 47.7 ps of the flops' mean; estimated parasitics, not yet the final layout | clock tree 5 |
-| routing | clean, M2 to M7 | global routing 7,924 of overflow (25.8% of resources used); 47,298 markers after the first detailed-routing pass; 1,586,004 um of wire, 1,025,490 vias | route 5 |
+| routing | clean, M2 to M7 | global routing 7,924 of overflow (25.8% of resources used); 14,018 router markers after two detailed-routing passes (47,298 after the first); 1,585,881 um of wire, 1,044,926 vias | route 5 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path after the tree | clock tree 5 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
@@ -49,7 +49,7 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, the flow through placement with the floorplan, power grid, 16 scan chains and its checks, and the back-end scripts: clock trees for both clocks with the SRAMs hung on the register tree, post-tree repair with the SDC read again in both modes, global and detailed routing on M2 to M7, the ECO stage, fill, the GDS streamed with the platform's layer map and the hand-off views, all driven by `make signoff`. The project's own checks are written and each is shown failing on a bad input; the clock tree check is new and has not yet run on a final layout.
 
 Open (each in signoff/pending with its figure):
-- Routing congestion. Global routing of placement 5 leaves 7,924 of overflow, most of it south-west of the template macro and west of the group table, and the first detailed-routing pass 47,298 markers. Detailed routing was bounded to the router's first passes so that the pass ends within a few hours.
+- Routing congestion. Global routing of placement 5 leaves 7,924 of overflow, most of it south-west of the template macro and west of the group table, and two detailed-routing passes 14,018 markers. Detailed routing was bounded to the router's first passes so that the pass ends within a few hours.
 - Timing. After global routing the worst path is the hop loop's bank select into the walker's entry register (-421.9 ps at SS, with 100 ps of clock skew against it), and hold misses by up to 82.8 ps at FF into the copy builder's transport register (route 5). Repair at global routing was removed for this pass because it did not end. At placement the worst path ran from the template table's `done_q` to the copy builder's candidate register, -42.0 ps at placement 4 and -195.4 ps once the cells were spread for routing (placement 5); the plan names its next step: the template macro beside the copy builder, then, if still short, a register on the template grant.
 - Clock trees. The gated branches spread 117 ps at SS (the plan allows 120) with up to 100.7 ps of slew, and one `apb_clk` branch has 169.5 ps of slew (clock tree 5).
 - The ECO, final, GDS and hand-off stages and the whole `signoff run` in both modes have not completed on the design yet, so the final-database checks, extracted slack, power, IR drop, DRC and LVS have no figure (signoff/pending).
