@@ -243,6 +243,13 @@ clock-tree-check-negative:
 	  { echo "FAIL clock-tree-check-negative: the check stopped before judging the skew"; exit 1; }
 	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps fails"
 
+# Picture of the routed layout (before the ECO and fill), by KLayout
+route-picture:
+	DEF_ODB=$(BUILD_DIR)/5_route.odb DEF_OUT=$(BUILD_DIR)/5_route.def \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_route_def.log flow/scripts/write_def.tcl
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/5_route.def $(BUILD_DIR)/reports/5_route.png \
+	  $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
+
 # Picture of the final layout, by KLayout from the final DEF
 final-picture:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/reports/6_final.png \
@@ -253,7 +260,7 @@ final-picture:
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
-.PHONY: signoff clock-tree-check clock-tree-check-negative final-picture
+.PHONY: signoff clock-tree-check clock-tree-check-negative final-picture route-picture
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh

@@ -177,3 +177,5 @@ Timing after global routing (estimated parasitics, no repair in the stage), the 
    hold, FF:  u_walker.g_context[6].info_q[46] -> u_copy_builder.m_word[291]   -82.8 ps
 
 The worst setup path is now the hop loop's bank select into the walker's entry register, through the node macros' read and the bank mux, with 100 ps of clock skew against it. The worst hold endpoints are the copy builder's transport register, fed from the walker contexts.
+
+The routed layout (``make route-picture`` on the route stage's database, by KLayout from its DEF) is runs/route_5.png, and the placed one runs/place_5.png.

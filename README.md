@@ -2,9 +2,9 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/place_5.png" alt="placed layout of mcr" width="640">
+<img src="runs/route_5.png" alt="routed layout of mcr" width="640">
 
-The placed layout of the first full pass (run placement 5): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at the west end, and standard cells around them at a target density of 0.48.
+The routed layout of the first full pass (run route 5, `make route-picture`): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at the west end. The wiring over the west two-thirds of the strip shows where the router is most crowded. The placed layout is runs/place_5.png.
 
 **Not signed off.** The first full pass (runs, First full pass) took the full-size design through synthesis, floorplan, scan, placement, clock trees with post-tree repair in both modes, global routing and two passes of detailed routing, from `make signoff` on clean clones. Its detailed routing leaves 14,018 router markers over 7,924 of global-routing overflow, and setup is -421.9 ps at SS after global routing, so the layout is far from clean, and no whole signoff run has been made on it yet.
 
