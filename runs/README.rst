@@ -156,3 +156,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 14,018 router markers (47,298 after the first pass)
      -
      - First full pass
+   * - final 5
+     - as route 5; ECO with no edit (7,082 violating endpoints)
+     - fill, final database, extraction, three corners
+     - -532.9 (SS, extracted)
+     - -388,593
+     - -49.0 (SS), -75.1 (FF)
+     - 7,924
+     - 14,018 router markers
+     - 29,519 (59%)
+     - First full pass

@@ -179,3 +179,52 @@ Timing after global routing (estimated parasitics, no repair in the stage), the 
 The worst setup path is now the hop loop's bank select into the walker's entry register, through the node macros' read and the bank mux, with 100 ps of clock skew against it. The worst hold endpoints are the copy builder's transport register, fed from the walker contexts.
 
 The routed layout (``make route-picture`` on the route stage's database, by KLayout from its DEF) is runs/route_5.png, and the placed one runs/place_5.png.
+
+ECO and final
+-------------
+
+The ECO stage read the routed database with parasitics extracted in a session of its own (``flow/scripts/extract.tcl``, the platform's rules) and counted the violations:
+
+.. code-block:: text
+
+   func on extracted parasitics, before the ECO (ps)
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -532.9  -388593.1      -49.0    -6145.7
+   func   ff         -175.0    -3923.7      -75.1   -70980.2
+   ECO: 3725 setup and 3357 hold endpoints violate, limit 200
+   ECO: no edit, 7082 violating endpoints are over the limit of 200
+
+So it made no edit, as its script says for a repair of that size, and placed the fill. The final stage (``flow/scripts/final.tcl``) then wrote the final database, DEF and netlist, extracted the SPEF, and timed the functional mode at three corners:
+
+.. code-block:: text
+
+   func on extracted parasitics (ps)
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -532.9  -388593.1      -49.0    -6145.7
+   func   tt         -290.5   -26789.7      -66.2   -32047.7
+   func   ff         -175.0    -3923.7      -75.1   -70980.2
+
+   Design area 29519 um^2 59% utilization.
+
+Its clock tree report on the extracted layout (late latency of the rising edge at clock pins, ps):
+
+.. code-block:: text
+
+   clock     corner group     pins      min     mean      max   spread  max_slew
+   core_clk  ss     free       890    597.9    645.2    705.4    107.5      57.4
+   core_clk  ss     gated    13003    564.9    641.2    762.6    197.7     292.2
+   core_clk  ss     macro       15    574.6    610.7    638.1     63.5      28.9
+   core_clk  ff     flops    13893    334.8    385.4    488.7    153.9     292.2
+   apb_clk   ss     free        64    245.7    274.7    293.1     47.4     222.5
+
+Routed clock wires added about 100 ps of insertion and 80 ps of spread at SS to the estimate of clock tree 5, and the gated branches reach 292 ps of slew: the plan's figures (insertion at most 540 ps, skew at most 120 ps at SS) are missed by the routed tree.
+
+Power from the final stage's ``report_power`` at the flow's default activity, not the workload (W; internal, switching, leakage, total), with the macros at their Liberty figures:
+
+.. code-block:: text
+
+   ss   7.365e-02  3.125e-02  2.952e-03  1.079e-01
+   tt   7.897e-02  3.938e-02  2.043e-03  1.204e-01
+   ff   9.143e-02  4.917e-02  1.993e-03  1.426e-01
+
+Static drop from the final stage's ``analyze_power_grid`` at TT (the flow's own feed, not signoff's M9 source points): VDD worst 22.2 mV (3.53%), average 8.0 mV; VSS worst 102 mV (16.21%), average 7.0 mV. The VSS worst point has not been looked at yet; both exceed the 3% limit.

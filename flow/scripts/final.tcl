@@ -37,7 +37,7 @@ timing_summary 6_final_$mode.rpt "$mode on extracted parasitics (ps)"
 report_stage 6_final_$mode
 report_clock_tree 6_clock_tree_$mode.rpt
 if {$mode ne "func"} {
-  return
+  exit
 }
 
 # Power at each corner, default activity

@@ -55,7 +55,7 @@ if {$part eq "views"} {
     }
   }
   close $handle
-  return
+  exit
 }
 
 # Constraints of one mode, with the tree's latencies resolved
@@ -65,7 +65,7 @@ if {[string match mode_* $part]} {
   read_spef -corner tt $spef
   read_constraints $mode
   write_sdc -no_timestamp [file join $handoff ${design}_$mode.sdc]
-  return
+  exit
 }
 
 # Timing model and parasitics of one corner

@@ -25,12 +25,13 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | setup -421.9 ps, TNS -208.6 ns at SS after global routing (estimated parasitics, no repair there); -338.6 ps after the tree and its repair; -206.8 ps at placement with ideal clocks | route 5, clock tree 5, placement 5 |
-| hold | 8 ps uncertainty, SS and FF | -52.4 ps (SS) and -82.8 ps (FF) after global routing; +10.0 and +3.9 ps after the tree's repair (7,901 buffers) | route 5, clock tree 5 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | setup -532.9 ps, TNS -388.6 ns at SS on extracted parasitics of the final database (-290.5 ps at TT, -175.0 ps at FF); -338.6 ps after the tree and its repair; -206.8 ps at placement with ideal clocks | final 5, clock tree 5, placement 5 |
+| hold | 8 ps uncertainty, SS and FF | -49.0 ps (SS) and -75.1 ps (FF) on the final database, extracted; +10.0 and +3.9 ps after the tree's repair (7,901 buffers) | final 5, clock tree 5 |
 | scan shift | 10 ns, both clocks | setup +494.8 ps, hold +32.8 ps (SS) and +10.1 ps (FF) after the tree's repair | clock tree 5 |
-| clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | `core_clk` flops 485.9 to 603.2 ps at SS (mean 539.6, 117.3 ps of skew), macros within 47.7 ps of the flops' mean; estimated parasitics, not yet the final layout | clock tree 5 |
+| clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | on the final database, extracted: `core_clk` flops 564.9 to 762.6 ps at SS (mean 641.4, 197.7 ps of skew), gated branches up to 292 ps of slew; 539.6 mean and 117.3 skew on estimated parasitics | final 5, clock tree 5 |
 | routing | clean, M2 to M7 | global routing 7,924 of overflow (25.8% of resources used); 14,018 router markers after two detailed-routing passes (47,298 after the first); 1,585,881 um of wire, 1,044,926 vias | route 5 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path after the tree | clock tree 5 |
+| power | 2.5 mW per SRAM as locked; workload run | flow's `report_power` at default activity: 107.9 mW (SS), 120.4 mW (TT), 142.6 mW (FF); the workload figure comes from signoff's `power`, not run | final 5 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
@@ -40,7 +41,7 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 | SLVT share | at most 28% of cells | 1.7% after placement | placement 5 |
 | SRAM macros | 15 to 23, no 256x256 | 15 | placement 5 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| static IR drop | at most 3% per rail | not yet measured | |
+| static IR drop | at most 3% per rail | flow's own analysis at TT, default activity: VDD 3.53%, VSS 16.21% (one worst point not yet examined); signoff's, at the M9 source points, not run | final 5 |
 | line and branch coverage | 90% | 100% lines, 99.7% branches (RTL aed6919) | signoff coverage (runs: Bench, mutants and coverage) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (RTL aed6919) | signoff mutants (runs: Bench, mutants and coverage) |
 
