@@ -133,4 +133,4 @@ Not signed off yet
 
 Until the block signs off at every target, each open item stands in signoff/pending with its best figure, and the run table in runs/ records how it was measured. This section lists those items for the chip team at each hand-off.
 
-At this hand-off the RTL and the outline are frozen (core 446.310 x 112.320 um, die 450.630 x 116.640 um). The first full pass reached detailed routing (two passes), with 7,924 of global-routing overflow and 14,018 router markers, and setup 421.9 ps short at SS. The ECO, final, GDS and hand-off stages have scripts but had not completed on this design when this was written, so no final database, GDS, SPEF, abstract or timing model from them is handed off yet. Every check that needs those views is listed as open.
+At this hand-off the RTL and the outline are frozen (core 446.310 x 112.320 um, die 450.630 x 116.640 um). The first full pass reached the final database with fill and its extracted SPEF, with 7,924 of global-routing overflow, 14,018 router markers and setup 532.9 ps short at SS, so the layout is not yet usable for chip assembly. Its GDS was streamed with the platform's layer map. The hand-off views (abstract, timing models, SDC copies) have not been written from it yet. Every check that needs those views is listed as open.

@@ -594,6 +594,14 @@ The figures below come from the run records in runs/. Placement figures are at S
      - 0
      - -421.9 ps
      - route 5
+   * - setup and hold on the final database, extracted
+     - 0
+     - setup -532.9 ps (SS), hold -75.1 ps (FF)
+     - final 5
+   * - clock tree on the final database, ``core_clk`` at SS
+     - insertion at most 540 ps, skew at most 120 ps
+     - mean 641.4 ps, skew 197.7 ps
+     - final 5
    * - header in to first copy out
      - 16 cycles
      - 16 cycles
@@ -611,4 +619,4 @@ The figures below come from the run records in runs/. Placement figures are at S
      - 1.7%
      - placement 5
 
-The first full pass (runs, First full pass) showed three things for the next floorplan and flow: the header-store macros and the cells between decap and the copy builder crowd the middle of the strip (7,924 of overflow remain after spreading the cells and giving the macros' area its full M5 to M7), the gated clock branches spread about 120 ps, and the hop loop and the template grant path need both the skew and the wire taken out. Extraction, IR drop, DRC and LVS have not been run on a final layout yet.
+The first full pass (runs, First full pass) showed three things for the next floorplan and flow: the header-store macros and the cells between decap and the copy builder crowd the middle of the strip (7,924 of overflow remain after spreading the cells and giving the macros' area its full M5 to M7), the gated clock branches spread about 120 ps, and the hop loop and the template grant path need both the skew and the wire taken out. The flow's own extraction, power and IR drop have run on the final database (runs, First full pass); signoff's extraction, power, IR drop, DRC and LVS have not.

@@ -206,6 +206,16 @@ So it made no edit, as its script says for a repair of that size, and placed the
 
    Design area 29519 um^2 59% utilization.
 
+The shift mode on the same parasitics:
+
+.. code-block:: text
+
+   shift on extracted parasitics (ps)
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   shift  ss          475.5        0.0        1.1        0.0
+   shift  tt          601.4        0.0       -1.9       -1.9
+   shift  ff          673.5        0.0       -7.0      -25.8
+
 Its clock tree report on the extracted layout (late latency of the rising edge at clock pins, ps):
 
 .. code-block:: text
@@ -228,3 +238,5 @@ Power from the final stage's ``report_power`` at the flow's default activity, no
    ff   9.143e-02  4.917e-02  1.993e-03  1.426e-01
 
 Static drop from the final stage's ``analyze_power_grid`` at TT (the flow's own feed, not signoff's M9 source points): VDD worst 22.2 mV (3.53%), average 8.0 mV; VSS worst 102 mV (16.21%), average 7.0 mV. The VSS worst point has not been looked at yet; both exceed the 3% limit.
+
+The final stage's second session, which times the shift mode, stopped at its end on ``return`` outside a procedure, and make deleted the final database that the first session had written. With the fix (``exit``, in the final and hand-off scripts) the final stage and the GDS were run again with ``make final NUM_THREADS=12`` in the same clone, and both ended: the final database, DEF, netlist, SPEF and a GDS of 172.5 MB (the SRAM cells empty, as GDS_ALLOW_EMPTY allows for the release's abstracts). The shift figures above are from the first session, the others from the rerun's reports on the same inputs. The whole ``signoff run`` did not start, since ``make signoff`` starts it only once the final database exists, and there was no time left for it.

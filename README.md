@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The routed layout of the first full pass (run route 5, `make route-picture`): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at the west end. The wiring over the west two-thirds of the strip shows where the router is most crowded. The placed layout is runs/place_5.png.
 
-**Not signed off.** The first full pass (runs, First full pass) took the full-size design through synthesis, floorplan, scan, placement, clock trees with post-tree repair in both modes, global routing and two passes of detailed routing, from `make signoff` on clean clones. Its detailed routing leaves 14,018 router markers over 7,924 of global-routing overflow, and setup is -421.9 ps at SS after global routing, so the layout is far from clean, and no whole signoff run has been made on it yet.
+**Not signed off.** The first full pass (runs, First full pass) took the full-size design through synthesis, floorplan, scan, placement, clock trees with post-tree repair in both modes, global routing, two passes of detailed routing, the ECO stage, fill and extraction, from `make signoff` on clean clones. The layout is far from clean: detailed routing leaves 14,018 router markers over 7,924 of global-routing overflow, and setup is -532.9 ps at SS on extracted parasitics. The final database and the GDS (172.5 MB, streamed with the platform's layer map, the SRAM cells left empty as the release ships them) exist in that run's build folder. No whole `signoff run` has been made on it yet, so every check that needs the final database stands open in signoff/pending with the flow's own figure where there is one.
 
 ## RTL freeze
 
@@ -27,7 +27,7 @@ Figures come from the runs named, on the commit given in each run record (runs/)
 |---|---|---|---|
 | core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | setup -532.9 ps, TNS -388.6 ns at SS on extracted parasitics of the final database (-290.5 ps at TT, -175.0 ps at FF); -338.6 ps after the tree and its repair; -206.8 ps at placement with ideal clocks | final 5, clock tree 5, placement 5 |
 | hold | 8 ps uncertainty, SS and FF | -49.0 ps (SS) and -75.1 ps (FF) on the final database, extracted; +10.0 and +3.9 ps after the tree's repair (7,901 buffers) | final 5, clock tree 5 |
-| scan shift | 10 ns, both clocks | setup +494.8 ps, hold +32.8 ps (SS) and +10.1 ps (FF) after the tree's repair | clock tree 5 |
+| scan shift | 10 ns, both clocks | on the final database, extracted: setup +475.5 ps (SS), hold +1.1 ps (SS), -1.9 ps (TT), -7.0 ps (FF) | final 5 |
 | clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | on the final database, extracted: `core_clk` flops 564.9 to 762.6 ps at SS (mean 641.4, 197.7 ps of skew), gated branches up to 292 ps of slew; 539.6 mean and 117.3 skew on estimated parasitics | final 5, clock tree 5 |
 | routing | clean, M2 to M7 | global routing 7,924 of overflow (25.8% of resources used); 14,018 router markers after two detailed-routing passes (47,298 after the first); 1,585,881 um of wire, 1,044,926 vias | route 5 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path after the tree | clock tree 5 |
@@ -53,7 +53,8 @@ Open (each in signoff/pending with its figure):
 - Routing congestion. Global routing of placement 5 leaves 7,924 of overflow, most of it south-west of the template macro and west of the group table, and two detailed-routing passes 14,018 markers. Detailed routing was bounded to the router's first passes so that the pass ends within a few hours.
 - Timing. After global routing the worst path is the hop loop's bank select into the walker's entry register (-421.9 ps at SS, with 100 ps of clock skew against it), and hold misses by up to 82.8 ps at FF into the copy builder's transport register (route 5). Repair at global routing was removed for this pass because it did not end. At placement the worst path ran from the template table's `done_q` to the copy builder's candidate register, -42.0 ps at placement 4 and -195.4 ps once the cells were spread for routing (placement 5); the plan names its next step: the template macro beside the copy builder, then, if still short, a register on the template grant.
 - Clock trees. The gated branches spread 117 ps at SS (the plan allows 120) with up to 100.7 ps of slew, and one `apb_clk` branch has 169.5 ps of slew (clock tree 5).
-- The ECO, final, GDS and hand-off stages and the whole `signoff run` in both modes have not completed on the design yet, so the final-database checks, extracted slack, power, IR drop, DRC and LVS have no figure (signoff/pending).
+- The whole `signoff run` in both modes, the hand-off views and the project's own checks on the final database (scan shift, SLVT share, end utilization, clock tree check) have not run on this layout yet, so signoff's final-database checks, its workload power and IR drop at the M9 sources, DRC and LVS have no figure (signoff/pending). The flow's own extracted timing, power at default activity and IR drop are in the table above.
+- Power grid: the flow's analysis at TT shows 3.53% of drop on VDD and a 102 mV worst point on VSS (16.21%), not yet examined.
 - The three surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
