@@ -10,8 +10,9 @@ BUILD_DIR   ?= build/$(DESIGN)
 NUM_THREADS ?= 4
 CLOCK_PERIOD_PS := 893
 
-# A stage that runs past its limit is stopped rather than waited for
-STAGE_TIMEOUT ?= 90m
+# A stage that runs past its limit is stopped rather than waited for.
+# Routing took 77 minutes at 12 threads in the first full pass.
+STAGE_TIMEOUT ?= 180m
 
 # Timing-driven global placement (1 or 0). The CI checks on the global
 # placement (constraints, macros, legality, supplies, floorplan and scan)
