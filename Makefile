@@ -244,6 +244,14 @@ clock-tree-check-negative:
 	  { echo "FAIL clock-tree-check-negative: the check stopped before judging the skew"; exit 1; }
 	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps fails"
 
+# Congestion probe on the placed database: global routing with the route
+# stage's capacity, overflow by region, and timing on its parasitics
+PROBE_ODB ?= $(BUILD_DIR)/3_place.odb
+congestion-probe: $(PROBE_ODB)
+	PROBE_ODB=$(PROBE_ODB) $(OPENROAD) -log $(BUILD_DIR)/logs/3_probe.log flow/scripts/congestion_probe.tcl
+	$(PYTHON_EXE) flow/scripts/congestion_map.py $(BUILD_DIR)/reports/3_probe_congestion.rpt \
+	  | tee $(BUILD_DIR)/reports/3_probe_congestion_map.txt
+
 # Picture of the routed layout (before the ECO and fill), by KLayout
 route-picture:
 	DEF_ODB=$(BUILD_DIR)/5_route.odb DEF_OUT=$(BUILD_DIR)/5_route.def \
@@ -261,7 +269,7 @@ final-picture:
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
-.PHONY: signoff clock-tree-check clock-tree-check-negative final-picture route-picture
+.PHONY: signoff clock-tree-check clock-tree-check-negative final-picture route-picture congestion-probe
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh

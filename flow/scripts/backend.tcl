@@ -61,6 +61,26 @@ proc set_backend_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Global-routing capacity, shared by the route stage and the congestion probe
+# With the platform's flat 0.25 the congestion report showed overflow on
+# the horizontal layers only (M2 1,300, M4 1,139, M6 840 after three
+# rounds), west and north of the template macro, where east-west traffic
+# squeezes past it, while M5 and M7 stayed under 12% used. M4 and M6
+# therefore keep more of their tracks (0.10 and 0.05), which took the
+# overflow from 3,282 to 471 after three rounds. M2 keeps 0.25 for pin
+# access.
+# No region adjustment is set over the macros. An adjustment of 0.0 there
+# was meant to give back the layer reserve on M5 to M7, but the router's
+# resource table then showed more than the physical tracks (M6 3,518,428
+# derated against 1,267,187 original on placement 5), so global routing
+# planned wires the detailed router could not place.
+proc set_routing_capacity {} {
+  foreach entry $::env(GRT_ADJUSTMENTS) {
+    lassign [split $entry =] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Fill, taps and other cells without logic, left out of netlists
 proc physical_only_masters {} {
   set names {}

@@ -11,35 +11,7 @@ read_constraints func
 # grid.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Capacity
-# With the platform's flat 0.25 the congestion report showed overflow on
-# the horizontal layers only (M2 1,300, M4 1,139, M6 840 after three
-# rounds), west and north of the template macro, where east-west traffic
-# squeezes past it, while M5 and M7 stayed under 12% used. M4 and M6
-# therefore keep more of their tracks (0.10 and 0.05), which took the
-# overflow from 3,282 to 471 after three rounds. M2 keeps 0.25 for pin
-# access.
-foreach entry $::env(GRT_ADJUSTMENTS) {
-  lassign [split $entry =] layer adjustment
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Over the macros no cell needs pin access, so the reserve that the layer
-# adjustments keep for the detailed router is given back on M5 to M7
-# there. A congestion probe on the placed database of 5023411 (global
-# routing with 3 extra iterations) left 32,207 of overflow, 81% of it
-# vertical on M3 and M5, over and beside the header store and the group
-# table, where nets between decap (north band) and the copy builder
-# (south band) cross the macros on M5 and M7.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach inst [macro_insts] {
-  set box [$inst getBBox]
-  set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  foreach layer {M5 M6 M7} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
-  }
-}
+set_routing_capacity
 
 # Clock nets lose the tree builder's non-default rule (double spacing).
 # With it, global routing of placement 5 ran one round of extra iterations
@@ -72,9 +44,6 @@ timing_summary 5_global_route_timing.rpt "after global routing, no repair (ps)"
 report_stage 5_global_route
 
 # Antennas
-# The ASAP7 technology LEF has no antenna rules and the library no diode,
-# so there is nothing to repair. The check still runs, to show that.
-# Antenna repair
 # The ASAP7 technology LEF states no antenna rules and the platform has no
 # diode cell, so repair_antennas has nothing to act on; check_antennas runs
 # and its report is kept.
