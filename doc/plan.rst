@@ -265,12 +265,12 @@ The data flow sets the order of the units from west to east. Firmware and slow-p
      - south band
    * - 0-60
      - APB registers, table access, punt queue
-     - vport table and counters
-     - vport table and counters
+     - template macro in the south-west corner, vport table and counters
+     - template macro, vport table and counters
    * - 60-220
      - ingress registers and decap, under the ingress pins
      - header store, two macros back to back, pins facing out
-     - copy builder and egress registers over the egress pins, template macro on the south edge at the west end
+     - copy builder and egress registers over the egress pins
    * - 220-278
      - group table, four macros in a 2 x 2 stack on the north edge, abutting the node memory
      -
@@ -301,10 +301,12 @@ The data flow sets the order of the units from west to east. Firmware and slow-p
      - 33.1-79.9
    * - template table
      - MY
-     - 60.0-76.72
+     - 0-16.72, flush west
      - 0-84.0, flush south
 
 Each node bank is a facing pair, low macro mirrored (MY) and high macro at R0, so both pin edges face a 10 um channel between them. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, and the pairs abut back to back, since their back edges carry no pins. Four pairs take 173.76 um, and the hop loop stays inside this cluster of about 175 um. The channels are for pin access only and carry a soft placement blockage. The bank mux, node register and hold buffers sit in the 29 um south band below the macros, within about 60 um of every read pin. The group table pair faces a channel the same way. The two header-store macros stand back to back instead, with their pins facing out: each has 523 pins, the 256 read-data pins on consecutive M4 tracks, and facing into one 10 um channel their 512 read nets met only about 192 M6 tracks across it. Global routing of the clock tree 3 database, with the channel, still had overflow after 22 extra iterations (runs, First full pass).
+
+The template macro was first planned on the south edge at x = 60 um. The strip west of it then became a pocket 60 um wide that the placer filled with copy-builder logic, and the header and template read data crossed the macro on M6 to reach it. A global-routing probe of placement 5 (``make congestion-probe``, ideal clocks) left 3,365 of overflow, 1,427 of it in that corner. With the macro flush in the south-west corner the probe left 852 (placement 6), so the macro now sits there, and the punt and APB pins move up the west edge above it (runs, Congestion probes).
 
 Macros keep R0 or MY so that their pins face their logic. Every macro sits flush with a core edge or at least 14 um from one, so that every row segment still gets taps, and a halo of 2 um keeps cells off the other macro edges.
 
@@ -329,7 +331,7 @@ The 512-bit byte lanes of ingress and egress run north to south beside the heade
      - egress
      - 636
      - ``eg_tvalid``, ``eg_tready``, ``eg_tlast``, ``eg_tuser[0:56]``, then byte lanes 0 to 63 west to east, each lane's eight ``eg_tdata`` bits followed by its ``eg_tkeep`` bit
-   * - west, south to north
+   * - west, above the template macro, south to north
      - punt, then APB
      - 68 + 87
      - ``punt_valid``, ``punt_ready``, ``punt_first``, ``punt_last``, ``punt_data[0:63]``, then the APB control, address and data pins

@@ -166,3 +166,33 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 14,018 router markers
      - 29,519 (59%)
      - First full pass
+   * - probe 5
+     - 8b88e7e probe, on placement 5
+     - global routing, no clock tree, without the region adjustment
+     - -287.1 on routing parasitics
+     - -123,355
+     - -11.3 (FF)
+     - 3,365
+     -
+     -
+     - Congestion probes
+   * - placement 6
+     - template macro in the south-west corner, on 99b225a
+     - detailed placement and probe
+     - -228.1 (-330.2 probed)
+     - -44,680
+     - -13.6
+     - 852
+     -
+     - 28,252 (56%)
+     - Congestion probes
+   * - placement 7
+     - egress pins 20 um east, on 99b225a
+     - detailed placement and probe
+     - -205.3 (-291.0 probed)
+     - -24,389
+     - -12.3
+     - 4,581
+     -
+     - 28,281 (56%)
+     - Congestion probes

@@ -89,6 +89,12 @@ set y [expr {($core_height - $header_height) / 2}]
 put_macro $header_low $x $y R0
 put_macro $header_high [expr {$x + $header_width}] $y MY
 
-# Template table: south edge at x = 60 um of the plan, pins facing east to
-# the copy builder
-put_macro [find_macro fakeram_256x128 u_template_table.u_ram.u_macro] [expr {60.0 * $scale}] 0 MY
+# Template table: in the south-west corner, flush with the west and south
+# edges, pins facing east to the copy builder. At x = 60 um it left a
+# pocket to its west that the placer filled with copy-builder logic, and
+# header and template read data then crossed over the macro on M6: the
+# congestion probe of placement 5 found 3,365 of overflow, 1,427 of it
+# there. In the corner the probe found 852.
+set template [find_macro fakeram_256x128 u_template_table.u_ram.u_macro]
+put_macro $template 0 0 MY
+set template_top [expr {[[$template getBBox] yMax] / double($dbu)}]

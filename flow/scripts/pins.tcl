@@ -1,8 +1,8 @@
 # Pin placement in a written order
 # Ingress on the north edge and egress on the south edge, both in byte-lane
 # order west to east above the ingress and copy-builder logic (x = 60 to
-# 220 um of the plan). Punt and APB on the west edge, scan on the east edge
-# in the band below the node memory.
+# 220 um of the plan). Punt and APB on the west edge above the template
+# macro, scan on the east edge in the band below the node memory.
 
 proc bus {name width} {
   set bits {}
@@ -45,7 +45,7 @@ place_row $south M5 $lane_west 0 $lane_east 0
 set west [list punt_valid punt_ready punt_first punt_last {*}[bus punt_data 64] \
   apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
   {*}[bus apb_paddr 16] {*}[bus apb_pwdata 32] {*}[bus apb_prdata 32]]
-place_row $west M4 0 4 0 [expr {$die_height - 4}]
+place_row $west M4 0 [expr {$template_top + $macro_halo_um}] 0 [expr {$die_height - 4}]
 
 # East: scan, chain by chain, below the node memory
 set east [list scan_en]

@@ -1,0 +1,82 @@
+Congestion probes
+=================
+
+The first full pass ended with 14,018 router markers after global routing had reported 7,924 of overflow (runs, First full pass). Two things were looked at before another route stage is spent: what the global router's capacity was, and where the overflow comes from in the floorplan.
+
+``make congestion-probe`` (8b88e7e) global-routes the placed database with the route stage's capacity, at most 5 extra iterations, and times it on the global-routing parasitics with ideal clocks and no repair. ``flow/scripts/congestion_map.py`` sums the congestion report's overflow over 40 um columns and 20 um rows. A probe takes about 15 minutes on 4 threads. Each probe below ran on RTL aed6919 with the synthesized netlist of 99b225a.
+
+Router capacity
+---------------
+
+The route stage set a region adjustment of 0.0 on M5 to M7 over every macro, to give back the layer reserve where no cell needs pin access. The router's resource table on placement 5 shows that it did more than that:
+
+.. code-block:: text
+
+   layer  original   derated, layer adjustments only   derated, with the region adjustment
+   M5     1462964    1060238                            2553296
+   M6     1267187    1112455                            3518428
+   M7     1352697     912152                            1487129
+
+With the region adjustment the router counted up to 2.8 times the M6 tracks that exist, so global routing planned wires over and beside the macros that the detailed router could not place. Most router markers and signoff's routing violations of final 5 lie between the template macro and the header store (x 62 to 110 um), on M4 to M6. 8b88e7e takes the region adjustment out, and the probes below use the layer adjustments alone.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - WNS placed (ps)
+     - TNS placed (ns)
+     - overflow
+     - wire (um)
+     - WNS on global-routing parasitics (ps)
+   * - placement 5
+     - template macro on the south edge at x = 60 um
+     - -206.8
+     - -57.1
+     - 3,365
+     - 1,623,859
+     - -287.1
+   * - placement 6
+     - template macro in the south-west corner, punt and APB pins above it
+     - -228.1
+     - -44.7
+     - 852
+     - 1,694,561
+     - -330.2
+   * - placement 7
+     - as placement 5, egress pins moved 20 um east, off the template macro
+     - -205.3
+     - -24.4
+     - 4,581
+     - 1,640,075
+     - -291.0
+
+Overflow by layer (M2 to M7):
+
+.. code-block:: text
+
+   placement 5    52  293   759  467  1511  283
+   placement 6    39  121    49  276   249  118
+   placement 7   114  167  2048  313  1805  134
+
+Overflow by region, placement 5 and placement 6 (x and y from, um):
+
+.. code-block:: text
+
+   placement 5                                   placement 6
+   y\x    0   40   80  120  160  200  240        y\x    0   40   80  120  160  200  240
+   100    0    0    0    0    0   64   31        100    0    0    0    0    0    0    0
+    80    0    0  195   21   36  149   29         80    0    0  108    2   43    0    0
+    60    0    5  319   38   64  384  124         60    0    0   48    0   29   88   13
+    40    0  233   40   18    8   46   16         40    0    0   20    0    1   79   11
+    20    0  573   76   12  254    9    0         20    0    0  183    3  220    3    0
+     0    0  621    0    0    0    0    0          0    0    0    1    0    0    0    0
+
+In placement 5 every overflow in the corner is horizontal. Of the nets named there, most are the header store's read data (1,256 entries) and the template data ``tp_data`` (716), on their way to copy-builder logic that the placer had put in the 60 um pocket west of the template macro. Moving the egress pins away from the macro (placement 7) made it worse, since the pocket stayed. With the macro in the corner (placement 6) there is no pocket, and the overflow falls to a quarter, now spread thinly west and south of the header store and west of the group table.
+
+Placement 6 has 4% more wire than placement 5 and 43 ps less setup on global-routing parasitics. Its worst paths, like those of placement 5 and 7, run into the copy builder's candidate register (``c_header_pending`` or the template table's ``done_q`` through the address stage's move and ``c_fire``), about -205 to -228 ps at placement whatever the floorplan, so that path is left to the RTL (see the plan's RTL freeze section). The floorplan of placement 6 is taken into the flow.
+
+Not done: none of these placements has been through the clock tree, detailed routing or signoff, and the probe ran with ideal clocks.
