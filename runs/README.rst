@@ -196,3 +196,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,281 (56%)
      - Congestion probes
+   * - route 6
+     - 8b88e7e, on placement 6 and its clock tree 6 (-324.2 after repair)
+     - global routing, stopped before detailed routing
+     - -402.0 after global routing
+     - -138,219
+     - -98.7 (SS), -110.9 (FF)
+     - 1,535
+     -
+     -
+     - Congestion probes

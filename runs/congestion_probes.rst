@@ -79,4 +79,31 @@ In placement 5 every overflow in the corner is horizontal. Of the nets named the
 
 Placement 6 has 4% more wire than placement 5 and 43 ps less setup on global-routing parasitics. Its worst paths, like those of placement 5 and 7, run into the copy builder's candidate register (``c_header_pending`` or the template table's ``done_q`` through the address stage's move and ``c_fire``), about -205 to -228 ps at placement whatever the floorplan, so that path is left to the RTL (see the plan's RTL freeze section). The floorplan of placement 6 is taken into the flow.
 
-Not done: none of these placements has been through the clock tree, detailed routing or signoff, and the probe ran with ideal clocks.
+Clock tree and global routing of placement 6
+--------------------------------------------
+
+Placement 6 then ran its clock tree stage and the route stage's global routing (8b88e7e, 4 threads); the stage was stopped when detailed routing began.
+
+.. code-block:: text
+
+   clock tree 6, func after the tree and repair (ps)
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -324.2   -52332.0       10.2        0.0
+   func   ff            9.3        0.0        2.2        0.0
+   shift  ss          506.6        0.0       31.1        0.0
+   shift  ff          681.8        0.0       10.3        0.0
+
+   clock     corner group     pins      min     mean      max   spread  max_slew
+   core_clk  ss     gated    13003    429.4    493.3    568.7    139.3     177.8
+   core_clk  ss     free       890    473.8    508.1    537.4     63.6      44.1
+   core_clk  ss     macro       15    455.0    478.8    491.3     36.3      28.8
+
+   route 6, after global routing, no repair (ps)
+   func   ss         -402.0  -138219.1      -98.7   -12323.1
+   func   ff          -42.5     -510.1     -110.9   -69614.9
+
+   overflow M2 85, M3 230, M4 216, M5 489, M6 305, M7 210, total 1,535
+
+Against clock tree 5 and route 5, setup TNS after the tree falls from -78.9 to -52.3 ns, and global routing with the clock tree, its 8,000 hold buffers and the real capacity leaves 1,535 of overflow (route 5 reported 7,924 on the inflated capacity). The worst setup path after global routing is again the copy builder's, from ``c_header_pending`` to ``c_candidates`` (-402.0 ps), and the worst hold path runs from the copy builder's node register to a vport attribute register (-110.9 ps at FF on estimated parasitics).
+
+Not done: none of these placements has been through detailed routing or signoff.
