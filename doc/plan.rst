@@ -550,7 +550,7 @@ The RTL is frozen at aed6919 (the clock-gate enables and the punt output registe
 
 The core holds the synthesized cells (7,506.6 um2 with taps and scan flops) and the macros (18,561.5 um2) at 52.00%. The die adds 2.16 um on every side.
 
-One path is open against the freeze. From the template table's ``done_q`` through the template grant, the address stage's move and ``c_fire`` to the copy builder's candidate register, placement 4 left -42.0 ps, within the 45 ps that this plan leaves to repair; with the cells spread for routing (placement 5) it left -195.4 ps. Its length is wire between the template macro at the west end and the copy builder, so the next step is the floorplan (the template macro beside the copy builder's candidate logic). Should that leave the path more than 45 ps short at placement, the report is the reason for an RTL change, a register on the template grant.
+One change was made after the freeze, for the path from the template table's ``done_q`` or the copy builder's ``c_header_pending`` through the header and template grants, the address stage's move and ``c_fire`` to the copy builder's candidate register. Placement 4 left -42.0 ps on it, and with the cells spread for routing it stayed at -205 to -228 ps on three floorplans (placements 5, 6 and 7, runs, Congestion probes), about 400 ps of it in wire buffers between the header store, the template macro and the candidate flops. No floorplan brings those three together, so the pick stage now emits into a one-entry skid behind the address stage and decides from the skid's registered state alone. The grants, the egress ready and ``r_free`` no longer reach ``c_fire``, ``c_load`` or the candidate register. The skid costs 74 flops and a clock gate, keeps the order of copies and one copy per cycle, and leaves every bench figure unchanged (runs, Bench, mutants and coverage). On the floorplan of placement 6 it took the worst slack at placement from -228.1 to -99.7 ps (placement 8), where the worst paths are now the walker's read pointer into the copy builder's transport register and the pick tree into the address stage.
 
 Measured
 --------

@@ -2,7 +2,8 @@
 //
 // Nodes land in a transport register, the prune stage masks each bitmap with
 // the frame and the vport attributes, and the pick stage takes the lowest
-// member every cycle. A copy then reads its template,
+// member every cycle into the address stage or, when that stalls, a one-entry
+// skid behind it. A copy then reads its template,
 // or once per node the inner header, and the build stage forms its beat for
 // an egress register with a skid, so back-pressure reaches the pipeline from
 // a flop. The frame's final node ends in its last copy or in a release beat.
@@ -75,6 +76,7 @@ module mcr_copy_builder
   logic c_emit;
   logic a_moving;
   logic a_free;
+  logic b_valid;
   logic r_moving;
   logic r_free;
   logic r_reread;
@@ -324,11 +326,14 @@ module mcr_copy_builder
   logic c_emits;
   logic c_done;
 
+  // The pick stage emits whenever the skid was empty at the last edge, so
+  // the header and template grants that move the address stage stay out of
+  // the candidate and pick registers.
   assign c_emits = pick_any | c_final;
-  assign c_fire  = c_valid & (a_free | ~c_emits);
+  assign c_fire  = c_valid & (~b_valid | ~c_emits);
   assign c_done  = c_fire & ~pick_two;
   assign c_load  = ~c_valid | c_done;
-  assign c_emit  = c_valid & c_emits & a_free;
+  assign c_emit  = c_valid & c_emits & ~b_valid;
   assign consume = m_valid & c_load;
 
   // Header read
@@ -336,17 +341,22 @@ module mcr_copy_builder
   // later copies reuse the data that the egress register and skid still
   // hold. The next node's read is issued once that first copy leaves the
   // build stage by the capture cycle, which lets it run ahead of its node.
+  // Requests go oldest first: address stage, skid, then pick stage.
   logic                 a_valid;
   logic                 a_header_pending;
   logic [SLOT_W-1:0]    a_slot;
+  logic                 b_header_pending;
+  logic [SLOT_W-1:0]    b_slot;
   logic                 d_valid;
   logic                 d_first;
   logic                 h_busy;
   logic                 owner_leaving;
   logic                 a_header_request;
+  logic                 b_header_request;
   logic                 c_header_request;
   logic                 header_granted;
   logic                 a_header_grant;
+  logic                 b_header_grant;
   logic                 c_header_grant;
   logic                 header_capture;
   logic                 h_clk;
@@ -354,12 +364,15 @@ module mcr_copy_builder
 
   assign owner_leaving    = d_valid & d_first & go;
   assign a_header_request = a_valid & a_header_pending;
-  assign c_header_request = c_valid & c_header_pending & ~a_header_request;
-  assign hs_read          = (a_header_request | c_header_request) & (~h_busy | owner_leaving);
-  assign hs_read_slot     = a_header_request ? a_slot : c_slot;
+  assign b_header_request = b_valid & b_header_pending & ~a_header_request;
+  assign c_header_request = c_valid & c_header_pending & ~a_header_request & ~b_header_request;
+  assign hs_read          = (a_header_request | b_header_request | c_header_request)
+                          & (~h_busy | owner_leaving);
+  assign hs_read_slot     = a_header_request ? a_slot : (b_header_request ? b_slot : c_slot);
   assign header_granted   = hs_read & hs_read_grant;
   assign a_header_grant   = header_granted & a_header_request;
-  assign c_header_grant   = header_granted & ~a_header_request;
+  assign b_header_grant   = header_granted & b_header_request;
+  assign c_header_grant   = header_granted & c_header_request;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,12 +412,12 @@ module mcr_copy_builder
     end
   end
 
-  // c_load and c_fire come through the member tree and the handshakes
-  // behind it, too late for a clock-gate enable, which is timed against
-  // the gate's early clock (-421 ps at SS after clock tree 3). The gates
-  // therefore open on registered conditions that cover every load: a
-  // waiting node (m_valid) for the pick registers, and a waiting or picked
-  // node for the candidates. c_load and c_fire then select in the data path.
+  // c_load and c_fire come through the member tree, too late for a
+  // clock-gate enable, which is timed against the gate's early clock (-421 ps
+  // at SS after clock tree 3). The gates therefore open on registered
+  // conditions that cover every load: a waiting node (m_valid) for the pick
+  // registers, and a waiting or picked node for the candidates. c_load and
+  // c_fire then select in the data path.
   mcr_clock_gate u_pick_gate (
     .clk         (clk),
     .enable      (m_valid),
@@ -465,38 +478,105 @@ module mcr_copy_builder
                          & (a_remote ? tp_grant : (~a_header_pending | a_header_grant));
   assign a_free          = ~a_valid | a_moving;
 
+  // Picked copy
+  logic [1:0] pick_kind;
+  logic       pick_final;
+  logic       pick_first;
+  logic [9:0] pick_dest;
+  logic       pick_header_pending;
+
+  assign pick_kind           = ~pick_any ? KIND_RELEASE : (c_remote ? KIND_REMOTE : KIND_LOCAL);
+  assign pick_final          = c_final & ~pick_two;
+  assign pick_first          = c_first & pick_any & ~c_remote;
+  assign pick_dest           = pick_any ? {c_remote, 1'b0, c_base + pick_index} : '0;
+  assign pick_header_pending = pick_first & c_header_pending & ~c_header_grant;
+
+  // Address skid
+  // The skid takes the picked copy in a cycle where the address stage stalls.
+  // Its data loads in every cycle it is empty, and b_valid alone says
+  // whether it holds a copy.
+  logic [1:0]  b_kind;
+  logic        b_final;
+  logic        b_first;
+  logic [9:0]  b_dest;
+  logic [15:0] b_handle;
+  logic [15:0] b_inner_length;
+  logic [6:0]  b_offset;
+  logic [13:0] b_hash;
+  logic        b_epoch;
+  logic        b_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid          <= 1'b0;
+      b_header_pending <= 1'b0;
+    end else if (b_valid) begin
+      b_valid          <= ~a_free;
+      b_header_pending <= b_header_pending & ~b_header_grant;
+    end else begin
+      b_valid          <= c_emit & ~a_free;
+      b_header_pending <= pick_header_pending;
+    end
+  end
+
+  mcr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (c_valid & a_valid & ~b_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .clk_gated   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_kind         <= pick_kind;
+    b_final        <= pick_final;
+    b_first        <= pick_first;
+    b_dest         <= pick_dest;
+    b_handle       <= c_handle;
+    b_inner_length <= c_inner_length;
+    b_offset       <= c_offset;
+    b_hash         <= c_hash;
+    b_slot         <= c_slot;
+    b_epoch        <= c_epoch;
+  end
+
+  // Address stage, skid first
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid          <= 1'b0;
       a_header_pending <= 1'b0;
-    end else if (c_emit) begin
-      a_valid          <= 1'b1;
-      a_header_pending <= c_first & pick_any & ~c_remote & c_header_pending & ~c_header_grant;
-    end else begin
-      a_valid          <= a_valid & ~a_moving;
+    end else if (~a_free) begin
       a_header_pending <= a_header_pending & ~a_header_grant;
+    end else if (b_valid) begin
+      a_valid          <= 1'b1;
+      a_header_pending <= b_header_pending & ~b_header_grant;
+    end else begin
+      a_valid          <= c_emit;
+      a_header_pending <= c_emit & pick_header_pending;
     end
   end
 
   mcr_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (c_emit),
+    .enable      (b_valid | c_valid),
     .reset       (1'b0),
     .test_enable (scan_en),
     .clk_gated   (a_clk)
   );
 
   always_ff @(posedge a_clk) begin
-    a_kind         <= ~pick_any ? KIND_RELEASE : (c_remote ? KIND_REMOTE : KIND_LOCAL);
-    a_final        <= c_final & ~pick_two;
-    a_first        <= c_first & pick_any & ~c_remote;
-    a_dest         <= pick_any ? {c_remote, 1'b0, c_base + pick_index} : '0;
-    a_handle       <= c_handle;
-    a_inner_length <= c_inner_length;
-    a_offset       <= c_offset;
-    a_hash         <= c_hash;
-    a_slot         <= c_slot;
-    a_epoch        <= c_epoch;
+    if (a_free) begin
+      a_kind         <= b_valid ? b_kind : pick_kind;
+      a_final        <= b_valid ? b_final : pick_final;
+      a_first        <= b_valid ? b_first : pick_first;
+      a_dest         <= b_valid ? b_dest : pick_dest;
+      a_handle       <= b_valid ? b_handle : c_handle;
+      a_inner_length <= b_valid ? b_inner_length : c_inner_length;
+      a_offset       <= b_valid ? b_offset : c_offset;
+      a_hash         <= b_valid ? b_hash : c_hash;
+      a_slot         <= b_valid ? b_slot : c_slot;
+      a_epoch        <= b_valid ? b_epoch : c_epoch;
+    end
   end
 
   // Slot release after the frame's last header read

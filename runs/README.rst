@@ -206,3 +206,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - Congestion probes
+   * - placement 8
+     - address skid in the copy builder, floorplan of placement 6
+     - detailed placement
+     - -99.7
+     - -22,366
+     - -12.7
+     -
+     -
+     - 28,385 (57%), 51,310 instances after synthesis
+     - Bench, mutants and coverage; plan, RTL freeze
