@@ -1,7 +1,7 @@
 Lacerta-MCR integration notes
 =============================
 
-Lacerta-MCR is delivered as one hard block, ``mcr``, placed between the packet parser on its north edge and the egress queue on its south edge, with the punt and APB ports on the west edge and scan on the east. It is a 4:1 strip of about 452 x 113 um with 15 SRAM macros of the new memory release, and it uses no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
+Lacerta-MCR is delivered as one hard block, ``mcr``, placed between the packet parser on its north edge and the egress queue on its south edge, with the punt and APB ports on the north part of the west edge and scan on the east. It is a 4:1 strip of about 452 x 113 um with 15 SRAM macros of the new memory release, and it uses no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
 
 Hand-off views
 --------------
@@ -133,4 +133,6 @@ Not signed off yet
 
 Until the block signs off at every target, each open item stands in signoff/pending with its best figure, and the run table in runs/ records how it was measured. This section lists those items for the chip team at each hand-off.
 
-At this hand-off the RTL and the outline are frozen (core 446.310 x 112.320 um, die 450.630 x 116.640 um). The first full pass reached the final database with fill and its extracted SPEF, with 7,924 of global-routing overflow, 14,018 router markers and setup 532.9 ps short at SS, so the layout is not yet usable for chip assembly. Its GDS was streamed with the platform's layer map. The hand-off views (abstract, timing models, SDC copies) have not been written from it yet. Every check that needs those views is listed as open.
+At this hand-off the RTL and the outline are frozen (core 446.310 x 112.320 um, die 450.630 x 116.640 um), with one RTL change since the freeze inside the copy builder, which changes no port or behaviour. The views in ``build/handoff/`` were written by ``make signoff`` from the final layout of 99b225a (run final 6). That layout is not usable for chip assembly: signoff finds setup 532.9 ps short at SS, hold 75.1 ps short at FF, 796 shorts in the layout and 6.84% of static drop on VSS. Its timing models therefore carry those misses, and the abstract's pins are those of that floorplan.
+
+The floorplan has changed since: the template macro now sits in the south-west corner, and the punt and APB pins lie on the west edge above it, between about y = 88 and 112 um. The pin order file of the next hand-off gives their positions.

@@ -618,7 +618,27 @@ The figures below come from the run records in runs/. Placement figures are at S
      - bench, workload
    * - SLVT share
      - at most 28%
-     - 1.7%
-     - placement 5
+     - 1.7% placed, 2.14% final
+     - placement 5, final 6
+   * - global-routing overflow, real capacity, no clock tree
+     - none
+     - 3,365, then 852 with the template macro in the corner
+     - probe 5, placement 6
+   * - global-routing overflow with the clock tree
+     - none
+     - 1,535
+     - route 6
+   * - setup WNS at placement with the address skid
+     - -45 ps or better
+     - -99.7 ps
+     - placement 8
+   * - signoff, final database
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, eight checks open
+     - final 6
+   * - static IR drop at the M9 sources
+     - at most 3%
+     - VDD 5.33%, VSS 6.84%
+     - final 6
 
-The first full pass (runs, First full pass) showed three things for the next floorplan and flow: the header-store macros and the cells between decap and the copy builder crowd the middle of the strip (7,924 of overflow remain after spreading the cells and giving the macros' area its full M5 to M7), the gated clock branches spread about 120 ps, and the hop loop and the template grant path need both the skew and the wire taken out. The flow's own extraction, power and IR drop have run on the final database (runs, First full pass); signoff's extraction, power, IR drop, DRC and LVS have not.
+The first full pass (runs, First full pass) and its whole signoff run showed four things for the next pass. Global routing had planned on tracks that do not exist over the macros, and the template macro left a pocket that drew copy-builder logic west of it; both are fixed and judged at global routing (runs, Congestion probes). The copy builder's candidate path is cut by the address skid. The gated clock branches reach 277 ps of slew at TT and 186 ps of skew once routed, and the port registers spread 72 ps. Static drop is about twice the 3% limit, highest over the node memory in the east, where the macros draw most of the power.

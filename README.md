@@ -4,58 +4,60 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 <img src="runs/route_5.png" alt="routed layout of mcr" width="640">
 
-The routed layout of the first full pass (run route 5, `make route-picture`): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at the west end. The wiring over the west two-thirds of the strip shows where the router is most crowded. The placed layout is runs/place_5.png.
+The routed layout of the first full pass (run route 5, `make route-picture`): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at x = 60 um. The template macro has since moved to the south-west corner (placement 6, below). The placed layout is runs/place_5.png.
 
-**Not signed off.** The first full pass (runs, First full pass) took the full-size design through synthesis, floorplan, scan, placement, clock trees with post-tree repair in both modes, global routing, two passes of detailed routing, the ECO stage, fill and extraction, from `make signoff` on clean clones. The layout is far from clean: detailed routing leaves 14,018 router markers over 7,924 of global-routing overflow, and setup is -532.9 ps at SS on extracted parasitics. The final database and the GDS (172.5 MB, streamed with the platform's layer map, the SRAM cells left empty as the release ships them) exist in that run's build folder. No whole `signoff run` has been made on it yet, so every check that needs the final database stands open in signoff/pending with the flow's own figure where there is one.
+**Not signed off.** One `make signoff` from a clean clone of 99b225a (run final 6) went through every stage to the final database and GDS, wrote the hand-off views, ran the project's own checks, and ran the whole `signoff run` in `func` and `shift` at SS, TT and FF. It reproduced the first full pass (final 5) figure for figure. The whole signoff run on that layout ends SIGNOFF OPEN: 20 checks pass, and eight stand open in signoff/pending with their figures (rtl, routing, drc, lvs, ir, slack, clocks, electrical). Setup is 532.9 ps short at SS, routing leaves 13,617 violations and 796 shorts, and static drop is 6.84% on VSS. Since then the flow and the RTL have changed (below), and those changes have been judged at placement and global routing only.
 
 ## RTL freeze
 
-The RTL is frozen at aed6919 (declared in c3e9bb3). From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it, as the floorplan computed it from the frozen RTL at 52% utilization at the start (cells 7,506.6 um2 and macros 18,561.5 um2 in a core of 50,129.5 um2, 52.00%):
+The RTL was frozen at aed6919 (declared in c3e9bb3), and one change has been made since, with its reason from a report: the copy builder's address skid (997694a, plan section RTL freeze). The outline is frozen with it, as the floorplan computed it from the frozen RTL at 52% utilization at the start (cells 7,506.6 um2 and macros 18,561.5 um2 in a core of 50,129.5 um2, 52.00%):
 
 | outline | width | height | area |
 |---|---|---|---|
 | core | 446.310 um | 112.320 um | 50,129.5 um2 |
 | die | 450.630 um | 116.640 um | 52,561.5 um2 |
 
-The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds these figures, and the floorplan script uses them instead of its sum from then on.
+The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds these figures, and the floorplan script uses them instead of its sum.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given in each run record (runs/).
+Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RTL aed6919, runs/signoff.csv), the others from the runs named, each recorded in runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | setup -532.9 ps, TNS -388.6 ns at SS on extracted parasitics of the final database (-290.5 ps at TT, -175.0 ps at FF); -338.6 ps after the tree and its repair; -206.8 ps at placement with ideal clocks | final 5, clock tree 5, placement 5 |
-| hold | 8 ps uncertainty, SS and FF | -49.0 ps (SS) and -75.1 ps (FF) on the final database, extracted; +10.0 and +3.9 ps after the tree's repair (7,901 buffers) | final 5, clock tree 5 |
-| scan shift | 10 ns, both clocks | on the final database, extracted: setup +475.5 ps (SS), hold +1.1 ps (SS), -1.9 ps (TT), -7.0 ps (FF) | final 5 |
-| clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | on the final database, extracted: `core_clk` flops 564.9 to 762.6 ps at SS (mean 641.4, 197.7 ps of skew), gated branches up to 292 ps of slew; 539.6 mean and 117.3 skew on estimated parasitics | final 5, clock tree 5 |
-| routing | clean, M2 to M7 | global routing 7,924 of overflow (25.8% of resources used); 14,018 router markers after two detailed-routing passes (47,298 after the first); 1,585,881 um of wire, 1,044,926 vias | route 5 |
-| APB clock | 4.0 ns, asynchronous | no violating APB path after the tree | clock tree 5 |
-| power | 2.5 mW per SRAM as locked; workload run | flow's `report_power` at default activity: 107.9 mW (SS), 120.4 mW (TT), 142.6 mW (FF); the workload figure comes from signoff's `power`, not run | final 5 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -532.9 ps at SS (3,694 endpoints), -290.5 ps at TT, -175.0 ps at FF; at placement -99.7 ps with the address skid (was -206.8 to -228.1) | final 6; placement 8 |
+| hold | 8 ps uncertainty, SS and FF | signoff: -49.0 ps (SS), -66.2 ps (TT), -75.1 ps (FF), in both modes | final 6 |
+| scan shift | 10 ns, both clocks | signoff: setup +475.5 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 6 |
+| clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | signoff: `core_clk` latency 603 ps, skew 185.9 ps, clock slew 277.4 ps at TT (limit 60), port-register skew 72.0 ps (limit 44.65) | final 6 |
+| routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts; 1,585,881 um of wire, 1,044,926 vias; global routing had planned on more M5 to M7 tracks than exist (fixed in 8b88e7e; route 6 then reports 1,535 of overflow) | final 6; route 6 |
+| DRC and LVS | clean | signoff: 1,139 markers in 15 rules (111 of 552 windows); 796 shorts | final 6 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path | final 6 |
+| power | 2.5 mW per SRAM as locked; workload run | signoff: 98.24 mW at TT on the workload run (macros 85.1 mW as their Liberty gives them) | final 6 |
+| static IR drop | at most 3% per rail | signoff, at the 22 M9 source points: VDD 5.33%, VSS 6.84% | final 6 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 50,453 instances after synthesis (RTL aed6919) | placement 4 |
-| utilization at the start | 52% | 52.00%, core 446.310 x 112.320 um; 56.37% after placement | placement 5 |
-| SLVT share | at most 28% of cells | 1.7% after placement | placement 5 |
-| SRAM macros | 15 to 23, no 256x256 | 15 | placement 5 |
+| size | about 50,000 cell instances | 50,453 instances after synthesis (RTL aed6919), 51,310 with the address skid | final 6; placement 8 |
+| utilization | 52% at the start | 52.00% at the floorplan, 58.49% on the final database (the project's floorplan-figures check) | final 6 |
+| SLVT share | at most 28% of cells | 2.14% on the final database | final 6 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | final 6 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| static IR drop | at most 3% per rail | flow's own analysis at TT, default activity: VDD 3.53%, VSS 16.21% (one worst point not yet examined); signoff's, at the M9 source points, not run | final 5 |
-| line and branch coverage | 90% | 100% lines, 99.7% branches (RTL aed6919) | signoff coverage (runs: Bench, mutants and coverage) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (RTL aed6919) | signoff mutants (runs: Bench, mutants and coverage) |
+| line and branch coverage | 90% | 100% lines, 99.75% branches (RTL 997694a) | signoff coverage (runs: Bench, mutants and coverage) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (RTL 997694a) | signoff mutants (runs: Bench, mutants and coverage) |
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, the flow through placement with the floorplan, power grid, 16 scan chains and its checks, and the back-end scripts: clock trees for both clocks with the SRAMs hung on the register tree, post-tree repair with the SDC read again in both modes, global and detailed routing on M2 to M7, the ECO stage, fill, the GDS streamed with the platform's layer map and the hand-off views, all driven by `make signoff`. The project's own checks are written and each is shown failing on a bad input; the clock tree check is new and has not yet run on a final layout.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, one change since), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, post-tree repair with the SDC read again in both modes, global and detailed routing on M2 to M7, the ECO stage, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views, the project's own checks each with its failing input, and the whole signoff run. In that run the function, logic and constraint checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and final netlists, equivalence of the final netlist to the synthesized one, structure, crossings, SDC, constraints, exceptions, placement, macros, grid, corners, parasitics, power and goals.
 
 Open (each in signoff/pending with its figure):
-- Routing congestion. Global routing of placement 5 leaves 7,924 of overflow, most of it south-west of the template macro and west of the group table, and two detailed-routing passes 14,018 markers. Detailed routing was bounded to the router's first passes so that the pass ends within a few hours.
-- Timing. After global routing the worst path is the hop loop's bank select into the walker's entry register (-421.9 ps at SS, with 100 ps of clock skew against it), and hold misses by up to 82.8 ps at FF into the copy builder's transport register (route 5). Repair at global routing was removed for this pass because it did not end. At placement the worst path ran from the template table's `done_q` to the copy builder's candidate register, -42.0 ps at placement 4 and -195.4 ps once the cells were spread for routing (placement 5); the plan names its next step: the template macro beside the copy builder, then, if still short, a register on the template grant.
-- Clock trees. The gated branches spread 117 ps at SS (the plan allows 120) with up to 100.7 ps of slew, and one `apb_clk` branch has 169.5 ps of slew (clock tree 5).
-- The whole `signoff run` in both modes, the hand-off views and the project's own checks on the final database (scan shift, SLVT share, end utilization, clock tree check) have not run on this layout yet, so signoff's final-database checks, its workload power and IR drop at the M9 sources, DRC and LVS have no figure (signoff/pending). The flow's own extracted timing, power at default activity and IR drop are in the table above.
-- Power grid: the flow's analysis at TT shows 3.53% of drop on VDD and a 102 mV worst point on VSS (16.21%), not yet examined.
-- The three surviving mutants are argued in runs/bench_mutants.rst.
+- Routing, DRC and LVS. The route stage had set a region adjustment over the macros that made the global router count up to 2.8 times the M6 tracks that exist, so it planned wires the detailed router could not place; most markers lie between the template macro and the header store. 8b88e7e removes it and adds `make congestion-probe`. With the template macro moved to the south-west corner (8b0a20e), the probe's overflow fell from 3,365 to 852 and route 6's global routing with the clock tree left 1,535 (runs, Congestion probes). Neither change has been through detailed routing yet.
+- Timing. On final 6 the worst setup path is the hop loop's bank select into the walker's entry register (-532.9 ps at SS), and hold misses by up to 75.1 ps at FF, mostly on the copy builder's node register. After global routing of route 6 the worst path was the copy builder's candidate path (-402.0 ps), which the address skid takes out at placement (-228.1 to -99.7 ps). The ECO stage made no edit, since 7,082 endpoints violate against its limit of 200.
+- Electrical. 7,422 pins over the 320 ps slew limit at SS and nine over capacitance, all left for want of repair on routed parasitics.
+- Clock trees. Gated branches reach 277 ps of slew at TT against signoff's 60 ps, skew is 185.9 ps, and port registers spread 72 ps.
+- IR drop. 5.33% on VDD and 6.84% on VSS at the M9 source points. The drop grows from west to east, where the node-memory macros draw most of the 85 mW that their Liberty gives them.
+- RTL proof. signoff's rtl check leaves 73 registers unproved, 72 of them unmatched beside 133 RTL registers that synthesis removed; the bench passes on the final netlist and the final netlist equals the synthesized one.
+- The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
 
@@ -71,7 +73,7 @@ It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`
 
 The whole build and sign-off:
 
-    make signoff NUM_THREADS=12 SIGNOFF_CORES=12 STAGE_TIMEOUT=240m
+    make signoff NUM_THREADS=10 SIGNOFF_CORES=6 SIDE_THREADS=4 SIGNOFF_RECORD=1
 
 It runs every stage to the final database and GDS (`make final`), then the whole `signoff run signoff/mcr.toml` in both modes at the slow and fast corners, and beside it the hand-off views (`make handoff`), the project's own checks on the final database and each of them on a bad input, the four-state simulation and the layout picture. `build/signoff_steps.txt` lists each step's result and the signoff verdict. With `SIGNOFF_RECORD=1` the run writes its figures to runs/signoff.csv.
 
@@ -87,7 +89,7 @@ The project's own checks, each with a target that runs it on a bad input and fai
 
 Clock-path slew has no check of the project's own: neither SDC sets a slew limit, so clock pins are held to Liberty's limits and to signoff's `clocks` check.
 
-Other targets: `make synth floorplan pdn place cts route eco final handoff` (stages with a saved database each, redone when an input's content changes), `make own-checks` and `make own-checks-negative`. `build/` holds every result and can be deleted.
+`make congestion-probe` global-routes the placed database with the route stage's capacity and prints the overflow by region, so that a floorplan change can be judged before the clock tree. Other targets: `make synth floorplan pdn place cts route eco final handoff` (stages with a saved database each, redone when an input's content changes), `make own-checks` and `make own-checks-negative`. `build/` holds every result and can be deleted.
 
 ## Layout of the repository
 
