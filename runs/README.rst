@@ -216,3 +216,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,385 (57%), 51,310 instances after synthesis
      - Bench, mutants and coverage; plan, RTL freeze
+   * - final 6
+     - 99b225a, one uninterrupted ``make signoff`` on a clean clone
+     - final database, GDS, hand-off views, own checks, whole signoff run in both modes
+     - -532.9 (signoff, SS)
+     - -387,000 (signoff, 3,694 endpoints)
+     - -49.0 (SS), -75.1 (FF)
+     - 7,924 (reported on the inflated capacity)
+     - 13,617 router violations, 1,139 DRC markers, 796 LVS shorts
+     - 29,519 (58.49% with fill and taps, own check)
+     - First full pass, Whole sign-off (final 6)

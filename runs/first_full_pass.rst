@@ -240,3 +240,56 @@ Power from the final stage's ``report_power`` at the flow's default activity, no
 Static drop from the final stage's ``analyze_power_grid`` at TT (the flow's own feed, not signoff's M9 source points): VDD worst 22.2 mV (3.53%), average 8.0 mV; VSS worst 102 mV (16.21%), average 7.0 mV. The VSS worst point has not been looked at yet; both exceed the 3% limit.
 
 The final stage's second session, which times the shift mode, stopped at its end on ``return`` outside a procedure, and make deleted the final database that the first session had written. With the fix (``exit``, in the final and hand-off scripts) the final stage and the GDS were run again with ``make final NUM_THREADS=12`` in the same clone, and both ended: the final database, DEF, netlist, SPEF and a GDS of 172.5 MB (the SRAM cells empty, as GDS_ALLOW_EMPTY allows for the release's abstracts). The shift figures above are from the first session, the others from the rerun's reports on the same inputs. The whole ``signoff run`` did not start, since ``make signoff`` starts it only once the final database exists, and there was no time left for it.
+
+Whole sign-off (final 6)
+------------------------
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=6 SIDE_THREADS=4 SIGNOFF_RECORD=1`` ran uninterrupted on a clean clone of 99b225a, whose flow inputs are those of final 5 with the outline frozen at the same figures. Every stage repeated final 5 exactly (its layout picture is runs/final_6.png): placement -206.8 ps, clock tree -338.6 ps after repair, 47,298 and then 14,018 router markers, the same extracted timing and a GDS of the same size (172,500,070 bytes). The flow took 10,050 s, the hand-off views 771 s and the project's own checks 229 s:
+
+.. code-block:: text
+
+   PASS start_utilization: 52.00% at the floorplan, target 52.0% +- 0.5
+   FIGURE end_utilization 58.49% (build/mcr/6_final.odb)
+   PASS macro_count end: 15 macros (4 fakeram_256x64, 2 fakeram7_64x256, 9 fakeram_256x128), allowed 15 to 23
+   PASS scan_shift: 16 chains shifted 1862 cycles, every bit at scan_out after its chain length
+   PASS vt_share: SLVT 2.14% of standard cells, limit 28.00%
+   PASS scan-shift-negative: the swapped chain fails the shift simulation
+   PASS vt-share-negative: a limit of 0% fails
+
+The clock tree check against the plan's figures fails, as the layout's tree misses them (its failing input, a skew limit of 1 ps, fails too), so ``make signoff`` ends with exit 1 on that step:
+
+.. code-block:: text
+
+   FAIL clock_tree core_clk ss insertion: 641.4 ps (at most 540)
+   FAIL clock_tree core_clk ss skew: 197.7 ps (at most 120)
+   FAIL clock_tree core_clk ss macros: 66.8 ps (at most 30)
+   FAIL clock_tree core_clk ff insertion: 385.4 ps (at most 340)
+   FAIL clock_tree core_clk ff skew: 153.9 ps (at most 90)
+   FAIL clock_tree core_clk ff macros: 47.6 ps (at most 30)
+   PASS clock_tree apb_clk ss insertion: 274.7 ps (at most 350)
+   FAIL clock_tree apb_clk ss skew: 47.4 ps (at most 30)
+   PASS clock_tree apb_clk ff insertion: 171.5 ps (at most 220)
+   FAIL clock_tree apb_clk ff skew: 49.3 ps (at most 30)
+
+The whole ``signoff run signoff/mcr.toml`` in ``func`` and ``shift`` at SS, TT and FF ran twice on that layout: once inside ``make signoff``, with the pending list of 99b225a, and once from a clone of 552d57e in the same build folder, whose only changes to signoff's inputs are the pending list brought to the first whole run's result (``git diff 99b225a 552d57e`` touches no RTL, bench, SDC or configuration file). The first ended in 3,733 s with SIGNOFF FAIL, for twelve rows of the old pending list under which nothing failed any more (gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, corners, parasitics, record), with the same eight checks open as below. ``make signoff`` therefore ended with exit 1, on that step and on the clock tree check. The second wrote runs/signoff.csv. Its verdict and open items:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, crossings, placement, coverage, bench, grid,
+         power, parasitics, corners, exceptions, sdc, constrained, macros, gatesim, mutants, goals
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults,
+         record (17 figures written to runs/signoff.csv, not compared)
+   SIGNOFF OPEN mcr (not signed off): 20 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical
+
+Every check of function, logic and constraints passes. The final netlist matches the synthesized one (equiv: 737 outputs, 14,213 registers, their clocks and resets, 2,081 macro inputs), and the bench passes on both netlists from three random starts and from all ones. The open items:
+
+- rtl: 73 of 14,233 registers are not proved against the RTL. 72 are unmatched, next to 133 RTL registers that synthesis removed as constant or merged (the copy builder's ``group_q`` bit 4, destination bit 9 and offset bits among them); one, ``u_copy_builder.group_q[0]``, differs over random cycles, fed by such registers. equiv and gatesim both pass, so the gap lies in matching registers by name, but it is listed until the check passes.
+- routing: 13,617 router violations and 2,670 shorts, most between x = 62 and 110 um, beside the template macro and the header store. The global router had been given more M5 to M7 tracks over the macros than exist (runs, Congestion probes).
+- drc: 1,139 markers in 15 rules on 111 of the die's 552 windows, in the same area (M4 spacing and bends, V4 and V5 spacing).
+- lvs: 796 shorts, VDD to VSS among them, from the router's shorts.
+- slack: setup -532.9 ps at SS, -290.5 ps at TT, -175.0 ps at FF, the worst into the walker's entry register from the node memory's bank select; outputs -125.2 ps at SS (``scan_out`` behind the punt registers); hold -49.0, -66.2 and -75.1 ps at SS, TT and FF, in both modes, the worst into the copy builder's node register from the walker contexts. The flow's own shift session had shown -7.0 ps of hold at FF; signoff times the same scan inputs at -75.1 ps in ``shift``, and the difference has not been looked into yet.
+- clocks: 277.4 ps of clock slew at TT on gated branches (132 pins over signoff's 60 ps), port-register skew 72.0 ps at SS (132 of 2,302 over 44.65 ps), clock skew 185.9 ps.
+- electrical: 7,422 pins over the 320 ps slew limit at SS (worst 1.079 ns on a scan input), nine over capacitance.
+- ir: VDD 5.33% at a macro clock buffer in the group table's channel (255.4, 114.2 um), VSS 6.84% below the header store (131.4, 32.9 um). A map of the drop by 20 um column rises from about 6 mV at the west end to 25 to 39 mV over and between the node-memory and group-table macros, where the macros draw most of the 85.1 mW that their Liberty gives for the workload.
+
+Power on the workload run is 98.24 mW at TT, every pin annotated: macros 85.1 mW, clock 5.7, sequential 4.1 and combinational 3.3 mW. Leakage is 2.1 mW of the total.
