@@ -632,6 +632,10 @@ The figures below come from the run records in runs/. Placement figures are at S
      - -45 ps or better
      - -99.7 ps
      - placement 8
+   * - global routing of the current design (corner floorplan, address skid)
+     - no overflow, setup 0
+     - 824 of overflow, setup -208.4 ps
+     - route 8
    * - signoff, final database
      - SIGNOFF PASS
      - SIGNOFF OPEN, eight checks open

@@ -226,3 +226,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 13,617 router violations, 1,139 DRC markers, 796 LVS shorts
      - 29,519 (58.49% with fill and taps, own check)
      - First full pass, Whole sign-off (final 6)
+   * - route 8
+     - 20e38ee (clean clone), placement 8 and its clock tree 8 (-196.2 after repair)
+     - global routing
+     - -208.4 after global routing
+     - -85,301
+     - -75.7 (SS), -96.9 (FF)
+     - 824
+     -
+     - 28,385 (57%) placed
+     - Congestion probes

@@ -106,4 +106,35 @@ Placement 6 then ran its clock tree stage and the route stage's global routing (
 
 Against clock tree 5 and route 5, setup TNS after the tree falls from -78.9 to -52.3 ns, and global routing with the clock tree, its 8,000 hold buffers and the real capacity leaves 1,535 of overflow (route 5 reported 7,924 on the inflated capacity). The worst setup path after global routing is again the copy builder's, from ``c_header_pending`` to ``c_candidates`` (-402.0 ps), and the worst hold path runs from the copy builder's node register to a vport attribute register (-110.9 ps at FF on estimated parasitics).
 
-Not done: none of these placements has been through detailed routing or signoff.
+Placement 8 with the address skid, to global routing
+----------------------------------------------------
+
+A clean clone of 20e38ee (the corner floorplan, the real capacity and the address skid) ran ``make final NUM_THREADS=8``. Its placement repeated placement 8 (-99.7 ps), and the clock tree and global routing gave:
+
+.. code-block:: text
+
+   clock tree 8, func after the tree and repair (ps)
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   ss         -196.2   -18326.9       10.1        0.0
+   func   ff           40.7        0.0        3.8        0.0
+   shift  ss          501.9        0.0       23.8        0.0
+   shift  ff          679.3        0.0       10.0        0.0
+
+   core_clk  ss  gated  13071 pins  latency 440.5 to 585.0 ps, spread 144.5, slew 127.0
+
+   route 8, after global routing, no repair (ps)
+   func   ss         -208.4   -85300.7      -75.7    -4966.1
+   func   ff          -26.7      -26.7      -96.9   -27754.5
+
+   overflow M2 39, M3 129, M4 73, M5 270, M6 147, M7 166, total 824
+
+   overflow by region (x and y from, um)
+   y\x    0   40   80  120  160  200  240  280
+    80    0    0  128    2   21    0    0    0
+    60    0    0   41    6   39   45    2    0
+    40    0    0   29    0   14   47    0    0
+    20    0    0  204   18  200    1    0    1
+
+Against route 5, setup after global routing improves from -421.9 to -208.4 ps and TNS from -208.6 to -85.3 ns, and the overflow falls from 7,924 (on the inflated capacity) to 824. What is left of it lies in two spots south of the header store, at x = 80 to 120 and 160 to 200 um. The worst setup path is now the walker's read pointer into the copy builder's transport register, and the worst hold path a vport counter (-96.9 ps at FF on estimated parasitics, before the hold margin of extraction).
+
+Not done: detailed routing of route 8 had started when this record was written, and none of these layouts has been through signoff.

@@ -25,11 +25,11 @@ Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RT
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -532.9 ps at SS (3,694 endpoints), -290.5 ps at TT, -175.0 ps at FF; at placement -99.7 ps with the address skid (was -206.8 to -228.1) | final 6; placement 8 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -532.9 ps at SS (3,694 endpoints), -290.5 ps at TT, -175.0 ps at FF; at placement -99.7 ps with the address skid (was -206.8 to -228.1), -196.2 ps after the tree and its repair, -208.4 ps after global routing | final 6; placement 8, clock tree 8, route 8 |
 | hold | 8 ps uncertainty, SS and FF | signoff: -49.0 ps (SS), -66.2 ps (TT), -75.1 ps (FF), in both modes | final 6 |
 | scan shift | 10 ns, both clocks | signoff: setup +475.5 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 6 |
 | clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | the project's clock tree check fails: insertion 641.4 ps, skew 197.7 ps, macro offset 66.8 ps at SS; signoff: `core_clk` latency 603 ps, skew 185.9 ps, clock slew 277.4 ps at TT (limit 60), port-register skew 72.0 ps (limit 44.65) | final 6 |
-| routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts; 1,585,881 um of wire, 1,044,926 vias; global routing had planned on more M5 to M7 tracks than exist (fixed in 8b88e7e; route 6 then reports 1,535 of overflow) | final 6; route 6 |
+| routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts; 1,585,881 um of wire, 1,044,926 vias; global routing had planned on more M5 to M7 tracks than exist (fixed in 8b88e7e; with it, the corner floorplan and the address skid, global routing leaves 824 of overflow) | final 6; route 8 |
 | DRC and LVS | clean | signoff: 1,139 markers in 15 rules (111 of 552 windows); 796 shorts | final 6 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path | final 6 |
 | power | 2.5 mW per SRAM as locked; workload run | signoff: 98.24 mW at TT on the workload run (macros 85.1 mW as their Liberty gives them) | final 6 |
@@ -51,8 +51,8 @@ Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RT
 Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, one change since), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, post-tree repair with the SDC read again in both modes, global and detailed routing on M2 to M7, the ECO stage, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views, the project's own checks each with its failing input, and the whole signoff run. In that run the function, logic and constraint checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and final netlists, equivalence of the final netlist to the synthesized one, structure, crossings, SDC, constraints, exceptions, placement, macros, grid, corners, parasitics, power and goals.
 
 Open (each in signoff/pending with its figure):
-- Routing, DRC and LVS. The route stage had set a region adjustment over the macros that made the global router count up to 2.8 times the M6 tracks that exist, so it planned wires the detailed router could not place; most markers lie between the template macro and the header store. 8b88e7e removes it and adds `make congestion-probe`. With the template macro moved to the south-west corner (8b0a20e), the probe's overflow fell from 3,365 to 852 and route 6's global routing with the clock tree left 1,535 (runs, Congestion probes). Neither change has been through detailed routing yet.
-- Timing. On final 6 the worst setup path is the hop loop's bank select into the walker's entry register (-532.9 ps at SS), and hold misses by up to 75.1 ps at FF, mostly on the copy builder's node register. After global routing of route 6 the worst path was the copy builder's candidate path (-402.0 ps), which the address skid takes out at placement (-228.1 to -99.7 ps). The ECO stage made no edit, since 7,082 endpoints violate against its limit of 200.
+- Routing, DRC and LVS. The route stage had set a region adjustment over the macros that made the global router count up to 2.8 times the M6 tracks that exist, so it planned wires the detailed router could not place; most markers lie between the template macro and the header store. 8b88e7e removes it and adds `make congestion-probe`. With the template macro moved to the south-west corner (8b0a20e), the probe's overflow fell from 3,365 to 852, and global routing of the current design with its clock tree leaves 824 (route 8, runs, Congestion probes). None of these changes has been through detailed routing or signoff yet.
+- Timing. On final 6 the worst setup path is the hop loop's bank select into the walker's entry register (-532.9 ps at SS), and hold misses by up to 75.1 ps at FF, mostly on the copy builder's node register. After global routing of route 6 the worst path was the copy builder's candidate path (-402.0 ps). The address skid takes it out: the current design reaches -99.7 ps at placement, -196.2 ps after the tree and -208.4 ps after global routing (route 8), where the worst path runs from the walker's read pointer into the copy builder's transport register. The ECO stage made no edit, since 7,082 endpoints violate against its limit of 200.
 - Electrical. 7,422 pins over the 320 ps slew limit at SS and nine over capacitance, all left for want of repair on routed parasitics.
 - Clock trees. The project's clock tree check fails on final 6 (signoff/pending, own:clock_tree). Gated branches reach 277 ps of slew at TT against signoff's 60 ps, skew is 185.9 ps, and port registers spread 72 ps.
 - IR drop. 5.33% on VDD and 6.84% on VSS at the M9 source points. The drop grows from west to east, where the node-memory macros draw most of the 85 mW that their Liberty gives them.
