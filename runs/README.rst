@@ -228,7 +228,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - First full pass, Whole sign-off (final 6)
    * - route 8
      - 20e38ee (clean clone), placement 8 and its clock tree 8 (-196.2 after repair)
-     - global routing
+     - global routing, first detailed-routing pass (42,475 markers)
      - -208.4 after global routing
      - -85,301
      - -75.7 (SS), -96.9 (FF)

@@ -137,4 +137,12 @@ A clean clone of 20e38ee (the corner floorplan, the real capacity and the addres
 
 Against route 5, setup after global routing improves from -421.9 to -208.4 ps and TNS from -208.6 to -85.3 ns, and the overflow falls from 7,924 (on the inflated capacity) to 824. What is left of it lies in two spots south of the header store, at x = 80 to 120 and 160 to 200 um. The worst setup path is now the walker's read pointer into the copy builder's transport register, and the worst hold path a vport counter (-96.9 ps at FF on estimated parasitics, before the hold margin of extraction).
 
-Not done: detailed routing of route 8 had started when this record was written, and none of these layouts has been through signoff.
+The first pass of detailed routing then ended with:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42475.
+   Total wire length = 1578472 um.
+   Total number of vias = 1010993.
+
+That is only 10% fewer than the first pass of route 5 (47,298), although global routing left a tenth of the overflow, so the router's markers are not yet explained by global-routing overflow alone. Where they lie has not been looked at. Not done: the second pass of route 8 was running when this record was written and was stopped with the session, and none of these layouts has been through signoff.

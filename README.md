@@ -51,7 +51,7 @@ Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RT
 Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, one change since), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, post-tree repair with the SDC read again in both modes, global and detailed routing on M2 to M7, the ECO stage, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views, the project's own checks each with its failing input, and the whole signoff run. In that run the function, logic and constraint checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and final netlists, equivalence of the final netlist to the synthesized one, structure, crossings, SDC, constraints, exceptions, placement, macros, grid, corners, parasitics, power and goals.
 
 Open (each in signoff/pending with its figure):
-- Routing, DRC and LVS. The route stage had set a region adjustment over the macros that made the global router count up to 2.8 times the M6 tracks that exist, so it planned wires the detailed router could not place; most markers lie between the template macro and the header store. 8b88e7e removes it and adds `make congestion-probe`. With the template macro moved to the south-west corner (8b0a20e), the probe's overflow fell from 3,365 to 852, and global routing of the current design with its clock tree leaves 824 (route 8, runs, Congestion probes). None of these changes has been through detailed routing or signoff yet.
+- Routing, DRC and LVS. The route stage had set a region adjustment over the macros that made the global router count up to 2.8 times the M6 tracks that exist, so it planned wires the detailed router could not place; most markers lie between the template macro and the header store. 8b88e7e removes it and adds `make congestion-probe`. With the template macro moved to the south-west corner (8b0a20e), the probe's overflow fell from 3,365 to 852, and global routing of the current design with its clock tree leaves 824 (route 8, runs, Congestion probes). The first detailed-routing pass of route 8 still left 42,475 markers (47,298 in route 5), which is not yet explained; none of these changes has been through signoff yet.
 - Timing. On final 6 the worst setup path is the hop loop's bank select into the walker's entry register (-532.9 ps at SS), and hold misses by up to 75.1 ps at FF, mostly on the copy builder's node register. After global routing of route 6 the worst path was the copy builder's candidate path (-402.0 ps). The address skid takes it out: the current design reaches -99.7 ps at placement, -196.2 ps after the tree and -208.4 ps after global routing (route 8), where the worst path runs from the walker's read pointer into the copy builder's transport register. The ECO stage made no edit, since 7,082 endpoints violate against its limit of 200.
 - Electrical. 7,422 pins over the 320 ps slew limit at SS and nine over capacitance, all left for want of repair on routed parasitics.
 - Clock trees. The project's clock tree check fails on final 6 (signoff/pending, own:clock_tree). Gated branches reach 277 ps of slew at TT against signoff's 60 ps, skew is 185.9 ps, and port registers spread 72 ps.
