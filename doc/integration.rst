@@ -121,7 +121,7 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are on M9, on the block's M8 and M9 mesh. M8 and M9 carry no signals, and the block routes signals on M2 to M7 only.
 
-Static IR drop inside the block is at most 3% per rail, measured from the M9 pins, with 2.5 mW taken for every SRAM macro at the full access rate. The drop of the chip's grid down to those pins adds to it, so the chip keeps its own share of the total supply budget above the block's 3%.
+Static IR drop inside the block is at most 3% per rail, measured from the M9 pins, with every SRAM macro counted at its Liberty power (3.0 mW at 1.12 GHz, above the 2.5 mW that the specification gives a macro at the full access rate). The drop of the chip's grid down to those pins adds to it, so the chip keeps its own share of the total supply budget above the block's 3%.
 
 Node memory map
 ---------------

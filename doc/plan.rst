@@ -449,7 +449,7 @@ M8 and M9 carry power only, and signals route on M2 to M7. The grid has these la
 
 The M7 straps take tracks from the byte lanes that cross the macros on M7, so their share is counted against those lanes.
 
-Static IR drop is at most 3% per rail, with 2.5 mW taken for every SRAM macro at the full access rate. The macros alone then draw 15 x 2.5 = 37.5 mW, of which 20 mW falls in the node cluster of 174 x 84 um. The standard-cell power comes from the activity of the workload run.
+Static IR drop is at most 3% per rail. Sign-off counts every SRAM macro at its Liberty power, 2.69 pJ a cycle on its ungated clock pin or 3.0 mW at 1.12 GHz, which is more than the 2.5 mW that the specification gives a macro at the full access rate. The macros alone then draw 15 x 3.0 = 45 mW, of which 24 mW falls in the node cluster of 174 x 84 um. The standard-cell power comes from the activity of the workload run.
 
 Timing
 ------

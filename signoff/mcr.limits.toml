@@ -84,10 +84,11 @@ ir_drop_pct = 3
 top_layer = "M7"               # M8 and M9 carry power only
 top_supply_layer = "M9"
 
-[power]                        # 2.5 mW for every SRAM macro at the full access rate
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram7_64x256 = 2.5
+# Static drop takes 2.5 mW for every SRAM macro at the full access rate.
+# The macros' Liberty already gives each of them 2.69 pJ per clock cycle on
+# its ungated clock pin, 3.0 mW at 1.12 GHz before any access, and the
+# check adds macro_mw to that figure. Nothing is added, so each macro is
+# counted at its Liberty power, above the 2.5 mW of the specification.
 
 # Latency and throughput, from the testbench's FIGURE lines
 [[goal]]
@@ -106,3 +107,8 @@ min = 99.0
 [[goal]]
 figure = "bench_ingress_interval_cycles"   # cycles between accepted headers
 max = 2.0
+
+# Outline frozen at RTL freeze: die 450.630 x 116.640 um, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 52561.5

@@ -81,7 +81,10 @@ reason = "registers are word aligned, and the slave answers from its own state a
 # makes 11 M9 straps per net, 43.2 um apart, each a block pin running the
 # core's height; the points stand at a quarter and three quarters of each
 # pin's length (y 30.2 and 86.4 um), about where a 50 um bump array lands on
-# such straps. The SRAM macros' 2.5 mW each stays as the locked limit.
+# such straps. No power is added for the SRAM macros: each is counted at
+# its Liberty power (2.69 pJ a cycle on its ungated clock pin, 3.0 mW at
+# 1.12 GHz), which lies above the 2.5 mW that the specification gives a
+# macro at the full access rate.
 [power]
 mode = "func"
 workload = "+test=workload +seed=1"

@@ -32,7 +32,7 @@ Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RT
 | routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts; 1,585,881 um of wire, 1,044,926 vias; global routing had planned on more M5 to M7 tracks than exist (fixed in 8b88e7e; with it, the corner floorplan and the address skid, global routing leaves 824 of overflow) | final 6; route 8 |
 | DRC and LVS | clean | signoff: 1,139 markers in 15 rules (111 of 552 windows); 796 shorts | final 6 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path | final 6 |
-| power | 2.5 mW per SRAM as locked; workload run | signoff: 98.24 mW at TT on the workload run (macros 85.1 mW as their Liberty gives them) | final 6 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 98.24 mW at TT on the workload run (macros 85.1 mW as their Liberty gives them) | final 6 |
 | static IR drop | at most 3% per rail | signoff, at the 22 M9 source points: VDD 5.33%, VSS 6.84% | final 6 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
