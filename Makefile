@@ -252,14 +252,18 @@ congestion-probe: $(PROBE_ODB)
 	$(PYTHON_EXE) flow/scripts/congestion_map.py $(BUILD_DIR)/reports/3_probe_congestion.rpt \
 	  | tee $(BUILD_DIR)/reports/3_probe_congestion_map.txt
 
-# Picture of the routed layout (before the ECO and fill), by KLayout
+# Layout pictures, by KLayout: standard cells coloured by unit, macros named
+place-picture:
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/reports/3_place.png \
+	  $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
+
+# Routed layout before the ECO and fill
 route-picture:
 	DEF_ODB=$(BUILD_DIR)/5_route.odb DEF_OUT=$(BUILD_DIR)/5_route.def \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_route_def.log flow/scripts/write_def.tcl
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/5_route.def $(BUILD_DIR)/reports/5_route.png \
 	  $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
 
-# Picture of the final layout, by KLayout from the final DEF
 final-picture:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/reports/6_final.png \
 	  $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
@@ -269,7 +273,8 @@ final-picture:
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
-.PHONY: signoff clock-tree-check clock-tree-check-negative final-picture route-picture congestion-probe
+.PHONY: signoff clock-tree-check clock-tree-check-negative place-picture route-picture final-picture \
+  congestion-probe
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh
