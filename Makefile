@@ -268,13 +268,24 @@ final-picture:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/reports/6_final.png \
 	  $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
 
+# Global-routing overflow over the macros, from the route stage's report by
+# default. The probe's report goes with the placed database:
+# make congestion-picture CONGESTION_REPORT=$(BUILD_DIR)/reports/3_probe_congestion.rpt CONGESTION_ODB=$(BUILD_DIR)/3_place.odb
+CONGESTION_REPORT ?= $(BUILD_DIR)/reports/5_congestion.rpt
+CONGESTION_ODB ?= $(BUILD_DIR)/5_1_global_route.odb
+congestion-picture:
+	DEF_ODB=$(CONGESTION_ODB) DEF_OUT=$(BUILD_DIR)/congestion_outline.def \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/congestion_outline.log flow/scripts/write_def.tcl
+	$(PYTHON_EXE) flow/scripts/congestion_picture.py $(CONGESTION_REPORT) $(BUILD_DIR)/congestion_outline.def \
+	  $(basename $(CONGESTION_REPORT)).png $(TECH_LEF) $(STDCELL_LEFS) $(MACRO_LEFS)
+
 # ---------------------------------------------------------------------------
 # Whole sign-off: the flow to GDS and hand-off views, the project's own
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
 .PHONY: signoff clock-tree-check clock-tree-check-negative place-picture route-picture final-picture \
-  congestion-probe
+  congestion-picture congestion-probe
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh

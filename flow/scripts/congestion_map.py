@@ -9,9 +9,9 @@ box = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 overflow = re.compile(r"overflow:(\d+)")
 
 
-def main(path):
-    cells = {}
-    total = 0
+def read_overflow(path):
+    """Every congested gcell of the report as (x0, y0, x1, y1, overflow) in um."""
+    gcells = []
     pending = None
     with open(path) as handle:
         for line in handle:
@@ -21,14 +21,20 @@ def main(path):
                 continue
             found = box.search(line)
             if found and pending is not None:
-                x = (float(found.group(1)) + float(found.group(3))) / 2
-                y = (float(found.group(2)) + float(found.group(4))) / 2
-                key = (int(y // ROW_UM), int(x // COLUMN_UM))
-                cells[key] = cells.get(key, 0) + pending
-                total += pending
+                gcells.append(tuple(float(value) for value in found.groups()) + (pending,))
                 pending = None
     if pending is not None:
         sys.exit(f"{path}: an overflow line without its box")
+    return gcells
+
+
+def main(path):
+    cells = {}
+    total = 0
+    for x0, y0, x1, y1, amount in read_overflow(path):
+        key = (int((y0 + y1) / 2 // ROW_UM), int((x0 + x1) / 2 // COLUMN_UM))
+        cells[key] = cells.get(key, 0) + amount
+        total += amount
     if not cells:
         print(f"no overflow in {path}")
         return
