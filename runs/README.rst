@@ -236,3 +236,12 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,385 (57%) placed
      - Congestion probes
+
+Pictures
+--------
+
+In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
+
+- ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_6_units.png`` is the final layout of final 6, drawn by ``make final-picture`` from a copy of its ``6_final.def``.
+- ``congestion_route_8.png`` is the global-routing overflow of route 8, drawn by ``make congestion-picture`` from copies of its ``5_congestion.rpt`` and ``5_1_global_route.odb``. The report's gcells add up to 798 of overflow, where the router's total over the layers is 824.
