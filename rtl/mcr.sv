@@ -98,7 +98,7 @@ module mcr
   // Punt queue
   logic                    pu_valid;
   logic                    pu_ready;
-  logic [63:0]             pu_desc;
+  logic [PUNT_DESC_W-1:0]  pu_desc;
   logic [1023:0]           pu_header;
 
   // Frame queue and epoch

@@ -68,6 +68,7 @@ module mcr_copy_builder
   localparam int WORD_W   = NODE_NEXT_LSB + FRAME_INFO_W + 10;
   localparam int GROUPS   = NODE_MEMBERS / 16;
   localparam int REMOTE_W = 400;
+  localparam int FIELDS_W = 12 + 1 + 6 + 2 + 8 + HANDLE_W;
 
   // Stage handshakes
   logic consume;
@@ -116,7 +117,7 @@ module mcr_copy_builder
   assign in_limit      = in_limit_wide[10] ? 8'd0
                        : ((in_limit_wide[9:0] >= 10'(NODE_MEMBERS)) ? 8'(NODE_MEMBERS) : in_limit_wide[7:0]);
 
-  assign in_inner_length = nd_info[FI_LENGTH_LSB +: 16] - 16'(nd_info[FI_OFFSET_LSB +: 7]);
+  assign in_inner_length = nd_info[FI_LENGTH_LSB +: 16] - 16'(inner_offset(nd_info[FI_OFFSET_LSB +: OFFSET_CODE_W]));
   assign in_word         = {in_limit, nd_empty, nd_final, nd_info[FRAME_INFO_W-1:FI_LENGTH_LSB+16],
                             in_inner_length, nd_info[FI_LENGTH_LSB-1:0], nd_node[NODE_NEXT_LSB-1:0]};
 
@@ -251,28 +252,31 @@ module mcr_copy_builder
     return {eight, four[1][0], two[3][0], one[5][0] ^ one[6][0]};
   endfunction
 
-  logic [4:0] group_count [GROUPS];
-  logic [4:0] group_q     [GROUPS];
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = count16(m_invalid[16*g +: 16]);
-    end
-  end
+  logic [4:0] group_q [GROUPS];
 
   // Prune counters
   always_ff @(posedge clk) begin
     if (rst) begin
       cnt_drop_mask <= '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_q[g] <= '0;
-      end
     end else begin
       cnt_drop_mask <= consume ? m_drop : '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_q[g] <= consume ? group_count[g] : '0;
+    end
+  end
+
+  // Each group count is a register of its own block, so that the netlist
+  // names its flops by group.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [4:0] count_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q <= '0;
+      end else begin
+        count_q <= consume ? count16(m_invalid[16*g +: 16]) : '0;
       end
     end
+
+    assign group_q[g] = count_q;
   end
 
   // ------------------------------------------------------------------
@@ -287,7 +291,7 @@ module mcr_copy_builder
   logic                    c_final;
   logic [15:0]             c_handle;
   logic [15:0]             c_inner_length;
-  logic [6:0]              c_offset;
+  logic [2:0]              c_offset;
   logic [13:0]             c_hash;
   logic [SLOT_W-1:0]       c_slot;
   logic                    c_epoch;
@@ -433,8 +437,8 @@ module mcr_copy_builder
       c_final        <= m_final;
       c_handle       <= m_info[FI_HANDLE_LSB +: HANDLE_W];
       c_inner_length <= m_inner_length;
-      c_offset       <= m_info[FI_OFFSET_LSB +: 7];
-      c_hash         <= m_info[FI_ENTROPY_LSB +: 14];
+      c_offset       <= m_info[FI_OFFSET_LSB +: OFFSET_CODE_W];
+      c_hash         <= m_info[FI_ENTROPY_LSB +: ENTROPY_W];
       c_slot         <= m_info[FI_SLOT_LSB +: SLOT_W];
       c_epoch        <= m_info[FI_EPOCH_BIT];
     end
@@ -462,10 +466,10 @@ module mcr_copy_builder
   logic [1:0]  a_kind;
   logic        a_final;
   logic        a_first;
-  logic [9:0]  a_dest;
+  logic [7:0]  a_dest;
   logic [15:0] a_handle;
   logic [15:0] a_inner_length;
-  logic [6:0]  a_offset;
+  logic [2:0]  a_offset;
   logic [13:0] a_hash;
   logic        a_epoch;
   logic        a_clk;
@@ -479,16 +483,19 @@ module mcr_copy_builder
   assign a_free          = ~a_valid | a_moving;
 
   // Picked copy
+  // Member IDs stop at 767, so a destination's bit 8 is 0 and its bit 9
+  // says remote, as the kind does. The destination registers keep bits 7:0,
+  // the vport or the template index.
   logic [1:0] pick_kind;
   logic       pick_final;
   logic       pick_first;
-  logic [9:0] pick_dest;
+  logic [7:0] pick_dest;
   logic       pick_header_pending;
 
   assign pick_kind           = ~pick_any ? KIND_RELEASE : (c_remote ? KIND_REMOTE : KIND_LOCAL);
   assign pick_final          = c_final & ~pick_two;
   assign pick_first          = c_first & pick_any & ~c_remote;
-  assign pick_dest           = pick_any ? {c_remote, 1'b0, c_base + pick_index} : '0;
+  assign pick_dest           = pick_any ? c_base + pick_index : '0;
   assign pick_header_pending = pick_first & c_header_pending & ~c_header_grant;
 
   // Address skid
@@ -498,10 +505,10 @@ module mcr_copy_builder
   logic [1:0]  b_kind;
   logic        b_final;
   logic        b_first;
-  logic [9:0]  b_dest;
+  logic [7:0]  b_dest;
   logic [15:0] b_handle;
   logic [15:0] b_inner_length;
-  logic [6:0]  b_offset;
+  logic [2:0]  b_offset;
   logic [13:0] b_hash;
   logic        b_epoch;
   logic        b_clk;
@@ -600,10 +607,10 @@ module mcr_copy_builder
   logic [1:0]  r_kind;
   logic        r_final;
   logic        r_first;
-  logic [9:0]  r_dest;
+  logic [7:0]  r_dest;
   logic [15:0] r_handle;
   logic [15:0] r_inner_length;
-  logic [6:0]  r_offset;
+  logic [2:0]  r_offset;
   logic [13:0] r_hash;
   logic        r_epoch;
   logic        r_clk;
@@ -614,7 +621,7 @@ module mcr_copy_builder
   assign r_free   = ~r_valid | r_moving;
   assign r_reread = r_valid & r_remote & ~r_moving;
   assign tp_read  = a_template_read | r_reread;
-  assign tp_index = r_reread ? r_dest[7:0] : a_dest[7:0];
+  assign tp_index = r_reread ? r_dest : a_dest;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -650,6 +657,8 @@ module mcr_copy_builder
   logic [11:0] tag_table [128];
   logic [11:0] r_tag;
   logic [6:0]  r_keep;
+  logic [6:0]  r_inner_offset;
+  logic [6:0]  r_local_offset;
   logic [15:0] r_total_length;
   logic [16:0] r_sum_wide;
   logic        r_local;
@@ -663,6 +672,9 @@ module mcr_copy_builder
   assign r_local        = r_kind == KIND_LOCAL;
   assign r_tag          = r_local ? tag_table[r_dest[6:0]] : 12'd0;
   assign r_keep         = (r_inner_length[15:6] != 10'd0) ? 7'd64 : r_inner_length[6:0];
+  assign r_inner_offset = inner_offset(r_offset);
+  // A local copy's offset O + n is at most 62 + 64 = 126, so it fits seven bits.
+  assign r_local_offset = r_inner_offset + r_keep;
   assign r_total_length = r_inner_length + 16'd36;
   // Constant words 0x4500, 0x4000 and 0x4011 plus the total length
   assign r_sum_wide     = 17'h0C511 + {1'b0, r_total_length};
@@ -673,13 +685,13 @@ module mcr_copy_builder
   logic        d_kind_local;
   logic        d_kind_remote;
   logic        d_final;
-  logic [9:0]  d_dest;
+  logic [7:0]  d_dest;
   logic [15:0] d_handle;
   logic [11:0] d_tag;
-  logic [15:0] d_offset;
+  logic [6:1]  d_offset;
   logic [6:0]  d_keep;
   logic [15:0] d_total_length;
-  logic [15:0] d_udp_length;
+  logic [15:2] d_udp_length;
   logic [15:0] d_sum_base;
   logic [13:0] d_hash;
   logic        d_epoch;
@@ -711,6 +723,9 @@ module mcr_copy_builder
     .clk_gated   (d_clk)
   );
 
+  // The offset keeps bits 6:1, since its bit 0 is that of the byte count
+  // (O is even). The UDP length L + 16 and the total length L + 36 share
+  // their two low bits, so only bits 15:2 of the UDP length are kept.
   always_ff @(posedge d_clk) begin
     d_kind_local   <= r_local;
     d_kind_remote  <= r_remote;
@@ -719,10 +734,10 @@ module mcr_copy_builder
     d_dest         <= r_dest;
     d_handle       <= r_handle;
     d_tag          <= r_tag;
-    d_offset       <= r_local ? 16'(r_offset) + 16'(r_keep) : (r_remote ? 16'(r_offset) : 16'd0);
+    d_offset       <= r_local ? r_local_offset[6:1] : (r_remote ? r_inner_offset[6:1] : 6'd0);
     d_keep         <= r_local ? r_keep : (r_remote ? 7'd50 : 7'd0);
     d_total_length <= r_total_length;
-    d_udp_length   <= r_inner_length + 16'd16;
+    d_udp_length   <= r_inner_length[15:2] + 14'd4;
     d_sum_base     <= r_sum_wide[15:0] + 16'(r_sum_wide[16]);
     d_hash         <= r_hash;
     d_epoch        <= r_epoch;
@@ -810,7 +825,7 @@ module mcr_copy_builder
     remote_header[8*36 +: 8] = t_geneve ? 8'h17 : 8'h12;
     remote_header[8*37 +: 8] = t_geneve ? 8'hC1 : 8'hB5;
     remote_header[8*38 +: 8] = d_udp_length[15:8];
-    remote_header[8*39 +: 8] = d_udp_length[7:0];
+    remote_header[8*39 +: 8] = {d_udp_length[7:2], d_total_length[1:0]};
     remote_header[8*42 +: 8] = t_geneve ? 8'h00 : 8'h08;
     remote_header[8*44 +: 8] = t_geneve ? 8'h65 : 8'h00;
     remote_header[8*45 +: 8] = t_geneve ? 8'h58 : 8'h00;
@@ -828,7 +843,7 @@ module mcr_copy_builder
   logic                 beat_valid;
   logic [INNER_W-1:0]   beat_data;
   logic [6:0]           beat_keep;
-  logic [EG_USER_W-1:0] beat_user;
+  logic [FIELDS_W-1:0]  beat_fields;
   logic [1:0]           beat_kind;
 
   assign d_release     = ~d_kind_local & ~(d_kind_remote & t_valid);
@@ -837,8 +852,8 @@ module mcr_copy_builder
   assign beat_valid    = d_go & (~template_drop | d_final);
   assign beat_kind     = d_release ? KIND_RELEASE : (d_kind_local ? KIND_LOCAL : KIND_REMOTE);
   assign beat_keep     = d_release ? 7'd0 : d_keep;
-  assign beat_user     = {d_tag, d_final, d_release ? 16'd0 : d_offset, beat_kind,
-                          d_release ? 10'd0 : d_dest, d_handle};
+  assign beat_fields   = {d_tag, d_final, d_release ? 6'd0 : d_offset, beat_kind,
+                          d_release ? 8'd0 : d_dest, d_handle};
 
   always_comb begin
     beat_data = '0;
@@ -878,9 +893,26 @@ module mcr_copy_builder
   // ------------------------------------------------------------------
   // Egress register and skid
 
+  // eg_tuser from the copy fields
+  // The skid and egress registers hold the destination's bits 7:0 and the
+  // offset's bits 6:1. Destination bit 9 is kind bit 0, offset bit 0 is
+  // the byte count's, and the other bits are 0.
+  function automatic logic [EG_USER_W-1:0] copy_user(input logic [FIELDS_W-1:0] fields,
+                                                     input logic offset_low);
+    logic [11:0]         tag;
+    logic                final_beat;
+    logic [5:0]          offset;
+    logic [1:0]          kind;
+    logic [7:0]          dest;
+    logic [HANDLE_W-1:0] handle;
+
+    {tag, final_beat, offset, kind, dest, handle} = fields;
+    return {tag, final_beat, 9'd0, offset, offset_low, kind, kind[0], 1'b0, dest, handle};
+  endfunction
+
   logic [INNER_W-1:0]   s_data;
   logic [6:0]           s_keep;
-  logic [EG_USER_W-1:0] s_user;
+  logic [FIELDS_W-1:0]  s_user;
   logic                 s_epoch;
   logic                 s_clk;
   logic                 e_free;
@@ -890,6 +922,8 @@ module mcr_copy_builder
   logic                 s_data_load;
   logic                 s_data_clk;
   logic [6:0]           e_keep_count;
+  logic [FIELDS_W-1:0]  e_user;
+  logic                 e_offset_low;
   logic                 e_epoch;
   logic                 e_clk;
   logic                 e_data_clk;
@@ -927,7 +961,7 @@ module mcr_copy_builder
 
   always_ff @(posedge s_clk) begin
     s_keep  <= beat_keep;
-    s_user  <= beat_user;
+    s_user  <= beat_fields;
     s_epoch <= d_epoch;
   end
 
@@ -957,9 +991,12 @@ module mcr_copy_builder
     for (int j = 0; j < 64; j++) begin
       eg_tkeep[j] <= 7'(j) < e_keep_count;
     end
-    eg_tuser <= s_valid ? s_user : beat_user;
-    e_epoch  <= s_valid ? s_epoch : d_epoch;
+    e_user       <= s_valid ? s_user : beat_fields;
+    e_offset_low <= e_keep_count[0];
+    e_epoch      <= s_valid ? s_epoch : d_epoch;
   end
+
+  assign eg_tuser = copy_user(e_user, e_offset_low);
 
   mcr_clock_gate u_egress_data_gate (
     .clk         (clk),

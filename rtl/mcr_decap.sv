@@ -39,7 +39,7 @@ module mcr_decap
   // Punt queue
   output logic                    pu_valid,
   input  logic                    pu_ready,
-  output logic [63:0]             pu_desc,
+  output logic [PUNT_DESC_W-1:0]  pu_desc,
   output logic [1023:0]           pu_header,
 
   output logic                    ev_exception_punt,
@@ -290,6 +290,7 @@ module mcr_decap
   end
 
   // Entropy from the original group
+  // Only H[13:0] reaches a copy, as the UDP source port.
   logic [15:0] entropy;
 
   assign entropy = {inner_byte[26], inner_byte[27]} ^ {inner_byte[28], inner_byte[29]} ^ {inner_byte[30], inner_byte[31]} ^ {inner_byte[32], inner_byte[33]} ^ {8'd0, inner_byte[23]};
@@ -297,25 +298,28 @@ module mcr_decap
   // Group key
   // A group in 224.0.0.0/24 already has 224, 0, 0 in its first three bytes,
   // so only the last byte is cleared.
-  logic        link_local;
-  logic [31:0] group;
+  logic       link_local;
+  logic [7:0] group_low;
 
   assign link_local = (inner_byte[30] == 8'he0) && (inner_byte[31] == 8'd0) && (inner_byte[32] == 8'd0);
-  assign group      = {inner_byte[30], inner_byte[31], inner_byte[32], link_local ? 8'd0 : inner_byte[33]};
+  assign group_low  = link_local ? 8'd0 : inner_byte[33];
 
   // Offset and length as reported, 0 where not found
-  logic        offset_found;
-  logic        length_found;
-  logic [6:0]  inner_offset;
-  logic [15:0] reported_length;
+  // The offset code is O[3:1], which is {inner_select_q, 1} for
+  // O = 50 + 4 * inner_select_q.
+  logic                     offset_found;
+  logic                     length_found;
+  logic [OFFSET_CODE_W-1:0] offset_code;
+  logic [15:0]              reported_length;
 
   assign offset_found    = (early_code_q == 3'd0) & ~inner_far_q;
   assign length_found    = (early_code_q == 3'd0) | (early_code_q >= 3'(EXC_OUTER_FRAGMENT));
-  assign inner_offset    = offset_found ? {3'b011, inner_select_q, 2'b10} : 7'd0;
+  assign offset_code     = offset_found ? {inner_select_q, 1'b1} : '0;
   assign reported_length = length_found ? frame_length_q : 16'd0;
 
-  // Punt message
-  assign pu_desc   = {reported_length, inner_offset, hdr_user, exception_code, exception ? PUNT_EXCEPTION : PUNT_IGMP, 5'(PUNT_BEATS)};
+  // Punt message fields
+  // Exception codes stop at 10, so only the low four bits are sent.
+  assign pu_desc   = {reported_length, offset_code, hdr_user, exception_code[3:0], exception};
   assign pu_header = hdr_data;
 
   // Lookup and header store registers
@@ -324,7 +328,8 @@ module mcr_decap
   // at least two cycles apart.
   logic                    out_clk;
   logic [INNER_W-1:0]      inner_header_q;
-  logic [KEY_W-1:0]        key_q;
+  logic [23:0]             key_vni_q;
+  logic [7:0]              key_low_q;
   logic [FI_EPOCH_BIT-1:0] info_q;
 
   mcr_clock_gate u_out_gate (
@@ -337,12 +342,16 @@ module mcr_decap
 
   always_ff @(posedge out_clk) begin
     inner_header_q <= inner_header;
-    key_q          <= {vni_q, group};
-    info_q         <= {punt | drop, hs_free_slot, entropy, inner_offset, reported_length, hdr_user};
+    key_vni_q      <= vni_q;
+    key_low_q      <= group_low;
+    info_q         <= {punt | drop, hs_free_slot, entropy[ENTROPY_W-1:0], offset_code, reported_length, hdr_user};
   end
 
+  // The group's first three bytes are read from the inner header register,
+  // which holds them already. Only its last byte differs, for a link-local
+  // group.
   assign lk_valid      = lk_valid_q;
-  assign lk_key        = key_q;
+  assign lk_key        = {key_vni_q, inner_header_q[8*30 +: 8], inner_header_q[8*31 +: 8], inner_header_q[8*32 +: 8], key_low_q};
   assign lk_info       = {1'b0, info_q};
   assign hs_write_slot = info_q[FI_SLOT_LSB +: SLOT_W];
   assign hs_write_data = inner_header_q;

@@ -62,20 +62,37 @@ package mcr_pkg;
   localparam int EU_FINAL_BIT    = 44;
   localparam int EU_TAG_LSB      = 45;
 
+  // Inner offset code
+  // The inner offset O is 0 where it was not found and 50, 54, 58 or 62
+  // otherwise, so O[0] and O[6] are 0 and O[5] and O[4] equal O[1]. Only
+  // O[3:1] is carried in registers.
+  localparam int OFFSET_CODE_W   = 3;
+
+  function automatic logic [6:0] inner_offset(input logic [OFFSET_CODE_W-1:0] code);
+    return {1'b0, code[0], code[0], code, 1'b0};
+  endfunction
+
   // Frame descriptor carried from decap to the copy builder
+  // The entropy field keeps H[13:0], the part that reaches the UDP source
+  // port.
+  localparam int ENTROPY_W       = 14;
   localparam int FI_HANDLE_LSB   = 0;
   localparam int FI_VPORT_LSB    = 16;
   localparam int FI_TUNNEL_BIT   = 24;
   localparam int FI_LENGTH_LSB   = 25;
   localparam int FI_OFFSET_LSB   = 41;
-  localparam int FI_ENTROPY_LSB  = 48;
-  localparam int FI_SLOT_LSB     = 64;
-  localparam int FI_RELEASE_BIT  = 70;
-  localparam int FI_EPOCH_BIT    = 71;
-  localparam int FRAME_INFO_W    = 72;
+  localparam int FI_ENTROPY_LSB  = 44;
+  localparam int FI_SLOT_LSB     = 58;
+  localparam int FI_RELEASE_BIT  = 64;
+  localparam int FI_EPOCH_BIT    = 65;
+  localparam int FRAME_INFO_W    = 66;
 
   // Punt message
+  // Decap sends the descriptor fields that vary (exception flag, code,
+  // TUSER, offset code and length), and the punt unit adds the constant
+  // beat count and the zero bits when it forms beat 0.
   localparam int PUNT_BEATS      = 17;
+  localparam int PUNT_DESC_W     = 1 + 4 + IN_USER_W + OFFSET_CODE_W + 16;
   localparam logic [2:0] PUNT_IGMP      = 3'd1;
   localparam logic [2:0] PUNT_EXCEPTION = 3'd2;
 

@@ -8,26 +8,26 @@
 module mcr_punt
   import mcr_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst,
-  input  logic          rst_port,
-  input  logic          scan_en,
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   rst_port,
+  input  logic                   scan_en,
 
   // From decap
-  input  logic          pu_valid,
-  output logic          pu_ready,
-  input  logic [63:0]   pu_desc,
-  input  logic [1023:0] pu_header,
+  input  logic                   pu_valid,
+  output logic                   pu_ready,
+  input  logic [PUNT_DESC_W-1:0] pu_desc,
+  input  logic [1023:0]          pu_header,
 
   // Punt port
-  output logic          punt_valid,
-  input  logic          punt_ready,
-  output logic [63:0]   punt_data,
-  output logic          punt_first,
-  output logic          punt_last
+  output logic                   punt_valid,
+  input  logic                   punt_ready,
+  output logic [63:0]            punt_data,
+  output logic                   punt_first,
+  output logic                   punt_last
 );
 
-  localparam int MESSAGE_W = 64 * PUNT_BEATS;
+  localparam int HEADER_W = 64 * (PUNT_BEATS - 1);
 
   // Queue control
   logic       hold_valid_q;
@@ -73,20 +73,23 @@ module mcr_punt
   end
 
   // Message registers
-  // A message waits in the holding register and is copied whole to the send
-  // register when that is free. Its beat 0 goes straight to the output
-  // register, and each transfer loads the output register with the next
-  // beat, picked from the send register by the beat count. punt_ready thus
-  // selects for the 64 output flops only: as the select of the whole send
-  // register (1,088 flops) it left -97 ps at SS in placement, and as a
-  // clock-gate enable -188 ps after clock tree 3.
-  logic                    hold_clk;
-  logic                    send_clk;
-  logic                    out_clk;
-  logic [MESSAGE_W-1:0]    hold_q;
-  logic [MESSAGE_W-1:64]   send_q;
-  logic [63:0]             out_q;
-  logic [63:0]             next_beat;
+  // A message waits in the holding registers, and its header bytes are
+  // copied whole to the send register when that is free. Its beat 0, formed
+  // from the held descriptor, goes straight to the output register, and each
+  // transfer loads the output register with the next beat, picked from the
+  // send register by the beat count. punt_ready thus selects for the 64
+  // output flops only: as the select of the whole send register (over 1,000
+  // flops) it left -97 ps at SS in placement, and as a clock-gate enable
+  // -188 ps after clock tree 3.
+  logic                   hold_clk;
+  logic                   send_clk;
+  logic                   out_clk;
+  logic [HEADER_W-1:0]    hold_q;
+  logic [PUNT_DESC_W-1:0] hold_desc_q;
+  logic [HEADER_W-1:0]    send_q;
+  logic [63:0]            out_q;
+  logic [63:0]            first_beat;
+  logic [63:0]            next_beat;
 
   mcr_clock_gate u_hold_gate (
     .clk         (clk),
@@ -115,26 +118,38 @@ module mcr_punt
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_q <= {pu_header, pu_desc};
+    hold_q      <= pu_header;
+    hold_desc_q <= pu_desc;
   end
 
   always_ff @(posedge send_clk) begin
-    send_q <= hold_q[MESSAGE_W-1:64];
+    send_q <= hold_q;
   end
+
+  // Descriptor beat
+  logic                     desc_exception;
+  logic [3:0]               desc_code;
+  logic [IN_USER_W-1:0]     desc_user;
+  logic [OFFSET_CODE_W-1:0] desc_offset;
+  logic [15:0]              desc_length;
+
+  assign {desc_length, desc_offset, desc_user, desc_code, desc_exception} = hold_desc_q;
+  assign first_beat = {desc_length, inner_offset(desc_offset), desc_user, 4'd0, desc_code,
+                       desc_exception ? PUNT_EXCEPTION : PUNT_IGMP, 5'(PUNT_BEATS)};
 
   // Beat beat_q + 1 of the message; after the last beat nothing follows
   always_comb begin
     next_beat = '0;
     for (int b = 1; b < PUNT_BEATS; b++) begin
       if (beat_q == 5'(b - 1)) begin
-        next_beat = send_q[64*b +: 64];
+        next_beat = send_q[64*(b-1) +: 64];
       end
     end
   end
 
   always_ff @(posedge out_clk) begin
     if (move) begin
-      out_q <= hold_q[63:0];
+      out_q <= first_beat;
     end else if (shift) begin
       out_q <= next_beat;
     end
