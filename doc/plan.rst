@@ -550,7 +550,9 @@ The RTL is frozen at aed6919 (the clock-gate enables and the punt output registe
 
 The core holds the synthesized cells (7,506.6 um2 with taps and scan flops) and the macros (18,561.5 um2) at 52.00%. The die adds 2.16 um on every side.
 
-One change was made after the freeze, for the path from the template table's ``done_q`` or the copy builder's ``c_header_pending`` through the header and template grants, the address stage's move and ``c_fire`` to the copy builder's candidate register. Placement 4 left -42.0 ps on it, and with the cells spread for routing it stayed at -205 to -228 ps on three floorplans (placements 5, 6 and 7, runs, Congestion probes), about 400 ps of it in wire buffers between the header store, the template macro and the candidate flops. No floorplan brings those three together, so the pick stage now emits into a one-entry skid behind the address stage and decides from the skid's registered state alone. The grants, the egress ready and ``r_free`` no longer reach ``c_fire``, ``c_load`` or the candidate register. The skid costs 74 flops and a clock gate, keeps the order of copies and one copy per cycle, and leaves every bench figure unchanged (runs, Bench, mutants and coverage). On the floorplan of placement 6 it took the worst slack at placement from -228.1 to -99.7 ps (placement 8), where the worst paths are now the walker's read pointer into the copy builder's transport register and the pick tree into the address stage.
+The first change after the freeze was made for the path from the template table's ``done_q`` or the copy builder's ``c_header_pending`` through the header and template grants, the address stage's move and ``c_fire`` to the copy builder's candidate register. Placement 4 left -42.0 ps on it, and with the cells spread for routing it stayed at -205 to -228 ps on three floorplans (placements 5, 6 and 7, runs, Congestion probes), about 400 ps of it in wire buffers between the header store, the template macro and the candidate flops. No floorplan brings those three together, so the pick stage now emits into a one-entry skid behind the address stage and decides from the skid's registered state alone. The grants, the egress ready and ``r_free`` no longer reach ``c_fire``, ``c_load`` or the candidate register. The skid costs 74 flops and a clock gate, keeps the order of copies and one copy per cycle, and leaves every bench figure unchanged (runs, Bench, mutants and coverage). On the floorplan of placement 6 it took the worst slack at placement from -228.1 to -99.7 ps (placement 8), where the worst paths are now the walker's read pointer into the copy builder's transport register and the pick tree into the address stage.
+
+A second change (c30c60e) sizes every register to what the specification lets it hold, for signoff's ``rtl`` report on final 6. That report left 73 registers unproved, beside 133 RTL registers without a partner. Synthesis removed 183 register bits of the RTL, 147 of them because they can hold only a constant or the value of another bit (the fixed bits of the inner offset, destination bits 9 and 8, the copy offset's upper byte, key bytes that the inner header register holds too, the punt descriptor's constants) and 36 for want of a load. It also kept the copy builder's fourteen invalid-member counts under one name. The frame descriptor now carries the inner offset as ``O[3:1]`` and 14 bits of entropy, the copy builder and the punt queue hold only the bits that vary, and each group count is a register of its own. Synthesis then removes no register but the assertion-only ``hop_due_q``, and the ``rtl`` check matches every register of the synthesized netlist. Ports, latencies and bench figures are unchanged (runs, RTL registers sized to their contents).
 
 Measured
 --------

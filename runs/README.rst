@@ -236,3 +236,13 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,385 (57%) placed
      - Congestion probes
+   * - synthesis 2
+     - c30c60e, registers sized to their contents (against 855924d)
+     - synthesis, and signoff ``rtl`` on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     - 7,565.1 of cells, 51,190 instances (7,581.0 and 51,310 before)
+     - RTL registers sized to their contents

@@ -72,3 +72,20 @@ The address skid in the copy builder (see the plan's RTL freeze section) was run
 Copy rate, first-copy latency, hop and ingress interval are unchanged (100%, 16, 3 and 2 cycles). Three survivors are the old ones. The new one is ``pick_any`` stuck at 1 in the select of ``pick_dest``, which gives a release beat the destination of a member instead of 0. A release beat's destination is never used: the template index is read only for remote copies, the tag table only for local ones, and the beat itself sends 0 in place of ``d_dest`` when ``d_release`` is set. No test can tell the two apart, so the survivor is listed here and the select stays as written. The four-state run passes on the same RTL.
 
 A side-by-side simulation of the old and the new copy builder on the same node stream, with random grants and egress stalls (4 seeds of 4,000 nodes), gave the same egress beats, freed slots and counters, with the skid holding a copy for 1,300 to 8,700 cycles of each run; with a fault planted in the skid it failed. That bench was a scratch file and is not in the repository.
+
+After the register sizing
+-------------------------
+
+The register sizing (c30c60e, runs, RTL registers sized to their contents) changed the frame descriptor, the copy builder's address, read, build, skid and egress registers, decap's key and punt fields, and the punt holding register. ``signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`` on c30c60e:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 278 s
+   PASS  coverage     3 of 3 items passed, 280 s
+         lines 100 % (at least 90), 1003 of 1003 covered
+         branches 99.756 % (at least 90), 409 of 410 covered; not rtl/mcr_group_table.sv:112 (else)
+   PASS  mutants      2 of 2 items passed, 684 s
+         all 96.667 % (at least 85), 29 of 30 caught (2 set aside)
+         control 90 % (at least 70), 18 of 20 caught (1 set aside)
+
+Copy rate, first-copy latency, hop and ingress interval are unchanged (100%, 16, 3 and 2 cycles). The draw moved with the edited expressions, and its three survivors are old ones: the group table's force flag stuck at 0, its wait-counter clear inverted, and the table access unit's core handshake reset stuck at 0. The bench therefore gained no check. Five faults planted by hand in a scratch copy of the new code (destination bit 9, the punt descriptor's offset, the UDP length's low bits, the key's byte order and the offset's bit 0) each failed the bench. The four-state run passes on the same RTL.

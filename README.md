@@ -10,7 +10,7 @@ The routed layout of the first full pass (run route 5, `make route-picture`): th
 
 ## RTL freeze
 
-The RTL was frozen at aed6919 (declared in c3e9bb3), and one change has been made since, with its reason from a report: the copy builder's address skid (997694a, plan section RTL freeze). The outline is frozen with it, as the floorplan computed it from the frozen RTL at 52% utilization at the start (cells 7,506.6 um2 and macros 18,561.5 um2 in a core of 50,129.5 um2, 52.00%):
+The RTL was frozen at aed6919 (declared in c3e9bb3), and two changes have been made since, each with its reason from a report: the copy builder's address skid (997694a), and registers sized to what the specification lets them hold (c30c60e), after signoff's rtl report on final 6 left 73 registers unproved beside RTL register bits that synthesis had removed as constant or merged. The plan's section RTL freeze gives both, and runs/rtl_registers.rst the second. The outline is frozen with it, as the floorplan computed it from the frozen RTL at 52% utilization at the start (cells 7,506.6 um2 and macros 18,561.5 um2 in a core of 50,129.5 um2, 52.00%):
 
 | outline | width | height | area |
 |---|---|---|---|
