@@ -68,8 +68,8 @@ reason = "result held stable by the core while the acknowledge is high; the APB 
 # Outputs constant by the specification
 [[allow]]
 what = "constant_output"
-names = ["eg_tlast", "eg_tuser[24]", "eg_tuser[36]", "eg_tuser[37]", "eg_tuser[38]", "eg_tuser[39]", "eg_tuser[40]", "eg_tuser[41]", "eg_tuser[42]", "eg_tuser[43]"]
-reason = "every copy is one beat, so eg_tlast is 1; member IDs stop at 767, so destination bit 8 is 0; offsets stop at 128, so offset bits 8 to 15 are 0"
+names = ["eg_tlast", "eg_tuser[24]", "eg_tuser[35]", "eg_tuser[36]", "eg_tuser[37]", "eg_tuser[38]", "eg_tuser[39]", "eg_tuser[40]", "eg_tuser[41]", "eg_tuser[42]", "eg_tuser[43]"]
+reason = "every copy is one beat, so eg_tlast is 1; member IDs stop at 767, so destination bit 8 is 0; offsets stop at 126, so offset bits 7 to 15 are 0"
 
 [[allow]]
 what = "unread_input"
