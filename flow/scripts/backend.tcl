@@ -21,11 +21,37 @@ proc mode_sdc {mode} {
   return $::env([string toupper $mode]_SDC)
 }
 
+# Clock gates in shift mode
+# The ICG's falling CLK to GCLK arc has the condition "ENA or SE". With
+# scan_en held at 1 that condition holds, and OpenSTA then disables the
+# gate's unconditional arc, the only one with a rising edge. No flop behind
+# a clock gate was clocked in shift (1,503 of 31,461 hold endpoints timed on
+# final 6). The sequential libraries are read from a copy without that
+# condition, as sign-off reads them.
 proc read_corner_libraries {corners} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [corner_libs $corner] {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set copy [file join $::build tech timing [file tail $lib]]
+        if {![file exists $copy] || [file mtime $copy] < [file mtime $lib]} {
+          set handle [open $lib]
+          set text [read $handle]
+          close $handle
+          set gates [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+            $text {\1} text]
+          if {$gates == 0} {
+            error "$lib: no clock gate arc with the condition ENA or SE"
+          }
+          file mkdir [file dirname $copy]
+          set handle [open $copy.[pid] w]
+          puts -nonewline $handle $text
+          close $handle
+          file rename -force $copy.[pid] $copy
+        }
+        set lib $copy
+      }
       read_liberty -corner $corner $lib
     }
   }
