@@ -368,9 +368,15 @@ Every crossing path and every asynchronous input carries a ``set_max_delay`` of 
 Clock trees
 ~~~~~~~~~~~
 
-Both clocks enter on the north edge near the middle of the strip, so the farthest flops sit at the east and west ends, about half the width plus the height (335 um) from the entry. The tree is built from LVT buffers (BUFx4f to BUFx12), about a sixth of the strip's width (74 um) apart, with its wires estimated on M5 (19 ohm/um against the platform's default of 51) and routed on M4 to M7. The clock gates are sinks of the tree, clustered in pairs within 30 um, and the flops below each gate get a subtree of their own. The SRAM macros are taken off the tree while it is built and hung afterwards, each on the ungated net that brings its clock pin to 10 ps under the flops' mean latency, since a macro clocked after its flops loses hold on every input.
+The core clock enters on the north edge at the middle of the strip and the APB clock on the west edge. Synthesis gives each enable one clock gate, and the widest of them drove over 1,000 flops across 190 um from one ICGx1, so the tree below a gate was as deep as the tree above it. Before the tree is built, each gate's flops are cut in halves along their longer side until a cluster holds at most 32 flops within 24 um, and every cluster after the first gets its own copy of the gate (same clock, enable and test enable) at its centre, ICGx1 to ICGx3 by load. The 231 gates of placement 9 became 910. The tree builder takes the gates as macro sinks, in clusters of up to eight within 40 um, and the free registers in clusters of 12 within 25 um, with a BUFx24 root, BUFx16f to BUFx6f buffers every 50 um, LVT only, and wires estimated on M5 (19 ohm/um against the platform's default of 51). Registers that still see a slow edge get a buffer of their own. The SRAM macros are taken off the tree while it is built and hung afterwards, each on the ungated net that brings its clock pin to 10 ps under the flops' mean latency, since a macro clocked after its flops loses hold on every input.
 
-The tree is built for these figures, measured on the final layout with extracted parasitics by the project's clock tree check (``make clock-tree-check``). Insertion delay is the mean latency of the rising edge at the flops' clock pins from the clock port, skew is the largest minus the smallest such latency, and the macro offset is the largest distance of an SRAM clock pin from the flops' mean.
+The targets follow from three margins.
+
+- Skew. Sign-off holds every register on a port path within 5% of the period (44.65 ps) of the clock's mean arrival, and the port registers lie along the whole strip, so the whole tree is held within 40 ps of its mean, 80 ps from earliest to latest at SS. The fast corner scales cell and wire delay by about 0.6, which gives 50 ps.
+- Insertion delay. OCV of 5% applies to the launch and capture clock paths below their common point, which for flops in different parts of the strip is near the root. The derate then costs up to a tenth of the insertion delay on such a path, and at 450 ps that is 45 ps, the 5% of the period that placement may leave short before the RTL is cut. At FF the same tree gives about 280 ps.
+- Hold. With 50 ps of skew at FF and 8 ps of uncertainty, a path between the earliest and the latest branch needs at most about 60 ps of hold delay, two of the HB delay cells.
+
+The macro offset stays at 30 ps, and the APB clock, whose ports have 2 ns outside, keeps 60 ps of skew for its hold margin. The project's clock tree check (``make clock-tree-check``) measures these figures on the final layout with extracted parasitics. Insertion delay is the mean latency of the rising edge at the flops' clock pins from the clock port, skew is the largest minus the smallest such latency, and the macro offset is the largest distance of an SRAM clock pin from the flops' mean.
 
 .. list-table::
    :header-rows: 1
@@ -382,26 +388,26 @@ The tree is built for these figures, measured on the final layout with extracted
      - macro offset
    * - ``core_clk``
      - SS
-     - at most 540 ps
-     - at most 120 ps
+     - at most 450 ps
+     - at most 80 ps
      - at most 30 ps
    * - ``core_clk``
      - FF
-     - at most 340 ps
-     - at most 90 ps
+     - at most 280 ps
+     - at most 50 ps
      - at most 30 ps
    * - ``apb_clk``
      - SS
      - at most 350 ps
-     - at most 30 ps
+     - at most 60 ps
      -
    * - ``apb_clk``
      - FF
      - at most 220 ps
-     - at most 30 ps
+     - at most 60 ps
      -
 
-Clock tree 3, on estimated parasitics, gave ``core_clk`` 487 ps of insertion and 89 ps of skew at SS (285 and 61 ps at FF), the macros 12 ps under the flops' mean, and ``apb_clk`` 282 ps with 7 ps of skew (runs, Clock tree runs). The skew is mostly that of the gated branches against each other; port budgets count from the mean arrival, so the skew costs internal paths only.
+The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, reads 431 ps and 78.5 ps at SS on estimated parasitics (runs, Clock tree with gate copies).
 
 Resets
 ------

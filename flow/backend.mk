@@ -34,7 +34,7 @@ export GDS_ALLOW_EMPTY
 # Stage input stamps
 
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(DONT_USE_CELLS))
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
@@ -69,6 +69,8 @@ route: $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(TECH_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_route.log flow/scripts/route.tcl
+	grep -E 'Start (detail routing|[0-9]+(st|nd|rd|th) optimization)|Number of violations' $(BUILD_DIR)/logs/5_route.log \
+	  > $(BUILD_DIR)/reports/5_route_passes.txt
 
 # ---------------------------------------------------------------------------
 # ECO on the routed database

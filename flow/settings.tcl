@@ -2,6 +2,7 @@
 
 # Clocks
 set core_period_ps 893
+set clock_slew_limit_ps 60
 
 # Floorplan
 set start_utilization 0.52

@@ -21,7 +21,17 @@ set spef_path [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : [fil
 
 # The plan's limits (ps)
 set limits {
-  {core_clk ss insertion 540}
+  {core_clk ss insertion 450}
+  {core_clk ss skew       80}
+  {core_clk ss macros     30}
+  {core_clk ff insertion 280}
+  {core_clk ff skew       50}
+  {core_clk ff macros     30}
+  {apb_clk  ss insertion 350}
+  {apb_clk  ss skew       60}
+  {apb_clk  ff insertion 220}
+  {apb_clk  ff skew       60}
+}
   {core_clk ss skew      120}
   {core_clk ss macros     30}
   {core_clk ff insertion 340}

@@ -4,25 +4,8 @@ source [file join [file dirname [info script]] backend.tcl]
 load_backend [file join $build 3_place.odb] func
 estimate_parasitics -placement
 
-# Floorplan figures
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-
-# Clock entry
-# Both clocks come in on the north edge near the centre, so the farthest
-# sinks sit in the east and west ends of the strip, about half the width
-# plus the height away.
-foreach port {clk apb_pclk} {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  puts [format "clock entry %s at %.1f %.1f um" $port $x $y]
-}
-set farthest_um [expr {$core_width / 2.0 + $core_height}]
 
 # SRAM clock pins off the tree
 # The builder gives macros a tree of their own and clocks them well ahead
@@ -41,27 +24,27 @@ foreach inst [macro_insts] {
 }
 puts "clock pins of [dict size $macro_clocks] macros taken off the tree"
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # Tree
-# Buffers are placed about a sixth of the strip's width apart, which gives
-# three segments from the entry to either end.
+# Each copy of a clock gate is a macro sink of the tree. Clusters of up to
+# eight gates within 40 um, register clusters of 12 within 25 um, a BUFx24
+# root, BUFx16f in the trunk and buffers every 50 um gave 78.5 ps of skew
+# at SS and 48 ps of clock slew on the estimated tree (clock tree 10), where
+# the settings of the first full pass (pairs of gates, 20 registers within
+# 40 um, BUFx12 every 74 um) gave 125.6 ps and 130 ps.
 # The tree and its wire repair take LVT buffers only.
-# The clock gates count as macro sinks, and with the default clusters of
-# four gates up to 168 um apart their clock pins spread widely. Pairs
-# within 30 um gave the gated flops 89 ps of spread at SS instead of 151.
 repair_clock_inverters
 set_dont_use *_ASAP7_75t_SL
-set buffer_distance [expr {round($core_width / 6.0)}]
-puts [format "core %.1f x %.1f um, farthest sink about %.0f um, buffers every %d um" \
-  $core_width $core_height $farthest_um $buffer_distance]
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 2 \
-  -macro_clustering_max_diameter 30 \
-  -distance_between_buffers $buffer_distance \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 40 \
+  -distance_between_buffers 50 \
   -repair_clock_nets
 reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
@@ -227,6 +210,38 @@ set_dont_use *_ASAP7_75t_SL
 repair_clock_nets
 reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+estimate_parasitics -placement
+
+# Clock pins with a slow edge
+# A few registers far from their cluster's buffer keep over 120 ps of
+# clock slew at SS, against the 60 ps that sign-off allows at TT. Those
+# pins of one net get a BUFx4f of their own at their centre.
+set ::clock_tree_built 1
+read_constraints func
+sta::worst_slack_cmd max
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $clock_slew_limit_ps} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set slew_buffers 0
+dict for {net pins} $slow_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+  incr slew_buffers
+}
+puts "clock slew: [dict size $slow_pins] nets with pins over $clock_slew_limit_ps ps at SS, $slew_buffers buffers added"
 detailed_placement
 estimate_parasitics -placement
 write_stage [file join $build 4_1_tree.odb]

@@ -45,23 +45,18 @@ foreach net [$block getNets] {
 }
 
 # Edits
-# An ECO is for the last violations. With more violating endpoints than
-# ECO_MAX_ENDPOINTS (default 200) the stage makes no edit, says so and
-# writes the database unchanged, since a repair of that size belongs in
-# an earlier stage and its rerouting would not end within a pass.
-set eco_limit [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX_ENDPOINTS) : 200}]
-set setup_violations [sta::endpoint_violation_count max]
-set hold_violations [sta::endpoint_violation_count min]
-puts "ECO: $setup_violations setup and $hold_violations hold endpoints violate, limit $eco_limit"
-set eco_edits [expr {$setup_violations + $hold_violations <= $eco_limit}]
+# Slew and capacitance first, then setup, then hold with the delay cells
+# that the platform bars elsewhere. The functional SDC leaves scan_en
+# free, so the shift paths' hold is repaired here too.
+puts "ECO: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
 remove_fillers
 global_route -start_incremental
-if {$eco_edits} {
-  repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
-} else {
-  puts "ECO: no edit, [expr {$setup_violations + $hold_violations}] violating endpoints are over the limit of $eco_limit"
-}
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+set_dont_use $hold_cells
 
 # Placement of new and resized cells only
 # Every other cell is locked while the placer runs, then set back.
@@ -112,11 +107,13 @@ puts "ECO: [dict size $touched] nets to reroute"
 
 global_route -end_incremental -congestion_report_file [file join $build reports 5_eco_congestion.rpt] -allow_congestion
 if {[dict size $touched]} {
-  # Bounded like the route stage's detailed routing
-  set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 1}]
+  set route_args {}
+  if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
+    lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
+  }
   detailed_route \
     -output_drc [file join $build reports 5_eco_drc.rpt] \
-    -droute_end_iter $end_iteration \
+    {*}$route_args \
     -verbose 1
 } else {
   puts "ECO: nothing to reroute"
@@ -127,6 +124,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-estimate_parasitics -global_routing
-timing_summary 5_eco.rpt "func after the ECO, new nets estimated (ps)"
 write_stage [file join $build 5_eco.odb]

@@ -26,13 +26,35 @@ proc read_corners {} {
 }
 
 # Wire parasitics
-# The platform's clock estimate (51 ohm/um) is M2-like, so clock wires are
-# taken as M5, where the tree is routed.
+# The database keeps the platform's layer values, which the extraction and
+# the grid analysis read. M8 and M9 get the extraction rules' resistance
+# there, since without it the grid analysis stops (PSM-0021).
+# Estimates use each layer's capacitance as fitted to the extraction of
+# final 6 (least squares of every routed net's total against its length on
+# each layer, 68,460 nets). The platform's figures are 8% (M2) to 45% (M7)
+# lower, and with them global-routing estimates missed 111 ps of setup
+# there. Resistance stays the platform's, which counts part of the vias.
+# Placement estimates take the averages over the routed wire of final 6,
+# scaled by its extracted over its estimated capacitance: 1.19 for signal
+# nets and 1.05 for clock nets, whose wire lies mostly on M2 to M4.
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  foreach scene [get_scenes *] {
+    foreach {layer resistance capacitance} {
+      M2 4.62e-2 0.1995
+      M3 3.63e-2 0.1783
+      M4 2.03e-2 0.2254
+      M5 1.93e-2 0.1985
+      M6 1.19e-2 0.2091
+      M7 1.25e-2 0.2131
+    } {
+      set_layer_rc -corner $scene -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
+  set_wire_rc -signal -resistance 2.93e-2 -capacitance 0.243
+  set_wire_rc -clock -resistance 3.28e-2 -capacitance 0.213
 }
 
 proc load_stage {odb} {

@@ -7,15 +7,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
-# A fanout limit of the flow's own, not in the constraints, makes repair
-# build the wide nets as shallow trees. scan_en has its own tree already.
 buffer_ports -inputs -outputs
-set_max_fanout 20 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
 detailed_placement
 estimate_parasitics -placement
 
 # Setup repair, which is bound by the slow corner
+# The first call stops well short: on placement 9 it left -102.4 ps on
+# the walker's queue head into the copy builder's transport register, and
+# a second call on the legalized placement took that to -12.7 ps.
+repair_timing -setup -setup_margin 5 -max_utilization 75
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -max_utilization 75
 detailed_placement
 estimate_parasitics -placement

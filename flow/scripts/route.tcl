@@ -35,12 +35,28 @@ tee -file [file join $build reports 5_global_route.rpt] [list \
     -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose]
 write_stage [file join $build 5_1_global_route.odb]
 
-# Timing on routed parasitics
-# No repair runs here in this pass: on placement 5, repair_design on
-# global-routing parasitics had not finished its first report line after
-# 18 minutes. The ECO stage repairs on extracted parasitics instead.
+# Repair on global-routing parasitics
+# Cells that repair adds or resizes are legalized, and only their nets are
+# routed again.
 estimate_parasitics -global_routing
-timing_summary 5_global_route_timing.rpt "after global routing, no repair (ps)"
+read_constraints func
+timing_summary 5_global_route_before_repair.rpt "after global routing, before repair (ps)"
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $build reports 5_incremental_congestion.rpt] \
+  -allow_congestion
+write_stage [file join $build 5_2_repair.odb]
+
+estimate_parasitics -global_routing
+read_constraints func
+timing_summary 5_global_route_timing.rpt "after global routing and repair (ps)"
 report_stage 5_global_route
 
 # Antennas
@@ -51,15 +67,14 @@ check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
 
 # Detailed routing
 set drc_report [file join $build reports 5_route_drc.rpt]
-# Detailed routing stops after DRT_END_ITERATION passes. The first full
-# pass takes only the router's first pass (default 1 of its 64): on
-# placement 5 that pass alone took about 22 minutes on 12 threads with
-# some 13,000 markers at 40% of it, and ten passes would not have ended
-# within a few hours. The markers that it leaves are counted.
-set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 1}]
+# The router runs to its own end unless DRT_END_ITERATION bounds it.
+set route_args {}
+if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
+}
 detailed_route \
   -output_drc $drc_report \
-  -droute_end_iter $end_iteration \
+  {*}$route_args \
   -verbose 1
 
 check_antennas -report_file [file join $build reports 5_antenna.rpt]
