@@ -1,12 +1,17 @@
 # Scan chains stitched by location
-# Each clock gets a share of the chains in proportion to its flops, and
-# its flops are cut into chains of equal length by x, then snake through
-# rows of 5.4 um inside each chain's strip. A chain never mixes clocks,
-# so no lock-up latch is needed, and never starts or ends on the first
-# stage of a synchronizer.
+# Every scan pin sits on the east edge, so each chain runs out from there
+# and back. At each x slice the flops are ranked by y and the rank sets a
+# lateral position, so each chain takes its own lane along the whole strip,
+# going west through the lower half of the lane and east again through the
+# upper half. Both chain ends then lie at the east end of the placement.
+# A chain never mixes clocks, so no lock-up latch is needed, and never
+# starts or ends on the first stage of a synchronizer.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set east_edge [[$block getCoreArea] xMax]
+set slice_um 40.0
+set window_um 2.0
 
 proc scan_flops_of {clock} {
   set flops {}
@@ -23,19 +28,43 @@ proc is_first_stage {inst} {
   return [string match $::sync_first_stage [string map {\\ {}} [$inst getName]]]
 }
 
-# Snake order inside one strip of flops
-proc snake {flops} {
+# Lateral position in 0 to 1, the y rank inside the flop's x slice
+proc lateral_positions {flops} {
+  set slices [dict create]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend slices [expr {int($x / ($::slice_um * $::dbu))}] [list $y $inst]
+  }
+  set ranked {}
+  dict for {slice members} $slices {
+    set count [llength $members]
+    set i 0
+    foreach member [lsort -integer -index 0 $members] {
+      lappend ranked [list [expr {($i + 0.5) / $count}] [lindex $member 1]]
+      incr i
+    }
+  }
+  return $ranked
+}
+
+# Order along x away from the east edge, sweeping up and down in narrow
+# windows. The sort runs on y first, then stably on the window.
+proc run_west {flops} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set band [expr {int($y / (5.4 * $::dbu))}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    set window [expr {int(($::east_edge - $x) / ($::window_um * $::dbu))}]
+    lappend keyed [list $window [expr {$window % 2 ? -$y : $y}] $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
-  # Keep synchronizer first stages away from the chain ends
+  return $ordered
+}
+
+# Keep synchronizer first stages away from the chain ends
+proc clear_ends {ordered} {
   foreach end [list 0 [expr {[llength $ordered] - 1}]] {
     if {![is_first_stage [lindex $ordered $end]]} continue
     set step [expr {$end == 0 ? 1 : -1}]
@@ -51,22 +80,20 @@ proc snake {flops} {
   return $ordered
 }
 
-# Cut flops into equal chains by x
+# Cut flops into equal lanes, each run west and back east
 proc cut_chains {flops count} {
-  set keyed {}
-  foreach inst $flops {
-    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
-  }
   set sorted {}
-  foreach item [lsort -integer -index 0 $keyed] {
+  foreach item [lsort -real -index 0 [lateral_positions $flops]] {
     lappend sorted [lindex $item 1]
   }
   set chains {}
   set total [llength $sorted]
   for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * $total / $count}]
-    set last [expr {($i + 1) * $total / $count - 1}]
-    lappend chains [snake [lrange $sorted $first $last]]
+    set lane [lrange $sorted [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    set half [expr {[llength $lane] / 2}]
+    set outward [run_west [lrange $lane 0 [expr {$half - 1}]]]
+    set inward [lreverse [run_west [lrange $lane $half end]]]
+    lappend chains [clear_ends [concat $outward $inward]]
   }
   return $chains
 }
