@@ -36,13 +36,13 @@ tee -file [file join $build reports 5_global_route.rpt] [list \
 write_stage [file join $build 5_1_global_route.odb]
 
 # Repair on global-routing parasitics
-# Cells that repair adds or resizes are legalized, and only their nets are
-# routed again.
+# Global routing runs again in full afterwards. The incremental route
+# stops with GRT-0232 on any overflow left, -allow_congestion or not
+# (route 9, 42 of overflow).
 estimate_parasitics -global_routing
 read_constraints func
 timing_summary 5_global_route_before_repair.rpt "after global routing, before repair (ps)"
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
@@ -50,8 +50,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file [file join $build reports 5_incremental_congestion.rpt] \
-  -allow_congestion
+tee -file [file join $build reports 5_global_route_repaired.rpt] [list \
+  global_route -congestion_report_file [file join $build reports 5_congestion_repaired.rpt] \
+    -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose]
 write_stage [file join $build 5_2_repair.odb]
 
 estimate_parasitics -global_routing
