@@ -246,6 +246,56 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 7,565.1 of cells, 51,190 instances (7,581.0 and 51,310 before)
      - RTL registers sized to their contents
+   * - placement 9
+     - 20e38ee with a second setup repair at placement
+     - detailed placement
+     - -10.3 (platform estimates; -163.9 with the fitted ones)
+     - -17.7
+     - -12.7
+     -
+     -
+     - 28,421 (57%)
+     - Placement 9 and route 9
+   * - clock tree 9
+     - as placement 9, 231 clock gates copied to 910
+     - clock tree and repair
+     - -82.0 after repair
+     - -3,244
+     - +5.9 (FF)
+     -
+     -
+     -
+     - Clock tree with gate copies
+   * - clock trees T1 to T6
+     - placement 9, tree settings only
+     - tree before repair (T5 stopped without a report)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock tree with gate copies
+   * - route 9
+     - as clock tree 9, M5 and M7 reserve 0.15, 10 rounds against overflow
+     - global routing, stopped in the incremental route after repair (GRT-0232)
+     - -757.0 before repair (constraints not read again)
+     - -161,101
+     - -151.3 (SS), -160.7 (FF)
+     - 42
+     -
+     -
+     - Placement 9 and route 9
+   * - placement 10
+     - 268e975: registers sized, fitted estimates, scan ends at the pins, second setup repair
+     - detailed placement
+     - -64.0
+     - -929
+     - -13.6
+     -
+     -
+     - 28,717 (57%)
+     - Route 10
 
 Pictures
 --------

@@ -53,3 +53,38 @@ Route 8 left 824 of overflow, mostly vertical and on M5 to M7 (M5 270, M7 166, M
    Total          6420998       2726689           42.47%            10 /  6 / 42
 
 Timing read on global-routing parasitics before repair was -757.0 ps at SS and -151.3 ps of hold, against -82.0 ps after the tree. The route stage did not read the constraints again after the parasitics changed, so port delays that follow the mean clock arrival may be stale in that figure; the stage now reads them again. Route 9 was not taken on to detailed routing with this flow.
+
+Hop loop at signoff
+-------------------
+
+The worst setup path of final 6 at SS (signoff's ``timing/func/SS/setup.rpt``, -532.9 ps) is the hop loop's bank select into the walker's queue entry, and splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells and loads
+     - ps
+   * - clock skew
+     - launch clock at 652.6 ps and capture at 543.4 ps, both behind the register tree's ten BUFx12 delay buffers; reconvergence pessimism gives back 58.1
+     - 51.1
+   * - clock to output
+     - ``u_node_memory.bank_q[1]``
+     - 70.2
+   * - bank select fan-out
+     - rebuffer, inverter, BUFx3 at 40.3 fF and fanout 10
+     - 111.3
+   * - bank mux
+     - AO22x2 at 35.0 fF and AO221x2 at 44.3 fF, each driving a long wire
+     - 378.4
+   * - wire to the walker
+     - BUFx2 at 22.2 fF, then two BUFx12 repeaters
+     - 419.7
+   * - last-node check and queue write
+     - eleven gates into ``u_walker.entry_final_q[2]/D``
+     - 344.9
+   * - setup and uncertainty
+     - library setup 23.2, uncertainty 27.0
+     - 50.2
+
+The macro read is not on this path: ``bank_q`` is the registered bank select, and the read data joins at the AO22. Almost 800 ps go to two mux gates and a BUFx2 driving 22 to 44 fF of wire each, which no repair ever saw on routed parasitics (no repair ran after the tree in that flow). The plan's read stage ends at the node register, while the RTL also computes the walk's last-node flag from the mux output in the same cycle, which adds the 345 ps of the last column. The path has not yet been read on a layout with repair after global routing.

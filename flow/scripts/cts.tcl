@@ -34,8 +34,14 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 # the settings of the first full pass (pairs of gates, 20 registers within
 # 40 um, BUFx12 every 74 um) gave 125.6 ps and 130 ps.
 # The tree and its wire repair take LVT buffers only.
+# The builder sizes its segments with clock wire on M5, where the trunk
+# runs. With the fitted average of routed clock wire (32.8 ohm/um, most of
+# it leaf wire on M2 to M4) the same tree on placement 10 came out at
+# 157 ps of skew, against 122 ps built on M5 and timed with the fitted
+# figures.
 repair_clock_inverters
 set_dont_use *_ASAP7_75t_SL
+set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
@@ -46,6 +52,7 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 40 \
   -distance_between_buffers 50 \
   -repair_clock_nets
+set_parasitics
 reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
 
