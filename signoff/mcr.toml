@@ -76,17 +76,23 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word aligned, and the slave answers from its own state after the setup phase, so it needs no penable"
 
-# Power for the workload run (the bench's run named workload), with the
-# supply fed at the block's M9 pins. The grid script (flow/scripts/pdn.tcl)
-# makes 11 M9 straps per net, 43.2 um apart, each a block pin running the
-# core's height; the points stand at a quarter and three quarters of each
-# pin's length (y 30.2 and 86.4 um), about where a 50 um bump array lands on
-# such straps. No power is added for the SRAM macros: each is counted at
-# its Liberty power (2.69 pJ a cycle on its ungated clock pin, 3.0 mW at
-# 1.12 GHz), which lies above the 2.5 mW that the specification gives a
-# macro at the full access rate.
+# Power for the workload run (the bench's run named workload). The supply
+# enters where the chip's bumps meet the block's M9 straps. We take a
+# flip-chip array of 50 um pitch with 25 um pads, VDD and VSS in a
+# checkerboard, and the block placed on it with bump rows at y = 33.32
+# and 83.32 um and columns at x = 25.315 + 50 i um (i = 0 to 8). VDD
+# takes the bumps where i plus the row number is even, so each net has 9.
+# A pad ties down every M9 strap of its net beneath it, and the points
+# are the crossings of that net's M9 and M8 straps (1.6 um squares) that
+# lie whole inside a pad, 13 or 14 for each bump. The grid script puts
+# these straps at x = 3.16 um (VSS) and 5.86 um (VDD) and at y = 3.06 um
+# (VSS) and 5.76 um (VDD), each plus multiples of 5.4 um. The array is
+# derived in Lacerta-MCR design plan, Power grid. No power is added for
+# the SRAM macros. Each is counted at its Liberty power (2.69 pJ a cycle
+# on its ungated clock pin, 3.0 mW at 1.12 GHz), which lies above the
+# 2.5 mW that the specification gives a macro at the full access rate.
 [power]
 mode = "func"
 workload = "+test=workload +seed=1"
-sources.VDD = [["M9", 11.36, 30.2], ["M9", 11.36, 86.4], ["M9", 54.56, 30.2], ["M9", 54.56, 86.4], ["M9", 97.76, 30.2], ["M9", 97.76, 86.4], ["M9", 140.96, 30.2], ["M9", 140.96, 86.4], ["M9", 184.16, 30.2], ["M9", 184.16, 86.4], ["M9", 227.36, 30.2], ["M9", 227.36, 86.4], ["M9", 270.56, 30.2], ["M9", 270.56, 86.4], ["M9", 313.76, 30.2], ["M9", 313.76, 86.4], ["M9", 356.96, 30.2], ["M9", 356.96, 86.4], ["M9", 400.16, 30.2], ["M9", 400.16, 86.4], ["M9", 443.36, 30.2], ["M9", 443.36, 86.4]]
-sources.VSS = [["M9", 8.16, 30.2], ["M9", 8.16, 86.4], ["M9", 51.36, 30.2], ["M9", 51.36, 86.4], ["M9", 94.56, 30.2], ["M9", 94.56, 86.4], ["M9", 137.76, 30.2], ["M9", 137.76, 86.4], ["M9", 180.96, 30.2], ["M9", 180.96, 86.4], ["M9", 224.16, 30.2], ["M9", 224.16, 86.4], ["M9", 267.36, 30.2], ["M9", 267.36, 86.4], ["M9", 310.56, 30.2], ["M9", 310.56, 86.4], ["M9", 353.76, 30.2], ["M9", 353.76, 86.4], ["M9", 396.96, 30.2], ["M9", 396.96, 86.4], ["M9", 440.16, 30.2], ["M9", 440.16, 86.4]]
+sources.VDD = [["M9", 16.66, 27.36], ["M9", 16.66, 32.76], ["M9", 16.66, 38.16], ["M9", 22.06, 27.36], ["M9", 22.06, 32.76], ["M9", 22.06, 38.16], ["M9", 22.06, 43.56], ["M9", 27.46, 27.36], ["M9", 27.46, 32.76], ["M9", 27.46, 38.16], ["M9", 27.46, 43.56], ["M9", 32.86, 27.36], ["M9", 32.86, 32.76], ["M9", 32.86, 38.16], ["M9", 65.26, 81.36], ["M9", 65.26, 86.76], ["M9", 70.66, 75.96], ["M9", 70.66, 81.36], ["M9", 70.66, 86.76], ["M9", 70.66, 92.16], ["M9", 76.06, 75.96], ["M9", 76.06, 81.36], ["M9", 76.06, 86.76], ["M9", 76.06, 92.16], ["M9", 81.46, 75.96], ["M9", 81.46, 81.36], ["M9", 81.46, 86.76], ["M9", 81.46, 92.16], ["M9", 119.26, 27.36], ["M9", 119.26, 32.76], ["M9", 119.26, 38.16], ["M9", 124.66, 27.36], ["M9", 124.66, 32.76], ["M9", 124.66, 38.16], ["M9", 124.66, 43.56], ["M9", 130.06, 27.36], ["M9", 130.06, 32.76], ["M9", 130.06, 38.16], ["M9", 130.06, 43.56], ["M9", 135.46, 32.76], ["M9", 135.46, 38.16], ["M9", 167.86, 75.96], ["M9", 167.86, 81.36], ["M9", 167.86, 86.76], ["M9", 173.26, 75.96], ["M9", 173.26, 81.36], ["M9", 173.26, 86.76], ["M9", 173.26, 92.16], ["M9", 178.66, 75.96], ["M9", 178.66, 81.36], ["M9", 178.66, 86.76], ["M9", 178.66, 92.16], ["M9", 184.06, 81.36], ["M9", 184.06, 86.76], ["M9", 216.46, 27.36], ["M9", 216.46, 32.76], ["M9", 216.46, 38.16], ["M9", 221.86, 27.36], ["M9", 221.86, 32.76], ["M9", 221.86, 38.16], ["M9", 221.86, 43.56], ["M9", 227.26, 27.36], ["M9", 227.26, 32.76], ["M9", 227.26, 38.16], ["M9", 227.26, 43.56], ["M9", 232.66, 27.36], ["M9", 232.66, 32.76], ["M9", 232.66, 38.16], ["M9", 265.06, 81.36], ["M9", 265.06, 86.76], ["M9", 270.46, 75.96], ["M9", 270.46, 81.36], ["M9", 270.46, 86.76], ["M9", 270.46, 92.16], ["M9", 275.86, 75.96], ["M9", 275.86, 81.36], ["M9", 275.86, 86.76], ["M9", 275.86, 92.16], ["M9", 281.26, 75.96], ["M9", 281.26, 81.36], ["M9", 281.26, 86.76], ["M9", 281.26, 92.16], ["M9", 319.06, 27.36], ["M9", 319.06, 32.76], ["M9", 319.06, 38.16], ["M9", 324.46, 27.36], ["M9", 324.46, 32.76], ["M9", 324.46, 38.16], ["M9", 324.46, 43.56], ["M9", 329.86, 27.36], ["M9", 329.86, 32.76], ["M9", 329.86, 38.16], ["M9", 329.86, 43.56], ["M9", 335.26, 32.76], ["M9", 335.26, 38.16], ["M9", 367.66, 75.96], ["M9", 367.66, 81.36], ["M9", 367.66, 86.76], ["M9", 373.06, 75.96], ["M9", 373.06, 81.36], ["M9", 373.06, 86.76], ["M9", 373.06, 92.16], ["M9", 378.46, 75.96], ["M9", 378.46, 81.36], ["M9", 378.46, 86.76], ["M9", 378.46, 92.16], ["M9", 383.86, 75.96], ["M9", 383.86, 81.36], ["M9", 383.86, 86.76], ["M9", 416.26, 27.36], ["M9", 416.26, 32.76], ["M9", 416.26, 38.16], ["M9", 421.66, 27.36], ["M9", 421.66, 32.76], ["M9", 421.66, 38.16], ["M9", 421.66, 43.56], ["M9", 427.06, 27.36], ["M9", 427.06, 32.76], ["M9", 427.06, 38.16], ["M9", 427.06, 43.56], ["M9", 432.46, 27.36], ["M9", 432.46, 32.76], ["M9", 432.46, 38.16]]
+sources.VSS = [["M9", 19.36, 78.66], ["M9", 19.36, 84.06], ["M9", 19.36, 89.46], ["M9", 24.76, 73.26], ["M9", 24.76, 78.66], ["M9", 24.76, 84.06], ["M9", 24.76, 89.46], ["M9", 30.16, 73.26], ["M9", 30.16, 78.66], ["M9", 30.16, 84.06], ["M9", 30.16, 89.46], ["M9", 35.56, 78.66], ["M9", 35.56, 84.06], ["M9", 67.96, 24.66], ["M9", 67.96, 30.06], ["M9", 67.96, 35.46], ["M9", 67.96, 40.86], ["M9", 73.36, 24.66], ["M9", 73.36, 30.06], ["M9", 73.36, 35.46], ["M9", 73.36, 40.86], ["M9", 78.76, 24.66], ["M9", 78.76, 30.06], ["M9", 78.76, 35.46], ["M9", 78.76, 40.86], ["M9", 84.16, 30.06], ["M9", 84.16, 35.46], ["M9", 116.56, 78.66], ["M9", 116.56, 84.06], ["M9", 116.56, 89.46], ["M9", 121.96, 73.26], ["M9", 121.96, 78.66], ["M9", 121.96, 84.06], ["M9", 121.96, 89.46], ["M9", 127.36, 73.26], ["M9", 127.36, 78.66], ["M9", 127.36, 84.06], ["M9", 127.36, 89.46], ["M9", 132.76, 78.66], ["M9", 132.76, 84.06], ["M9", 132.76, 89.46], ["M9", 165.16, 30.06], ["M9", 165.16, 35.46], ["M9", 170.56, 24.66], ["M9", 170.56, 30.06], ["M9", 170.56, 35.46], ["M9", 170.56, 40.86], ["M9", 175.96, 24.66], ["M9", 175.96, 30.06], ["M9", 175.96, 35.46], ["M9", 175.96, 40.86], ["M9", 181.36, 24.66], ["M9", 181.36, 30.06], ["M9", 181.36, 35.46], ["M9", 181.36, 40.86], ["M9", 219.16, 78.66], ["M9", 219.16, 84.06], ["M9", 219.16, 89.46], ["M9", 224.56, 73.26], ["M9", 224.56, 78.66], ["M9", 224.56, 84.06], ["M9", 224.56, 89.46], ["M9", 229.96, 73.26], ["M9", 229.96, 78.66], ["M9", 229.96, 84.06], ["M9", 229.96, 89.46], ["M9", 235.36, 78.66], ["M9", 235.36, 84.06], ["M9", 267.76, 30.06], ["M9", 267.76, 35.46], ["M9", 267.76, 40.86], ["M9", 273.16, 24.66], ["M9", 273.16, 30.06], ["M9", 273.16, 35.46], ["M9", 273.16, 40.86], ["M9", 278.56, 24.66], ["M9", 278.56, 30.06], ["M9", 278.56, 35.46], ["M9", 278.56, 40.86], ["M9", 283.96, 30.06], ["M9", 283.96, 35.46], ["M9", 316.36, 78.66], ["M9", 316.36, 84.06], ["M9", 316.36, 89.46], ["M9", 321.76, 73.26], ["M9", 321.76, 78.66], ["M9", 321.76, 84.06], ["M9", 321.76, 89.46], ["M9", 327.16, 73.26], ["M9", 327.16, 78.66], ["M9", 327.16, 84.06], ["M9", 327.16, 89.46], ["M9", 332.56, 78.66], ["M9", 332.56, 84.06], ["M9", 332.56, 89.46], ["M9", 364.96, 30.06], ["M9", 364.96, 35.46], ["M9", 370.36, 24.66], ["M9", 370.36, 30.06], ["M9", 370.36, 35.46], ["M9", 370.36, 40.86], ["M9", 375.76, 24.66], ["M9", 375.76, 30.06], ["M9", 375.76, 35.46], ["M9", 375.76, 40.86], ["M9", 381.16, 24.66], ["M9", 381.16, 30.06], ["M9", 381.16, 35.46], ["M9", 381.16, 40.86], ["M9", 418.96, 78.66], ["M9", 418.96, 84.06], ["M9", 418.96, 89.46], ["M9", 424.36, 73.26], ["M9", 424.36, 78.66], ["M9", 424.36, 84.06], ["M9", 424.36, 89.46], ["M9", 429.76, 73.26], ["M9", 429.76, 78.66], ["M9", 429.76, 84.06], ["M9", 429.76, 89.46], ["M9", 435.16, 78.66], ["M9", 435.16, 84.06]]
