@@ -1,4 +1,4 @@
-# Back end: clock tree, routing, ECO, final layout and hand-off views
+# Back end: clock tree, routing, ECO and final layout
 
 HOLD_MARGIN_PS ?= 10
 GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.25 M6=0.05 M7=0.25
@@ -15,10 +15,6 @@ export HOLD_MARGIN_PS GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS FILL_CELLS SETUP
 
 BACKEND_TCL := $(COMMON_TCL) flow/scripts/backend.tcl
 BACKEND_SDC := $(FUNC_SDC) $(SHIFT_SDC)
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES := func shift
-export HANDOFF_DIR
 
 # GDS streaming with the platform's layer map, cells kept as instances.
 # The fakeram macros ship no layout, so their cells stay empty, as the
@@ -28,7 +24,7 @@ GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt
 GDS_ALLOW_EMPTY := fakeram.*
 export GDS_ALLOW_EMPTY
 
-.PHONY: cts route eco final handoff
+.PHONY: cts route eco final
 
 # ---------------------------------------------------------------------------
 # Stage input stamps
@@ -47,9 +43,6 @@ $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb FORCE
 
 $(BUILD_DIR)/6_gds.stamp: $(BUILD_DIR)/6_final.odb FORCE
 	$(call stamp,$< $(GDS_FILES) $(KLAYOUT_TECH_FILE) $(FLOW_HOME)/util/def2stream.py flow/backend.mk,$(GDS_ALLOW_EMPTY))
-
-$(BUILD_DIR)/7_handoff.stamp: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/handoff.tcl flow/backend.mk,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair, functional mode then shift
@@ -111,22 +104,4 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_gds.stamp
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
 	mv $@.tmp.gds $@
 
-# ---------------------------------------------------------------------------
-# Hand-off views
-# Each corner's timing model comes from a session with only that corner
-# loaded, since with several the fast view takes the slow clock-to-output.
-
-HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).lef \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-
-handoff: $(HANDOFF_FILES)
-
-$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/7_handoff.stamp $(TECH_LIBS)
-	HANDOFF_PART=views $(OPENROAD) -log $(BUILD_DIR)/logs/7_handoff_views.log flow/scripts/handoff.tcl
-
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/7_handoff.stamp $(TECH_LIBS)
-	HANDOFF_PART=mode_$* $(OPENROAD) -log $(BUILD_DIR)/logs/7_handoff_$*_sdc.log flow/scripts/handoff.tcl
-
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/7_handoff.stamp $(TECH_LIBS)
-	HANDOFF_PART=$* $(OPENROAD) -log $(BUILD_DIR)/logs/7_handoff_$*.log flow/scripts/handoff.tcl
+include flow/handoff.mk

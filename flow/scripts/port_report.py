@@ -217,7 +217,7 @@ def compare(args):
 
 
 def budgets(args):
-    out = ["Worst port slack against the SDC's budgets, by mode and corner (ps)", ""]
+    out = ["Worst port slack against the SDC's budgets (ps)", ""]
     out.append("Each port carries its interface's budget from the mode's SDC, counted from the registers' mean")
     out.append("clock arrival, with the SDC's drivers, loads, derates and uncertainty, on extracted parasitics.")
     out.append("Ports bounded by a set_max_delay alone (rst_n, apb_presetn, scan_en) show that bound's slack.")
