@@ -1,53 +1,122 @@
 Lacerta-MCR integration notes
 =============================
 
-Lacerta-MCR is delivered as one hard block, ``mcr``, placed between the packet parser on its north edge and the egress queue on its south edge, with the punt and APB ports on the north part of the west edge and scan on the east. It is a 4:1 strip of about 452 x 113 um with 15 SRAM macros of the new memory release, and it uses no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
+Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.640 um (die) that sits between the packet parser on its north edge and the egress queue on its south edge. Punt and APB leave on the west edge, scan on the east edge, and the supply comes in on M9 straps that run across the block. The block holds 15 SRAM macros of the new memory release and no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
+
+The block is not signed off yet. The views and figures in these notes come from the final database of run final 6 (commit 99b225a), written again by the current hand-off scripts, unless a line names another run. That layout misses timing, routing and IR drop (Signed off and open, below), so its views are fit for trying out the chip's flow, not for tape-out.
 
 Hand-off views
 --------------
 
-``make final handoff`` builds every view from a clean checkout. The hand-off views are collected in ``build/handoff/``; the GDS, the routed database, its SPEF and the scan chain list stay where the flow writes them.
+``make handoff`` writes every view from the final database (``build/mcr/6_final.odb``) into ``build/mcr/handoff/``. It reads the abstract, the three timing models and the netlist back into OpenROAD and fails on an error or on a pin, outline, supply or obstruction that differs from the plan. ``make handoff-negative`` runs the hand-off checks on bad inputs, each of which must fail.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 28 50
 
    * - view
      - file
-     - notes
-   * - GDS
-     - ``build/mcr/6_final.gds``
-     - standard cells merged in, streamed with the platform's layer map. The release ships the SRAMs as abstracts only, so their cells are empty and the chip merges the memory layouts of the release.
+     - contents
+   * - layout
+     - ``mcr.gds``
+     - the final layout with the standard cells merged, streamed with the platform's layer map. The SRAM cells are empty (SRAM views, below).
    * - routed database
-     - ``build/mcr/6_final.odb``
-     - OpenROAD database of the final layout, with fill
-   * - LEF abstract
-     - ``build/handoff/mcr.lef``
-     - outline, signal pins, supply pins on M9 and obstructions on the layers that the block uses
-   * - Liberty timing model
-     - ``build/handoff/mcr_ss.lib``, ``build/handoff/mcr_tt.lib``, ``build/handoff/mcr_ff.lib``
-     - one per corner (SS 0.63 V 100 C, TT, FF 0.77 V 0 C), each written in a session with only that corner loaded, in ``func`` mode, from an SDC without the driving cell
+     - ``mcr.odb``, ``mcr.def``
+     - OpenROAD database and DEF of the final layout, with fill
+   * - abstract
+     - ``mcr.lef``
+     - outline, signal pins on their edges and layers, ``VDD`` and ``VSS`` on M9, obstructions (Abstract and pins, below)
+   * - timing models
+     - ``mcr_ss.lib``, ``mcr_tt.lib``, ``mcr_ff.lib``
+     - one Liberty model a corner, in ``func`` (Timing models, below)
    * - netlist
-     - ``build/handoff/mcr.v``
-     - final netlist with the scan chains stitched, without physical-only cells
-   * - SPEF
-     - ``build/mcr/6_final.spef``
-     - parasitics extracted from the final routing with the platform's extraction rules
-   * - SDC
-     - ``build/handoff/mcr_func.sdc``, ``build/handoff/mcr_shift.sdc``
-     - the block's constraints, one file per mode, as read after the tree
-   * - pin order
-     - ``build/handoff/mcr_pin_order.txt``, ``build/handoff/mcr_pins.tcl``
-     - every pin with its edge, layer and position, in order along each edge; and the pin placement as OpenROAD commands
+     - ``mcr.v``
+     - final netlist with the scan chains stitched, without fill, tap and decap cells
+   * - parasitics
+     - ``mcr.spef``
+     - extracted from the final layout. ASAP7 has one set of extraction rules (a single process corner), so this one file serves SS, TT and FF, as it does in sign-off.
+   * - constraints
+     - ``mcr_func.sdc``, ``mcr_shift.sdc``
+     - the block's own constraints, one file a mode, as the timer reads them after the clock tree
+   * - pins
+     - ``mcr_pin_order.txt``, ``mcr_pins.tcl``
+     - every pin with edge, index, layer, centre and size, in order along each edge, then the supply straps; and the same placement as OpenROAD commands
+   * - macros
+     - ``mcr_macros.txt``
+     - every SRAM instance with its master, lower-left corner and orientation
    * - scan chains
-     - ``build/mcr/scan_chains.txt``
+     - ``mcr_scan_chains.txt``
      - the flops of each chain in shift order
+   * - node address map
+     - ``mcr_node_map.txt``
+     - every node address with its old macro and row and its new bank, halves and row
+   * - reports
+     - ``mcr_readback.rpt``, ``mcr_liberty_compare.rpt``, ``mcr_port_budgets.rpt``
+     - the read-back, the models against the block's own timing, and the port slack in ``func`` at SS and FF
+   * - manifest
+     - ``mcr_manifest.txt``
+     - size and SHA-256 of every file above, and the SRAM views of the release by path
 
-The macros have a typical-corner view only, so the block's paths through them were timed with a 10% derate. Figures in the timing models that pass through a macro are estimates.
+Abstract and pins
+-----------------
 
-Clocks and port budgets
------------------------
+The pins follow the data flow. The parser's 512-bit bus enters along the north edge and the egress bus leaves along the south edge, both between x = 60 and 220 um, where the ingress registers and the copy builder sit. Both buses use the same west-to-east byte-lane order, so each lane runs straight across the strip. Punt and APB sit on the west edge next to the firmware logic at the west end, and the clock and core reset enter at the middle of the north edge, where the clock tree's root is. Scan is on the east edge below the node memory.
 
-The constraints define two clocks. They are asynchronous to each other, and in ``shift`` both run at 10 ns.
+.. list-table:: Pin order, final 6
+   :header-rows: 1
+   :widths: 10 42 8 8 32
+
+   * - edge
+     - pins, in order
+     - count
+     - layer
+     - position (um)
+   * - north
+     - ``in_tvalid``, ``in_tready``, ``in_tlast``, ``in_tuser[0:24]``, ``in_tdata[0:511]``, then ``clk``, ``rst_n``
+     - 542
+     - M5
+     - x 61.4 to 219.4, ``clk`` 224.3, ``rst_n`` 226.3
+   * - south
+     - ``eg_tvalid``, ``eg_tready``, ``eg_tlast``, ``eg_tuser[0:56]``, then lanes 0 to 63, each lane's eight ``eg_tdata`` bits followed by its ``eg_tkeep`` bit
+     - 636
+     - M5
+     - x 61.4 to 219.4
+   * - west, south to north
+     - ``punt_valid``, ``punt_ready``, ``punt_first``, ``punt_last``, ``punt_data[0:63]``, then ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr[0:15]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``
+     - 155
+     - M4
+     - y 4.0 to 112.6
+   * - east, south to north
+     - ``scan_en``, then ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 15
+     - 33
+     - M4
+     - y 4.0 to 23.8
+
+Each pin is a 0.024 x 0.24 um rectangle at the die edge. Since final 6 the template macro has moved to the south-west corner, and the punt and APB pins now lie on the west edge above it, between y = 88.2 and 112.6 um, in the same order. The other edges are unchanged.
+
+The abstract covers M1 to M8 over the whole outline. M1 to M7 carry the block's signals and its M5 to M7 straps, and M8 carries its power mesh. M9 holds only the 22 supply straps, so the chip may run its own M9 between them. No chip signal may cross the block.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are each 11 straps on M9, 1.6 um wide and 43.2 um apart, running from y = 2.15 um to 114.5 um (``VDD``) or 115.0 um (``VSS``).
+
+.. list-table:: Supply straps, centre x (um)
+   :header-rows: 1
+
+   * - net
+     - straps
+   * - ``VSS``
+     - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96, 440.16
+   * - ``VDD``
+     - 11.36, 54.56, 97.76, 140.96, 184.16, 227.36, 270.56, 313.76, 356.96, 400.16, 443.36
+
+The block's static drop was measured with the supply fed at 22 points a net, on each strap at y = 30.2 and 86.4 um, about where a bump array of 50 um pitch lands on such straps. The chip must feed the straps at least there, or the figures below do not hold. In the workload run the block draws 98.2 mW at TT, 85.1 mW of it in the SRAM macros, each at its Liberty power.
+
+The specification allows 3% of static drop per rail for the chip and the block together, since their drops add. In final 6 the block alone drops 5.33% on ``VDD`` and 6.84% on ``VSS``, so it leaves nothing of the 3% to the levels above and exceeds it by itself. The drop is highest over the node memory in the east, where the macros draw most of the power. The block's share has still to be agreed with the chip team once the grid is reworked.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -56,83 +125,243 @@ The constraints define two clocks. They are asynchronous to each other, and in `
      - port
      - ``func``
      - ``shift``
+     - domain
    * - ``core_clk``
      - ``clk``
      - 0.893 ns
      - 10 ns
+     - everything but the APB slave
    * - ``apb_clk``
      - ``apb_pclk``
      - 4.0 ns
      - 10 ns
+     - the APB slave and the APB side of the table access
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks. The budgets below are the delays that the chip may spend outside the block, the same for inputs and outputs. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 10 fF.
+The two clocks are asynchronous to each other. Every crossing lies inside the block, so the chip needs no relation between them.
 
-.. list-table::
+The insertion delay below runs from the clock pin to the register and macro clock pins, without derates, as the timing models give it (``max_clock_tree_path`` and ``min_clock_tree_path``). The mean is the arrival that the port budgets count from, as sign-off measured it.
+
+.. list-table:: Clock insertion delay, final 6 (ps, rising edge)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - latest
+     - mean
+   * - ``core_clk``
+     - SS
+     - 439.2
+     - 640.4
+     - 603.2
+   * - ``core_clk``
+     - TT
+     - 338.4
+     - 510.8
+     - 449.6
+   * - ``core_clk``
+     - FF
+     - 280.3
+     - 434.2
+     - 362.8
+   * - ``apb_clk``
+     - SS
+     - 199.2
+     - 249.9
+     - 256.5
+   * - ``apb_clk``
+     - TT
+     - 155.3
+     - 205.5
+     - 195.6
+   * - ``apb_clk``
+     - FF
+     - 130.9
+     - 181.2
+     - 160.6
+
+The block's port budgets assume that the chip's registers on the other side of each port are clocked at the block's mean arrival. The chip's tree should therefore reach ``clk`` about one mean insertion delay (603 ps at SS) before it reaches those registers, and ``apb_pclk`` likewise. What is left of the skew between the chip's port registers and the block's mean must fit in the specification's uncertainty of 27 ps for setup and 8 ps for hold. Inside the block the registers on port paths spread 72.0 ps around the mean at SS (sign-off, final 6), and the timing models carry each port's own latency, so a chip timed with the models sees that spread.
+
+The plan budgets ``core_clk`` at most 540 ps of insertion and 120 ps of skew at SS. Final 6 misses both (sign-off's skew 185.9 ps), so the figures above will change.
+
+Port budgets
+------------
+
+The budgets below are the delays that the chip may spend outside the block, the same for inputs and outputs, counted from the block's mean clock arrival. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 10 fF. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+
+.. list-table:: Budgets and the block's worst port slack in ``func``, final 6 (ps)
    :header-rows: 1
 
    * - ports
      - clock
-     - ``func`` budget
-     - ``shift`` budget
-   * - ``in_*``
+     - budget
+     - setup slack, SS
+     - hold slack, FF
+   * - ``in_*`` inputs
      - ``core_clk``
-     - 360 ps
-     - 4.0 ns
-   * - ``eg_*``
+     - 360
+     - -111.5 (``in_tvalid``)
+     - -46.5 (``in_tdata[386]``)
+   * - ``in_tready``
      - ``core_clk``
-     - 400 ps
-     - 4.0 ns
-   * - ``punt_*``
+     - 360
+     - 261.0
+     - 107.3
+   * - ``eg_*`` outputs
      - ``core_clk``
-     - 490 ps
-     - 4.0 ns
-   * - ``apb_*``
+     - 400
+     - -102.5 (``eg_tdata[276]``)
+     - 3.4 (``eg_tkeep[22]``)
+   * - ``eg_tready``
+     - ``core_clk``
+     - 400
+     - -150.7
+     - 31.5
+   * - ``punt_*`` outputs
+     - ``core_clk``
+     - 490
+     - -19.1 (``punt_data[16]``)
+     - 85.4
+   * - ``punt_ready``
+     - ``core_clk``
+     - 490
+     - -66.5
+     - -2.9
+   * - ``apb_*`` inputs
      - ``apb_clk``
-     - 2.0 ns
-     - 4.0 ns
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``core_clk``
-     - 446 ps
-     - 4.0 ns
+     - 2,000
+     - 993.6
+     - 57.6
+   * - ``apb_*`` outputs
+     - ``apb_clk``
+     - 2,000
+     - 1,511.5
+     - 67.6
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``, chain 15 ``apb_clk``
+     - 446
+     - -125.2 (``scan_out[0]``)
+     - 14.7
 
-``rst_n`` and ``apb_presetn`` are asynchronous, and each passes a synchronizer in its own clock. The paths from these ports and every path between the two clocks carry a ``set_max_delay`` of 0.893 ns instead of a false path, so that these wires stay short and are still timed. In ``func`` the constraints hold ``scan_en`` at 0. In ``shift`` they hold ``scan_en`` at 1 and both resets inactive.
+A negative figure is a miss that the block must still close, so at final 6 the chip cannot yet spend the whole budget on those ports. At SS the setup misses lie on ``in_tvalid``, ``eg_tready``, ``eg_tdata``, ``punt_ready``, the punt outputs and the core's scan ports. At FF the hold misses lie on ``in_tdata``, ``in_tuser`` and ``punt_ready``. ``mcr_port_budgets.rpt`` lists every bus at SS and FF.
+
+In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sign-off found +475.5 ps of setup slack in ``shift`` at SS over the whole block, and the same hold misses as in ``func`` (final 6). The hand-off reads no port slack in ``shift``, since with ``scan_en`` held at 1 OpenSTA passes no edge through the clock gates.
+
+``rst_n``, ``apb_presetn`` and ``scan_en`` carry no clock. The block bounds each of them by a ``set_max_delay`` of 0.893 ns from the pin, with no hold relation, and leaves 849.2, 842.1 and 3.9 ps of it at SS. The chip should bound the wires that feed them the same way.
+
+Timing models
+-------------
+
+Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The models describe ``func`` only.
+
+``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). Without derates, as the models are written, every setup and hold agrees within 0.01 ps, the latest clock-to-output within 1 ps, and the insertion delays exactly. The models leave out two things that the chip must cover itself.
+
+- Derates. The models carry no OCV. Against the block's own timing with its 5% derates (10% on the SRAM macros), the models' setup and hold are up to 46 ps optimistic at SS and 33 ps at FF, and the latest clock-to-output up to 53 ps at SS. The chip should apply its own derates to the models' arcs and keep that margin on the block's inputs.
+- Earliest clock-to-output. A model has one clock-to-output arc, the latest, and the chip's hold check uses it too. The earliest arrival at the outputs lies up to 18 ps below it at FF without derates and 53 ps with them, so the chip's hold on paths from the block's outputs is optimistic by as much.
+
+The SRAM macros have a typical-corner view only, so every figure that passes through them, in these models and in the block's own timing, is an estimate. No port path of the block passes through a macro.
 
 Resets
 ------
 
-The effect and the minimum length of each reset, and what the ports show around it, are given in the specification's Resets section. Both clocks must run while either reset is asserted. The resets may be asserted alone or together, in any order.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - 16 ns and 16 ``clk`` cycles
+     - the core: frames, table ports, counters, vport attributes, configuration. SRAM contents are kept.
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 16 ns and 16 ``clk`` cycles
+     - the APB window. Traffic and core registers are unaffected.
+
+Both resets are active low and asynchronous at the pin, and each passes a synchronizer in its own clock. They may be asserted alone or together, in any order, but both clocks must run while either is asserted. After ``rst_n`` falls, ``in_tready``, ``eg_tvalid`` and ``punt_valid`` are 0 from the third ``clk`` edge at the latest and stay 0 until at least the fourth ``clk`` edge after it rises.
 
 The chip must meet these points:
 
-- Each reset lasts at least its minimum length, 16 ns and 16 ``clk`` cycles.
+- Each reset lasts at least its minimum length.
 - After a core reset the egress queue and firmware free every handle that did not get its final beat.
 - The punt receiver discards an unfinished message when it sees ``punt_first``.
 - A command that ends with ``apb_pslverr`` = 1 during a core reset is repeated by firmware after the reset.
-
-A core reset keeps the SRAM contents, and no reset clears them. Forwarding starts disabled, so after power-up firmware writes every group entry (valid 0 where unused), the nodes, templates, vport attributes and configuration registers before it sets ``control.enable``.
+- After power-up, firmware writes every group entry (valid 0 where unused), the nodes, templates, vport attributes and configuration registers before it sets ``control.enable``, since no reset clears the SRAMs.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, enabled by ``scan_en``. Chain 15 runs on ``apb_pclk`` and chains 0 to 14 on ``clk``, so no chain mixes clocks and none needs a lockup latch. Shift runs at 100 MHz on both clocks with both resets inactive. The scan flops (``SDFHx1``) have a QN output only, so each flop inverts the bit that it passes on. A bit that has passed an odd number of flops leaves the chain inverted, and the pattern generator takes the chain order from the scan chain file. Every clock gate is transparent while ``scan_en`` is 1.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 14
+     - ``clk``
+     - 926 or 927
+   * - 15
+     - ``apb_pclk``
+     - 320
 
-The supply pins ``VDD`` and ``VSS`` are on M9, on the block's M8 and M9 mesh. M8 and M9 carry no signals, and the block routes signals on M2 to M7 only.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and is enabled by ``scan_en``. No chain mixes the clocks, so none needs a lockup latch. In ``shift`` both clocks run at 100 MHz with ``scan_en`` = 1 and both resets inactive, and every clock gate is transparent. In ``func`` the chip holds ``scan_en`` at 0.
 
-Static IR drop inside the block is at most 3% per rail, measured from the M9 pins, with every SRAM macro counted at its Liberty power (3.0 mW at 1.12 GHz, above the 2.5 mW that the specification gives a macro at the full access rate). The drop of the chip's grid down to those pins adds to it, so the chip keeps its own share of the total supply budget above the block's 3%.
+Every scan flop is an ``SDFHx1``, which has a QN output only, so each flop inverts the bit that it passes on. A bit that has passed an odd number of flops leaves the chain inverted. The pattern generator takes the chain order from ``mcr_scan_chains.txt``. For example, a 1 shifted into chain 15 comes out of ``scan_out[15]`` as a 1 after 320 ``apb_pclk`` edges, since 320 is even, and a 1 shifted into chain 4 comes out as a 0 after 927 ``clk`` edges.
 
-Node memory map
----------------
+Node address map
+----------------
 
-The node memory was rebanked from four ``fakeram7_256x256`` macros onto eight ``fakeram_256x128`` macros. The firmware view is unchanged, with node indexes 0 to 1023. For memory test, failure analysis or any tool that reads the macros directly, the plan's table (Lacerta-MCR design plan, Node memory) maps every old node address to its new bank, half and row.
+The node memory was planned as four ``fakeram7_256x256`` macros (macro = node[9:8], row = node[7:0]). The release withdraws that shape, so the memory is now four banks of two ``fakeram_256x128`` macros. Each bank keeps the old macro's node range and rows, with bits 127:0 of a node in its low macro and bits 255:128 in its high macro. Firmware sees no change, since the node index still runs from 0 to 1023.
 
-Not signed off yet
-------------------
+.. list-table::
+   :header-rows: 1
 
-Until the block signs off at every target, each open item stands in signoff/pending with its best figure, and the run table in runs/ records how it was measured. This section lists those items for the chip team at each hand-off.
+   * - nodes
+     - old macro and row
+     - bits 127:0
+     - bits 255:128
+   * - 0-255
+     - macro 0, row node[7:0]
+     - ``u_node_memory.g_bank[0].u_low``
+     - ``u_node_memory.g_bank[0].u_high``
+   * - 256-511
+     - macro 1, row node[7:0]
+     - ``u_node_memory.g_bank[1].u_low``
+     - ``u_node_memory.g_bank[1].u_high``
+   * - 512-767
+     - macro 2, row node[7:0]
+     - ``u_node_memory.g_bank[2].u_low``
+     - ``u_node_memory.g_bank[2].u_high``
+   * - 768-1023
+     - macro 3, row node[7:0]
+     - ``u_node_memory.g_bank[3].u_low``
+     - ``u_node_memory.g_bank[3].u_high``
 
-At this hand-off the RTL and the outline are frozen (core 446.310 x 112.320 um, die 450.630 x 116.640 um), with one RTL change since the freeze inside the copy builder, which changes no port or behaviour. The views in ``build/handoff/`` were written by ``make signoff`` from the final layout of 99b225a (run final 6). That layout is not usable for chip assembly: signoff finds setup 532.9 ps short at SS, hold 75.1 ps short at FF, 796 shorts in the layout and 6.84% of static drop on VSS. Its timing models therefore carry those misses, and the abstract's pins are those of that floorplan.
+Node 300, for example, was row 44 of old macro 1. It is now row 44 of ``u_node_memory.g_bank[1].u_low.u_macro`` (bits 127:0) and of ``u_node_memory.g_bank[1].u_high.u_macro`` (bits 255:128). ``mcr_node_map.txt`` lists all 1,024 nodes this way, with the macros' places in the layout. ``make handoff`` builds it from the RTL's parameters and instance names and fails if it differs from the plan's table (Lacerta-MCR design plan, Node memory).
 
-The floorplan has changed since: the template macro now sits in the south-west corner, and the punt and APB pins lie on the west edge above it, between about y = 88 and 112 um. The pin order file of the next hand-off gives their positions.
+SRAM views
+----------
+
+The block instantiates four ``fakeram_256x64`` (group table), nine ``fakeram_256x128`` (node memory and template table) and two ``fakeram7_64x256`` (header store). The release ships them as LEF and Liberty only, with no layout, so their cells in ``mcr.gds`` are empty and the chip merges no SRAM layout from the block. ``mcr_manifest.txt`` names the release's LEF and Liberty of each macro by path under ``$FLOW_HOME``, with their SHA-256, and the hand-off copies neither. The release has no simulation model of ``fakeram7_64x256``, so the block's testbench uses its own (tb/models).
+
+The macros' Liberty views exist at the typical corner only. The block's timing reads that one view at every corner with a 10% derate, so every figure through a macro (the hop loop, the table reads, the block's setup slack) is an estimate, and so is the macro power in the drop figures.
+
+Signed off and open
+-------------------
+
+The block is not signed off. The whole signoff run on final 6 ended SIGNOFF OPEN, with 20 checks passing and eight open. They are listed in signoff/pending with their figures, and runs/ records how each was measured.
+
+Passing in the whole signoff run on final 6: the testbench on the RTL and on the final netlist, coverage and mutants, equivalence of the final netlist to the synthesized one, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid's connectivity, power, and the goals, among them both latencies (16 cycles from header to first copy, 3 cycles a node hop). The scan shift simulation passes through all 16 chains, and the models, abstract and netlist read back cleanly.
+
+Open on final 6:
+
+- Timing. Setup is 532.9 ps short at SS and hold 75.1 ps short at FF. The RTL change since (the copy builder's address skid) and the new floorplan have been judged up to global routing only (-208.4 ps, route 8).
+- Routing, DRC and LVS. 13,617 router violations and 796 shorts remain, so the GDS is not clean.
+- Clock trees. Insertion delay and skew exceed the plan's figures, and gated branches reach 277 ps of slew at TT.
+- Electrical. 7,422 pins exceed the 320 ps slew limit at SS.
+- IR drop. 5.33% on ``VDD`` and 6.84% on ``VSS``, above the whole 3% (Power, above).
+- RTL proof. Sign-off's proof of the final netlist against the RTL leaves 73 registers unproved, although the testbench passes on the final netlist.
+
+Every figure in these notes that names final 6 will be replaced by the release run's.
