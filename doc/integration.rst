@@ -139,7 +139,7 @@ Clocks
 
 The two clocks are asynchronous to each other. Every crossing lies inside the block, so the chip needs no relation between them.
 
-The insertion delay below runs from the clock pin to the register and macro clock pins, without derates, as the timing models give it (``max_clock_tree_path`` and ``min_clock_tree_path``). The mean is the arrival that the port budgets count from, as sign-off measured it.
+The earliest and latest insertion delay below run from the clock pin to the register and macro clock pins, without derates, as the timing models give them (``min_clock_tree_path`` and ``max_clock_tree_path``). The mean is the late arrival with the SDC's 5% derate, which the port budgets count from, as sign-off measured it, so for ``apb_clk`` it lies above the latest figure without derates.
 
 .. list-table:: Clock insertion delay, final 6 (ps, rising edge)
    :header-rows: 1
@@ -148,7 +148,7 @@ The insertion delay below runs from the clock pin to the register and macro cloc
      - corner
      - earliest
      - latest
-     - mean
+     - mean, derated
    * - ``core_clk``
      - SS
      - 439.2
