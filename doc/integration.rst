@@ -252,7 +252,7 @@ In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sig
 Timing models
 -------------
 
-Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The models describe ``func`` only.
+Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``, ``apb_penable``) and the constant outputs (``eg_tlast`` and nine ``eg_tuser`` bits) have none. The models describe ``func`` only.
 
 ``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). Without derates, as the models are written, every setup and hold agrees within 0.01 ps, the latest clock-to-output within 1 ps, and the insertion delays exactly. The models leave out two things that the chip must cover itself.
 
