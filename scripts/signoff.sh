@@ -49,6 +49,7 @@ signoff_pid=$!
 
 side=${SIDE_THREADS:-4}
 step handoff make handoff NUM_THREADS="$side"
+step handoff_negative make handoff-negative NUM_THREADS="$side"
 step own_checks make own-checks CHECK_ODB="$final" NUM_THREADS="$side"
 step own_checks_negative make own-checks-negative CHECK_ODB="$final" NUM_THREADS="$side"
 step clock_tree make clock-tree-check NUM_THREADS="$side"
