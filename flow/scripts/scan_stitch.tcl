@@ -1,17 +1,11 @@
 # Scan chains stitched by location
-# Every scan pin sits on the east edge, so each chain runs out from there
-# and back. At each x slice the flops are ranked by y and the rank sets a
-# lateral position, so each chain takes its own lane along the whole strip,
-# going west through the lower half of the lane and east again through the
-# upper half. Both chain ends then lie at the east end of the placement.
-# A chain never mixes clocks, so no lock-up latch is needed, and never
-# starts or ends on the first stage of a synchronizer.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set east_edge [[$block getCoreArea] xMax]
 set slice_um 40.0
 set window_um 2.0
+set group_um 8.0
 
 proc scan_flops_of {clock} {
   set flops {}
@@ -47,20 +41,26 @@ proc lateral_positions {flops} {
   return $ranked
 }
 
-# Order along x away from the east edge, sweeping up and down in narrow
-# windows. The sort runs on y first, then stably on the window.
-proc run_west {flops} {
+# Order along x away from the east edge, sweeping up and down in windows
+# of 2 um. Inside each 8 um of x, flops behind one clock gate follow each
+# other: a short hop from one gate's branch to another's needs hold
+# buffers after the tree, while a hop inside one branch almost never does.
+# The sorts run from the least significant key to the most, since lsort is
+# stable.
+proc run_west {flops ranks} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set window [expr {int(($::east_edge - $x) / ($::window_um * $::dbu))}]
-    lappend keyed [list $window [expr {$window % 2 ? -$y : $y}] $inst]
+    set depth [expr {$::east_edge - $x}]
+    set section [expr {int($depth / ($::group_um * $::dbu))}]
+    set rank [dict get $ranks [[[$inst findITerm CLK] getNet] getName]]
+    set window [expr {int($depth / ($::window_um * $::dbu))}]
+    lappend keyed [list $section [expr {$section % 2 ? -$rank : $rank}] $window [expr {$window % 2 ? -$y : $y}] $inst]
   }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach index {3 2 1 0} {
+    set keyed [lsort -integer -index $index $keyed]
   }
-  return $ordered
+  return [lmap item $keyed {lindex $item 4}]
 }
 
 # Keep synchronizer first stages away from the chain ends
@@ -81,7 +81,15 @@ proc clear_ends {ordered} {
 }
 
 # Cut flops into equal lanes, each run west and back east
+# Every scan pin is on the east edge. A chain that takes a lane along the
+# whole strip, west through its lower half and back through its upper
+# half, starts and ends next to its pins.
 proc cut_chains {flops count} {
+  set names [lmap inst $flops {[[$inst findITerm CLK] getNet] getName}]
+  set ranks [dict create]
+  foreach name [lsort -unique $names] {
+    dict set ranks $name [dict size $ranks]
+  }
   set sorted {}
   foreach item [lsort -real -index 0 [lateral_positions $flops]] {
     lappend sorted [lindex $item 1]
@@ -91,8 +99,8 @@ proc cut_chains {flops count} {
   for {set i 0} {$i < $count} {incr i} {
     set lane [lrange $sorted [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
     set half [expr {[llength $lane] / 2}]
-    set outward [run_west [lrange $lane 0 [expr {$half - 1}]]]
-    set inward [lreverse [run_west [lrange $lane $half end]]]
+    set outward [run_west [lrange $lane 0 [expr {$half - 1}]] $ranks]
+    set inward [lreverse [run_west [lrange $lane $half end] $ranks]]
     lappend chains [clear_ends [concat $outward $inward]]
   }
   return $chains
@@ -160,6 +168,7 @@ proc free_port {bterm} {
 }
 
 # Chain shares
+# A chain never mixes clocks, so no lock-up latch is needed
 set core_flops [scan_flops_of core_clk]
 set apb_flops [scan_flops_of apb_clk]
 set flop_count [expr {[llength $core_flops] + [llength $apb_flops]}]
