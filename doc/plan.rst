@@ -432,6 +432,19 @@ Modes and scan
 
 Every flop is scanned. Synthesis maps flops to ``DFFHQNx1``. The flow swaps them for ``SDFHx1`` at the floorplan and, after global placement, stitches 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) in placement order. The scan flops have a QN output only, so every flop inverts the bit it passes on, and a bit that has passed an odd number of flops comes out inverted. Chains never mix the two clocks, so no lockup latches are needed. The chains are shared between the clocks in proportion to their flops and balanced within each clock. The APB domain holds about 2% of the flops (planned) and gets one chain (chain 15), and the core gets the other 15.
 
+All scan pins lie on the east edge, in the band below the node memory, so every chain starts and ends there. The stitch gives each chain a lane along the whole strip and runs the chain out and back inside it:
+
+1. The flops of one clock are cut into slices 40 um wide in x. Inside each slice they are ranked by y, and the rank divided by the slice's flop count gives each flop a lateral position between 0 and 1.
+2. Sorted by that position, the flops are cut into equal chains, so chain k takes roughly the k-th fifteenth of every slice from the bottom. Near the east end the 15 core lanes share the 29 um band below the node memory, and west of the group table they spread over the full height.
+3. The lower half of each lane is ordered from the east edge westward and the upper half from the west end back east. Inside each 8 um of x, the flops behind one clock gate follow each other, and the gates keep one order that reverses every 8 um. Within a gate's flops the order sweeps up and down in windows 2 um wide.
+4. Where a chain would start or end on a synchronizer's first stage, that flop trades places with its nearest neighbour in the chain.
+
+Grouping by clock gate is there for hold. The tree gives each gate's branch its own latency, up to about 40 ps apart at FF, so a short hop from one branch to another needs hold buffers, while a hop inside one branch almost never does. Without the grouping, 7,997 of the 14,267 hops crossed branches, and hold repair after the tree needed 9,572 buffers and still left -69.2 ps. With it, 4,294 hops cross, the chains carry about 60% more wire, and the repair needs 1,725 buffers (runs, Scan chain ordering).
+
+For example, chain 0 starts at ``u_copy_builder.m_word[125]`` at about (408, 15) um, runs west along the bottom of the strip and comes back just above, ending at ``u_copy_builder.m_word[133]`` about 1 um from where it started. Every core chain's ends lie within about 60 um of its pins. A chain whose lane leaves the south band jumps once each way, by up to about 100 um, past the group table's west edge, and the lanes of chains 5 to 9 jump across the header store. Chain 15 holds the APB flops, which lie between x = 25 and 225 um, so its ends are about 280 um from its pins. Its ports are timed on ``apb_clk`` (4.0 ns) in ``func``, which leaves over 3 ns for that wire. The pins keep their order (``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` from the south), since the lanes leave the east end in the same order.
+
+The last flop of each chain drives ``scan_out`` through a buffer of its own, and the placement stage's port buffering puts a buffer next to every ``scan_in`` and ``scan_out`` pin. ``scan_en`` reaches the flops through a tree of buffers that the flow builds itself, 16 loads a buffer, grouped by location (runs, Scan chain ordering).
+
 Clock gating
 ------------
 
