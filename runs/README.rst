@@ -246,6 +246,26 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 7,565.1 of cells, 51,190 instances (7,581.0 and 51,310 before)
      - RTL registers sized to their contents
+   * - placement 8a, clock tree 8a
+     - 855924d with scan chains in lanes from the east edge
+     - clock tree and repair
+     - 9,572 hold buffers after the tree
+     -
+     - -69.2
+     -
+     -
+     -
+     - Scan chains
+   * - placement 8b, clock tree 8b
+     - as 8a, flops of one clock gate kept together in each lane
+     - clock tree and repair, congestion probe
+     - -8.0 placed, -163.3 after the tree
+     - -26.8 placed, -9,085 after the tree
+     - +11.4 (SS), +7.9 (FF)
+     - 1 (probe)
+     -
+     -
+     - Scan chains
    * - placement 9
      - 20e38ee with a second setup repair at placement
      - detailed placement
