@@ -248,14 +248,14 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - RTL registers sized to their contents
    * - placement 8a, clock tree 8a
      - 855924d with scan chains in lanes from the east edge
-     - clock tree and repair
-     - 9,572 hold buffers after the tree
+     - clock tree and repair (9,572 hold buffers)
+     -
      -
      - -69.2
      -
      -
      -
-     - Scan chains
+     - Scan chain ordering
    * - placement 8b, clock tree 8b
      - as 8a, flops of one clock gate kept together in each lane
      - clock tree and repair, congestion probe
@@ -265,7 +265,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 1 (probe)
      -
      -
-     - Scan chains
+     - Scan chain ordering
    * - placement 9
      - 20e38ee with a second setup repair at placement
      - detailed placement
