@@ -99,9 +99,9 @@ The abstract covers M1 to M8 over the whole outline. M1 to M7 carry the block's 
 Power
 -----
 
-``VDD`` and ``VSS`` are each 11 straps on M9, 1.6 um wide and 43.2 um apart, running from y = 2.15 um to 114.5 um (``VDD``) or 115.0 um (``VSS``).
+The views of final 6 carry the old grid, in which ``VDD`` and ``VSS`` are each 11 straps on M9, 1.6 um wide and 43.2 um apart, running from y = 2.15 um to 114.5 um (``VDD``) or 115.0 um (``VSS``).
 
-.. list-table:: Supply straps, centre x (um)
+.. list-table:: Supply straps of final 6, centre x (um)
    :header-rows: 1
 
    * - net
@@ -111,9 +111,11 @@ Power
    * - ``VDD``
      - 11.36, 54.56, 97.76, 140.96, 184.16, 227.36, 270.56, 313.76, 356.96, 400.16, 443.36
 
-The block's static drop was measured with the supply fed at 22 points a net, on each strap at y = 30.2 and 86.4 um, about where a bump array of 50 um pitch lands on such straps. The chip must feed the straps at least there, or the figures below do not hold. In the workload run the block draws 98.2 mW at TT, 85.1 mW of it in the SRAM macros, each at its Liberty power.
+Since final 6 the grid has been designed again (Lacerta-MCR design plan, Power grid), and the next hand-off carries it. ``VDD`` and ``VSS`` are then 1.6 um straps on M9 every 5.4 um, running the core's height, ``VSS`` at x = 3.16 um and ``VDD`` at x = 5.86 um, each plus multiples of 5.4 um (83 ``VSS`` and 82 ``VDD`` straps). They cover about 60% of M9 over the whole block, so the chip can no longer run its own M9 across it.
 
-The specification allows 3% of static drop per rail for the chip and the block together, since their drops add. In final 6 the block alone drops 5.33% on ``VDD`` and 6.84% on ``VSS``, so it leaves nothing of the 3% to the levels above and exceeds it by itself. The drop is highest over the node memory in the east, where the macros draw most of the power. The block's share has still to be agreed with the chip team once the grid is reworked.
+The block takes its supply from a flip-chip bump array of 50 um pitch with pads at least 25 um across, ``VDD`` and ``VSS`` in a checkerboard. The array must fall on the block with bump rows at y = 33.32 and 83.32 um and columns at x = 25.315 + 50 i um (i = 0 to 8) of the block's own coordinates, ``VDD`` where i plus the row number is even, 9 bumps a net. Each pad must connect to every M9 strap of its net beneath it. In the workload run the block draws 60.7 mW at TT, 47.6 mW of it in the SRAM macros at their Liberty power, and the bumps carry up to 17.3 mA each (the ``VDD`` bump at 275.3, 83.3 um). If the chip's bumps lie elsewhere, the block's drop must be measured again with its pads as the sources.
+
+The specification allows 3% of static drop per rail for the chip and the block together, since their drops add. Measured from these pads, with the new grid on the final 6 layout, the block drops 1.16% on ``VDD`` and 1.03% on ``VSS`` (runs, Power grid), which leaves about 1.8% to the chip's path down to the pads. The block's share has still to be agreed with the chip team. In final 6 as built, fed at 22 points a net on the old straps, the block dropped 5.33% on ``VDD`` and 6.84% on ``VSS`` with 2.5 mW added to every macro, and 3.48% and 5.72% with the macros at their Liberty power.
 
 Clocks
 ------

@@ -446,16 +446,121 @@ Clock gating uses ``mcr_clock_gate`` around the ASAP7 ICG (``ICGx1_ASAP7_75t_L``
 Power grid
 ----------
 
-M8 and M9 carry power only, and signals route on M2 to M7. The grid has these layers:
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid is sized from where the current is drawn. On the workload run at TT the block takes 60.7 mW, or 86.7 mA on each rail at 0.7 V. The 15 macros draw 47.6 mW of it, each at its Liberty power of about 3.2 mW, which lies above the 2.5 mW that the specification gives a macro at the full access rate. Spread over their own area this gives the densities below, and the standard cells add 13.2 mW.
 
-- M1 and M2 rails along the standard-cell rows.
-- M5 and M6 straps over the logic and the macros. The macros take their supply from their M4 stripes through M5.
-- M7 straps that join M6 to M8, since M6 and M8 are both horizontal.
-- An M8 and M9 mesh, with the block's supply pins (``VDD``, ``VSS``) on M9.
+.. list-table:: Current per area by region (workload run of final 6, TT)
+   :header-rows: 1
 
-The M7 straps take tracks from the byte lanes that cross the macros on M7, so their share is counted against those lanes.
+   * - region
+     - current (uA/um2)
+   * - group table, four macros of 16.72 x 42 um
+     - 6.4
+   * - node memory and template macros, 16.72 x 84 um
+     - 3.2
+   * - header store, two macros of 33.25 x 46.8 um
+     - 2.9
+   * - standard cells, densest 20 um tile
+     - 1.6
+   * - standard cells, typical tile
+     - 0.5 to 1.0
 
-Static IR drop is at most 3% per rail. Sign-off counts every SRAM macro at its Liberty power, 2.69 pJ a cycle on its ungated clock pin or 3.0 mW at 1.12 GHz, which is more than the 2.5 mW that the specification gives a macro at the full access rate. The macros alone then draw 15 x 3.0 = 45 mW, of which 24 mW falls in the node cluster of 174 x 84 um. The standard-cell power comes from the activity of the workload run.
+The east half, from the group table on, draws two thirds of the current. Static drop is at most 3% per rail (21 mV), and we design for 2.5% (17.5 mV) so that routing and the ECO can still add cells.
+
+Feed points
+~~~~~~~~~~~
+
+The requirements and the architecture name no package. We take a flip-chip array of 50 um pitch with 25 um pads, a usual size for fine-pitch copper pillars, with VDD and VSS in a checkerboard. The block (450.63 x 116.64 um) then holds 9 columns and 2 rows of bumps. We place the array symmetrically, with columns at x = 25.315 + 50 i um (i = 0 to 8) and rows at y = 33.32 and 83.32 um. VDD takes the bumps where i plus the row number is even, so each net has 9 bumps carrying 9.6 mA each on average, and more in the east half. A coarser array, such as 150 um solder bumps, would give the block one or two bumps a net, and the chip would then have to bring the supply down at least at these points through its redistribution layer.
+
+A pad ties down every M9 strap of its net that runs beneath it, and each such strap crosses an M8 strap of the same net every 5.4 um. Signoff's sources are those crossings that lie whole inside a pad (centres within 11.4 um of the bump), 13 or 14 for each bump, 123 for VDD and 122 for VSS. The old M9 straps, 43.2 um apart for each net, would have reached only 7 of the 18 pads.
+
+Layers
+~~~~~~
+
+.. list-table:: Grid by layer (widths and pitches in um, pitch for each net)
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - where
+     - share of the layer's tracks
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+     -
+   * - M5
+     - 0.12
+     - 10.8 over logic, 5.2 over node and group-table macros, 10.7 over the header store, and a pair at each rail end
+     - north-south
+     - 6.4% (4.2% south of the header store)
+   * - M6
+     - 0.288
+     - 10.8 over logic, 5.4 over every macro
+     - east-west, each strap under an M8 strap of its net
+     - 9.3% (7.2%)
+   * - M7
+     - 0.288
+     - 21.6 over logic, 10.8 over the group table, one pair over each node macro, two over each header-store macro
+     - north-south
+     - 4.5% (3.8%)
+   * - M8
+     - 1.6
+     - 5.4
+     - east-west, VSS and VDD 2.7 um apart
+     - power only
+   * - M9
+     - 1.6
+     - 5.4
+     - north-south, the block's supply pins
+     - power only
+
+A strap pair (VSS and VDD) takes 8 M5 tracks, 12 M6 tracks (6 for each strap) or 12 M7 tracks. The previous grid, with M5 and M6 every 5.4 um and 0.544 um M7 straps every 21.6 um, took 7.1%, 14.2% and 5.9% of the M5, M6 and M7 tracks, 7.0%, 14.1% and 6.6% south of the header store, where global routing overflows most. The grid stage prints the share for each layer.
+
+M6 and M8 both run east-west. Each M6 strap lies exactly under an M8 strap of its own net, so the M7 strap that crosses them joins the two with stacked vias and carries no current along its length. M7 is then needed only often enough for M6 to reach it, and M6 only often enough for M5 to reach it. Over the macros, whose current density is two to four times that of the logic, M6 straps come twice as often, and so do M5 straps over the node and group-table macros. Each macro has its own M7 straps, so that no macro depends on where a block strap happens to cross it.
+
+Planned drop for each stage of the lower grid, from the current densities above, the strap resistance (M5 3.9, M6 1.3 and M7 0.7 ohm/um) and the via arrays:
+
+.. list-table:: Planned drop, mV
+   :header-rows: 1
+
+   * - stage
+     - group table
+     - densest logic
+   * - rail or macro M4 stripe to M5, and its vias
+     - 0.2
+     - 0.5
+   * - M5 to M6
+     - 0.5
+     - 1.0
+   * - V5 array (8 cuts)
+     - 0.3
+     - 0.3
+   * - M6 to M7
+     - 0.7
+     - 1.3
+   * - V6 and V7 arrays (16 and 84 cuts)
+     - 0.2
+     - 0.2
+   * - M8 and M9 to the bump
+     - about 2.5
+     - about 2.5
+   * - total
+     - about 4.4
+     - about 5.8
+
+The last row is the mesh. For each net it has 1.35 ohm per square in each direction (0.401 ohm per square, 1.6 um of metal in every 5.4 um), and a bump of 11 mA serving a disc of about 43 um radius, fed over about 10 um, sees I R / 2 pi (ln(43 / 10) - 1/2), or 2.3 mV. A large clock buffer draws about 50 uA from one point of its rails, and adds 3 to 5 mV on top of the logic figure where it sits halfway between two M5 straps.
+
+Rails and macros
+~~~~~~~~~~~~~~~~
+
+Rows stop 2 um short of every macro, so a macro cuts each rail beside it into segments. A segment whose end lies between two M5 straps is fed from one end only. The grid script reads every row's ends and puts an M5 strap pair just inside each end, unless a logic pair already lies within 1.5 um of it. On the current floorplan that adds 13 pairs, including both ends of every 6 um row segment in the macro channels.
+
+Inside each macro, M5 strap pairs sit 0.4 um from both ends of the M4 supply stripes, so every stripe is tied at both ends. The block grid keeps a 2 um halo on the macro's pin edge only. A halo on the back edge would remove the edge straps of the macro that abuts there, and a halo above and below the macro once took the via stacks off the rail along the top of the next row. In final 6 that rail, under the header store, had its nearest via stacks 75.6 um apart and set the worst VSS drop (40.0 mV with the macros at their Liberty power).
+
+The platform's via rules for 0.288 um straps make a few long bar cuts (two on V5, four on V6). The grid uses arrays of single cuts instead, 8 on V5 and 16 on V6, so that the kit's resistance per cut (11.8 and 8.2 ohm) applies to each of them. V6 cuts stay at least 45 nm apart, as the GDS rules need, and the M8 to M9 vias keep a 114 nm cut pitch for the same reason.
+
+On the final 6 layout with this grid, signoff reads 1.16% on VDD and 1.03% on VSS, both at large clock buffers of the register tree (runs, Power grid).
 
 Timing
 ------

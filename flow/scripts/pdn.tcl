@@ -22,7 +22,8 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Logic straps
+# Logic straps. The M5 offset keeps every pair clear of the rail ends of
+# the current floorplan, where pdngen would drop the pair's via stacks.
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 10.8
@@ -80,11 +81,10 @@ foreach end [lsort -unique $rail_ends] {
 }
 puts "rail-end strap pairs: [llength $placed]"
 
-# Vias. For 0.288 um straps the platform's via rules make one long bar
-# per row (two on V5, four on V6), and the drop analysis takes each cut
-# at the kit's resistance per cut. Arrays of single cuts give 8 on V5 and
-# 16 on V6 instead. V6 cuts stay 45 nm apart and V8 cuts 74 nm, which the
-# GDS rules need.
+# Vias. For 0.288 um straps the platform's via rules make a few long bar
+# cuts (two on V5, four on V6). Arrays of single cuts give 8 on V5 and 16
+# on V6 instead, each at the kit's resistance per cut. V6 cuts keep 46 nm
+# and V8 cuts 74 nm between them, where the GDS rules ask 45 and 57.
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6} -cut_pitch {0.058 0.066} -dont_use_vias M6_M5widePWR1p152
