@@ -93,8 +93,8 @@ if {$part eq "views"} {
   # Abstract
   # The tool covers every layer that holds a shape, implants and the M9
   # supply pins included. The abstract keeps one cover on each routing layer
-  # below the supply pins (M8 carries the block's mesh) and none on M9, so
-  # the chip can run its own straps there between the block's pins.
+  # below the supply pins (M8 carries the block's mesh) and none on M9,
+  # where the supply pins are the block's only shapes.
   set supply_layer [lindex $power_layers end]
   set raw_lef [file join $work ${design}_raw.lef]
   write_abstract_lef -bloat_occupied_layers $raw_lef
