@@ -704,30 +704,30 @@ The figures below come from the run records in runs/. Placement figures are at S
      - placement 5
    * - setup WNS at placement
      - -45 ps or better
-     - -42.0 ps at density 0.62, -206.8 ps at 0.48
-     - placements 4 and 5
+     - -42.0 ps at density 0.62, -206.8 ps at 0.48 (placements 4 and 5); -64.0 ps with the fitted wire estimates and the second setup repair
+     - placements 4, 5 and 10
    * - clock tree, ``core_clk`` at SS
-     - insertion at most 540 ps, skew at most 120 ps
-     - mean 539.6 ps, skew 117.3 ps (estimated parasitics)
-     - clock tree 5
+     - insertion at most 450 ps, skew at most 80 ps
+     - mean 513.8 ps, skew 121.6 ps, worst clock slew 31.7 ps (estimated parasitics)
+     - clock tree 10
    * - global-routing overflow
      - none
-     - 7,924
-     - route 5
+     - 7,924 (route 5), 824 (route 8), 42 (route 9), none (route 10)
+     - routes 5, 8, 9 and 10
    * - router markers after two detailed-routing passes
      - none
      - 14,018
      - route 5
    * - setup WNS after global routing
      - 0
-     - -421.9 ps
-     - route 5
+     - -421.9 ps (route 5); -177.3 ps before and -94.5 ps after the repair on global-routing parasitics
+     - routes 5 and 10
    * - setup and hold on the final database, extracted
      - 0
      - setup -532.9 ps (SS), hold -75.1 ps (FF)
      - final 5
    * - clock tree on the final database, ``core_clk`` at SS
-     - insertion at most 540 ps, skew at most 120 ps
+     - insertion at most 450 ps, skew at most 80 ps
      - mean 641.4 ps, skew 197.7 ps
      - final 5
    * - header in to first copy out
@@ -768,7 +768,9 @@ The figures below come from the run records in runs/. Placement figures are at S
      - final 6
    * - static IR drop at the M9 sources
      - at most 3%
-     - VDD 5.33%, VSS 6.84%
-     - final 6
+     - VDD 5.33%, VSS 6.84% (old grid, 22 M9 points); VDD 1.16%, VSS 1.03% on final 6 rebuilt with the current grid and fed at a 50 um bump array
+     - final 6; ir grid 2
 
 The first full pass (runs, First full pass) and its whole signoff run showed four things for the next pass. Global routing had planned on tracks that do not exist over the macros, and the template macro left a pocket that drew copy-builder logic west of it; both are fixed and judged at global routing (runs, Congestion probes). The copy builder's candidate path is cut by the address skid. The gated clock branches reach 277 ps of slew at TT and 186 ps of skew once routed, and the port registers spread 72 ps. Static drop is about twice the 3% limit, highest over the node memory in the east, where the macros draw most of the power.
+
+The closure runs since then found the causes class by class. The scan chains' snake order was sorted the wrong way round and carried a third of the placed wire, the grid left rails fed from one end and fed the mesh at too few points, the flow timed shift mode without the gated flops and estimated wire capacitance up to 45% low, synthesis gave single clock gates up to 1,074 flops, and setup repair at placement stopped short after one call. With those fixed, route 10 leaves no global-routing overflow (runs, Route 10).

@@ -2,11 +2,11 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/route_5.png" alt="routed layout of mcr" width="640">
+<img src="runs/place_10.png" alt="placed layout of mcr, cells coloured by unit" width="640">
 
-The routed layout of the first full pass (run route 5, `make route-picture`): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, the template macro on the south edge at x = 60 um. The template macro has since moved to the south-west corner (placement 6, below). The placed layout is runs/place_5.png.
+The placed layout of placement 10 (`make place-picture`, cells coloured by unit, power grid left out): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, and the template macro in the south-west corner. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The final layout of the first full pass is runs/final_6_units.png.
 
-**Not signed off.** One `make signoff` from a clean clone of 99b225a (run final 6) went through every stage to the final database and GDS, wrote the hand-off views, ran the project's own checks, and ran the whole `signoff run` in `func` and `shift` at SS, TT and FF. It reproduced the first full pass (final 5) figure for figure. The whole signoff run on that layout ends SIGNOFF OPEN: 20 checks pass, and eight stand open in signoff/pending with their figures (rtl, routing, drc, lvs, ir, slack, clocks, electrical). Setup is 532.9 ps short at SS, routing leaves 13,617 violations and 796 shorts, and static drop is 6.84% on VSS. Since then the flow and the RTL have changed (below), and those changes have been judged at placement and global routing only.
+**Not signed off.** The last whole `signoff run` is that of final 6 (commit 99b225a), one `make signoff` from a clean clone: SIGNOFF OPEN, 20 checks passing and eight open (rtl, routing, drc, lvs, ir, slack, clocks, electrical). Since then the flow has been reworked class by class, and the current design has been taken through global routing (route 10) and into detailed routing, but not yet through signoff. The section "What is closed and what is open" says what each change has shown so far and where.
 
 ## RTL freeze
 
@@ -21,42 +21,49 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RTL aed6919, runs/signoff.csv), the others from the runs named, each recorded in runs/.
+Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RTL aed6919, runs/signoff.csv) unless a row names another run. Placement 10, clock tree 10 and route 10 are one run of commit 569c014 on a clean clone, 8 threads to the floorplan and 12 from the power grid on, each recorded in runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -532.9 ps at SS (3,694 endpoints), -290.5 ps at TT, -175.0 ps at FF; at placement -99.7 ps with the address skid (was -206.8 to -228.1), -196.2 ps after the tree and its repair, -208.4 ps after global routing | final 6; placement 8, clock tree 8, route 8 |
-| hold | 8 ps uncertainty, SS and FF | signoff: -49.0 ps (SS), -66.2 ps (TT), -75.1 ps (FF), in both modes | final 6 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -532.9 ps at SS (3,694 endpoints), -290.5 ps at TT, -175.0 ps at FF. Current design with the fitted wire estimates: -64.0 ps at placement, -140.9 ps after the tree and its repair, -177.3 ps after global routing before its repair | final 6; placement 10, clock tree 10, route 10 |
+| hold | 8 ps uncertainty, SS and FF | signoff: -49.0 ps (SS), -66.2 ps (TT), -75.1 ps (FF), in both modes. Route 10 after global routing, before its repair: -18.8 ps (SS), -17.3 ps (FF) | final 6; route 10 |
 | scan shift | 10 ns, both clocks | signoff: setup +475.5 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 6 |
-| clock tree | plan: insertion at most 540 ps, skew at most 120 ps at SS | the project's clock tree check fails: insertion 641.4 ps, skew 197.7 ps, macro offset 66.8 ps at SS; signoff: `core_clk` latency 603 ps, skew 185.9 ps, clock slew 277.4 ps at TT (limit 60), port-register skew 72.0 ps (limit 44.65) | final 6 |
-| routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts; 1,585,881 um of wire, 1,044,926 vias; global routing had planned on more M5 to M7 tracks than exist (fixed in 8b88e7e; with it, the corner floorplan and the address skid, global routing leaves 824 of overflow) | final 6; route 8 |
+| clock tree | plan (derived again from the port-register rule, OCV and hold): insertion at most 450 ps, skew at most 80 ps at SS | the project's clock tree check on final 6: insertion 641.4 ps, skew 197.7 ps, macro offset 66.8 ps at SS; signoff: clock slew 277.4 ps at TT (limit 60), port-register skew 72.0 ps (limit 44.65). Clock tree 10 with gate copies, estimated: insertion 513.8 ps, skew 121.6 ps, worst clock slew 31.7 ps at SS | final 6; clock tree 10 |
+| routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts on final 6. Route 10: no global-routing overflow (25% of the derated tracks used, 1,094,370 um); detailed routing of route 10 is in the records | final 6; route 10 |
 | DRC and LVS | clean | signoff: 1,139 markers in 15 rules (111 of 552 windows); 796 shorts | final 6 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path | final 6 |
-| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 98.24 mW at TT on the workload run (macros 85.1 mW as their Liberty gives them) | final 6 |
-| static IR drop | at most 3% per rail | signoff, at the 22 M9 source points: VDD 5.33%, VSS 6.84% | final 6 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff with the current limits on final 6: 60.7 mW at TT, 47.6 mW of it in the macros | ir final 6 (Power grid) |
+| static IR drop | at most 3% per rail | signoff on final 6 rebuilt with the current grid, fed at a 50 um bump array: VDD 1.16%, VSS 1.03% (5.33% and 6.84% with the old grid and 22 M9 points) | ir grid 2 (Power grid) |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 50,453 instances after synthesis (RTL aed6919), 51,310 with the address skid | final 6; placement 8 |
+| size | about 50,000 cell instances | 51,190 instances after synthesis (RTL c30c60e) | synthesis 2 |
 | utilization | 52% at the start | 52.00% at the floorplan, 58.49% on the final database (the project's floorplan-figures check) | final 6 |
 | SLVT share | at most 28% of cells | 2.14% on the final database | final 6 |
 | SRAM macros | 15 to 23, no 256x256 | 15 | final 6 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| line and branch coverage | 90% | 100% lines, 99.75% branches (RTL 997694a) | signoff coverage (runs: Bench, mutants and coverage) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (RTL 997694a) | signoff mutants (runs: Bench, mutants and coverage) |
+| line and branch coverage | 90% | 100% lines, 99.756% branches (RTL c30c60e) | signoff coverage (runs: RTL registers sized to their contents) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (RTL c30c60e) | signoff mutants (runs: RTL registers sized to their contents) |
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, one change since), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, post-tree repair with the SDC read again in both modes, global and detailed routing on M2 to M7, the ECO stage, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views, the project's own checks each with its failing input, and the whole signoff run. In that run the function, logic and constraint checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and final netlists, equivalence of the final netlist to the synthesized one, structure, crossings, SDC, constraints, exceptions, placement, macros, grid, corners, parasitics, power and goals.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, two changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 6 the function, logic and constraint checks passed: bench, coverage, mutants, gate-level simulation of the synthesized and final netlists, equivalence, structure, crossings, SDC, constraints, exceptions, placement, macros, grid, corners, parasitics, power and goals.
 
-Open (each in signoff/pending with its figure):
-- Routing, DRC and LVS. The route stage had set a region adjustment over the macros that made the global router count up to 2.8 times the M6 tracks that exist, so it planned wires the detailed router could not place; most markers lie between the template macro and the header store. 8b88e7e removes it and adds `make congestion-probe`. With the template macro moved to the south-west corner (8b0a20e), the probe's overflow fell from 3,365 to 852, and global routing of the current design with its clock tree leaves 824 (route 8, runs, Congestion probes). The first detailed-routing pass of route 8 still left 42,475 markers (47,298 in route 5), which is not yet explained; none of these changes has been through signoff yet.
-- Timing. On final 6 the worst setup path is the hop loop's bank select into the walker's entry register (-532.9 ps at SS), and hold misses by up to 75.1 ps at FF, mostly on the copy builder's node register. After global routing of route 6 the worst path was the copy builder's candidate path (-402.0 ps). The address skid takes it out: the current design reaches -99.7 ps at placement, -196.2 ps after the tree and -208.4 ps after global routing (route 8), where the worst path runs from the walker's read pointer into the copy builder's transport register. The ECO stage made no edit, since 7,082 endpoints violate against its limit of 200.
-- Electrical. 7,422 pins over the 320 ps slew limit at SS and nine over capacitance, all left for want of repair on routed parasitics.
-- Clock trees. The project's clock tree check fails on final 6 (signoff/pending, own:clock_tree). Gated branches reach 277 ps of slew at TT against signoff's 60 ps, skew is 185.9 ps, and port registers spread 72 ps.
-- IR drop. 5.33% on VDD and 6.84% on VSS at the M9 source points. The drop grows from west to east, where the node-memory macros draw most of the 85 mW that their Liberty gives them.
-- RTL proof. signoff's rtl check leaves 73 registers unproved, 72 of them unmatched beside 133 RTL registers that synthesis removed; the bench passes on the final netlist and the final netlist equals the synthesized one.
+Since final 6, each open class was traced to a cause, and the fixes are in the flow. Each was judged on the run named, not yet by signoff:
+- Flow timing against signoff. The flow now reads final 6 within 1.2 ps of signoff at every endpoint, setup and hold, both modes, SS and FF. Shift-mode clock gates passed no clock in the flow's timing (their clock arc is conditional on the enable), and the wire estimates were up to 45% low in capacitance; both are fixed (runs, Flow timing against signoff).
+- RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check on the synthesized netlist now pairs every register (runs, RTL registers sized to their contents).
+- Scan. The snake ordering was sorted the wrong way round and left 478,520 um of scan wire, a third of the placed wire length; each chain now runs out and back in its own lane, with both ends near its pins (runs, Scan chain ordering).
+- Power grid. Designed again from final 6's current map, and signoff's ir check on final 6 rebuilt with it reads 1.16% and 1.03% (runs, Power grid).
+- Routing. With the scan fix, the new grid and a smaller reserve on M5 and M7, route 10 leaves no global-routing overflow (824 on route 8), and detailed routing now runs to the router's own end (runs, Route 10).
+- Clock tree. Synthesis gave each enable one gate driving up to 1,074 flops. Each gate is now copied to clusters of at most 32 flops, and the tree's settings come from the tries in runs, Clock tree with gate copies. The plan's targets were derived again.
+- Repair. Setup repair at placement runs twice (placement 9: -99.7 to -10.3 ps with the old estimates), repair runs on global-routing parasitics, and the ECO stage repairs on extracted parasitics with no endpoint limit.
+
+Open (signoff/pending lists each with its figure on final 6):
+- Routing, DRC and LVS, until a detailed route of the current design ends clean (runs, Route 10).
+- Timing. The current design reads -64.0 ps at placement (the plan allows 45), where the copy builder's halves on both sides of the vport table give its internal paths two long wires; -140.9 ps after the tree and -177.3 ps after global routing, before that stage's repair. A fence for the vport table stopped in legalization (DPL-0017) and was not pursued.
+- Clock tree. On estimated parasitics, clock tree 10 has 513.8 ps of insertion and 121.6 ps of skew at SS against 450 and 80; the project's check (own:clock_tree) is listed as failing. The builder balances gate and register branches with chains of delay buffers that no setting tried removes.
+- Electrical and clocks, until signoff reads them on a layout repaired after routing.
 - The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
