@@ -84,3 +84,32 @@ Each try below rebuilt only the tree on placement 9, 3 threads, and read the sam
 T4 is the flow's setting. Its 131 ps of slew sits on four registers far from their cluster's buffer (``u_copy_builder.d_valid`` and three APB reset and response flops), so the stage now gives such pins a BUFx4f of their own. T6 shows what the tree below each gate is worth: without it the gate pins' spread reaches the flops unbalanced.
 
 What is not met: the insertion delay stays about 430 ps at SS, where a BUFx12 tree on this platform has reached about 300 ps at this size, and skew on estimated parasitics (78.5 ps) leaves nothing of the plan's 80 ps for routing. The register tree's delay chain and the delay buffers in front of the gates are how the builder balances gate and register branches, and no setting tried here removes them. The tree has not yet been routed and extracted with these settings.
+
+Fitted estimates and branch balance
+-----------------------------------
+
+With the fitted wire estimates of Flow timing against signoff, the tree builder saw clock wire at 32.8 ohm/um, the average of final 6's routed clock wire, most of it leaf wire on M2 to M4. On placement 10 it then built a tree with 157 ps of skew at SS (route 10's first clock tree, stopped). Built with M5 wire and timed with the fitted figures, the same settings gave clock tree 10: 513.8 ps of insertion and 121.6 ps of skew. In route 10 the worst path after global routing had 135 ps of that skew against it, so the gate branches are now balanced after the tree. ``flow/scripts/clock_balance.tcl`` puts a chain of BUFx4f in front of each gate copy whose flops are clocked more than 60 ps before the latest flop, one buffer for each 18 ps, before the macros are hung. On placement 10 (T9, tree only, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion SS (mean)
+     - skew SS
+     - skew FF
+     - macro offset SS
+     - setup before repair
+   * - clock tree 10
+     - 513.8
+     - 121.6
+     - 113.2
+     - 62.1
+     - -858.7
+   * - T9, 614 gates delayed with 1,056 buffers
+     - 532.0
+     - 76.3
+     - 82.8
+     - 46.2
+     - -799.8
+
+Skew at SS now meets the plan's 80 ps on estimated parasitics, while insertion (450 ps), skew at FF (50 ps) and the macro offset (30 ps) still miss. The buffers are LVT and scale less from SS to FF than the wire they balance, which is why FF gains less. T9 has not been routed.

@@ -63,6 +63,8 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # SRAM clock pins onto the register tree
 # Each macro is hung on the ungated tree net that brings its clock pin to
 # 10 ps under the flops' mean latency at SS, since an SRAM clocked after
@@ -251,6 +253,7 @@ dict for {net pins} $slow_pins {
 puts "clock slew: [dict size $slow_pins] nets with pins over $clock_slew_limit_ps ps at SS, $slew_buffers buffers added"
 detailed_placement
 estimate_parasitics -placement
+
 write_stage [file join $build 4_1_tree.odb]
 
 # Port budgets follow the tree
