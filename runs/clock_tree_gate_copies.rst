@@ -103,7 +103,7 @@ With the fitted wire estimates of Flow timing against signoff, the tree builder 
      - 513.8
      - 121.6
      - 113.2
-     - 62.1
+     - 57.7
      - -858.7
    * - T9, 614 gates delayed with 1,056 buffers
      - 532.0
