@@ -316,6 +316,46 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,717 (57%)
      - Route 10
+   * - clock tree 10
+     - as placement 10, tree built with M5 clock wire
+     - clock tree and repair
+     - -140.9 after repair (-858.7 before)
+     - -33,513
+     - -32.2 (SS), -49.4 (FF)
+     -
+     -
+     -
+     - Route 10
+   * - clock tree T9
+     - placement 10, gate branches balanced with delay buffers
+     - tree before repair
+     - -799.8 before repair
+     - -294,730
+     - -75.1 (SS), -78.9 (FF)
+     -
+     -
+     -
+     - Clock tree with gate copies
+   * - route 10
+     - as clock tree 10, repair on global-routing parasitics
+     - global routing, repair, global routing again, detailed routing (in progress at the record)
+     - -177.3 before repair, -157.9 after
+     - -15,904 after repair
+     - +10.8 (SS), +5.6 (FF) after repair
+     - 0
+     - 25,111 after the first pass
+     -
+     - Route 10
+   * - ir final 6, ir grid 1 and 2
+     - final 6 with the old grid, then rebuilt with the new grid, the current limits
+     - signoff ``ir``
+     -
+     -
+     -
+     -
+     -
+     - VDD 3.48% and VSS 5.72% (old grid), 1.16% and 1.03% (grid 2)
+     - Power grid
 
 Pictures
 --------
