@@ -62,7 +62,7 @@ Since final 6, each open class was traced to a cause, and the fixes are in the f
 Open (signoff/pending lists each with its figure on final 6):
 - Routing, DRC and LVS, until a detailed route of the current design ends clean (runs, Route 10).
 - Timing. The current design reads -64.0 ps at placement (the plan allows 45), where the copy builder's halves on both sides of the vport table give its internal paths two long wires; -140.9 ps after the tree and -177.3 ps after global routing, before that stage's repair. A fence for the vport table stopped in legalization (DPL-0017) and was not pursued.
-- Clock tree. On estimated parasitics, clock tree 10 has 513.8 ps of insertion and 121.6 ps of skew at SS against 450 and 80; the project's check (own:clock_tree) is listed as failing. The builder balances gate and register branches with chains of delay buffers that no setting tried removes.
+- Clock tree. On estimated parasitics, clock tree 10 has 513.8 ps of insertion and 121.6 ps of skew at SS against 450 and 80. Delaying the early gate branches (now in the flow, tried on the tree only as T9) brings skew at SS to 76.3 ps, while insertion (532.0 ps), skew at FF (82.8 against 50) and the macro offset (46.2 against 30) still miss; the project's check is listed as failing (signoff/pending, clock_tree). The builder balances gate and register branches with chains of delay buffers that no setting tried removes. The clock nets also still lose the builder's non-default rule before global routing, which was needed while overflow stalled the router; with no overflow left it has not been tried again.
 - Electrical and clocks, until signoff reads them on a layout repaired after routing.
 - The surviving mutants are argued in runs/bench_mutants.rst.
 
