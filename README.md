@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The placed layout of placement 10 (`make place-picture`, cells coloured by unit, power grid left out): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, and the template macro in the south-west corner. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The final layout of the first full pass is runs/final_6_units.png.
 
-**Not signed off.** The last whole `signoff run` is that of final 6 (commit 99b225a), one `make signoff` from a clean clone: SIGNOFF OPEN, 20 checks passing and eight open (rtl, routing, drc, lvs, ir, slack, clocks, electrical). Since then the flow has been reworked class by class, and the current design has been taken through global routing (route 10) and into detailed routing, but not yet through signoff. The section "What is closed and what is open" says what each change has shown so far and where.
+**Not signed off.** The last whole `signoff run` is that of final 6 (commit 99b225a), one `make signoff` from a clean clone: SIGNOFF OPEN, 20 checks passing and eight open (rtl, routing, drc, lvs, ir, slack, clocks, electrical). Since then the flow has been reworked class by class, and the current design has been taken through global routing (route 10) and into detailed routing, but not yet through signoff. The section "What is closed and what is open" says what each change has shown so far and where. Two changes came after route 10 had started and were judged before routing only: flops of one clock gate kept together in each scan lane (7a9ac29, Scan chain ordering) and the delay of early gate branches (3a889ce, Clock tree with gate copies).
 
 ## RTL freeze
 
