@@ -1,11 +1,15 @@
 # Back end: clock tree, routing, ECO and final layout
 
 HOLD_MARGIN_PS ?= 10
-GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.25 M6=0.05 M7=0.25
-# Global routing of placement 4 took 2 to 5 minutes for each extra
-# iteration against overflow and had not converged after 11; a placement
-# that routes converges in a few, so 5 bound the stage.
-GRT_CONGESTION_ITERATIONS ?= 5
+# Layer adjustments from the congestion maps of route 9 and placement 10
+# (runs, Global routing): the overflow that was left sat on M5 and M7 over
+# the macros, where the macro straps already take tracks, so M5 and M7 give
+# up 0.15 instead of 0.25. Route 9 went from 824 to 42 of overflow in 10
+# iterations, route 10 (placement 10) to 0 in 3 minutes.
+GRT_ADJUSTMENTS ?= M2=0.25 M3=0.25 M4=0.10 M5=0.15 M6=0.05 M7=0.15
+# Each extra iteration against overflow took 2 to 5 minutes on placement 4;
+# route 9 needed 10 to reach 42 of overflow.
+GRT_CONGESTION_ITERATIONS ?= 10
 # Setup repair stops after this many path iterations. After the tree an
 # iteration took 4 to 6 s on this design (two corners, 60,000 cells), and
 # 4,000 had not passed the first report line in 23 minutes.
