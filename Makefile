@@ -252,6 +252,14 @@ congestion-probe: $(PROBE_ODB)
 	$(PYTHON_EXE) flow/scripts/congestion_map.py $(BUILD_DIR)/reports/3_probe_congestion.rpt \
 	  | tee $(BUILD_DIR)/reports/3_probe_congestion_map.txt
 
+# Clock non-default rule probe on the tree database: global routing with the
+# builder's rule kept on the trunk (NDR_MODE=trunk) or taken off every
+# clock net as the route stage does (NDR_MODE=none)
+NDR_MODE ?= trunk
+ndr-probe: $(BUILD_DIR)/4_cts.odb
+	PROBE_ODB=$(BUILD_DIR)/4_cts.odb NDR_MODE=$(NDR_MODE) $(OPENROAD) \
+	  -log $(BUILD_DIR)/logs/5_ndr_probe_$(NDR_MODE).log flow/scripts/ndr_probe.tcl
+
 # Layout pictures, by KLayout: standard cells coloured by unit, macros named
 place-picture:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/reports/3_place.png \
@@ -285,7 +293,7 @@ congestion-picture:
 # signoff run in every mode
 
 .PHONY: signoff clock-tree-check clock-tree-check-negative place-picture route-picture final-picture \
-  congestion-picture congestion-probe
+  congestion-picture congestion-probe ndr-probe
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh
