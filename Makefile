@@ -249,8 +249,15 @@ clock-tree-check-negative:
 PROBE_ODB ?= $(BUILD_DIR)/3_place.odb
 congestion-probe: $(PROBE_ODB)
 	PROBE_ODB=$(PROBE_ODB) $(OPENROAD) -log $(BUILD_DIR)/logs/3_probe.log flow/scripts/congestion_probe.tcl
-	$(PYTHON_EXE) flow/scripts/congestion_map.py $(BUILD_DIR)/reports/3_probe_congestion.rpt \
-	  | tee $(BUILD_DIR)/reports/3_probe_congestion_map.txt
+	@# The router writes no congestion report when it leaves no overflow.
+	@if [ -f $(BUILD_DIR)/reports/3_probe_congestion.rpt ]; then \
+	  $(PYTHON_EXE) flow/scripts/congestion_map.py $(BUILD_DIR)/reports/3_probe_congestion.rpt \
+	    | tee $(BUILD_DIR)/reports/3_probe_congestion_map.txt; \
+	elif grep -Eq '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0 *$$' $(BUILD_DIR)/logs/3_probe.log; then \
+	  echo "congestion-probe: global routing left no overflow, so there is no map"; \
+	else \
+	  echo "FAIL congestion-probe: no congestion report, and no zero-overflow total in the log"; exit 1; \
+	fi
 
 # Clock non-default rule probe on the tree database: global routing with the
 # builder's rule kept on the trunk (NDR_MODE=trunk) or taken off every
