@@ -32,16 +32,6 @@ set limits {
   {apb_clk  ff insertion 220}
   {apb_clk  ff skew       60}
 }
-  {core_clk ss skew      120}
-  {core_clk ss macros     30}
-  {core_clk ff insertion 340}
-  {core_clk ff skew       90}
-  {core_clk ff macros     30}
-  {apb_clk  ss insertion 350}
-  {apb_clk  ss skew       30}
-  {apb_clk  ff insertion 220}
-  {apb_clk  ff skew       30}
-}
 if {[info exists ::env(CLOCK_LIMITS)]} {
   set limits $::env(CLOCK_LIMITS)
 }
