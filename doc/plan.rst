@@ -294,7 +294,7 @@ The data flow sets the order of the units from west to east. Firmware and slow-p
    * - group table, ways 0 and 2 (west), 1 and 3 (east)
      - west MY, east R0
      - 234.8-278.2, abutting the node memory
-     - 29.0-113.0, flush north, ways 0 and 1 on top
+     - 26.8-113.0, flush north, ways 0 and 1 on top, the rows 2.16 um apart
    * - header store, low and high
      - low R0, high MY
      - 106.75-173.25, back to back, centred on x = 140

@@ -57,7 +57,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # Group table: ways 0 and 1 on the north edge, 2 and 3 below them, facing
-# a channel, abutting the node memory on its west side
+# a channel, abutting the node memory on its west side. The rows stand
+# 2.16 um apart (45 M4 tracks and 8 cell rows, inside the two halos, so no
+# cell row lies between them). Abutting, each upper macro's rd_out[0], an
+# M4 pin 48 nm above its bottom edge, could not be reached without an M4
+# spacing error against the macro below: the only two markers that
+# detailed routing of route 11 left after 61 passes.
+set group_row_gap_um 2.16
 set way_width [expr {[[[find_macro fakeram_256x64 u_group_table.g_way*0*.u_way.u_macro] getMaster] getWidth] / double($dbu)}]
 set way_height [expr {[[[find_macro fakeram_256x64 u_group_table.g_way*0*.u_way.u_macro] getMaster] getHeight] / double($dbu)}]
 set group_west [expr {$node_west - 2 * $way_width - $macro_channel_um}]
@@ -66,7 +72,7 @@ if {$group_west < 220.0 * $scale} {
 }
 foreach way {0 1 2 3} {
   set x [expr {$group_west + ($way % 2) * ($way_width + $macro_channel_um)}]
-  set y [expr {$core_height - ($way / 2 + 1) * $way_height}]
+  set y [expr {$core_height - ($way / 2 + 1) * $way_height - ($way / 2) * $group_row_gap_um}]
   set inst [find_macro fakeram_256x64 u_group_table.g_way*${way}*.u_way.u_macro]
   put_macro $inst $x $y [expr {$way % 2 ? "R0" : "MY"}]
   set way_inst($way) $inst
