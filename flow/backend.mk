@@ -2,7 +2,7 @@
 
 HOLD_MARGIN_PS ?= 10
 # Layer adjustments from the congestion maps of route 9 and placement 10
-# (runs, Global routing): the overflow that was left sat on M5 and M7 over
+# (runs, Placement 9 and route 9; Route 10): the overflow that was left sat on M5 and M7 over
 # the macros, where the macro straps already take tracks, so M5 and M7 give
 # up 0.15 instead of 0.25. Route 9 went from 824 to 42 of overflow in 10
 # iterations, route 10 (placement 10) to 0 in 3 minutes.
