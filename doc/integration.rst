@@ -5,6 +5,8 @@ Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.64
 
 The block is not signed off yet. The views and figures in these notes come from the final database of run final 6 (commit 99b225a), written again by the current hand-off scripts, unless a line names another run. That layout misses timing, routing and IR drop (Signed off and open, below), so its views are fit for trying out the chip's flow, not for tape-out.
 
+A later layout, final 7 (run 11, commit 4bfa279 for its sign-off), has had its views built by ``make handoff`` inside ``make signoff``, and their read-back, model comparison and node-map checks passed there, each also failing on its bad input. These notes have not yet been rewritten from those views. Final 7's own sign-off figures: setup -106.2 ps at SS on the hop loop and met at TT and FF, hold met at every corner in both modes, two M4 spacing violations at the group table, DRC and LVS clean, static drop 1.27% at the same bump array, ``core_clk`` mean arrival 430.8 ps at SS with the 5% derate, and the grid designed again (Power, below, describes it as the next hand-off). The README and runs/run_11.rst hold the rest.
+
 Hand-off views
 --------------
 
@@ -365,5 +367,7 @@ Open on final 6:
 - Electrical. 7,422 pins exceed the 320 ps slew limit at SS.
 - IR drop. 5.33% on ``VDD`` and 6.84% on ``VSS``, above the whole 3% (Power, above).
 - RTL proof. Sign-off's proof of the final netlist against the RTL leaves 73 registers unproved, although the testbench passes on the final netlist.
+
+Of the eight checks open on final 6, six pass on final 7 (run 11): DRC, LVS, clocks, electrical, IR drop and the RTL proof. Two stay open: routing (two M4 spacing violations at the group table, fixed in the floorplan since and not yet routed) and slack (-106.2 ps of setup at SS, hold met). The project's clock tree check still misses five of its ten figures (README, What is closed and what is open).
 
 Every figure in these notes that names final 6 will be replaced by the release run's.

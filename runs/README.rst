@@ -356,6 +356,76 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - VDD 3.48% and VSS 5.72% (old grid), 1.16% and 1.03% (grid 2)
      - Power grid
+   * - placement 11
+     - d7666eb (clean clone, run 11), 12 threads
+     - detailed placement
+     - -64.8
+     - -932
+     - -13.6
+     -
+     -
+     - 28,713 (57%)
+     - Run 11
+   * - clock tree 11
+     - as placement 11, gate copies and early gate branches delayed
+     - clock tree and repair
+     - -151.2 after repair (-810.2 before)
+     - -18,067
+     - +10.1 (SS), -10.3 (FF)
+     -
+     -
+     - 31,353 (63%)
+     - Run 11
+   * - NDR probes
+     - clock tree 11, builder's rule kept on the 1,772 trunk nets or taken off
+     - global routing only
+     -
+     -
+     -
+     - 0 both ways
+     -
+     -
+     - Run 11
+   * - route 11
+     - as clock tree 11
+     - global routing, repair, global routing again, detailed routing to the router's end (49 passes)
+     - -139.1 before repair, -136.1 after
+     - -8,703 after repair
+     - +11.6 (SS), -0.8 (FF) after repair
+     - 0
+     - 2 (M4 spacing at the group table's rd_out[0] pins)
+     - 31,461 (63%)
+     - Run 11
+   * - ECO 11, final 7
+     - cc1d90d (the ECO's DRT-1231 retry), on route 11
+     - ECO on extracted parasitics (460 cells, 1,188 nets rerouted in two rounds), fill, final database, GDS
+     - -106.2 (flow's extraction, SS)
+     - -1,652
+     - +11.1 (SS), +9.4 (FF)
+     -
+     - 111 router markers, 53 of them shorts
+     -
+     - Run 11
+   * - placement 12
+     - 11f524a: the group table's rows 2.16 um apart, with run 11's synthesis, 3 threads
+     - detailed placement and congestion probe
+     - -108.8 (-78.4 probed)
+     - -661
+     - -13.3
+     - 0 (probe)
+     -
+     -
+     - Run 11
+   * - sign-off of final 7
+     - 82325be, 145c8c2, 4bfa279 (pending list and own-check scripts only), ``make signoff`` on run 11's clone
+     - whole signoff run in both modes, hand-off views, own checks
+     - -106.2 (signoff, SS)
+     - -1,652 (36 endpoints)
+     - +11.1 (SS), +9.4 (FF)
+     -
+     - 2 routing violations (signoff); DRC none on 111 windows; LVS clean
+     - 62.8% (signoff), 62.46% (own check)
+     - Run 11
 
 Pictures
 --------
@@ -363,5 +433,6 @@ Pictures
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_7_units.png`` is the final layout of final 7 (run 11), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_6_units.png`` is the final layout of final 6, drawn by ``make final-picture`` from a copy of its ``6_final.def``.
 - ``congestion_route_8.png`` is the global-routing overflow of route 8, drawn by ``make congestion-picture`` from copies of its ``5_congestion.rpt`` and ``5_1_global_route.odb``. The report's gcells add up to 798 of overflow, where the router's total over the layers is 824.

@@ -2,11 +2,11 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/place_10.png" alt="placed layout of mcr, cells coloured by unit" width="640">
+<img src="runs/final_7_units.png" alt="routed layout of mcr, final 7, cells coloured by unit" width="640">
 
-The placed layout of placement 10 (`make place-picture`, cells coloured by unit, power grid left out): the node memory's eight macros along the north edge at the east end, the group table's four to their west, the two header-store macros back to back in the middle band, and the template macro in the south-west corner. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The final layout of the first full pass is runs/final_6_units.png.
+The routed layout of final 7 (run 11, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layout of the first full pass runs/final_6_units.png.
 
-**Not signed off.** The last whole `signoff run` is that of final 6 (commit 99b225a), one `make signoff` from a clean clone: SIGNOFF OPEN, 20 checks passing and eight open (rtl, routing, drc, lvs, ir, slack, clocks, electrical). Since then the flow has been reworked class by class, and the current design has been taken through global routing (route 10) and into detailed routing, but not yet through signoff. The section "What is closed and what is open" says what each change has shown so far and where. Two changes came after route 10 had started and were judged before routing only: flops of one clock gate kept together in each scan lane (7a9ac29, Scan chain ordering) and the delay of early gate branches (3a889ce, Clock tree with gate copies).
+**Not signed off.** The last whole sign-off is that of run 11: one clean clone, built by `make route` at d7666eb, then by `make final` and `make signoff` after the clone moved forward (cc1d90d, the ECO's retry, which redid the ECO stage; 82325be, 145c8c2 and 4bfa279, the pending list and own-check fixes, which changed no stage). The third `make signoff` (4bfa279) ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: routing, slack`, and the project's clock tree check failed on five of its ten figures, so `make signoff` exited 1; every other step of it passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_11.rst gives the three sign-off runs and why the first two did not stand. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
@@ -21,49 +21,49 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures come from the whole `signoff run` on final 6 (commit 99b225a, RTL aed6919, runs/signoff.csv) unless a row names another run. Placement 10, clock tree 10 and route 10 are one run of commit 569c014 on a clean clone, 8 threads to the floorplan and 12 from the power grid on, each recorded in runs/.
+Signoff figures come from run 11's whole `signoff run` on final 7 (runs/signoff.csv, runs/run_11.rst) unless a row names another run. The stages of run 11 ran at 12 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -532.9 ps at SS (3,694 endpoints), -290.5 ps at TT, -175.0 ps at FF. Current design with the fitted wire estimates: -64.0 ps at placement, -140.9 ps after the tree and its repair, -177.3 ps after global routing before its repair | final 6; placement 10, clock tree 10, route 10 |
-| hold | 8 ps uncertainty, SS and FF | signoff: -49.0 ps (SS), -66.2 ps (TT), -75.1 ps (FF), in both modes. Route 10 after global routing, before its repair: -18.8 ps (SS), -17.3 ps (FF) | final 6; route 10 |
-| scan shift | 10 ns, both clocks | signoff: setup +475.5 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 6 |
-| clock tree | plan (derived again from the port-register rule, OCV and hold): insertion at most 450 ps, skew at most 80 ps at SS | the project's clock tree check on final 6: insertion 641.4 ps, skew 197.7 ps, macro offset 66.8 ps at SS; signoff: clock slew 277.4 ps at TT (limit 60), port-register skew 72.0 ps (limit 44.65). Clock tree 10 with gate copies, estimated: insertion 513.8 ps, skew 121.6 ps, worst clock slew 31.7 ps at SS | final 6; clock tree 10 |
-| routing | clean, M2 to M7 | signoff: 13,617 router violations, 2,670 shorts on final 6. Route 10: no global-routing overflow (25% of the derated tracks used, 1,094,370 um); detailed routing of route 10 is in the records | final 6; route 10 |
-| DRC and LVS | clean | signoff: 1,139 markers in 15 rules (111 of 552 windows); 796 shorts | final 6 |
-| APB clock | 4.0 ns, asynchronous | no violating APB path | final 6 |
-| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff with the current limits on final 6: 60.7 mW at TT, 47.6 mW of it in the macros | ir final 6 (Power grid) |
-| static IR drop | at most 3% per rail | signoff on final 6 rebuilt with the current grid, fed at a 50 um bump array: VDD 1.16%, VSS 1.03% (5.33% and 6.84% with the old grid and 22 M9 points) | ir grid 2 (Power grid) |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -106.2 ps at SS (36 of 46,658 endpoints, -1.652 ns in all), +45.4 ps at TT, +111.6 ps at FF; the worst path is the hop loop (node memory read data into the walker) with 71.5 ps of clock skew against it. -64.8 ps at placement, -151.2 ps after the tree and its repair, -136.1 ps after global routing and its repair | final 7; placement 11, clock tree 11, route 11 |
+| hold | 8 ps uncertainty, SS and FF | signoff: +11.1 ps (SS), +13.5 ps (TT), +9.4 ps (FF), in both modes | final 7 |
+| scan shift | 10 ns, both clocks | signoff: setup +532.4 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 7 |
+| clock tree | plan (derived again from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, macros within 30 ps; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps, 63.9 ps, 29.9 ps; `apb_clk` skew 79.7 ps (SS), 56.5 ps (FF): five of ten met. Signoff's clocks check passes (its figures: clock slew 37.6 ps, port skew 67.9 ps) | final 7 |
+| routing | clean, M2 to M7 | global routing without overflow (25.7% of the derated tracks); signoff: 2 M4 spacing violations, at the group table's two upper `rd_out[0]` pins; the router's own count after the ECO was 111 | route 11, final 7 |
+| DRC and LVS | clean | signoff: no DRC marker on the sampled windows (111 of 552); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 7 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path | final 7 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 67.3 mW at TT, 47.5 mW of it in the macros, 12.9 mW in the clock | final 7 |
+| static IR drop | at most 3% per rail | signoff: 1.27% (8.9 mV), fed at a 50 um bump array | final 7 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 51,190 instances after synthesis (RTL c30c60e) | synthesis 2 |
-| utilization | 52% at the start | 52.00% at the floorplan, 58.49% on the final database (the project's floorplan-figures check) | final 6 |
-| SLVT share | at most 28% of cells | 2.14% on the final database | final 6 |
-| SRAM macros | 15 to 23, no 256x256 | 15 | final 6 |
+| size | about 50,000 cell instances | 51,175 cells after synthesis; 73,501 placed cells on the final database by signoff's count, with the tree and the repairs | final 7 |
+| utilization | 52% at the start | 52.12% at the floorplan, 62.46% on the final database (the project's floorplan-figures check) | final 7 |
+| SLVT share | at most 28% of cells | 5.49% on the final database | final 7 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | final 7 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| line and branch coverage | 90% | 100% lines, 99.756% branches (RTL c30c60e) | signoff coverage (runs: RTL registers sized to their contents) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (RTL c30c60e) | signoff mutants (runs: RTL registers sized to their contents) |
+| line and branch coverage | 90% | 100% lines, 99.756% branches | final 7 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 7 |
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, two changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 6 the function, logic and constraint checks passed: bench, coverage, mutants, gate-level simulation of the synthesized and final netlists, equivalence, structure, crossings, SDC, constraints, exceptions, placement, macros, grid, corners, parasitics, power and goals.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, two changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 7 every signoff check passes except routing and slack: function, logic and constraint checks as on final 6, and now also DRC (on the sampled windows), LVS, electrical, clocks, rtl and ir, which were open on final 6.
 
-Since final 6, each open class was traced to a cause, and the fixes are in the flow. Each was judged on the run named, not yet by signoff:
-- Flow timing against signoff. The flow now reads final 6 within 1.2 ps of signoff at every endpoint, setup and hold, both modes, SS and FF. Shift-mode clock gates passed no clock in the flow's timing (their clock arc is conditional on the enable), and the wire estimates were up to 45% low in capacitance; both are fixed (runs, Flow timing against signoff).
-- RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check on the synthesized netlist now pairs every register (runs, RTL registers sized to their contents).
-- Scan. The snake ordering was sorted the wrong way round and left 478,520 um of scan wire, a third of the placed wire length; each chain now runs out and back in its own lane, with both ends near its pins (runs, Scan chain ordering).
-- Power grid. Designed again from final 6's current map, and signoff's ir check on final 6 rebuilt with it reads 1.16% and 1.03% (runs, Power grid).
-- Routing. With the scan fix, the new grid and a smaller reserve on M5 and M7, route 10 leaves no global-routing overflow (824 on route 8), and detailed routing now runs to the router's own end (runs, Route 10).
-- Clock tree. Synthesis gave each enable one gate driving up to 1,074 flops. Each gate is now copied to clusters of at most 32 flops, and the tree's settings come from the tries in runs, Clock tree with gate copies. The plan's targets were derived again.
-- Repair. Setup repair at placement runs twice (placement 9: -99.7 to -10.3 ps with the old estimates), repair runs on global-routing parasitics, and the ECO stage repairs on extracted parasitics with no endpoint limit.
+What changed since final 6, class by class, each in its record:
+- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 7 the flow's extraction and signoff agree on the worst setup path to 0.1 ps.
+- RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check passes (runs, RTL registers sized to their contents).
+- Scan. Each chain runs out and back in its own lane with both ends near its pins, and each clock gate's flops stay together in the lane (runs, Scan chain ordering).
+- Power grid. Designed again from final 6's current map; signoff's ir check on final 7 reads 1.27% (runs, Power grid).
+- Routing. Global routing leaves no overflow (route 10 and route 11), and detailed routing runs to the router's own end: 25,573 markers after the first pass, 2 after 49 passes (runs, Run 11).
+- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, and gate branches clocked early get delay buffers; on final 7 skew at SS meets the plan and clock slew stays under 40 ps (final 6: 277 ps).
+- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, and the ECO stage repairs on extracted parasitics with no endpoint limit and retries detailed routing after DRT-1231 (runs, Run 11).
 
-Open (signoff/pending lists each with its figure on final 6):
-- Routing, DRC and LVS, until a detailed route of the current design ends clean (runs, Route 10).
-- Timing. The current design reads -64.0 ps at placement (the plan allows 45), where the copy builder's halves on both sides of the vport table give its internal paths two long wires; -140.9 ps after the tree and -177.3 ps after global routing, before that stage's repair. A fence for the vport table stopped in legalization (DPL-0017) and was not pursued.
-- Clock tree. On estimated parasitics, clock tree 10 has 513.8 ps of insertion and 121.6 ps of skew at SS against 450 and 80. Delaying the early gate branches (now in the flow, tried on the tree only as T9) brings skew at SS to 76.3 ps, while insertion (532.0 ps), skew at FF (82.8 against 50) and the macro offset (46.2 against 30) still miss; the project's check is listed as failing (signoff/pending, clock_tree). The builder balances gate and register branches with chains of delay buffers that no setting tried removes. The clock nets also still lose the builder's non-default rule before global routing, which was needed while overflow stalled the router; with no overflow left it has not been tried again.
-- Electrical and clocks, until signoff reads them on a layout repaired after routing.
+Open (signoff/pending, with their figures on final 7):
+- Routing: 2 M4 spacing violations where the group table's upper macros abut the lower ones, 48 nm from each upper macro's `rd_out[0]` pin. The floorplan now leaves 2.16 um between the rows (11f524a); placement 12 places and globally routes it without overflow, but it has not been routed in detail or signed off.
+- Timing: setup -106.2 ps at SS on the hop loop, where the node memory's macro is clocked 71.5 ps after the walker's flop; -64.8 ps at placement (the plan allows 45) on the copy builder's `m_word` into `c_header_pending`, whose halves lie on both sides of the vport table, and that path's placed slack swings by about 45 ps between placements 11 and 12. The ECO gained nothing at SS (-104.0 ps before it, -106.2 ps after) and left the router with 111 markers of its own count, so setup has to be met before detailed routing (runs, Run 11).
+- Clock tree: the project's check misses five of its ten figures (table above; signoff/pending, clock_tree), after three attempts recorded in runs, Clock tree with gate copies, and runs, Run 11. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+- In run 11's `make signoff` the project's scan shift simulation and clock tree check stopped on script faults (a missing ICGx2/ICGx3 model, a stray line in the limits); both are fixed (a881cc6), and the third `make signoff` ran them: the scan shift passes, and the clock tree check judges its figures, five of ten met.
 - The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
