@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The routed layout of final 7 (run 11, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layout of the first full pass runs/final_6_units.png.
 
-**Not signed off.** The last whole sign-off is that of run 11: one clean clone, built by `make route` at d7666eb, then by `make final` and `make signoff` after the clone moved forward (cc1d90d, the ECO's retry, which redid the ECO stage; 82325be, 145c8c2 and 4bfa279, the pending list and own-check fixes, which changed no stage). The third `make signoff` (4bfa279) ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: routing, slack`, and the project's clock tree check failed on five of its ten figures, so `make signoff` exited 1; every other step of it passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_11.rst gives the three sign-off runs and why the first two did not stand. The section "What is closed and what is open" says what remains and why.
+**Not signed off.** The last whole sign-off is that of run 11: one clean clone, built by `make route` at d7666eb, then by `make final` and `make signoff` after the clone moved forward (cc1d90d, the ECO's retry, which redid the ECO stage; 82325be, 145c8c2 and 4bfa279, the pending list and own-check fixes, which changed no stage). The third `make signoff` (4bfa279) ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: routing, slack`, and the project's clock tree check failed on five of its ten figures, so `make signoff` exited 1; every other step of it passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_11.rst gives the three sign-off runs and why the first two did not stand. Main has changed the floorplan since (11f524a, the group table's rows apart), so `make signoff` on main rebuilds from the floorplan on; that build has been placed (placement 12) but not run to the end. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
