@@ -6,7 +6,11 @@
 # rising edge at every register clock pin. For each clock and corner:
 #   insertion  mean latency of the flops' clock pins from the clock port
 #   skew       largest minus smallest latency over the flops
-#   macros     largest distance of a macro clock pin from the flops' mean
+#   macros     latest macro clock pin after the flops' mean (a macro clocked
+#              after its flops loses hold on its inputs; macros are clocked
+#              early on purpose where their read paths need it, and how
+#              early is printed, not judged: setup of the macro's inputs is
+#              signoff's to judge)
 # Each figure is printed as a PASS or FAIL line against the plan's limit;
 # any FAIL, a missing input or a clock without pins exits 1.
 #
@@ -84,11 +88,11 @@ foreach clock_object [all_clocks] {
     dict set figures $clock,$corner,skew \
       [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
     if {[llength $macros]} {
-      set distance 0.0
-      foreach value $macros {
-        set distance [expr {max($distance, abs($value - $mean))}]
-      }
-      dict set figures $clock,$corner,macros $distance
+      set late [expr {[tcl::mathfunc::max {*}$macros] - $mean}]
+      set early [expr {$mean - [tcl::mathfunc::min {*}$macros]}]
+      dict set figures $clock,$corner,macros $late
+      puts [format "clock_tree: %s %s macros from %.1f ps before to %.1f ps after the flops' mean" \
+        $clock $corner $early $late]
     }
     puts [format "clock_tree: %s %s, %d flops, latency %.1f to %.1f ps, mean %.1f; %d macros" \
       $clock $corner [llength $flops] [tcl::mathfunc::min {*}$flops] \

@@ -7,6 +7,46 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Macro clock advance
+# On final 7 the node memory's upper macros had 169 to 399 ps of setup
+# margin on their inputs and -107 to -7 ps on their read data into the
+# walker, the hop loop (runs, Run 12). A macro whose read paths have less
+# margin than its inputs is clocked earlier than the others by half the
+# difference, at most macro_advance_limit_ps, judged on the placed
+# database with ideal clocks. An earlier macro clock only widens the hold
+# margin of the macro's inputs, and its read data leave the macro 240 ps
+# after the clock at SS.
+set macro_advance_limit_ps 150.0
+proc worst_setup_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+sta::worst_slack_cmd max
+set macro_advance {}
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set in_slack [worst_setup_slack [find_timing_paths -to $inputs -path_delay max -group_path_count 1]]
+  set out_slack [worst_setup_slack [find_timing_paths -from [sta::find_pin $name/clk] -path_delay max -group_path_count 1]]
+  set advance 0.0
+  if {$in_slack ne "" && $out_slack ne "" && $in_slack > $out_slack} {
+    set advance [expr {min($macro_advance_limit_ps, ($in_slack - $out_slack) / 2.0)}]
+  }
+  dict set macro_advance $name $advance
+  puts [format "macro %s: inputs %s ps, read data %s ps, clock advanced %.1f ps" $name $in_slack $out_slack $advance]
+}
+
 # SRAM clock pins off the tree
 # The builder gives macros a tree of their own and clocks them well ahead
 # of the flops around them. Their clock pins are taken off here and hung
@@ -87,8 +127,8 @@ proc slow_arrival {iterm} {
   return [dict get $latency ss]
 }
 
-proc pick_net {x y offset} {
-  global macro_nets dbu macro_target
+proc pick_net {x y offset macro_target} {
+  global macro_nets dbu
   set best ""
   foreach candidate $macro_nets {
     lassign $candidate net arrival net_x net_y
@@ -180,11 +220,12 @@ set hung {}
 set macro_index 0
 dict for {name iterm} $macro_clocks {
   lassign [iterm_centre $iterm] x y
-  lassign [pick_net $x $y 0] net stages estimate distance
+  set target [expr {$macro_target - [dict get $macro_advance $name]}]
+  lassign [pick_net $x $y 0 $target] net stages estimate distance
   set buffers [hang_macro $macro_index $iterm $net $stages]
   dict set hung $name [list $iterm $buffers $estimate]
   incr macro_index
-  puts [format "%s on %s, %d buffers, %.0f um, estimate %.1f" $name [$net getName] $stages $distance $estimate]
+  puts [format "%s on %s, %d buffers, %.0f um, estimate %.1f, target %.1f" $name [$net getName] $stages $distance $estimate $target]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -196,10 +237,11 @@ for {set pass 2} {$pass <= 3} {incr pass} {
   dict for {name entry} $hung {
     lassign $entry iterm buffers estimate
     set arrival [slow_arrival $iterm]
-    if {abs($arrival - $macro_target) <= 10} continue
+    set target [expr {$macro_target - [dict get $macro_advance $name]}]
+    if {abs($arrival - $target) <= 10} continue
     unhang_macro $iterm $buffers
     lassign [iterm_centre $iterm] x y
-    lassign [pick_net $x $y [expr {$arrival - $estimate}]] net stages estimate distance
+    lassign [pick_net $x $y [expr {$arrival - $estimate}] $target] net stages estimate distance
     set buffers [hang_macro $macro_index $iterm $net $stages]
     dict set hung $name [list $iterm $buffers $estimate]
     incr macro_index
