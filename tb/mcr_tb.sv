@@ -2620,8 +2620,85 @@ module mcr_tb;
     end
     wait_idle(60000);
 
+    first_local_copies();
+
     check_counters();
     check_vport_counters(all_vports);
+  endtask
+
+  // A node's one header read must follow its kept members, not its bitmap.
+  // Each node below keeps a single vport at one end of the range, or none,
+  // and its frame follows one with another inner header, so a copy that
+  // skips the read carries the wrong bytes.
+  bit [31:0] first_groups [7];
+
+  function automatic void send_sized(int root_group, int inner_length, int source, bit tunnel);
+    frame_spec s;
+    s = random_spec(vni_a, first_groups[root_group]);
+    s.length = spec_offset(s) + inner_length;
+    void'(send_frame(s, source, tunnel));
+  endfunction
+
+  // Lengths above 100 bytes keep only vports 0 and LOCAL_VPORTS-1
+  function automatic void send_single(int kind);
+    int high;
+    bit tunnel;
+    high = LOCAL_VPORTS - 1;
+    tunnel = (kind != 4) && chance(40);
+    case (kind)
+      0: send_sized(1, rand_range(101, 1400), tunnel ? rand_range(0, 255) : rand_range(1, high), tunnel);
+      1: send_sized(2, rand_range(101, 1400), tunnel ? rand_range(0, 255) : pick('{3, 6, 17, 30}), tunnel);
+      2: send_sized(3, rand_range(101, 1400), tunnel ? rand_range(0, 255) : rand_range(0, high - 1), tunnel);
+      3: send_sized(4, rand_range(101, 1400), tunnel ? rand_range(0, 255) : pick('{1, 16, 20}), tunnel);
+      default: send_sized(6, rand_range(101, 1400), pick('{0, high}), 1'b0);
+    endcase
+  endfunction
+
+  task automatic first_local_copies();
+    int high;
+    int all_local [$];
+    int remote;
+
+    $display("first local copies");
+    high = LOCAL_VPORTS - 1;
+    for (int v = 0; v < LOCAL_VPORTS; v++) begin
+      all_local.push_back(v);
+      write_vport(v, v != 13, (v == 0 || v == high) ? 9000 : 100, rand_range(0, 4095));
+    end
+    write_template(40, 1'b1);
+    remote = 512 + 40;
+
+    // Roots: kept members, vport 0 alone or after pruned members, the top
+    // vport likewise, every local member too long, every vport
+    write_node(40, 0, '{1, 2, 7, high - 1}, 0, 1, 1);
+    write_node(41, 0, '{0}, 0, 1, 1);
+    write_node(42, 0, '{0, 3, 13, 17, high - 1}, 0, 1, 1);
+    write_node(43, 0, '{high}, 0, 1, 1);
+    write_node(44, 0, '{1, 13, 16, high}, 0, 1, 1);
+    write_node(45, 0, '{2, 9, 22, high - 1}, 46, 0, 1);
+    write_node(46, 512, '{remote}, 0, 1, 0);
+    write_node(47, 0, all_local, 0, 1, 1);
+    for (int g = 0; g < 7; g++) begin
+      first_groups[g] = group_in_set(vni_a, 8'h5e + 8'(g / 4), g % 4);
+      map_group(vni_a, first_groups[g], (g < 6) ? 40 + g : 47, g % 4);
+    end
+
+    // Back to back, then with egress stalls
+    for (int pass = 0; pass < 2; pass++) begin
+      eg_ready_percent = (pass == 0) ? 100 : 50;
+      for (int kind = 0; kind < 5; kind++)
+        for (int round = 0; round < 2; round++) begin
+          bit tunnel;
+          tunnel = chance(40);
+          send_sized(0, rand_range(64, 100), tunnel ? rand_range(0, 255) : 5, tunnel);
+          send_single(kind);
+          send_sized(5, rand_range(101, 1400), pick('{4, 5, 6}), 1'b0);
+          send_single(kind);
+          send_single((kind + 1 + round) % 5);
+        end
+      wait_idle(8000);
+    end
+    eg_ready_percent = 100;
   endtask
 
   //--------------------------------------------------------------------------
