@@ -89,3 +89,39 @@ The register sizing (c30c60e, runs, RTL registers sized to their contents) chang
          control 90 % (at least 70), 18 of 20 caught (1 set aside)
 
 Copy rate, first-copy latency, hop and ingress interval are unchanged (100%, 16, 3 and 2 cycles). The draw moved with the edited expressions, and its three survivors are old ones: the group table's force flag stuck at 0, its wait-counter clear inverted, and the table access unit's core handshake reset stuck at 0. The bench therefore gained no check. Five faults planted by hand in a scratch copy of the new code (destination bit 9, the punt descriptor's offset, the UDP length's low bits, the key's byte order and the offset's bit 0) each failed the bench. The four-state run passes on the same RTL.
+
+First local copy of a node
+--------------------------
+
+The copy builder reads a node's inner header once, for its first local copy, and only when the node keeps a local member after pruning. A fault planted in a scratch copy, ``m_local_any = |m_keep[LOCAL_VPORTS-1:1]``, leaves vport 0 out of that test, and it passed all 16 bench items. The skipped read only shows when vport 0 is the one kept member of a node while the header register still holds another frame's header, and no run built such a node. With ``LOCAL_VPORTS`` at 32 a frame has at most one node with local vports, because the next local base is 224 or more. The same fault at the other end, ``|m_keep[LOCAL_VPORTS-2:0]``, was caught by one frame of the valid-ID windows only.
+
+The ``members`` run now ends with 100 directed frames in which every frame follows one with a different inner header. Its root keeps exactly one vport: vport 0 alone or beside members pruned as the source, disabled or too long, the same for vport 31, or a node of all 32 vports from source 0 or 31. Between them are frames whose local node loses every member to the length check and whose remote node keeps one VTEP. The frames go back to back, then again with ``eg_tready`` high half the time. The reference model is unchanged.
+
+``signoff run signoff/mcr.toml --only bench,coverage`` and then ``--only mutants`` on the RTL of 1948801 with this bench:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 101 s
+   PASS  coverage     3 of 3 items passed, 104 s
+         lines 100 % (at least 90), 1003 of 1003 covered
+         branches 99.756 % (at least 90), 409 of 410 covered; not rtl/mcr_group_table.sv:112 (else)
+   PASS  mutants      2 of 2 items passed, 322 s
+         all 96.667 % (at least 85), 29 of 30 caught (2 set aside)
+         control 90 % (at least 70), 18 of 20 caught (1 set aside)
+
+The ``members`` run grows from 58.4 to 61.4 us of simulated time. The three survivors are the known ones: the group table's force flag stuck at 0, its wait-counter clear inverted, and the table access unit's core handshake reset stuck at 0. Copy rate, first-copy latency, hop and ingress interval are unchanged (100%, 16, 3 and 2 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - bench before
+     - bench after
+   * - vport 0 left out of ``m_local_any``
+     - 16 of 16 pass
+     - ``members`` fails, 30 content errors, all in the new frames
+   * - vport 31 left out of ``m_local_any``
+     - ``members`` fails, 1 content error
+     - ``members`` fails, 1 content error and 29 in the new frames
+
+The bench stops at 30 errors, so the counts in the new frames are a floor. Each error is a local copy with the right destination and length whose header bytes are not its own frame's.
