@@ -426,6 +426,46 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 2 routing violations (signoff); DRC none on 111 windows; LVS clean
      - 62.8% (signoff), 62.46% (own check)
      - Run 11
+   * - clock balance probes
+     - placement 12's tree as the builder leaves it, two finer balances
+     - clock tree before repair (one stopped in its repair, one by probe script)
+     -
+     -
+     -
+     -
+     -
+     - flop spread 141.0 and 109.3 ps at SS, against 78.6 on clock tree 11; not kept
+     - Run 12
+   * - clock tree 12
+     - 1948801 (SRAM clocks advanced from their margins), on placement 12, 12 threads
+     - clock tree and repair
+     - -224.1 after repair (-826.2 before)
+     - -48,735
+     - +9.5 (SS), +7.8 (FF)
+     -
+     -
+     - 31,629 (63%)
+     - Run 12
+   * - route 12
+     - as clock tree 12
+     - global routing, repair, global routing again, detailed routing to the router's end (9 passes)
+     - -214.4 before repair, -131.4 after
+     - -6,560 after repair
+     - -36.1 (SS), -25.6 (FF) after repair
+     - 0
+     - 0 (router)
+     - 31,709 (63%)
+     - Run 12
+   * - placement 13
+     - the copy builder's header flag from the candidates, on placement 12's floorplan, 3 threads
+     - detailed placement
+     - -81.3
+     - -2,110
+     - -12.8
+     -
+     -
+     - 28,753 (57%)
+     - Run 12
 
 Pictures
 --------
