@@ -456,6 +456,26 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0 (router)
      - 31,709 (63%)
      - Run 12
+   * - ECO 12, final 8
+     - as clock tree 12
+     - ECO on extracted parasitics (509 cells, 1,359 nets rerouted in one round), fill, final database, GDS
+     - -106.2 (flow's extraction, SS)
+     - -210
+     - +10.6 (SS), -13.7 (FF)
+     -
+     - 0 router markers
+     - 31,750 (63%)
+     - Run 12
+   * - sign-off of final 8
+     - f272361 (bench, records and pending list only), ``make signoff`` on run 12's clone
+     - whole signoff run in both modes, hand-off views, own checks
+     - -106.2 (signoff, SS)
+     - -210 (12 endpoints)
+     - -13.7 (FF, one endpoint)
+     -
+     - routing clean (signoff); DRC none on 111 windows; LVS clean
+     - 62.97% (own check)
+     - Run 12
    * - placement 13
      - the copy builder's header flag from the candidates, on placement 12's floorplan, 3 threads
      - detailed placement
@@ -473,6 +493,7 @@ Pictures
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_8_units.png`` is the final layout of final 8 (run 12), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_7_units.png`` is the final layout of final 7 (run 11), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_6_units.png`` is the final layout of final 6, drawn by ``make final-picture`` from a copy of its ``6_final.def``.
 - ``congestion_route_8.png`` is the global-routing overflow of route 8, drawn by ``make congestion-picture`` from copies of its ``5_congestion.rpt`` and ``5_1_global_route.odb``. The report's gcells add up to 798 of overflow, where the router's total over the layers is 824.

@@ -239,7 +239,7 @@ The tree on the flow's extraction (``reports/6_clock_tree_func.rpt``):
    core_clk  ss     flops    13956    436.3    486.3    544.8    108.5      28.3
    core_clk  ff     flops    13956    266.7    304.1    322.8     56.0      28.3
 
-Clock power at TT rose from 33.6 mW (final 7) to 39.8 mW, with 2,294 balance buffers against 834.
+In the flow's power report at TT (default activity) the clock network rose from 33.6 mW (final 7) to 39.8 mW, with 2,294 balance buffers against 834.
 
 Placement 13: header pending from the candidates
 ------------------------------------------------
@@ -273,3 +273,81 @@ The change was placed on placement 12's floorplan in a clone of its own at 3 thr
 Placement 13's worst endpoints are the hop loop (node memory upper macros into ``u_walker.request_q``, -73.8 to -81.3 ps with ideal clocks, which the SRAM clock advance of the tree stage is for) and then the pick tree's ``c_fire`` into the pick registers. No path from ``m_word`` is among its ten worst endpoints. Its TNS is three times placement 12's (where it lies was not read). The hop loop's placed slack has read -24.6 ps (placement 12), -49.0 ps (placement 11) and now -81.3 ps with the placer's start. Placement 13 was not taken further.
 
 On the changed RTL, with the bench of fef17d2: ``signoff run signoff/mcr.toml --only bench,mutants,coverage`` passed (16 of 16 bench items, lines 100%, branches 99.756%, mutants 29 of 30 and 18 of 20 in control, the three known survivors), and the four-state run passed (its no-reset run fails as it must). A fault planted in a scratch copy, the OR without bit 0, fails the ``members`` run.
+
+Sign-off
+--------
+
+The clone was moved forward to f272361 (the bench's new directed frames, this record and the pending list; no stage input changed), and ``make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4 SIGNOFF_RECORD=1`` found every stage and the hand-off views up to date and ran the signoff run and the project's checks on final 8 (1,713 s for the signoff run at 10 cores):
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 734 s
+         fail setup/func/SS: -0.10622 ns (at least 0), u_copy_builder.m_word[259]/QN to u_copy_builder.c_header_pending/D; 12 of 46692 endpoints miss, by 0.21 ns in all
+         fail hold/func/FF: -0.013735 ns (at least 0), u_decap.inner_header_q[299]/QN to u_header_store.u_high.u_macro/wd_in[43]; 1 of 31513 endpoints miss, by 0.01374 ns in all
+   PASS  ir           2 of 2 items passed, 894 s
+   PASS  routing      6 of 6 items passed, 1093 s
+   PASS  drc          3 of 3 items passed, 1110 s
+   OPEN  clocks       15 of 16 items passed, 1678 s
+         fail port_skew/func/SS/core_clk: 0.047032 ns (at most 0.04465), u_copy_builder.eg_tdata[62]/CLK at 0.4056, mean 0.4526; 1 of 2304 port registers over
+   SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final 7 (run 11)
+     - final 8 (run 12)
+   * - setup at SS / TT / FF (ps)
+     - -106.2 / +45.4 / +111.6
+     - -106.2 / +94.9 / +144.9
+   * - failing setup endpoints at SS, in all (ns)
+     - 36, -1.652
+     - 12, -0.21
+   * - hold, worst (ps)
+     - +9.4 (FF)
+     - -13.7 (FF, one endpoint)
+   * - routing
+     - 2 M4 spacing violations
+     - clean
+   * - DRC (sampled windows) and LVS
+     - clean
+     - clean
+   * - static drop VDD / VSS
+     - 1.27% (worst rail)
+     - 1.71% / 1.83%
+   * - power at TT, workload
+     - 67.3 mW
+     - 72.5 mW
+   * - clock slew at TT, worst
+     - 37.6 ps
+     - 58.7 ps (an APB port register, against 60)
+   * - port skew at SS, core_clk
+     - within 44.65 ps
+     - 47.0 ps on one register
+   * - wire
+     - 969,256 um
+     - 979,853 um
+
+Routing, DRC on the sampled windows, LVS, IR, electrical, power and every function and constraint check pass. Slack and clocks are open (signoff/pending). Beside the run: the hand-off views and their bad inputs, the scan shift simulation through all 16 chains, SLVT 6.15%, utilization 52.12% at the floorplan and 62.97% on the final database, 15 macros, the four-state run and the picture passed. The project's clock tree check failed on six of its ten figures:
+
+.. code-block:: text
+
+   clock_tree: core_clk ss macros from 161.1 ps before to 14.1 ps after the flops' mean
+   FAIL clock_tree core_clk ss insertion: 486.3 ps (at most 450)
+   FAIL clock_tree core_clk ss skew: 108.5 ps (at most 80)
+   PASS clock_tree core_clk ss macros: 14.1 ps (at most 30)
+   FAIL clock_tree core_clk ff insertion: 304.1 ps (at most 280)
+   FAIL clock_tree core_clk ff skew: 56.0 ps (at most 50)
+   PASS clock_tree core_clk ff macros: 0.6 ps (at most 30)
+   PASS clock_tree apb_clk ss insertion: 312.5 ps (at most 350)
+   FAIL clock_tree apb_clk ss skew: 90.6 ps (at most 60)
+   PASS clock_tree apb_clk ff insertion: 197.6 ps (at most 220)
+   FAIL clock_tree apb_clk ff skew: 64.2 ps (at most 60)
+
+What the run settled and what it left:
+
+- The group table's rows apart (11f524a) clear the last routing violations: route 12 ends with no marker, and so does the ECO's reroute.
+- The SRAM clock advance (1948801) takes the hop loop out of the failing paths, as intended. The macros are now clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it.
+- Placement 12's tree is wider than placement 11's with the same balance (108.5 ps of flop spread at SS against 76.3), which costs the copy builder's path 54 ps of skew, puts one port register 2.4 ps past signoff's port skew limit, and misses the plan's skew at both corners. Balancing leaf branches as well as gates is the tree's next step (Clock balance probes, above).
+- The copy builder's ``c_header_pending`` path is the worst path of placements 10, 11 and 12 and of final 8. Its cause is in the RTL and the floorplan (the OR over 32 comparators spread along the vport table), and placement 13 shows that the RTL change above removes it from the worst paths.
+- The one hold miss is a header store input whose macro was not advanced, 37.7 ps after its launching flop at FF, against the macro's typical-only hold time of 50 ps.

@@ -2,11 +2,11 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/final_7_units.png" alt="routed layout of mcr, final 7, cells coloured by unit" width="640">
+<img src="runs/final_8_units.png" alt="routed layout of mcr, final 8, cells coloured by unit" width="640">
 
-The routed layout of final 7 (run 11, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layout of the first full pass runs/final_6_units.png.
+The routed layout of final 8 (run 12, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 11 and of the first full pass runs/final_7_units.png and runs/final_6_units.png.
 
-**Not signed off.** The last whole sign-off is that of run 11: one clean clone, built by `make route` at d7666eb, then by `make final` and `make signoff` after the clone moved forward (cc1d90d, the ECO's retry, which redid the ECO stage; 82325be, 145c8c2 and 4bfa279, the pending list and own-check fixes, which changed no stage). The third `make signoff` (4bfa279) ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: routing, slack`, and the project's clock tree check failed on five of its ten figures, so `make signoff` exited 1; every other step of it passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_11.rst gives the three sign-off runs and why the first two did not stand. Main has changed the floorplan since (11f524a, the group table's rows apart), so `make signoff` on main rebuilds from the floorplan on; that build has been placed (placement 12) but not run to the end. The section "What is closed and what is open" says what remains and why.
+**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
@@ -21,49 +21,51 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures come from run 11's whole `signoff run` on final 7 (runs/signoff.csv, runs/run_11.rst) unless a row names another run. The stages of run 11 ran at 12 threads.
+Signoff figures come from run 12's whole `signoff run` on final 8 (runs/signoff.csv, runs/run_12.rst) unless a row names another run. The stages of run 12 ran at 12 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -106.2 ps at SS (36 of 46,658 endpoints, -1.652 ns in all), +45.4 ps at TT, +111.6 ps at FF; the worst path is the hop loop (node memory read data into the walker) with 71.5 ps of clock skew against it. -64.8 ps at placement, -151.2 ps after the tree and its repair, -136.1 ps after global routing and its repair | final 7; placement 11, clock tree 11, route 11 |
-| hold | 8 ps uncertainty, SS and FF | signoff: +11.1 ps (SS), +13.5 ps (TT), +9.4 ps (FF), in both modes | final 7 |
-| scan shift | 10 ns, both clocks | signoff: setup +532.4 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 7 |
-| clock tree | plan (derived again from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, macros within 30 ps; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps, 63.9 ps, 29.9 ps; `apb_clk` skew 79.7 ps (SS), 56.5 ps (FF): five of ten met. Signoff's clocks check passes (its figures: clock slew 37.6 ps, port skew 67.9 ps) | final 7 |
-| routing | clean, M2 to M7 | global routing without overflow (25.7% of the derated tracks); signoff: 2 M4 spacing violations, at the group table's two upper `rd_out[0]` pins; the router's own count after the ECO was 111 | route 11, final 7 |
-| DRC and LVS | clean | signoff: no DRC marker on the sampled windows (111 of 552); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 7 |
-| APB clock | 4.0 ns, asynchronous | no violating APB path | final 7 |
-| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 67.3 mW at TT, 47.5 mW of it in the macros, 12.9 mW in the clock | final 7 |
-| static IR drop | at most 3% per rail | signoff: 1.27% (8.9 mV), fed at a 50 um bump array | final 7 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -106.2 ps at SS (12 of 46,692 endpoints, -0.21 ns in all), +94.9 ps at TT, +144.9 ps at FF; the worst path is the copy builder's `m_word` into `c_header_pending`, then the node memory's bank select into the table access data register (-22.8 ps). -108.8 ps at placement, -224.1 ps after the tree and its repair, -131.4 ps after global routing and its repair | final 8; placement 12, clock tree 12, route 12 |
+| hold | 8 ps uncertainty, SS and FF | signoff: +10.6 ps (SS), +6.1 ps (TT), -13.7 ps (FF) in both modes, on one endpoint (a header store macro's write data) | final 8 |
+| scan shift | 10 ns, both clocks | flow: setup +527.9 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 8 |
+| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 486.3 ps, skew 108.5 ps, macros at most 14.1 ps after the mean; FF 304.1 ps, 56.0 ps, 0.6 ps; `apb_clk` skew 90.6 ps (SS), 64.2 ps (FF): four of ten met. Signoff's clocks check: clock slew 58.7 ps at TT (limit 60); port skew 47.0 ps on one of 2,304 port registers at SS, against 44.65 | final 8 |
+| routing | clean, M2 to M7 | global routing without overflow (25.94% of the derated tracks); detailed routing to no marker in 9 passes; signoff: clean | route 12, final 8 |
+| DRC and LVS | clean | signoff: no DRC marker on the sampled windows (111 of 552); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 8 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path | final 8 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 72.5 mW at TT on the workload run; the flow's report at TT with default activity gives 166.2 mW, 47.4 mW of it in the macros and 39.8 mW in the clock network | final 8 |
+| static IR drop | at most 3% per rail | signoff: 1.71% (VDD), 1.83% (VSS), fed at a 50 um bump array | final 8 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 51,175 cells after synthesis; 73,501 placed cells on the final database by signoff's count, with the tree and the repairs | final 7 |
-| utilization | 52% at the start | 52.12% at the floorplan, 62.46% on the final database (the project's floorplan-figures check) | final 7 |
-| SLVT share | at most 28% of cells | 5.49% on the final database | final 7 |
-| SRAM macros | 15 to 23, no 256x256 | 15 | final 7 |
+| size | about 50,000 cell instances | 51,175 cells after synthesis; 47,362 cells on the final database by signoff's count, buffers and ties aside | final 8 |
+| utilization | 52% at the start | 52.12% at the floorplan, 62.97% on the final database (the project's floorplan-figures check) | final 8 |
+| SLVT share | at most 28% of cells | 6.15% on the final database | final 8 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | final 8 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| line and branch coverage | 90% | 100% lines, 99.756% branches | final 7 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 7 |
+| line and branch coverage | 90% | 100% lines, 99.756% branches | final 8 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 8 |
+
+The flow's power at TT (`reports/6_power.rpt`) uses default activity, signoff's the workload run, so the two totals differ.
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, two changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 7 every signoff check passes except routing and slack: function, logic and constraint checks as on final 6, and now also DRC (on the sampled windows), LVS, electrical, clocks, rtl and ir, which were open on final 6.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, two changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 8 every signoff check passes except slack and clocks: function, logic and constraint checks, routing, DRC (on the sampled windows), LVS, electrical, ir, power and rtl.
 
 What changed since final 6, class by class, each in its record:
-- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 7 the flow's extraction and signoff agree on the worst setup path to 0.1 ps.
+- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 8 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
 - RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check passes (runs, RTL registers sized to their contents).
 - Scan. Each chain runs out and back in its own lane with both ends near its pins, and each clock gate's flops stay together in the lane (runs, Scan chain ordering).
-- Power grid. Designed again from final 6's current map; signoff's ir check on final 7 reads 1.27% (runs, Power grid).
-- Routing. Global routing leaves no overflow (route 10 and route 11), and detailed routing runs to the router's own end: 25,573 markers after the first pass, 2 after 49 passes (runs, Run 11).
-- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, and gate branches clocked early get delay buffers; on final 7 skew at SS meets the plan and clock slew stays under 40 ps (final 6: 277 ps).
+- Power grid. Designed again from final 6's current map; signoff's ir check on final 8 reads 1.71% and 1.83% (runs, Power grid; Run 12).
+- Routing. Global routing leaves no overflow (routes 10 to 12), and detailed routing runs to the router's own end; with the group table's rows apart, route 12 and its ECO end with no marker and signoff's routing check passes (runs, Run 11; Run 12).
+- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, gate branches clocked early get delay buffers, and each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12).
 - Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, and the ECO stage repairs on extracted parasitics with no endpoint limit and retries detailed routing after DRT-1231 (runs, Run 11).
+- Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
-Open (signoff/pending, with their figures on final 7):
-- Routing: 2 M4 spacing violations where the group table's upper macros abut the lower ones, 48 nm from each upper macro's `rd_out[0]` pin. The floorplan now leaves 2.16 um between the rows (11f524a); placement 12 places and globally routes it without overflow, but it has not been routed in detail or signed off.
-- Timing: setup -106.2 ps at SS on the hop loop, where the node memory's macro is clocked 71.5 ps after the walker's flop; -64.8 ps at placement (the plan allows 45) on the copy builder's `m_word` into `c_header_pending`, whose halves lie on both sides of the vport table, and that path's placed slack swings by about 45 ps between placements 11 and 12. The ECO gained nothing at SS (-104.0 ps before it, -106.2 ps after) and left the router with 111 markers of its own count, so setup has to be met before detailed routing (runs, Run 11).
-- Clock tree: the project's check misses five of its ten figures (table above; signoff/pending, clock_tree), after three attempts recorded in runs, Clock tree with gate copies, and runs, Run 11. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
-- In run 11's `make signoff` the project's scan shift simulation and clock tree check stopped on script faults (a missing ICGx2/ICGx3 model, a stray line in the limits); both are fixed (a881cc6), and the third `make signoff` ran them: the scan shift passes, and the clock tree check judges its figures, five of ten met.
+Open (signoff/pending, with their figures on final 8):
+- Timing: setup -106.2 ps at SS on the copy builder's `m_word` into `c_header_pending`, through 32 length comparators spread along the vport table and the OR of their results, with 54 ps of clock skew against it; every other path misses by 22.8 ps or less. One hold miss at FF (-13.7 ps) into a header store macro whose clock was not advanced. A copy builder change that takes the OR off this path has been placed on the same floorplan (placement 13, runs, Run 12) but not built further.
+- Clocks: one port register (`u_copy_builder.eg_tdata[62]`) lies 47.0 ps from the mean at SS against signoff's 44.65 ps, since placement 12's tree spreads 108.5 ps at SS (final 7: 76.3 ps) with the same branch balance.
+- Clock tree: the project's check misses six of its ten figures (table above; signoff/pending, clock_tree), after the attempts recorded in runs, Clock tree with gate copies, Run 11 and Run 12. Two finer balances were probed on placement 12 and widened the spread; the builder's own tree spans 444 to 603 ps at SS before any balance. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
