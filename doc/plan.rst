@@ -678,6 +678,8 @@ The first change after the freeze was made for the path from the template table'
 
 A second change (c30c60e) sizes every register to what the specification lets it hold, for signoff's ``rtl`` report on final 6. That report left 73 registers unproved, beside 133 RTL registers without a partner. Synthesis removed 183 register bits of the RTL, 147 of them because they can hold only a constant or the value of another bit (the fixed bits of the inner offset, destination bits 9 and 8, the copy offset's upper byte, key bytes that the inner header register holds too, the punt descriptor's constants) and 36 for want of a load. It also kept the copy builder's fourteen invalid-member counts under one name. The frame descriptor now carries the inner offset as ``O[3:1]`` and 14 bits of entropy, the copy builder and the punt queue hold only the bits that vary, and each group count is a register of its own. Synthesis then removes no register but the assertion-only ``hop_due_q``, and the ``rtl`` check matches every register of the synthesized netlist. Ports, latencies and bench figures are unchanged (runs, RTL registers sized to their contents).
 
+A third change takes the OR over the kept vports out of the prune stage, for placement 12's report. Its worst path ran from the transport register ``m_word`` through the 32 length comparators and the OR of their results to ``c_header_pending`` (-108.8 ps at placement, -59.7 ps on final 7), because the comparators are spread with the vport table's maximum lengths along the south band, and the OR gathers them from its whole length. A local node's candidates, as loaded into the pick stage, are exactly its kept vports, and they stay as loaded until its first copy fires. So the pick stage now loads only ``c_header_wanted`` (a valid local node), and the header is pending while that is set and any of the candidate register's low 32 bits is. The same comparators still feed the candidate register, bit by bit, without the OR. Placement 13 (the change on the floorplan of placement 12) has no path from ``m_word`` among its ten worst endpoints, and ports, latencies and bench figures are unchanged (runs, Run 12, Placement 13).
+
 Measured
 --------
 

@@ -174,7 +174,6 @@ module mcr_copy_builder
   logic [LOCAL_VPORTS-1:0] m_attr_ok;
   logic [LOCAL_VPORTS-1:0] m_keep;
   logic [LOCAL_VPORTS-1:0] m_drop;
-  logic                    m_local_any;
 
   assign m_shifted = (m_base[9:7] == 3'd0) ? (m_bitmap[LOCAL_VPORTS-1:0] << m_base[6:0]) : '0;
 
@@ -208,7 +207,6 @@ module mcr_copy_builder
 
   assign m_keep      = m_member & m_attr_ok;
   assign m_drop      = m_member & ~m_attr_ok;
-  assign m_local_any = |m_keep;
 
   // Valid IDs in bitmap order, limit decoded by nibbles
   logic [NODE_MEMBERS-1:0] m_valid_id;
@@ -285,6 +283,7 @@ module mcr_copy_builder
   logic                    c_valid;
   logic                    c_first;
   logic                    c_header_pending;
+  logic                    c_header_wanted;
   logic [NODE_MEMBERS-1:0] c_candidates;
   logic                    c_remote;
   logic [7:0]              c_base;
@@ -403,16 +402,16 @@ module mcr_copy_builder
   // Pick state
   always_ff @(posedge clk) begin
     if (rst) begin
-      c_valid          <= 1'b0;
-      c_first          <= 1'b0;
-      c_header_pending <= 1'b0;
+      c_valid         <= 1'b0;
+      c_first         <= 1'b0;
+      c_header_wanted <= 1'b0;
     end else if (c_load) begin
-      c_valid          <= m_valid;
-      c_first          <= 1'b1;
-      c_header_pending <= m_valid & m_local_any;
+      c_valid         <= m_valid;
+      c_first         <= 1'b1;
+      c_header_wanted <= m_valid & ~m_remote;
     end else begin
-      c_first          <= c_first & ~c_fire;
-      c_header_pending <= c_header_pending & ~c_fire & ~c_header_grant;
+      c_first         <= c_first & ~c_fire;
+      c_header_wanted <= c_header_wanted & ~c_fire & ~c_header_grant;
     end
   end
 
@@ -459,6 +458,15 @@ module mcr_copy_builder
       c_candidates <= c_candidates & (c_candidates - 1'b1);
     end
   end
+
+  // Header still to be read for a local node
+  // A local node's candidates are its kept vports, in bits below
+  // LOCAL_VPORTS, and they stay as loaded until the first copy fires, when
+  // c_header_wanted clears. So the header is pending while c_header_wanted
+  // is set and any of those bits is. The OR over the kept vports then runs
+  // from registers in the pick stage, not after the length checks in the
+  // prune stage.
+  assign c_header_pending = c_header_wanted & (|c_candidates[LOCAL_VPORTS-1:0]);
 
   // ------------------------------------------------------------------
   // Template and header address

@@ -6,11 +6,11 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The routed layout of final 8 (run 12, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 11 and of the first full pass runs/final_7_units.png and runs/final_6_units.png.
 
-**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. The section "What is closed and what is open" says what remains and why.
+**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. Main has changed the copy builder's RTL since (the header flag, RTL freeze below), so `make signoff` on main rebuilds from synthesis; that build has been placed (placement 13) but not run to the end. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
-The RTL was frozen at aed6919 (declared in c3e9bb3), and two changes have been made since, each with its reason from a report: the copy builder's address skid (997694a), and registers sized to what the specification lets them hold (c30c60e), after signoff's rtl report on final 6 left 73 registers unproved beside RTL register bits that synthesis had removed as constant or merged. The plan's section RTL freeze gives both, and runs/rtl_registers.rst the second. The outline is frozen with it, as the floorplan computed it from the frozen RTL at 52% utilization at the start (cells 7,506.6 um2 and macros 18,561.5 um2 in a core of 50,129.5 um2, 52.00%):
+The RTL was frozen at aed6919 (declared in c3e9bb3), and three changes have been made since, each with its reason from a report: the copy builder's address skid (997694a), registers sized to what the specification lets them hold (c30c60e), after signoff's rtl report on final 6 left 73 registers unproved beside RTL register bits that synthesis had removed as constant or merged, and the copy builder's header flag formed from its candidate register instead of the OR of the kept vports, for placement 12's worst path (after run 12). The plan's section RTL freeze gives all three, runs/rtl_registers.rst the second and runs/run_12.rst the third. The outline is frozen with it, as the floorplan computed it from the frozen RTL at 52% utilization at the start (cells 7,506.6 um2 and macros 18,561.5 um2 in a core of 50,129.5 um2, 52.00%):
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -50,7 +50,7 @@ The flow's power at TT (`reports/6_power.rpt`) uses default activity, signoff's 
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, two changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 8 every signoff check passes except slack and clocks: function, logic and constraint checks, routing, DRC (on the sampled windows), LVS, electrical, ir, power and rtl.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 8 every signoff check passes except slack and clocks: function, logic and constraint checks, routing, DRC (on the sampled windows), LVS, electrical, ir, power and rtl.
 
 What changed since final 6, class by class, each in its record:
 - Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 8 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
@@ -63,7 +63,7 @@ What changed since final 6, class by class, each in its record:
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
 Open (signoff/pending, with their figures on final 8):
-- Timing: setup -106.2 ps at SS on the copy builder's `m_word` into `c_header_pending`, through 32 length comparators spread along the vport table and the OR of their results, with 54 ps of clock skew against it; every other path misses by 22.8 ps or less. One hold miss at FF (-13.7 ps) into a header store macro whose clock was not advanced. A copy builder change that takes the OR off this path has been placed on the same floorplan (placement 13, runs, Run 12) but not built further.
+- Timing: setup -106.2 ps at SS on the copy builder's `m_word` into `c_header_pending`, through 32 length comparators spread along the vport table and the OR of their results, with 54 ps of clock skew against it; every other path misses by 22.8 ps or less. One hold miss at FF (-13.7 ps) into a header store macro whose clock was not advanced. Main now carries a copy builder change that takes the OR off this path; it has been placed on the same floorplan (placement 13, runs, Run 12) but not built further, so main's RTL differs from final 8's.
 - Clocks: one port register (`u_copy_builder.eg_tdata[62]`) lies 47.0 ps from the mean at SS against signoff's 44.65 ps, since placement 12's tree spreads 108.5 ps at SS (final 7: 76.3 ps) with the same branch balance.
 - Clock tree: the project's check misses six of its ten figures (table above; signoff/pending, clock_tree), after the attempts recorded in runs, Clock tree with gate copies, Run 11 and Run 12. Two finer balances were probed on placement 12 and widened the spread; the builder's own tree spans 444 to 603 ps at SS before any balance. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - The surviving mutants are argued in runs/bench_mutants.rst.
