@@ -1,16 +1,14 @@
 Lacerta-MCR integration notes
 =============================
 
-Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.640 um (die) that sits between the packet parser on its north edge and the egress queue on its south edge. Punt and APB leave on the west edge, scan on the east edge, and the supply comes in on M9 straps that run across the block. The block holds 15 SRAM macros of the new memory release and no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
+Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.640 um (die) that sits between the packet parser on its north edge and the egress queue on its south edge. Punt and APB leave on the west edge, scan on the east edge, and the supply comes in on M9 straps that run the height of the block. The block holds 15 SRAM macros of the new memory release and no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
 
-The block is not signed off yet. The views and figures in these notes come from the final database of run final 6 (commit 99b225a), written again by the current hand-off scripts, unless a line names another run. That layout misses timing, routing and IR drop (Signed off and open, below), so its views are fit for trying out the chip's flow, not for tape-out.
-
-A later layout, final 7 (run 11, commit 4bfa279 for its sign-off), has had its views built by ``make handoff`` inside ``make signoff``, and their read-back, model comparison and node-map checks passed there, each also failing on its bad input. These notes have not yet been rewritten from those views. Final 7's own sign-off figures: setup -106.2 ps at SS on the hop loop and met at TT and FF, hold met at every corner in both modes, two M4 spacing violations at the group table, DRC and LVS clean, static drop 1.27% at the same bump array, ``core_clk`` mean arrival 430.8 ps at SS with the 5% derate, and the grid designed again (Power, below, describes it as the next hand-off). The README and runs/run_11.rst hold the rest.
+The block is not signed off yet. The views and figures in these notes come from final 8, the final database of run 12, unless a line names another run. Run 12 was built at commit 1948801 from placement 12, whose group table rows lie 2.16 um apart, with the SRAM clocks advanced for the hop loop, and its whole sign-off ran at commit f272361 (runs, Run 12). Final 8 routes without a violation and passes signoff's DRC, LVS, electrical and IR drop checks, but its whole sign-off ended SIGNOFF OPEN. Setup misses by 106.2 ps at SS, hold by 13.7 ps at FF, and one port register lies 2.4 ps outside signoff's port skew limit (Signed off and open, below). Its views are therefore fit for trying out the chip's flow, not for tape-out.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database (``build/mcr/6_final.odb``) into ``build/mcr/handoff/``. It reads the abstract, the three timing models and the netlist back into OpenROAD and fails on an error or on a pin, outline, supply or obstruction that differs from the plan. ``make handoff-negative`` runs the hand-off checks on bad inputs, each of which must fail.
+``make handoff`` writes every view from the final database (``build/mcr/6_final.odb``) into ``build/mcr/handoff/``. It reads the abstract, the three timing models and the netlist back into OpenROAD and fails on an error or on a pin, outline, supply or obstruction that differs from the plan. ``make handoff-negative`` runs the hand-off checks on bad inputs, each of which must fail. Final 8's views were written by the checkout at 1948801 and passed the read-back, the model comparison and the node-map check. In run 12's ``make signoff`` each of these checks failed on its bad input, as it must.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +40,7 @@ Hand-off views
      - the block's own constraints, one file a mode, as the timer reads them after the clock tree
    * - pins
      - ``mcr_pin_order.txt``, ``mcr_pins.tcl``
-     - every pin with edge, index, layer, centre and size, in order along each edge, then the supply straps; and the same placement as OpenROAD commands
+     - every pin with edge, index, layer, centre and size, in order along each edge, then the supply straps, and the same placement as OpenROAD commands
    * - macros
      - ``mcr_macros.txt``
      - every SRAM instance with its master, lower-left corner and orientation
@@ -59,12 +57,14 @@ Hand-off views
      - ``mcr_manifest.txt``
      - size and SHA-256 of every file above, and the SRAM views of the release by path
 
+The read-back of final 8 (run 12) finds 1,366 signal pins in the abstract, the three models and the netlist alike, 15 macros and no physical-only cell in the netlist, the outline of 450.63 x 116.64 um, both supplies on M9 and obstructions on M1 to M8.
+
 Abstract and pins
 -----------------
 
-The pins follow the data flow. The parser's 512-bit bus enters along the north edge and the egress bus leaves along the south edge, both between x = 60 and 220 um, where the ingress registers and the copy builder sit. Both buses use the same west-to-east byte-lane order, so each lane runs straight across the strip. Punt and APB sit on the west edge next to the firmware logic at the west end, and the clock and core reset enter at the middle of the north edge, where the clock tree's root is. Scan is on the east edge below the node memory.
+The pins follow the data flow. The parser's 512-bit bus enters along the north edge and the egress bus leaves along the south edge, both between x = 61 and 220 um, where the ingress registers and the copy builder sit. Both buses use the same west-to-east byte-lane order, so each lane runs straight across the strip. The clock and core reset enter on the north edge just east of the ingress bus, near the middle of the strip where the clock tree's root is. Punt and APB sit on the west edge above the template macro, which fills the south-west corner up to y = 86.2 um, next to the firmware logic at the west end. Scan is on the east edge below the node memory.
 
-.. list-table:: Pin order, final 6
+.. list-table:: Pin order (final 8, run 12)
    :header-rows: 1
    :widths: 10 42 8 8 32
 
@@ -73,12 +73,12 @@ The pins follow the data flow. The parser's 512-bit bus enters along the north e
      - count
      - layer
      - position (um)
-   * - north
+   * - north, west to east
      - ``in_tvalid``, ``in_tready``, ``in_tlast``, ``in_tuser[0:24]``, ``in_tdata[0:511]``, then ``clk``, ``rst_n``
      - 542
      - M5
      - x 61.4 to 219.4, ``clk`` 224.3, ``rst_n`` 226.3
-   * - south
+   * - south, west to east
      - ``eg_tvalid``, ``eg_tready``, ``eg_tlast``, ``eg_tuser[0:56]``, then lanes 0 to 63, each lane's eight ``eg_tdata`` bits followed by its ``eg_tkeep`` bit
      - 636
      - M5
@@ -87,37 +87,64 @@ The pins follow the data flow. The parser's 512-bit bus enters along the north e
      - ``punt_valid``, ``punt_ready``, ``punt_first``, ``punt_last``, ``punt_data[0:63]``, then ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr[0:15]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``
      - 155
      - M4
-     - y 4.0 to 112.6
+     - y 88.1 to 112.6
    * - east, south to north
      - ``scan_en``, then ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 15
      - 33
      - M4
      - y 4.0 to 23.8
 
-Each pin is a 0.024 x 0.24 um rectangle at the die edge. Since final 6 the template macro has moved to the south-west corner, and the punt and APB pins now lie on the west edge above it, between y = 88.2 and 112.6 um, in the same order. The other edges are unchanged.
+Each pin is a 0.024 x 0.24 um rectangle at the die edge, with its long side across the edge. The positions above are pin centres in the block's own coordinates.
 
-The abstract covers M1 to M8 over the whole outline. M1 to M7 carry the block's signals and its M5 to M7 straps, and M8 carries its power mesh. M9 holds only the 22 supply straps, so the chip may run its own M9 between them. No chip signal may cross the block.
+The abstract covers M1 to M8 over the whole outline. M1 to M7 carry the block's signals and its M5 to M7 straps, and M8 carries its power mesh. M9 holds only the supply straps (Power, below), but they cover about 60% of the layer, so no chip wire may cross the block on any layer.
 
 Power
 -----
 
-The views of final 6 carry the old grid, in which ``VDD`` and ``VSS`` are each 11 straps on M9, 1.6 um wide and 43.2 um apart, running from y = 2.15 um to 114.5 um (``VDD``) or 115.0 um (``VSS``).
+``VDD`` and ``VSS`` are 1.6 um straps on M9 that alternate every 2.7 um across the whole block, so each net has a strap every 5.4 um. They run from y = 2.15 um to 114.49 um (``VSS``) or 114.56 um (``VDD``).
 
-.. list-table:: Supply straps of final 6, centre x (um)
+.. list-table:: Supply straps (final 8, run 12)
    :header-rows: 1
 
    * - net
      - straps
+     - first centre x (um)
+     - last centre x (um)
+     - pitch (um)
    * - ``VSS``
-     - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96, 440.16
+     - 83
+     - 3.16
+     - 445.96
+     - 5.4
    * - ``VDD``
-     - 11.36, 54.56, 97.76, 140.96, 184.16, 227.36, 270.56, 313.76, 356.96, 400.16, 443.36
+     - 82
+     - 5.86
+     - 443.26
+     - 5.4
 
-Since final 6 the grid has been designed again (Lacerta-MCR design plan, Power grid), and the next hand-off carries it. ``VDD`` and ``VSS`` are then 1.6 um straps on M9 every 5.4 um, running the core's height, ``VSS`` at x = 3.16 um and ``VDD`` at x = 5.86 um, each plus multiples of 5.4 um (83 ``VSS`` and 82 ``VDD`` straps). They cover about 60% of M9 over the whole block, so the chip can no longer run its own M9 across it.
+This grid was designed again after final 6, whose 11 straps a net lay 43.2 um apart and would have reached only 7 of the 18 pads below (Lacerta-MCR design plan, Power grid).
 
-The block takes its supply from a flip-chip bump array of 50 um pitch with pads at least 25 um across, ``VDD`` and ``VSS`` in a checkerboard. The array must fall on the block with bump rows at y = 33.32 and 83.32 um and columns at x = 25.315 + 50 i um (i = 0 to 8) of the block's own coordinates, ``VDD`` where i plus the row number is even, 9 bumps a net. Each pad must connect to every M9 strap of its net beneath it. In the workload run the block draws 60.7 mW at TT, 47.6 mW of it in the SRAM macros at their Liberty power, and the bumps carry up to 17.3 mA each (the ``VDD`` bump at 275.3, 83.3 um). If the chip's bumps lie elsewhere, the block's drop must be measured again with its pads as the sources.
+The block takes its supply from a flip-chip bump array of 50 um pitch with pads at least 25 um across, ``VDD`` and ``VSS`` in a checkerboard. The array must fall on the block with bump rows at y = 33.32 and 83.32 um and columns at x = 25.315 + 50 i um (i = 0 to 8) of the block's own coordinates, ``VDD`` where i plus the row number is even, 9 bumps a net. Each pad must connect to every M9 strap of its net beneath it. The drop below was measured with the crossings of each net's M9 and M8 straps that lie whole inside a pad as the sources, 13 or 14 for each bump, 123 for ``VDD`` and 122 for ``VSS`` (Lacerta-MCR design plan, Feed points). If the chip's bumps lie elsewhere, the block's drop must be measured again with its own pads as the sources.
 
-The specification allows 3% of static drop per rail for the chip and the block together, since their drops add. Measured from these pads, with the new grid on the final 6 layout, the block drops 1.16% on ``VDD`` and 1.03% on ``VSS`` (runs, Power grid), which leaves about 1.8% to the chip's path down to the pads. The block's share has still to be agreed with the chip team. In final 6 as built, fed at 22 points a net on the old straps, the block dropped 5.33% on ``VDD`` and 6.84% on ``VSS`` with 2.5 mW added to every macro, and 3.48% and 5.72% with the macros at their Liberty power.
+On the workload run at TT the block draws 72.5 mW (signoff, final 8, run 12). The SRAM macros take 47.5 mW of it at their Liberty power, about 3.2 mW a macro, which lies above the 2.5 mW that the specification gives a macro at the full access rate, and the clock network takes 18.0 mW. Fed at the points above, the block drops as follows.
+
+.. list-table:: Static drop at TT, 0.7 V (signoff, final 8, run 12)
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - worst point (um)
+     - left to the levels above
+   * - ``VDD``
+     - 1.71% (12.0 mV)
+     - clock buffer at (136.9, 84.0)
+     - 1.29% (9.0 mV)
+   * - ``VSS``
+     - 1.83% (12.8 mV)
+     - wire buffer at (128.3, 32.9)
+     - 1.17% (8.2 mV)
+
+The specification allows 3% of static drop per rail (21 mV) for the chip and the block together, since their drops add. The block therefore leaves about 1.2% to the levels above, from the chip's supply down to these pads. The block's share has still to be agreed with the chip team. The macro power comes from typical-only views, so these drops are estimates (SRAM views, below).
 
 Clocks
 ------
@@ -143,57 +170,95 @@ Clocks
 
 The two clocks are asynchronous to each other. Every crossing lies inside the block, so the chip needs no relation between them.
 
-The earliest and latest insertion delay below run from the clock pin to the register and macro clock pins, without derates, as the timing models give them (``min_clock_tree_path`` and ``max_clock_tree_path``). The mean is the late arrival with the SDC's 5% derate, which the port budgets count from, as sign-off measured it, so for ``apb_clk`` it lies above the latest figure without derates.
+The port budgets count from the block's mean clock arrival. Sign-off takes it as the mean, over every register, of the latency midway between the early and the late path with the SDC's derates. The earliest and latest insertion delays below are the ones that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``), without derates.
 
-.. list-table:: Clock insertion delay, final 6 (ps, rising edge)
+.. list-table:: Clock insertion delay and port skew (final 8, run 12, ps, rising edge)
    :header-rows: 1
 
    * - clock
      - corner
-     - earliest
-     - latest
-     - mean, derated
+     - earliest (models)
+     - latest (models)
+     - mean arrival (signoff)
+     - port registers, farthest from the mean (signoff)
    * - ``core_clk``
      - SS
-     - 439.2
-     - 640.4
-     - 603.2
+     - 255.0
+     - 472.1
+     - 452.6
+     - 47.0
    * - ``core_clk``
      - TT
-     - 338.4
-     - 510.8
-     - 449.6
+     - 201.4
+     - 354.7
+     - 344.4
+     - 25.7
    * - ``core_clk``
      - FF
-     - 280.3
-     - 434.2
-     - 362.8
+     - 170.5
+     - 288.6
+     - 283.4
+     - 19.1
    * - ``apb_clk``
      - SS
-     - 199.2
-     - 249.9
-     - 256.5
+     - 249.1
+     - 342.8
+     - 292.9
+     - 42.5
    * - ``apb_clk``
      - TT
-     - 155.3
-     - 205.5
-     - 195.6
+     - 193.9
+     - 271.0
+     - 224.8
+     - 36.0
    * - ``apb_clk``
      - FF
-     - 130.9
-     - 181.2
-     - 160.6
+     - 162.4
+     - 228.9
+     - 185.3
+     - 32.2
 
-The block's port budgets assume that the chip's registers on the other side of each port are clocked at the block's mean arrival. The chip's tree should therefore reach ``clk`` about one mean insertion delay (603 ps at SS) before it reaches those registers, and ``apb_pclk`` likewise. What is left of the skew between the chip's port registers and the block's mean must fit in the specification's uncertainty of 27 ps for setup and 8 ps for hold. Inside the block the registers on port paths spread 72.0 ps around the mean at SS (sign-off, final 6), and the timing models carry each port's own latency, so a chip timed with the models sees that spread.
+The block's port budgets assume that the chip's registers on the other side of each port are clocked at the block's mean arrival. The chip's tree should therefore reach ``clk`` about one mean insertion delay (453 ps at SS) before it reaches those registers, and ``apb_pclk`` about 293 ps before. What is left of the skew between the chip's port registers and the block's mean must fit in the specification's uncertainty of 27 ps for setup and 8 ps for hold. Inside the block the 2,304 ``core_clk`` port registers lie up to 47.0 ps from their mean at SS, and the 312 ``apb_clk`` port registers up to 42.5 ps. The timing models carry each port's own latency, so a chip timed with the models sees that spread. Sign-off holds the ``core_clk`` port registers within 44.65 ps (5% of the period) of the mean, and one of them (``u_copy_builder.eg_tdata[62]``, at 405.6 ps) misses that at SS (Signed off and open, below). The worst clock slew at any clock pin is 58.7 ps at TT, against sign-off's limit of 60 ps.
 
-The plan budgets ``core_clk`` at most 540 ps of insertion and 120 ps of skew at SS. Final 6 misses both (sign-off's skew 185.9 ps), so the figures above will change.
+The plan budgets the tree by its flops' mean late latency, their spread and how late a macro may be clocked after that mean (Lacerta-MCR design plan, Clock trees). The project's clock tree check reads final 8 on extracted parasitics as follows, and six of its ten figures miss.
+
+.. list-table:: Clock trees against the plan (final 8, run 12, ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay (plan)
+     - skew (plan)
+     - macros after the mean (plan)
+   * - ``core_clk``
+     - SS
+     - 486.3 (450)
+     - 108.5 (80)
+     - 14.1 (30)
+   * - ``core_clk``
+     - FF
+     - 304.1 (280)
+     - 56.0 (50)
+     - 0.6 (30)
+   * - ``apb_clk``
+     - SS
+     - 312.5 (350)
+     - 90.6 (60)
+     -
+   * - ``apb_clk``
+     - FF
+     - 197.6 (220)
+     - 64.2 (60)
+     -
+
+The check's insertion delay is the mean late latency at the flops, so it lies above sign-off's mean arrival. The earliest SRAM clock lies 161.1 ps before the flops' mean at SS, because the tree advances the node memory and group table macros to give their read paths room (runs, Run 12). These figures will change when the tree is closed.
 
 Port budgets
 ------------
 
 The budgets below are the delays that the chip may spend outside the block, the same for inputs and outputs, counted from the block's mean clock arrival. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 10 fF. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
 
-.. list-table:: Budgets and the block's worst port slack in ``func``, final 6 (ps)
+.. list-table:: Budgets and the block's worst port slack in ``func`` (final 8, run 12, ps)
    :header-rows: 1
 
    * - ports
@@ -204,66 +269,71 @@ The budgets below are the delays that the chip may spend outside the block, the 
    * - ``in_*`` inputs
      - ``core_clk``
      - 360
-     - -111.5 (``in_tvalid``)
-     - -46.5 (``in_tdata[386]``)
+     - 8.3 (``in_tvalid``)
+     - 9.7 (``in_tdata[324]``)
    * - ``in_tready``
      - ``core_clk``
      - 360
-     - 261.0
-     - 107.3
+     - 331.4
+     - 70.9
    * - ``eg_*`` outputs
      - ``core_clk``
      - 400
-     - -102.5 (``eg_tdata[276]``)
-     - 3.4 (``eg_tkeep[22]``)
+     - 203.8 (``eg_tdata[265]``)
+     - 31.7 (``eg_tdata[300]``)
    * - ``eg_tready``
      - ``core_clk``
      - 400
-     - -150.7
-     - 31.5
+     - 1.0
+     - 12.6
    * - ``punt_*`` outputs
      - ``core_clk``
      - 490
-     - -19.1 (``punt_data[16]``)
-     - 85.4
+     - 99.6 (``punt_last``)
+     - 65.4 (``punt_data[57]``)
    * - ``punt_ready``
      - ``core_clk``
      - 490
-     - -66.5
-     - -2.9
+     - 23.4
+     - 30.0
    * - ``apb_*`` inputs
      - ``apb_clk``
      - 2,000
-     - 993.6
-     - 57.6
+     - 1,161.4 (``apb_paddr[11]``)
+     - 82.2 (``apb_paddr[8]``)
    * - ``apb_*`` outputs
      - ``apb_clk``
      - 2,000
-     - 1,511.5
-     - 67.6
-   * - ``scan_in``, ``scan_out``
-     - ``core_clk``, chain 15 ``apb_clk``
+     - 1,677.1 (``apb_prdata[8]``)
+     - 109.3 (``apb_prdata[6]``)
+   * - ``scan_in``, ``scan_out``, chains 0 to 14
+     - ``core_clk``
      - 446
-     - -125.2 (``scan_out[0]``)
-     - 14.7
+     - 96.6 (``scan_in[11]``)
+     - 35.2 (``scan_in[13]``)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 446
+     - 3,201.7 (``scan_out[15]``)
+     - 75.5 (``scan_in[15]``)
 
-A negative figure is a miss that the block must still close, so at final 6 the chip cannot yet spend the whole budget on those ports. At SS the setup misses lie on ``in_tvalid``, ``eg_tready``, ``eg_tdata``, ``punt_ready``, the punt outputs and the core's scan ports. At FF the hold misses lie on ``in_tdata``, ``in_tuser`` and ``punt_ready``. ``mcr_port_budgets.rpt`` lists every bus at SS and FF.
+Every port meets its budget in ``func`` at SS and at FF, so the chip can spend the whole budget. Little is left on ``eg_tready`` (1.0 ps), ``in_tvalid`` (8.3 ps) and ``in_tdata`` hold at FF (9.7 ps), so the chip should not count on more than the budget there. ``eg_tlast`` is constant and has no timed path. ``mcr_port_budgets.rpt`` lists every bus at SS and FF.
 
-In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sign-off found +475.5 ps of setup slack in ``shift`` at SS over the whole block, and the same hold misses as in ``func`` (final 6). The hand-off reads no port slack in ``shift``, since with ``scan_en`` held at 1 OpenSTA passes no edge through the clock gates.
+In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sign-off found +527.9 ps of setup slack in ``shift`` at SS over the whole block, +5.65 ns at the outputs (``scan_out[15]``), and the same hold as in ``func``, including the one miss at FF (final 8, run 12). The hand-off's port report covers ``func`` only.
 
-``rst_n``, ``apb_presetn`` and ``scan_en`` carry no clock. The block bounds each of them by a ``set_max_delay`` of 0.893 ns from the pin, with no hold relation, and leaves 849.2, 842.1 and 3.9 ps of it at SS. The chip should bound the wires that feed them the same way.
+``rst_n``, ``apb_presetn`` and ``scan_en`` carry no clock. The block bounds each of them by a ``set_max_delay`` of 0.893 ns from the pin, with no hold relation, and leaves 847.9, 826.4 and 69.0 ps of it at SS (final 8, run 12). The chip should bound the wires that feed them the same way.
 
 Timing models
 -------------
 
-Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``, ``apb_penable``) and the constant outputs (``eg_tlast`` and nine ``eg_tuser`` bits) have none. The models describe ``func`` only.
+Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``, ``apb_penable``) and the constant outputs (``eg_tlast`` and ten ``eg_tuser`` bits, ``eg_tuser[24]`` and ``eg_tuser[43:35]``) have none. The models also carry arcs on ``rst_n``, ``apb_presetn`` and ``scan_en``, which the block bounds by ``set_max_delay`` alone. Those arcs were not compared, and the chip should time the three inputs by the bound (Port budgets, above). The models describe ``func`` only.
 
-``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). Without derates, as the models are written, every setup and hold agrees within 0.01 ps, the latest clock-to-output within 1 ps, and the insertion delays exactly. The models leave out two things that the chip must cover itself.
+``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). On final 8 (run 12), without derates, as the models are written, every setup and hold and both insertion delays of each clock agree to 0.01 ps, and the latest clock-to-output lies within 0.1 ps. The models leave out two things that the chip must cover itself.
 
-- Derates. The models carry no OCV. Against the block's own timing with its 5% derates (10% on the SRAM macros), the models' setup and hold are up to 46 ps optimistic at SS and 33 ps at FF, and the latest clock-to-output up to 53 ps at SS. The chip should apply its own derates to the models' arcs and keep that margin on the block's inputs.
-- Earliest clock-to-output. A model has one clock-to-output arc, the latest, and the chip's hold check uses it too. The earliest arrival at the outputs lies up to 18 ps below it at FF without derates and 53 ps with them, so the chip's hold on paths from the block's outputs is optimistic by as much.
+- Derates. The models carry no OCV. Against the block's own timing with its 5% derates (10% on the SRAM macros), the models' setup and hold are up to 41 ps optimistic at SS and 27 ps at FF, and the latest clock-to-output up to 34 ps at SS. The chip should apply its own derates to the models' arcs and keep that margin on the block's inputs.
+- Earliest clock-to-output. A model has one clock-to-output arc, the latest, and the chip's hold check uses it too. The earliest arrival at the outputs lies up to 22 ps below it at FF without derates and 40 ps with them (33 and 63 ps at SS), so the chip's hold on paths from the block's outputs is optimistic by as much.
 
-The SRAM macros have a typical-corner view only, so every figure that passes through them, in these models and in the block's own timing, is an estimate. No port path of the block passes through a macro.
+The SRAM macros have a typical-corner view only, so every figure that passes through them, in these models and in the block's own timing, is an estimate (SRAM views, below). No port path of the block passes through a macro.
 
 Resets
 ------
@@ -297,22 +367,27 @@ The chip must meet these points:
 Scan
 ----
 
-.. list-table::
+.. list-table:: Scan chains (final 8, run 12)
    :header-rows: 1
 
    * - chains
      - clock
      - flops a chain
-   * - 0 to 14
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - ``clk``
-     - 926 or 927
+     - 930
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 931
    * - 15
      - ``apb_pclk``
      - 320
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and is enabled by ``scan_en``. No chain mixes the clocks, so none needs a lockup latch. In ``shift`` both clocks run at 100 MHz with ``scan_en`` = 1 and both resets inactive, and every clock gate is transparent. In ``func`` the chip holds ``scan_en`` at 0.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and is enabled by ``scan_en``. The 16 chains hold all 14,276 flops, 13,956 on ``clk`` and 320 on ``apb_pclk``. No chain mixes the clocks, so none needs a lockup latch. In ``shift`` both clocks run at 100 MHz with ``scan_en`` = 1 and both resets inactive, and every clock gate is transparent. In ``func`` the chip holds ``scan_en`` at 0. The ports and their budgets in both modes are given under Port budgets, above.
 
-Every scan flop is an ``SDFHx1``, which has a QN output only, so each flop inverts the bit that it passes on. A bit that has passed an odd number of flops leaves the chain inverted. The pattern generator takes the chain order from ``mcr_scan_chains.txt``. For example, a 1 shifted into chain 15 comes out of ``scan_out[15]`` as a 1 after 320 ``apb_pclk`` edges, since 320 is even, and a 1 shifted into chain 4 comes out as a 0 after 927 ``clk`` edges.
+Every scan flop is an ``SDFHx1``, which has a QN output only, so each flop inverts the bit that it passes on. A bit that has passed an odd number of flops leaves the chain inverted. The pattern generator takes the chain order from ``mcr_scan_chains.txt``. For example, a 1 shifted into chain 15 comes out of ``scan_out[15]`` as a 1 after 320 ``apb_pclk`` edges, since 320 is even, and a 1 shifted into chain 4 comes out as a 0 after 931 ``clk`` edges.
+
+The project's scan shift simulation of final 8's netlist (run 12) shifted all 16 chains for 1,870 cycles and found every bit at ``scan_out`` after its chain length. The same simulation fails when two flops of chain 7 exchange their scan inputs.
 
 Node address map
 ----------------
@@ -343,31 +418,42 @@ The node memory was planned as four ``fakeram7_256x256`` macros (macro = node[9:
      - ``u_node_memory.g_bank[3].u_low``
      - ``u_node_memory.g_bank[3].u_high``
 
-Node 300, for example, was row 44 of old macro 1. It is now row 44 of ``u_node_memory.g_bank[1].u_low.u_macro`` (bits 127:0) and of ``u_node_memory.g_bank[1].u_high.u_macro`` (bits 255:128). ``mcr_node_map.txt`` lists all 1,024 nodes this way, with the macros' places in the layout. ``make handoff`` builds it from the RTL's parameters and instance names and fails if it differs from the plan's table (Lacerta-MCR design plan, Node memory).
+Node 300, for example, was row 44 of old macro 1. It is now row 44 of ``u_node_memory.g_bank[1].u_low.u_macro`` (bits 127:0) and of ``u_node_memory.g_bank[1].u_high.u_macro`` (bits 255:128). ``mcr_node_map.txt`` lists all 1,024 nodes this way. ``make handoff`` builds it from the RTL's parameters and instance names and fails if it differs from the plan's table (Lacerta-MCR design plan, Node memory).
+
+In final 8 (run 12) the eight macros stand in one row at the east end, each 16.72 x 84 um, from y = 30.48 um up to the core's north edge. Each bank's low macro (MY) and high macro (R0) face each other across a 10 um pin channel, and the banks follow from west to east, bank 0 from x = 274.71 um and bank 3 up to x = 448.47 um. The file gives every macro's corner and orientation.
 
 SRAM views
 ----------
 
 The block instantiates four ``fakeram_256x64`` (group table), nine ``fakeram_256x128`` (node memory and template table) and two ``fakeram7_64x256`` (header store). The release ships them as LEF and Liberty only, with no layout, so their cells in ``mcr.gds`` are empty and the chip merges no SRAM layout from the block. ``mcr_manifest.txt`` names the release's LEF and Liberty of each macro by path under ``$FLOW_HOME``, with their SHA-256, and the hand-off copies neither. The release has no simulation model of ``fakeram7_64x256``, so the block's testbench uses its own (tb/models).
 
-The macros' Liberty views exist at the typical corner only. The block's timing reads that one view at every corner with a 10% derate, so every figure through a macro (the hop loop, the table reads, the block's setup slack) is an estimate, and so is the macro power in the drop figures.
+The macros' Liberty views exist at the typical corner only. The block's timing reads that one view at every corner with a 10% derate, so every figure through a macro is an estimate. That includes the hop loop, the table reads, the hold miss into the header store at FF (which rests on the view's 50 ps of hold) and the macro power in the drop figures. In final 8 (run 12) the node memory's and the group table's macros are clocked early to give their read paths room, up to 161.1 ps before the flops' mean at SS, so the margins on their inputs and read data also rest on this view.
 
 Signed off and open
 -------------------
 
-The block is not signed off. The whole signoff run on final 6 ended SIGNOFF OPEN, with 20 checks passing and eight open. They are listed in signoff/pending with their figures, and runs/ records how each was measured.
+The block is not signed off. The whole signoff run on final 8 (run 12, at commit f272361) ended ``SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks``. Both open checks stand in signoff/pending with their figures, and so does the project's clock tree check, which fails on six of its ten figures (Clocks, above). The other steps of run 12's ``make signoff`` passed.
 
-Passing in the whole signoff run on final 6: the testbench on the RTL and on the final netlist, coverage and mutants, equivalence of the final netlist to the synthesized one, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid's connectivity, power, and the goals, among them both latencies (16 cycles from header to first copy, 3 cycles a node hop). The scan shift simulation passes through all 16 chains, and the models, abstract and netlist read back cleanly.
+Passing on final 8 in that run: the testbench on the RTL and on the synthesized and final netlists, coverage (100% of lines, 99.76% of branches) and mutants, equivalence of the final netlist to the synthesized one, the proof of the final netlist against the RTL, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid, routing (no violation), DRC (no error beyond the classes that stock ASAP7 blocks also show, on 111 sampled windows of 552), LVS (metal and vias traced to the pins, since ASAP7 has no device deck), electrical, IR drop, power and the goals. The goals include both latencies, 16 cycles from header to first copy and 3 cycles a node hop. The proof against the RTL covers 14,269 of the 14,276 registers, and the other seven (among them the copy builder's invalid-member counts) showed no difference in 64 random runs of 20,000 cycles. Beside the signoff run, the hand-off views and their bad inputs, the scan shift simulation through all 16 chains, the SLVT share (6.15% of cells), utilization (52.12% at the floorplan, 62.97% at the end), the macro count and the four-state simulation passed.
 
-Open on final 6:
+.. list-table:: Open on final 8 (run 12)
+   :header-rows: 1
+   :widths: 18 27 55
 
-- Timing. Setup is 532.9 ps short at SS and hold 75.1 ps short at FF. The RTL change since (the copy builder's address skid) and the new floorplan have been judged up to global routing only (-208.4 ps, route 8).
-- Routing, DRC and LVS. 13,617 router violations and 796 shorts remain, so the GDS is not clean.
-- Clock trees. Insertion delay and skew exceed the plan's figures, and gated branches reach 277 ps of slew at TT.
-- Electrical. 7,422 pins exceed the 320 ps slew limit at SS.
-- IR drop. 5.33% on ``VDD`` and 6.84% on ``VSS``, above the whole 3% (Power, above).
-- RTL proof. Sign-off's proof of the final netlist against the RTL leaves 73 registers unproved, although the testbench passes on the final netlist.
+   * - item
+     - figure
+     - where and why
+   * - setup, SS
+     - -106.2 ps, 12 of 46,692 endpoints, -0.21 ns in all
+     - the copy builder's ``m_word`` into ``c_header_pending`` through the 32 length comparators and their OR, then the node memory's bank select into the table access data register (-22.8 ps and less). TT has +94.9 ps and FF +144.9 ps. A copy builder change that takes the OR off the path has been placed (placement 13) but not routed.
+   * - hold, FF
+     - -13.7 ps on one endpoint, in both modes
+     - ``u_decap.inner_header_q[299]`` into ``wd_in[43]`` of the header store's upper macro, whose typical-only view asks 50 ps of hold
+   * - port skew, SS
+     - 47.0 ps against 44.65 ps
+     - one of the 2,304 ``core_clk`` port registers (``u_copy_builder.eg_tdata[62]``). TT and FF meet the limit.
+   * - clock trees (own check)
+     - six of ten figures
+     - insertion delay at SS and FF and skew of both clocks (Clocks, above)
 
-Of the eight checks open on final 6, six pass on final 7 (run 11): DRC, LVS, clocks, electrical, IR drop and the RTL proof. Two stay open: routing (two M4 spacing violations at the group table, fixed in the floorplan since and not yet routed) and slack (-106.2 ps of setup at SS, hold met). The project's clock tree check still misses five of its ten figures (README, What is closed and what is open).
-
-Every figure in these notes that names final 6 will be replaced by the release run's.
+Since final 7 (run 11), the group table's rows lie 2.16 um apart, which removed its two M4 spacing violations, and the hop loop (-106.2 ps on final 7) meets with the SRAM clocks advanced (runs, Run 12). Closing the open items needs at least the copy builder change routed, so the timing models, the scan chain order and the clock figures will change with the next final database. The pins, the supply straps and the node map are set by the floorplan and the RTL's instance names.

@@ -224,7 +224,7 @@ ECO 12 and final 8
      - -210
      - +10.6 / -13.7
 
-The ECO's detailed routing went 2,469, 101, 65, then 0 markers, in 15 minutes 33 seconds at 12 threads, without DRT-1231, and left 979,852 um of wire. TT reads +94.4 ps of setup and FF +144.5 ps; shift mode +527.9 ps of setup at SS and the same hold as ``func``. The one hold miss (-13.7 ps at FF) is ``u_decap.inner_header_q[27]`` into the header store's lower macro (``wd_in[27]``, 50 ps of hold in its typical-only view), whose clock was not advanced and arrives 37.7 ps after the flop's.
+The ECO's detailed routing went 2,469, 101, 65, then 0 markers, in 15 minutes 33 seconds at 12 threads, without DRT-1231, and left 979,852 um of wire. On the flow's extraction TT reads +94.4 ps of setup and FF +144.5 ps; shift mode +527.9 ps of setup at SS and the same hold as ``func``. The one hold miss (-13.7 ps at FF) is ``u_decap.inner_header_q[299]`` into the header store's upper macro (``wd_in[43]``, 50 ps of hold in its typical-only view), whose clock was not advanced and arrives 45.9 ps after the flop's.
 
 The worst setup path of final 8 is the copy builder's ``m_word[259]`` into ``c_header_pending`` again (-106.2 ps, launched at 461.8 ps and captured at 407.8 ps), and the next ones are the node memory's bank select into the table access data register (-22.8 ps and less). The hop loop has left the list: on route 12 before the ECO, no path out of an SRAM was among the 200 worst endpoints (all those under +30 ps), where final 7 had the node memory's read data into four of the walker's registers at -8.1 to -106.2 ps. The walker's registers that remain among them are reached from the bank select ``bank_q`` (-13.5 ps into ``node_q``). Final 8's TNS is -0.21 ns, against -1.65 ns on final 7.
 
@@ -350,4 +350,4 @@ What the run settled and what it left:
 - The SRAM clock advance (1948801) takes the hop loop out of the failing paths, as intended. The macros are now clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it.
 - Placement 12's tree is wider than placement 11's with the same balance (108.5 ps of flop spread at SS against 76.3), which costs the copy builder's path 54 ps of skew, puts one port register 2.4 ps past signoff's port skew limit, and misses the plan's skew at both corners. Balancing leaf branches as well as gates is the tree's next step (Clock balance probes, above).
 - The copy builder's ``c_header_pending`` path is the worst path of placements 10, 11 and 12 and of final 8. Its cause is in the RTL and the floorplan (the OR over 32 comparators spread along the vport table), and placement 13 shows that the RTL change above removes it from the worst paths.
-- The one hold miss is a header store input whose macro was not advanced, 37.7 ps after its launching flop at FF, against the macro's typical-only hold time of 50 ps.
+- The one hold miss is a header store input whose macro was not advanced, clocked 45.9 ps after its launching flop at FF, against the macro's typical-only hold time of 50 ps.
