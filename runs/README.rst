@@ -477,6 +477,26 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 62.97% (own check)
      - Run 12
    * - placement 13
+   * - placement 14, clock tree 13, route 13
+     - c8c2b44 (the copy builder's header flag), clean clone, 12 threads, ``make signoff``
+     - global routing; stopped in the repair after it
+     - -81.3 placed; -158.6 after the tree's repair; -316.3 at global routing before repair
+     - -2,110; -44,635; -81,047
+     - -12.8; +11.5 (SS), +8.8 (FF); -22.8 (SS), -28.9 (FF)
+     - 0
+     -
+     - 31,857 (64%) after the tree
+     - Run 13
+   * - clock tree 13b
+     - every flop net balanced (b452517, uncommitted then), on placement 14, 12 threads
+     - clock tree and repair, then global routing
+     - -164.4 after the tree's repair; -183.9 at global routing before repair
+     - -31,008; -33,639
+     - +10.9 (SS), +9.0 (FF) after the tree's repair
+     - 0
+     -
+     - 31,924 (64%) after the tree
+     - Run 13
      - the copy builder's header flag from the candidates, on placement 12's floorplan, 3 threads
      - detailed placement
      - -81.3

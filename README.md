@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The routed layout of final 8 (run 12, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 11 and of the first full pass runs/final_7_units.png and runs/final_6_units.png.
 
-**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. Main has changed the copy builder's RTL since (the header flag, RTL freeze below), so `make signoff` on main rebuilds from synthesis; that build has been placed (placement 13) but not run to the end. The section "What is closed and what is open" says what remains and why.
+**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. Main has changed the copy builder's RTL since (the header flag, RTL freeze below) and the tree's clock balance (every flop net balanced on its own), so `make signoff` on main rebuilds from synthesis. Run 13 built main's RTL with the old balance to global routing (-316.3 ps before repair) and was stopped there; the new balance on the same placement read -183.9 ps at global routing before repair (runs/run_13.rst), and no run has taken main past that. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
@@ -58,14 +58,14 @@ What changed since final 6, class by class, each in its record:
 - Scan. Each chain runs out and back in its own lane with both ends near its pins, and each clock gate's flops stay together in the lane (runs, Scan chain ordering).
 - Power grid. Designed again from final 6's current map; signoff's ir check on final 8 reads 1.71% and 1.83% (runs, Power grid; Run 12).
 - Routing. Global routing leaves no overflow (routes 10 to 12), and detailed routing runs to the router's own end; with the group table's rows apart, route 12 and its ECO end with no marker and signoff's routing check passes (runs, Run 11; Run 12).
-- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, gate branches clocked early get delay buffers, and each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12).
+- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, gate branches clocked early got delay buffers (final 7 and final 8; main now balances every flop net on its own, runs, Run 13), and each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12).
 - Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, and the ECO stage repairs on extracted parasitics with no endpoint limit and retries detailed routing after DRT-1231 (runs, Run 11).
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
 Open (signoff/pending, with their figures on final 8):
 - Timing: setup -106.2 ps at SS on the copy builder's `m_word` into `c_header_pending`, through 32 length comparators spread along the vport table and the OR of their results, with 54 ps of clock skew against it; every other path misses by 22.8 ps or less. One hold miss at FF (-13.7 ps) into a header store macro whose clock was not advanced. Main now carries a copy builder change that takes the OR off this path; it has been placed on the same floorplan (placement 13, runs, Run 12) but not built further, so main's RTL differs from final 8's.
 - Clocks: one port register (`u_copy_builder.eg_tdata[62]`) lies 47.0 ps from the mean at SS against signoff's 44.65 ps, since placement 12's tree spreads 108.5 ps at SS (final 7: 76.3 ps) with the same branch balance.
-- Clock tree: the project's check misses six of its ten figures (table above; signoff/pending, clock_tree), after the attempts recorded in runs, Clock tree with gate copies, Run 11 and Run 12. Two finer balances were probed on placement 12 and widened the spread; the builder's own tree spans 444 to 603 ps at SS before any balance. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+- Clock tree: the project's check misses six of its ten figures (table above; signoff/pending, clock_tree), after the attempts recorded in runs, Clock tree with gate copies, Run 11 and Run 12. Two finer balances probed on placement 12 widened the spread; a third, every flop net balanced on its own, brought the gated flops of placement 14 within 44.9 ps at SS on the estimated tree and is now main's, not yet taken past global routing (runs, Run 13). The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
