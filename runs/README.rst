@@ -489,10 +489,10 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - Run 13
    * - clock tree 13b
      - every flop net balanced (b452517, uncommitted then), on placement 14, 12 threads
-     - clock tree and repair, then global routing
-     - -164.4 after the tree's repair; -183.9 at global routing before repair
-     - -31,008; -33,639
-     - +10.9 (SS), +9.0 (FF) after the tree's repair
+     - clock tree and repair, global routing and its repair; stopped before detailed routing
+     - -164.4 after the tree's repair; -183.9 at global routing before repair, -156.2 after
+     - -31,008; -33,639; -17,816
+     - +10.9 (SS), +9.0 (FF) after the tree's repair; +5.3 (SS), -13.2 (FF) after global routing's
      - 0
      -
      - 31,924 (64%) after the tree

@@ -80,5 +80,11 @@ The tree stage's balance now works net by net (flow/scripts/clock_balance.tcl): 
    * - global routing, overflow and use of the derated tracks
      - 0, 26.34%
      - 0, 26.57%
+   * - after global routing's repair and global routing again, setup WNS / TNS at SS
+     - (stopped in the repair)
+     - -156.2 ps / -17.8 ns
+   * - after global routing's repair, hold SS / FF (ps)
+     - (stopped in the repair)
+     - +5.3 / -13.2
 
-The gated flops now lie within 44.9 ps at SS. The overall spread (96.6 ps) is set by a few ungated flops that the builder leaves late (up to 620.9 ps, above the reference), which no delay can bring back, and the worst path after the tree's repair still has 101 ps of skew against it (``c_candidates[112]`` launched at 557.6 ps into ``c_inner_length[14]`` captured at 456.4 ps); why that register is clocked so early was not traced. At global routing the change takes 132 ps off the worst slack and more than half the TNS, so it is kept (flow/scripts/clock_balance.tcl). The balance is judged at SS only, and at FF the same probe on placement 12 left 73 ps of spread, so the plan's FF skew needs its own look.
+The gated flops now lie within 44.9 ps at SS. The overall spread (96.6 ps) is set by a few ungated flops that the builder leaves late (up to 620.9 ps, above the reference), which no delay can bring back, and the worst path after the tree's repair still has 101 ps of skew against it (``c_candidates[112]`` launched at 557.6 ps into ``c_inner_length[14]`` captured at 456.4 ps); why that register is clocked so early was not traced. At global routing before repair the change takes 132 ps off the worst slack and more than half the TNS, so it is kept (flow/scripts/clock_balance.tcl). Route 13b then ran through the repair on global-routing parasitics (826 setup endpoints: 690 cells resized, 82 buffers added and 34 removed; 574 hold buffers; global routing again without overflow) to -156.2 ps and -17.8 ns, and was stopped before detailed routing: its worst path, ``c_candidates[0]`` into ``c_inner_length[12]``, is launched at 562.1 ps and captured at 406.4 ps, so the pick registers' clock is the next thing to trace. Route 12 (placement 12, the old RTL and balance) read -131.4 ps and -6.6 ns at the same point; no run has the old balance after repair on placement 14 to compare with. The balance is judged at SS only, and at FF the same probe on placement 12 left 73 ps of spread, so the plan's FF skew needs its own look.

@@ -6,7 +6,7 @@ Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It ta
 
 The routed layout of final 8 (run 12, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 11 and of the first full pass runs/final_7_units.png and runs/final_6_units.png.
 
-**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. Main has changed the copy builder's RTL since (the header flag, RTL freeze below) and the tree's clock balance (every flop net balanced on its own), so `make signoff` on main rebuilds from synthesis. Run 13 built main's RTL with the old balance to global routing (-316.3 ps before repair) and was stopped there; the new balance on the same placement read -183.9 ps at global routing before repair (runs/run_13.rst), and no run has taken main past that. The section "What is closed and what is open" says what remains and why.
+**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. Main has changed the copy builder's RTL since (the header flag, RTL freeze below) and the tree's clock balance (every flop net balanced on its own), so `make signoff` on main rebuilds from synthesis. Run 13 built main's RTL with the old balance to global routing (-316.3 ps before repair) and was stopped there; the new balance on the same placement read -183.9 ps at global routing before repair and -156.2 ps after its repair, with the copy builder's pick registers clocked 156 ps before the candidate register (runs/run_13.rst), and no run has taken main past that. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
