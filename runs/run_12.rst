@@ -92,6 +92,8 @@ The tree stage delays each clock gate whose flops arrive more than 60 ps before 
 
 Both made the spread worse. In the first, one BUFx4f in front of a gate added more than the 18 ps assumed, so the gates overshot the reference by up to 40 ps. In the second the gated flops tightened (528.0 to 593.8 ps, 65.9 ps against 78.6) but the 892 ungated flops did not follow (mean 531.2 ps), since with a step of 25 ps and a window of 16 a branch may stay up to 41 ps under the reference. (That probe stopped before the stage's clock net repair, which is where its APB tree's clock slew of 170.4 ps comes from; after the whole stage, the first balance read 52.4 ps there.) A balance that meets the plan has to work leaf net by leaf net with a finer step than one BUFx4f; run 12 keeps run 11's balance.
 
+A third probe built the same tree with the builder's ``-balance_levels`` flag, which the installed builder answers with ``[WARNING CTS-0132] -balance_levels is obsolete``: the flops' arrivals came out the same at every percentile (444.1 to 603.4 ps, median 512.1 ps).
+
 Clock tree 12
 -------------
 
