@@ -34,7 +34,7 @@ export GDS_ALLOW_EMPTY
 # Stage input stamps
 
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(DONT_USE_CELLS))
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/useful_skew.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
@@ -76,13 +76,22 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(TECH_LIBS)
 
 eco: $(BUILD_DIR)/5_eco.odb
 
+# Two rounds, the second on the extraction of the first one's routed
+# result (flow/scripts/eco.tcl). ECO_SPEF_SS and ECO_SPEF_FF, where set,
+# replace the first round's parasitics.
 ECO_SPEF := $(BUILD_DIR)/eco/5_route.spef
+ECO_SPEF_1 := $(BUILD_DIR)/eco/5_eco_1.spef
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(TECH_LIBS)
 	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(ECO_SPEF) \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_extract.log flow/scripts/extract.tcl
-	EXTRACT_SPEF=$(ECO_SPEF) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
+	ECO_ROUND=1 ECO_IN=$(BUILD_DIR)/5_route.odb ECO_OUT=$(BUILD_DIR)/5_eco_1.odb \
+	  EXTRACT_SPEF=$(ECO_SPEF) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco.log flow/scripts/eco.tcl
+	EXTRACT_DB=$(BUILD_DIR)/5_eco_1.odb EXTRACT_SPEF=$(ECO_SPEF_1) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco2_extract.log flow/scripts/extract.tcl
+	ECO_ROUND=2 ECO_IN=$(BUILD_DIR)/5_eco_1.odb ECO_OUT=$@ EXTRACT_SPEF=$(ECO_SPEF_1) ECO_SPEF_SS= ECO_SPEF_FF= \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco2.log flow/scripts/eco.tcl
 
 # ---------------------------------------------------------------------------
 # Fill, final database, DEF, netlist, reports and GDS

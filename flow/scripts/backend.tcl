@@ -75,9 +75,20 @@ proc load_backend {odb mode {corners {}}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Wire parasitics, as in the placement stages
+# Wire parasitics, as in the placement stages, but for clock wire
+# The placement stages' clock wire (32.8 ohm/um, 0.213 fF/um, final 6's
+# routed average) put route 13b's flops 72.6 ps later at SS than its
+# extraction did, and their spread wrong by 24.4 ps (standard deviation
+# of estimated less extracted arrival over 13,971 flops), since it makes
+# long branches too slow. The clock balance then delayed the nets near
+# the root too much: 263 of the 2,304 port registers came out more than
+# 44.65 ps after their mean, every one behind two or more balance
+# buffers. 18 ohm/um and 0.18 fF/um fit route 13b's extraction best
+# among eleven pairs tried: -1.9 ps on average, 6.6 ps standard deviation
+# (runs, Run 14).
 proc set_backend_parasitics {} {
   set_parasitics
+  set_wire_rc -clock -resistance 1.8e-2 -capacitance 0.18
 }
 
 # Global-routing capacity, shared by the route stage and the congestion probe

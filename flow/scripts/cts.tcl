@@ -78,7 +78,8 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 # runs. With the fitted average of routed clock wire (32.8 ohm/um, most of
 # it leaf wire on M2 to M4) the same tree on placement 10 came out at
 # 157 ps of skew, against 122 ps built on M5 and timed with the fitted
-# figures.
+# figures. Once built, the tree is timed with the clock wire fitted to
+# route 13b's extraction (set_backend_parasitics).
 repair_clock_inverters
 set_dont_use *_ASAP7_75t_SL
 set_wire_rc -clock -layer M5
@@ -92,7 +93,7 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 40 \
   -distance_between_buffers 50 \
   -repair_clock_nets
-set_parasitics
+set_backend_parasitics
 reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -311,6 +312,11 @@ timing_summary 4_cts_func_before_repair.rpt "func after the tree, before repair 
 # own. The hold margin covers the step from estimated to extracted
 # parasitics.
 repair_design
+repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+# What sizing and buffering leave is taken by clocking the capturing
+# registers later where their own paths allow it, and repaired again.
+source [file join [file dirname [info script]] useful_skew.tcl]
+read_constraints func
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 # Hold repair may use the HB delay cells, which the platform bars for
 # general use. With buffers alone the scan-in paths ran out of buffers

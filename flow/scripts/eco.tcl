@@ -1,8 +1,14 @@
 # ECO on the routed database: last setup, hold and slew repairs
+# One round reads ECO_IN and writes ECO_OUT, its reports named by
+# ECO_ROUND. The stage runs two rounds, the second on the extraction of
+# the first one's routed result: final 8's one round left the header
+# store's hold at +10.0 ps on its own timing and -13.7 ps once rerouted
+# and extracted (runs, Run 14).
 source [file join [file dirname [info script]] backend.tcl]
 
+set eco_round $::env(ECO_ROUND)
 set ::clock_tree_built 1
-load_backend [file join $build 5_route.odb] func
+load_backend $::env(ECO_IN) func
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Parasitics
@@ -18,7 +24,7 @@ foreach corner $backend_corners {
   read_spef -corner $corner $spef
 }
 read_constraints func
-timing_summary 5_eco_before.rpt "func on extracted parasitics, before the ECO (ps)"
+timing_summary 5_eco${eco_round}_before.rpt "func on extracted parasitics, before the ECO (ps)"
 
 # Cells and connections before the edits
 set block [ord::get_db_block]
@@ -105,7 +111,7 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to reroute"
 
-global_route -end_incremental -congestion_report_file [file join $build reports 5_eco_congestion.rpt] -allow_congestion
+global_route -end_incremental -congestion_report_file [file join $build reports 5_eco${eco_round}_congestion.rpt] -allow_congestion
 if {[dict size $touched]} {
   set route_args {}
   if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
@@ -115,10 +121,10 @@ if {[dict size $touched]} {
   # a net next to the edits (ECO 11: u_punt.hold_q[55]/D, after 2 passes).
   # The named pins' nets lose their wires too and the router runs again,
   # at most three times; any other error stops the stage.
-  set route_log [file join $build logs 5_eco_detailed_route.log]
+  set route_log [file join $build logs 5_eco${eco_round}_detailed_route.log]
   for {set round 1} {1} {incr round} {
     set failed [catch {tee -file $route_log [list detailed_route \
-      -output_drc [file join $build reports 5_eco_drc.rpt] \
+      -output_drc [file join $build reports 5_eco${eco_round}_drc.rpt] \
       {*}$route_args \
       -verbose 1]} message]
     if {!$failed} break
@@ -154,4 +160,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_stage [file join $build 5_eco.odb]
+write_stage $::env(ECO_OUT)
