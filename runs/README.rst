@@ -477,6 +477,15 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 62.97% (own check)
      - Run 12
    * - placement 13
+     - the copy builder's header flag from the candidates, on placement 12's floorplan, 3 threads
+     - detailed placement
+     - -81.3
+     - -2,110
+     - -12.8
+     -
+     -
+     - 28,753 (57%)
+     - Run 12
    * - placement 14, clock tree 13, route 13
      - c8c2b44 (the copy builder's header flag), clean clone, 12 threads, ``make signoff``
      - global routing; stopped in the repair after it
@@ -497,15 +506,6 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 31,924 (64%) after the tree
      - Run 13
-     - the copy builder's header flag from the candidates, on placement 12's floorplan, 3 threads
-     - detailed placement
-     - -81.3
-     - -2,110
-     - -12.8
-     -
-     -
-     - 28,753 (57%)
-     - Run 12
 
 Pictures
 --------
