@@ -407,7 +407,7 @@ The macro offset, how late a macro may be clocked after the flops' mean, stays a
      - at most 60 ps
      -
 
-The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, read 513.8 ps and 121.6 ps at SS on estimated parasitics (runs, Clock tree with gate copies). With the early gate branches delayed, the final database of run 11 (final 7) reads 463.6 ps of mean insertion and 76.3 ps of skew at SS, 292.7 ps and 63.9 ps at FF, with the macros up to 50.9 ps from the flops' mean at SS, on the flow's extraction (runs, Run 11): skew at SS meets its figure, the rest miss by 13 to 21 ps. Final 8 (run 12) was built on placement 12, whose tree as the builder leaves it spans 444 to 603 ps at SS, and with the same balance it reads 486.3 ps and 108.5 ps at SS and 304.1 ps and 56.0 ps at FF, with the macros clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it (runs, Run 12). Balancing leaf branches as well as gates is still to be done: two finer balances probed on placement 12 widened the spread.
+The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, read 513.8 ps and 121.6 ps at SS on estimated parasitics (runs, Clock tree with gate copies). With the early gate branches delayed, the final database of run 11 (final 7) reads 463.6 ps of mean insertion and 76.3 ps of skew at SS, 292.7 ps and 63.9 ps at FF, with the macros up to 50.9 ps from the flops' mean at SS, on the flow's extraction (runs, Run 11): skew at SS meets its figure, the rest miss by 13 to 21 ps. Final 8 (run 12) was built on placement 12, whose tree as the builder leaves it spans 444 to 603 ps at SS, and with the same balance it reads 486.3 ps and 108.5 ps at SS and 304.1 ps and 56.0 ps at FF, with the macros clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it (runs, Run 12). Balancing leaf branches as well as gates is still to be done: two finer balances probed on placement 12 widened the spread. Final 9 (run 14), with every flop net balanced on the fitted clock wire, reads 458.3 ps of mean insertion at SS and 292.3 ps at FF; its port registers lie within 22.6 ps of their mean at SS on signoff's count, and its largest less smallest latency (166.5 ps at SS) now includes the registers that useful skew clocks up to 190 ps late on purpose (runs, Run 14).
 
 Resets
 ------
@@ -766,8 +766,8 @@ The figures below come from the run records in runs/. Placement figures are at S
      - route 8
    * - signoff, final database
      - SIGNOFF PASS
-     - SIGNOFF OPEN, eight checks open (final 6); SIGNOFF OPEN, routing and slack open (final 7); SIGNOFF OPEN, slack and clocks open (final 8)
-     - final 6, final 7, final 8
+     - SIGNOFF OPEN, eight checks open (final 6); SIGNOFF OPEN, routing and slack open (final 7); SIGNOFF OPEN, slack and clocks open (final 8); SIGNOFF OPEN, slack (-3.5 ps) and clocks (one pin's slew at TT) open (final 9)
+     - final 6, final 7, final 8, final 9
    * - setup WNS at placement, run 11 and the group table's rows apart
      - -45 ps or better
      - -64.8 ps, -108.8 ps, the copy builder's ``m_word`` into ``c_header_pending``
@@ -778,20 +778,20 @@ The figures below come from the run records in runs/. Placement figures are at S
      - route 11
    * - router markers after detailed routing to the router's end
      - none
-     - 2 after 49 passes (route 11), 111 after the ECO's reroute (final 7); none after 9 passes with the group table's rows apart (route 12), none after its ECO (final 8)
-     - route 11, final 7; route 12, final 8
+     - 2 after 49 passes (route 11), 111 after the ECO's reroute (final 7); none after 9 passes with the group table's rows apart (route 12), none after its ECO (final 8); none after 6 passes (route 14) and after the ECO's second round (final 9)
+     - route 11, final 7; route 12, final 8; route 14, final 9
    * - setup and hold on the final database, extracted
      - 0
-     - setup -106.2 ps (SS), hold +9.4 ps (FF), the flow's extraction (final 7); setup -106.2 ps (SS), hold -13.7 ps (FF) on one endpoint, signoff (final 8)
-     - final 7, final 8
+     - setup -106.2 ps (SS), hold +9.4 ps (FF), the flow's extraction (final 7); setup -106.2 ps (SS), hold -13.7 ps (FF) on one endpoint, signoff (final 8); setup -3.5 ps (SS) on two endpoints, hold +8.8 ps (FF), signoff (final 9)
+     - final 7, final 8, final 9
    * - clock tree on the final database, ``core_clk``
      - SS insertion at most 450 ps, skew at most 80 ps; FF 280 and 50; macros 30
-     - SS mean 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps and 63.9 ps (final 7); SS mean 486.3 ps, skew 108.5 ps, macros 14.1 ps after the mean; FF 304.1 ps and 56.0 ps (final 8)
-     - final 7, final 8
+     - SS mean 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps and 63.9 ps (final 7); SS mean 486.3 ps, skew 108.5 ps, macros 14.1 ps after the mean; FF 304.1 ps and 56.0 ps (final 8); SS mean 458.3 ps, skew 166.5 ps with useful skew, macros 14.7 ps before the mean; FF 292.3 ps and 116.8 ps (final 9)
+     - final 7, final 8, final 9
    * - static IR drop at the M9 sources
      - at most 3%
-     - VDD 5.33%, VSS 6.84% (old grid, 22 M9 points); VDD 1.16%, VSS 1.03% on final 6 rebuilt with the current grid and fed at a 50 um bump array; 1.27% (8.9 mV) on final 7; VDD 1.71%, VSS 1.83% on final 8
-     - final 6; ir grid 2; final 7; final 8
+     - VDD 5.33%, VSS 6.84% (old grid, 22 M9 points); VDD 1.16%, VSS 1.03% on final 6 rebuilt with the current grid and fed at a 50 um bump array; 1.27% (8.9 mV) on final 7; VDD 1.71%, VSS 1.83% on final 8; VDD 1.66%, VSS 1.86% on final 9
+     - final 6; ir grid 2; final 7; final 8; final 9
 
 The first full pass (runs, First full pass) and its whole signoff run showed four things for the next pass. Global routing had planned on tracks that do not exist over the macros, and the template macro left a pocket that drew copy-builder logic west of it; both are fixed and judged at global routing (runs, Congestion probes). The copy builder's candidate path is cut by the address skid. The gated clock branches reach 277 ps of slew at TT and 186 ps of skew once routed, and the port registers spread 72 ps. Static drop is about twice the 3% limit, highest over the node memory in the east, where the macros draw most of the power.
 

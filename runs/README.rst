@@ -506,6 +506,56 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 31,924 (64%) after the tree
      - Run 13
+   * - route 13b, detailed routing
+     - as clock tree 13b, resumed from its global-routing database in an analysis session, 12 threads
+     - detailed routing to the router's end (9 passes), extraction
+     - -120.2 (extracted, before any ECO)
+     - -9,863
+     - +1.6 (SS), -6.1 (FF)
+     - 0
+     - 0 (router)
+     -
+     - Run 14
+   * - clock tree 14
+     - eab8fe5 (clock wire fitted to route 13b, useful skew, two ECO rounds), clean clone from placement 14, 12 threads, ``make signoff``
+     - clock tree and repair
+     - -71.1 after repair (-895.8 before)
+     - -2,705
+     - +10.3 (SS), +8.5 (FF)
+     -
+     -
+     - 31,611 (63%)
+     - Run 14
+   * - route 14
+     - as clock tree 14
+     - global routing, repair, global routing again, detailed routing to the router's end (6 passes)
+     - -122.8 before repair, -109.0 after; -88.8 extracted
+     - -4,021 after repair; -1,549 extracted
+     - -3.7 (SS), -23.5 (FF) after repair; +4.6 (SS), -16.2 (FF) extracted
+     - 0
+     - 0 (router)
+     -
+     - Run 14
+   * - ECO 14, final 9
+     - as clock tree 14
+     - ECO in two rounds on extracted parasitics (535 and 12 cells, 1,075 and 28 nets rerouted), fill, final database, GDS
+     - -3.5 (flow's extraction, SS)
+     - -5.5
+     - +19.8 (SS), +8.8 (FF)
+     -
+     - 0 router markers
+     - 31,780 (63%)
+     - Run 14
+   * - sign-off of final 9
+     - eab8fe5, the same ``make signoff``
+     - whole signoff run in both modes, hand-off views, own checks
+     - -3.5 (signoff, SS)
+     - -5.5 (2 endpoints)
+     - +8.8 (FF)
+     -
+     - routing clean (signoff); DRC 258 rules, GDS clean; LVS clean
+     - 63.03% (own check)
+     - Run 14
 
 Pictures
 --------
@@ -513,6 +563,7 @@ Pictures
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_9_units.png`` is the final layout of final 9 (run 14), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_8_units.png`` is the final layout of final 8 (run 12), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_7_units.png`` is the final layout of final 7 (run 11), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_6_units.png`` is the final layout of final 6, drawn by ``make final-picture`` from a copy of its ``6_final.def``.

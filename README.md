@@ -2,11 +2,11 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/final_8_units.png" alt="routed layout of mcr, final 8, cells coloured by unit" width="640">
+<img src="runs/final_9_units.png" alt="routed layout of mcr, final 9, cells coloured by unit" width="640">
 
-The routed layout of final 8 (run 12, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band from x = 30 to 290 um, between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 11 and of the first full pass runs/final_7_units.png and runs/final_6_units.png.
+The routed layout of final 9 (run 14, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 12 and 11 and of the first full pass runs/final_8_units.png, runs/final_7_units.png and runs/final_6_units.png.
 
-**Not signed off.** The last whole sign-off is that of run 12: one clone of main, built at 1948801 from placement 12 (whose synthesis to placement was made at the same content) through the tree, routing, ECO and final stages at 12 threads, then moved forward to f272361 (the bench's new frames, records and the pending list, no stage input), where `make signoff` found every stage up to date. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on six of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). runs/run_12.rst gives the run. Main has changed the copy builder's RTL since (the header flag, RTL freeze below) and the tree's clock balance (every flop net balanced on its own), so `make signoff` on main rebuilds from synthesis. Run 13 built main's RTL with the old balance to global routing (-316.3 ps before repair) and was stopped there; the new balance on the same placement read -183.9 ps at global routing before repair and -156.2 ps after its repair, with the copy builder's pick registers clocked 156 ps before the candidate register (runs/run_13.rst), and no run has taken main past that. The section "What is closed and what is open" says what remains and why.
+**Not signed off.** The last whole sign-off is that of run 14: `make signoff` at 12 threads in one clean clone of eab8fe5, started from placement 14, whose synthesis, floorplan, grid and placement stamps are the same at eab8fe5 as at c8c2b44, where run 13 made it; the tree, routing, ECO and final stages and the whole signoff run were built in that run. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on five of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). The worst setup path misses by 3.5 ps at SS on two punt output registers; hold passes at every corner (+8.8 ps at FF); port skew is 22.6 ps at SS against 44.65 and passes; one clock pin of 14,276 has 68.8 ps of slew at TT against 60. runs/run_14.rst gives the run and what led to it (route 13b taken through detailed routing, the clock wire estimate fitted to its extraction, useful skew, the ECO in two rounds). Commits after eab8fe5 change records, the plan, the README and the pending list only, none a stage input. The section "What is closed and what is open" says what remains and why.
 
 ## RTL freeze
 
@@ -21,51 +21,53 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures come from run 12's whole `signoff run` on final 8 (runs/signoff.csv, runs/run_12.rst) unless a row names another run. The stages of run 12 ran at 12 threads.
+Signoff figures come from run 14's whole `signoff run` on final 9 (runs/signoff.csv, runs/run_14.rst) unless a row names another run. The stages of run 14 ran at 12 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -106.2 ps at SS (12 of 46,692 endpoints, -0.21 ns in all), +94.9 ps at TT, +144.9 ps at FF; the worst path is the copy builder's `m_word` into `c_header_pending`, then the node memory's bank select into the table access data register (-22.8 ps). -108.8 ps at placement, -224.1 ps after the tree and its repair, -131.4 ps after global routing and its repair | final 8; placement 12, clock tree 12, route 12 |
-| hold | 8 ps uncertainty, SS and FF | signoff: +10.6 ps (SS), +6.1 ps (TT), -13.7 ps (FF) in both modes, on one endpoint (a header store macro's write data) | final 8 |
-| scan shift | 10 ns, both clocks | flow: setup +527.9 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 8 |
-| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 486.3 ps, skew 108.5 ps, macros at most 14.1 ps after the mean; FF 304.1 ps, 56.0 ps, 0.6 ps; `apb_clk` skew 90.6 ps (SS), 64.2 ps (FF): four of ten met. Signoff's clocks check: clock slew 58.7 ps at TT (limit 60); port skew 47.0 ps on one of 2,304 port registers at SS, against 44.65 | final 8 |
-| routing | clean, M2 to M7 | global routing without overflow (25.94% of the derated tracks); detailed routing to no marker in 9 passes; signoff: clean | route 12, final 8 |
-| DRC and LVS | clean | signoff: no DRC marker on the sampled windows (111 of 552); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 8 |
-| APB clock | 4.0 ns, asynchronous | no violating APB path | final 8 |
-| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 72.5 mW at TT on the workload run; the flow's report at TT with default activity gives 166.2 mW, 47.4 mW of it in the macros and 39.8 mW in the clock network | final 8 |
-| static IR drop | at most 3% per rail | signoff: 1.71% (VDD), 1.83% (VSS), fed at a 50 um bump array | final 8 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -3.5 ps at SS (2 of 46,804 endpoints, -5.5 ps in all), +117.0 ps at TT, +159.8 ps at FF; the two misses are the punt's beat counter into its output register. -71.1 ps after the tree and its repair (useful skew, then setup repair again), -109.0 ps after global routing and its repair, -88.8 ps extracted before the ECO, -13.9 ps after its first round | final 9; clock tree 14, route 14, ECO 14 |
+| hold | 8 ps uncertainty, SS and FF | signoff: +19.8 ps (SS), +15.2 ps (TT), +8.8 ps (FF), the same in shift | final 9 |
+| scan shift | 10 ns, both clocks | signoff: setup +494.1 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 9 |
+| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.3 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.8 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, met; clock slew 68.8 ps at TT on one pin of 14,276 (`u_walker.d_walk_q`), against 60 | final 9 |
+| routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker in 6 passes; signoff: clean | route 14, final 9 |
+| DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 9 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path | final 9 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 66.5 mW at TT on the workload run, 12.1 mW of it in the clock network | final 9 |
+| static IR drop | at most 3% per rail | signoff: 1.66% (VDD), 1.86% (VSS), fed at a 50 um bump array | final 9 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 51,175 cells after synthesis; 47,362 cells on the final database by signoff's count, buffers and ties aside | final 8 |
-| utilization | 52% at the start | 52.12% at the floorplan, 62.97% on the final database (the project's floorplan-figures check) | final 8 |
-| SLVT share | at most 28% of cells | 6.15% on the final database | final 8 |
-| SRAM macros | 15 to 23, no 256x256 | 15 | final 8 |
+| size | about 50,000 cell instances | 51,469 cells after synthesis; 47,773 cells on the final database by signoff's count, buffers and ties aside | final 9 |
+| utilization | 52% at the start | 52.17% at the floorplan, 63.03% on the final database (the project's floorplan-figures check) | final 9 |
+| SLVT share | at most 28% of cells | 6.25% on the final database | final 9 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | final 9 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| line and branch coverage | 90% | 100% lines, 99.756% branches | final 8 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 8 |
+| line and branch coverage | 90% | 100% lines, 99.756% branches | final 9 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 9 |
 
 The flow's power at TT (`reports/6_power.rpt`) uses default activity, signoff's the workload run, so the two totals differ.
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 8 every signoff check passes except slack and clocks: function, logic and constraint checks, routing, DRC (on the sampled windows), LVS, electrical, ir, power and rtl.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 9 every signoff check passes except slack and clocks: function, logic and constraint checks, routing, DRC, LVS, electrical, ir, power and rtl; within clocks, port skew now passes at every corner.
 
 What changed since final 6, class by class, each in its record:
-- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 8 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
+- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 8 and final 9 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
 - RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check passes (runs, RTL registers sized to their contents).
 - Scan. Each chain runs out and back in its own lane with both ends near its pins, and each clock gate's flops stay together in the lane (runs, Scan chain ordering).
-- Power grid. Designed again from final 6's current map; signoff's ir check on final 8 reads 1.71% and 1.83% (runs, Power grid; Run 12).
-- Routing. Global routing leaves no overflow (routes 10 to 12), and detailed routing runs to the router's own end; with the group table's rows apart, route 12 and its ECO end with no marker and signoff's routing check passes (runs, Run 11; Run 12).
-- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, gate branches clocked early got delay buffers (final 7 and final 8; main now balances every flop net on its own, runs, Run 13), and each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12).
-- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, and the ECO stage repairs on extracted parasitics with no endpoint limit and retries detailed routing after DRT-1231 (runs, Run 11).
+- Power grid. Designed again from final 6's current map; signoff's ir check on final 9 reads 1.66% and 1.86% (runs, Power grid; Run 14).
+- Routing. Global routing leaves no overflow (routes 10 to 12), and detailed routing runs to the router's own end; with the group table's rows apart, routes 12 and 14 and their ECOs end with no marker and signoff's routing check passes (runs, Run 11; Run 12; Run 14).
+- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, every flop net that the tree leaves early gets delay buffers of its own (runs, Run 13), each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12), and the tree is now timed with clock wire fitted to route 13b's extraction, which took the port registers from 263 late (route 13b) to within 22.6 ps of their mean at SS (runs, Run 14).
+- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, retries detailed routing after DRT-1231, and runs twice, the second round on the first one's extraction (runs, Run 11; Run 14). Setup at signoff went from -106.2 ps (final 8) to -3.5 ps (final 9).
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
-Open (signoff/pending, with their figures on final 8):
-- Timing: setup -106.2 ps at SS on the copy builder's `m_word` into `c_header_pending`, through 32 length comparators spread along the vport table and the OR of their results, with 54 ps of clock skew against it; every other path misses by 22.8 ps or less. One hold miss at FF (-13.7 ps) into a header store macro whose clock was not advanced. Main now carries a copy builder change that takes the OR off this path; it has been placed on the same floorplan (placement 13, runs, Run 12) but not built further, so main's RTL differs from final 8's.
-- Clocks: one port register (`u_copy_builder.eg_tdata[62]`) lies 47.0 ps from the mean at SS against signoff's 44.65 ps, since placement 12's tree spreads 108.5 ps at SS (final 7: 76.3 ps) with the same branch balance.
-- Clock tree: the project's check misses six of its ten figures (table above; signoff/pending, clock_tree), after the attempts recorded in runs, Clock tree with gate copies, Run 11 and Run 12. Two finer balances probed on placement 12 widened the spread; a third, every flop net balanced on its own, brought the gated flops of placement 14 within 44.9 ps at SS on the estimated tree and is now main's, not yet taken past global routing (runs, Run 13). The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+Open (signoff/pending, with their figures on final 9):
+- Timing: setup -3.5 ps at SS on two punt output registers (`u_punt.beat_q[4]` into `out_q[33]`, `beat_q[0]` into `out_q[39]`), -5.5 ps in all. The ECO's second round repaired them to +0.1 ps on its own timing, and rerouting its 28 nets took 3.6 ps. `out_q` drives the `punt_data` ports, so useful skew leaves its clock alone. Hold passes at every corner.
+- Clocks: one clock pin of 14,276 (`u_walker.d_walk_q/CLK`) has 68.8 ps of slew at TT against 60, on a balance net whose other eight pins lie at 48 to 50 ps; the tree stage's slow-edge step, which judges the estimate at SS, no longer finds it with the fitted clock wire. Port skew passes.
+- Clock tree: the project's check misses five of its ten figures (table above; signoff/pending, clock_tree). Its skew figure, largest less smallest latency, now counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+- Found in run 14 and not yet traced: the ECO's first round left 1,295 router markers after its DRT-1231 retry, which its second round cleared (runs, Run 14).
+- The hand-off views of final 9 were built and their checks passed in run 14, but doc/integration.rst still gives final 8's figures, and release 1.0 has not been made.
 - The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
