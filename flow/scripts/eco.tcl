@@ -57,8 +57,51 @@ foreach net [$block getNets] {
 puts "ECO: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
 remove_fillers
 global_route -start_incremental
+
+# Clock nets with slow edges
+# repair_design leaves clock nets alone. Final 9 read one clock pin at
+# 68.8 ps of slew at TT against sign-off's 60 ps, on a balance net of nine
+# flops with 17 fF of routed wire behind a BUFx4f, 87.8 ps there at SS:
+# the only clock net whose sinks read over 48 ps at SS. The same net with
+# a BUFx12f read 51.1 ps at TT on final 9's extraction (runs, Run 15).
+# A clock buffer whose sinks read more than eco_clock_slew_ps at SS is
+# resized to BUFx12f; at SS a clock pin's slew is 1.28 to 1.5 times that
+# at TT on final 9.
+set eco_clock_slew_ps 60.0
+set clock_resized 0
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $eco_clock_slew_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set name [[$driver getInst] getName]
+  if {![dict exists $clock_drivers $name] || [lindex [dict get $clock_drivers $name] 1] < $slew} {
+    dict set clock_drivers $name [list [get_full_name $pin] $slew]
+  }
+}
+dict for {name worst} $clock_drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![string match BUFx* $master] || $master eq "BUFx12f_ASAP7_75t_L"} {
+    puts [format "ECO: clock driver %s (%s) left as it is, sink %s at %.1f ps at SS" $name $master {*}$worst]
+    continue
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
+  incr clock_resized
+  puts [format "ECO: clock driver %s from %s to BUFx12f, sink %s at %.1f ps at SS" $name $master {*}$worst]
+}
+puts "ECO: $clock_resized clock buffers resized"
+
+# Setup repair aims at eco_setup_margin_ps: final 9's second round
+# repaired to +0.1 ps on its own timing, and rerouting its nets took
+# 3.6 ps (runs, Run 14).
+set eco_setup_margin_ps 10
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
