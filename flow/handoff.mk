@@ -21,7 +21,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _pin_order.txt _pi
 HANDOFF_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_PORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports_$(corner).tsv)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_LIBS) \
-  $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .odb .def .spef _scan_chains.txt) \
+  $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .odb .def _scan_chains.txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
   $(addprefix $(HANDOFF_DIR)/$(DESIGN)_,node_map.txt liberty_compare.rpt port_budgets.rpt readback.rpt)
 
@@ -34,16 +35,22 @@ $(BUILD_DIR)/7_handoff.stamp: $(BUILD_DIR)/6_final.odb FORCE
 
 # ---------------------------------------------------------------------------
 # Layout, routed database and parasitics of the final stage
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+# ASAP7 has one set of extraction rules, so the SPEF of each corner is the
+# same extraction of the final layout, as sign-off reads it at each corner.
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF_DIR)/$(DESIGN).odb $(HANDOFF_DIR)/$(DESIGN).def $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.odb
+$(HANDOFF_DIR)/$(DESIGN).odb $(HANDOFF_DIR)/$(DESIGN).def: $(HANDOFF_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(@D)
 	cp $(BUILD_DIR)/6_final.$* $@.tmp
+	mv $@.tmp $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef): $(BUILD_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/6_final.spef $@.tmp
 	mv $@.tmp $@
 
 # The chains are stitched at global placement, and no later stage changes them
