@@ -104,14 +104,17 @@ puts "ECO: $clock_resized clock buffers resized"
 # on a net of 26 fF that runs 93 um, gained 4.3 ps of the 17.9 ps that the
 # estimate had promised (runs, Run 14; Run 15). The first round aims at
 # 10 ps and the last at 25 ps.
-# In the last round the repair does not buffer: at 25 ps a buffering move
-# stopped the round with RSZ-0074 (a buffer tree from global routes that
-# reached 1 of a net's 5 pins), and in ECO 14 and ECO 15 no buffering move
-# had inserted a buffer (RSZ-0075, makeBufferedNet failed) (runs, Run 15).
+# In the last round the repair neither buffers nor removes buffers: at
+# 25 ps a buffer removal on final 10's first round stopped the round with
+# RSZ-0074 (a buffer tree from global routes that reached 1 of a net's 5
+# pins), with buffering skipped or not, and in ECO 14 and ECO 15 no
+# buffering move had inserted a buffer (RSZ-0075, makeBufferedNet failed).
+# Without both, the same repair ended at +26.3 ps on its own timing
+# (runs, Run 15).
 set eco_setup_margin_ps [expr {$eco_round == 1 ? 10 : 25}]
 set eco_setup_args {}
 if {$eco_round != 1} {
-  lappend eco_setup_args -skip_buffering
+  lappend eco_setup_args -skip_buffering -skip_buffer_removal
 }
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$eco_setup_args
