@@ -96,28 +96,12 @@ dict for {name worst} $clock_drivers {
 }
 puts "ECO: $clock_resized clock buffers resized"
 
-# Setup repair aims at eco_setup_margin_ps. A net that repair changes is
-# timed on estimated wire until it is routed again, and the last round has
-# no later one to correct that: final 9's second round repaired to +0.1 ps
-# on its own timing and read -3.5 ps extracted, and final 10's, aiming at
-# 10 ps, +10.1 ps and -3.5 ps: its one edit on the failing path, a pin swap
-# on a net of 26 fF that runs 93 um, gained 4.3 ps of the 17.9 ps that the
-# estimate had promised (runs, Run 14; Run 15). The first round aims at
-# 10 ps and the last at 25 ps.
-# In the last round the repair neither buffers nor removes buffers: at
-# 25 ps a buffer removal on final 10's first round stopped the round with
-# RSZ-0074 (a buffer tree from global routes that reached 1 of a net's 5
-# pins), with buffering skipped or not, and in ECO 14 and ECO 15 no
-# buffering move had inserted a buffer (RSZ-0075, makeBufferedNet failed).
-# Without both, the same repair ended at +26.3 ps on its own timing
-# (runs, Run 15).
-set eco_setup_margin_ps [expr {$eco_round == 1 ? 10 : 25}]
-set eco_setup_args {}
-if {$eco_round != 1} {
-  lappend eco_setup_args -skip_buffering -skip_buffer_removal
-}
+# Setup repair aims at eco_setup_margin_ps: final 9's second round
+# repaired to +0.1 ps on its own timing, and rerouting its nets took
+# 3.6 ps (runs, Run 14).
+set eco_setup_margin_ps 10
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$eco_setup_args
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
@@ -177,13 +161,9 @@ if {[dict size $touched]} {
     lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
   }
   # The router can stop with DRT-1231, a pin without an access point, on
-  # a net next to the edits (ECO 11: u_punt.hold_q[55]/D, after 2 passes;
-  # ECO 14 and ECO 15: u_vport_table.g_counter[14].high_q[18]/SE, in the
-  # first round). The named pins' nets lose their wires too and the router
-  # runs again, at most three times; any other error stops the stage. In
-  # ECO 14 and ECO 15 that second run kept 1,295 and 1,566 markers from
-  # its fourth pass to its 64th, which the next round, a new session,
-  # cleared in four passes (runs, Run 15); the cause is not traced.
+  # a net next to the edits (ECO 11: u_punt.hold_q[55]/D, after 2 passes).
+  # The named pins' nets lose their wires too and the router runs again,
+  # at most three times; any other error stops the stage.
   set route_log [file join $build logs 5_eco${eco_round}_detailed_route.log]
   for {set round 1} {1} {incr round} {
     set failed [catch {tee -file $route_log [list detailed_route \
