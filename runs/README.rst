@@ -556,6 +556,46 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - routing clean (signoff); DRC 258 rules, GDS clean; LVS clean
      - 63.03% (own check)
      - Run 14
+   * - ECO 15, final 10
+     - 2e23c89, ``make signoff`` from route 14
+     - ECO in two rounds (slow clock buffer resized, setup aimed at +10 ps; 553 and 15 cells, 1,124 and 38 nets rerouted), fill, final database, GDS
+     - -3.5 (flow's extraction, SS)
+     - -5.1
+     - +19.9 (SS), +8.8 (FF)
+     -
+     - 0 router markers
+     - 31,781 (63%)
+     - Run 15
+   * - sign-off of final 10
+     - 2e23c89, the same ``make signoff``
+     - whole signoff run in both modes, hand-off views; own checks stopped by hand, clock tree check run again
+     - -3.5 (signoff, SS)
+     - -5.1 (2 endpoints)
+     - +8.8 (FF)
+     -
+     - routing clean; DRC 258 rules, GDS clean; LVS clean; clock slew 41.7 ps at TT
+     - 63.40% (signoff)
+     - Run 15
+   * - ECO 16 tries
+     - c80aab9, 9a62070, analysis sessions
+     - the last ECO round at +25 ps on run 15's first round: RSZ-0074 in a buffer removal twice, then the move lists tried
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run 15
+   * - ECO 16, final 11
+     - 11232dd, from run 15's first round
+     - the last ECO round at +25 ps without buffer insertion or removal (47 cells, 160 nets rerouted), final database; signoff run stopped
+     - -5.0 (flow's extraction, SS)
+     - -7.0
+     - +19.9 (SS), +8.8 (FF)
+     -
+     - 0 router markers
+     -
+     - Run 15
 
 Pictures
 --------
@@ -563,6 +603,7 @@ Pictures
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_10_units.png`` is the final layout of final 10 (run 15), the database of release 1.0, drawn by ``make final-picture`` in run 15's clone after that run.
 - ``final_9_units.png`` is the final layout of final 9 (run 14), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_8_units.png`` is the final layout of final 8 (run 12), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_7_units.png`` is the final layout of final 7 (run 11), drawn by ``make final-picture`` in that run's ``make signoff``.

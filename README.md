@@ -2,11 +2,13 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/final_9_units.png" alt="routed layout of mcr, final 9, cells coloured by unit" width="640">
+<img src="runs/final_10_units.png" alt="routed layout of mcr, final 10, cells coloured by unit" width="640">
 
-The routed layout of final 9 (run 14, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band between the two halves of the copy builder. The placed layout of placement 10 is runs/place_10.png, the final layouts of runs 12 and 11 and of the first full pass runs/final_8_units.png, runs/final_7_units.png and runs/final_6_units.png.
+The routed layout of final 10 (run 15, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band between the two halves of the copy builder. Earlier layouts are in runs/ (runs/README.rst, Pictures).
 
-**Not signed off.** The last whole sign-off is that of run 14: `make signoff` at 12 threads in one clean clone of eab8fe5, started from placement 14, whose synthesis, floorplan, grid and placement stamps are the same at eab8fe5 as at c8c2b44, where run 13 made it; the tree, routing, ECO and final stages and the whole signoff run were built in that run. It ended `SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks`, and the project's clock tree check failed on five of its ten figures, so `make signoff` exited 1; every other step passed (hand-off views and their bad inputs, scan shift through all 16 chains, SLVT share, utilization, macro count, four-state, picture). The worst setup path misses by 3.5 ps at SS on two punt output registers; hold passes at every corner (+8.8 ps at FF); port skew is 22.6 ps at SS against 44.65 and passes; one clock pin of 14,276 has 68.8 ps of slew at TT against 60. runs/run_14.rst gives the run and what led to it (route 13b taken through detailed routing, the clock wire estimate fitted to its extraction, useful skew, the ECO in two rounds). Commits after eab8fe5 change records, the plan, the README and the pending list only, none a stage input. The section "What is closed and what is open" says what remains and why.
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its block is final 10, the final database of run 15, and doc/release.rst gives its figures, views and misses. **It is not signed off.** Run 15 (`make signoff` at 12 threads in a clean clone of 2e23c89, started from route 14, whose stage stamps are the same at 2e23c89 as at eab8fe5, where run 14 made them) ended `SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack`: setup misses by 3.5 ps at SS on two punt output registers, and the clocks check failed only on its pending row, since every clock item passed (clock slew 41.7 ps at TT against 60, port skew 22.6 ps at SS against 44.65). The release commit removes that row, and its stage inputs are those of 2e23c89 (the ECO script went back to it after run 16 came out worse), so `make signoff` from a clean checkout of the release commit rebuilds final 10 and is expected to end `SIGNOFF OPEN` with slack open; the release run's result is recorded in runs/run_15.rst, Release run. `signoff run signoff/mcr.toml --release` has not been run, since a check is open. The project's clock tree check misses five of its ten figures. Both stand in signoff/pending with their figures and attempts; tb/pending does not exist, since no bench item is open.
 
 ## RTL freeze
 
@@ -21,54 +23,53 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures come from run 14's whole `signoff run` on final 9 (runs/signoff.csv, runs/run_14.rst) unless a row names another run. The stages of run 14 ran at 12 threads.
+Signoff figures come from run 15's whole `signoff run` on final 10 (runs/signoff.csv, runs/run_15.rst) unless a row names another run; the project's own checks on final 10 were run in run 15's clone after that run (runs/run_15.rst). The stages of runs 14 and 15 ran at 12 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -3.5 ps at SS (2 of 46,804 endpoints, -5.5 ps in all), +117.0 ps at TT, +159.8 ps at FF; the two misses are the punt's beat counter into its output register. -71.1 ps after the tree and its repair (useful skew, then setup repair again), -109.0 ps after global routing and its repair, -88.8 ps extracted before the ECO, -13.9 ps after its first round | final 9; clock tree 14, route 14, ECO 14 |
-| hold | 8 ps uncertainty, SS and FF | signoff: +19.8 ps (SS), +15.2 ps (TT), +8.8 ps (FF), the same in shift | final 9 |
-| scan shift | 10 ns, both clocks | signoff: setup +494.1 ps (SS); hold as in `func`; the project's shift simulation passes through all 16 chains on the final netlist | final 9 |
-| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.3 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.8 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, met; clock slew 68.8 ps at TT on one pin of 14,276 (`u_walker.d_walk_q`), against 60 | final 9 |
-| routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker in 6 passes; signoff: clean | route 14, final 9 |
-| DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 9 |
-| APB clock | 4.0 ns, asynchronous | no violating APB path | final 9 |
-| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 66.5 mW at TT on the workload run, 12.1 mW of it in the clock network | final 9 |
-| static IR drop | at most 3% per rail | signoff: 1.66% (VDD), 1.86% (VSS), fed at a 50 um bump array | final 9 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -3.5 ps at SS (2 of 46,804 endpoints, -5.1 ps in all), +117.0 ps at TT, +158.8 ps at FF; the two misses are the punt's beat counter into its output register. -71.1 ps after the tree and its repair, -109.0 ps after global routing and its repair, -88.8 ps extracted before the ECO, -7.8 ps after its first round | final 10; clock tree 14, route 14, ECO 15 |
+| hold | 8 ps uncertainty, SS and FF | signoff: +19.9 ps (SS), +15.2 ps (TT), +8.8 ps (FF), the same in shift | final 10 |
+| scan shift | 10 ns, both clocks | signoff: setup +494.2 ps (SS); hold as in `func`; the project's shift simulation through all 16 chains on the final netlist | final 10 |
+| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.2 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.7 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 10 |
+| routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker in 6 passes, and after the ECO's last round; signoff: clean | route 14, final 10 |
+| DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 10 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path | final 10 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 66.6 mW at TT on the workload run, 12.1 mW of it in the clock network and 47.5 mW in the macros | final 10 |
+| static IR drop | at most 3% per rail | signoff: 1.66% (VDD), 1.86% (VSS), fed at a 50 um bump array | final 10 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 51,469 cells after synthesis; 47,773 cells on the final database by signoff's count, buffers and ties aside | final 9 |
-| utilization | 52% at the start | 52.17% at the floorplan, 63.03% on the final database (the project's floorplan-figures check) | final 9 |
-| SLVT share | at most 28% of cells | 6.25% on the final database | final 9 |
-| SRAM macros | 15 to 23, no 256x256 | 15 | final 9 |
+| size | about 50,000 cell instances | 51,469 cells after synthesis; 47,773 cells on the final database by signoff's count, buffers and ties aside | final 10 |
+| utilization | 52% at the start | 52.17% at the floorplan, 63.03% on the final database (the project's floorplan-figures check) | final 10 |
+| SLVT share | at most 28% of cells | 6.27% on the final database | final 10 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | final 10 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| line and branch coverage | 90% | 100% lines, 99.756% branches | final 9 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 9 |
+| line and branch coverage | 90% | 100% lines, 99.756% branches | final 10 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 10 |
 
 The flow's power at TT (`reports/6_power.rpt`) uses default activity, signoff's the workload run, so the two totals differ.
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks, the project's own checks each with its failing input, and the whole signoff run. On final 9 every signoff check passes except slack and clocks: function, logic and constraint checks, routing, DRC, LVS, electrical, ir, power and rtl; within clocks, port skew now passes at every corner.
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks (doc/integration.rst), the project's own checks each with its failing input, and the whole signoff run. On final 10 every signoff check passes except slack: function, logic and constraint checks, routing, DRC, LVS, electrical, ir, power, rtl and clocks (port skew and clock slew at every corner).
 
-What changed since final 6, class by class, each in its record:
-- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). On final 8 and final 9 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
+What changed since final 6, class by class, each in its record (doc/release.rst has the figures side by side):
+- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). From final 8 to final 10 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
 - RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check passes (runs, RTL registers sized to their contents).
 - Scan. Each chain runs out and back in its own lane with both ends near its pins, and each clock gate's flops stay together in the lane (runs, Scan chain ordering).
-- Power grid. Designed again from final 6's current map; signoff's ir check on final 9 reads 1.66% and 1.86% (runs, Power grid; Run 14).
-- Routing. Global routing leaves no overflow (routes 10 to 12), and detailed routing runs to the router's own end; with the group table's rows apart, routes 12 and 14 and their ECOs end with no marker and signoff's routing check passes (runs, Run 11; Run 12; Run 14).
-- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, every flop net that the tree leaves early gets delay buffers of its own (runs, Run 13), each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12), and the tree is now timed with clock wire fitted to route 13b's extraction, which took the port registers from 263 late (route 13b) to within 22.6 ps of their mean at SS (runs, Run 14).
-- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, retries detailed routing after DRT-1231, and runs twice, the second round on the first one's extraction (runs, Run 11; Run 14). Setup at signoff went from -106.2 ps (final 8) to -3.5 ps (final 9).
+- Power grid. Designed again from final 6's current map; signoff's ir check on final 10 reads 1.66% and 1.86% (runs, Power grid; Run 15).
+- Routing. Global routing leaves no overflow (routes 10 to 14), and detailed routing runs to the router's own end; with the group table's rows apart, routes 12 and 14 and their ECOs end with no marker and signoff's routing check passes (runs, Run 11; Run 12; Run 14; Run 15).
+- Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, every flop net that the tree leaves early gets delay buffers of its own (runs, Run 13), each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12), the tree is timed with clock wire fitted to route 13b's extraction, which took the port registers to within 22.6 ps of their mean at SS (runs, Run 14), and the ECO resizes clock buffers whose sinks see slow edges, which took the worst clock slew at TT from 68.8 ps to 41.7 ps (runs, Run 15).
+- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, aims setup at +10 ps, retries detailed routing after DRT-1231, and runs twice, the second round on the first one's extraction (runs, Run 11; Run 14; Run 15). Setup at signoff went from -532.9 ps (final 6) and -106.2 ps (final 8) to -3.5 ps (final 10).
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
-Open (signoff/pending, with their figures on final 9):
-- Timing: setup -3.5 ps at SS on two punt output registers (`u_punt.beat_q[4]` into `out_q[33]`, `beat_q[0]` into `out_q[39]`), -5.5 ps in all. The ECO's second round repaired them to +0.1 ps on its own timing, and rerouting its 28 nets took 3.6 ps. `out_q` drives the `punt_data` ports, so useful skew leaves its clock alone. Hold passes at every corner.
-- Clocks: one clock pin of 14,276 (`u_walker.d_walk_q/CLK`) has 68.8 ps of slew at TT against 60, on a balance net whose other eight pins lie at 48 to 50 ps; the tree stage's slow-edge step, which judges the estimate at SS, no longer finds it with the fitted clock wire. Port skew passes.
-- Clock tree: the project's check misses five of its ten figures (table above; signoff/pending, clock_tree). Its skew figure, largest less smallest latency, now counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
-- Found in run 14 and not yet traced: the ECO's first round left 1,295 router markers after its DRT-1231 retry, which its second round cleared (runs, Run 14).
-- The hand-off views of final 9 were built and their checks passed in run 14, but doc/integration.rst still gives final 8's figures, and release 1.0 has not been made.
-- The surviving mutants are argued in runs/bench_mutants.rst.
+Open (signoff/pending, with their figures on final 10):
+- Timing (`mcr:slack`): setup -3.5 ps at SS on two punt output registers (`u_punt.beat_q[4]` into `out_q[33]`, `beat_q[0]` into `out_q[39]`), -5.1 ps in all. The path's OA211x2 drives a 26 fF net 93 um long, and its cells are at their largest sizes; the ECO's last round read +10.1 ps on its own timing after a pin swap on that net, and aimed at +25 ps it made the same swap and read -5.0 ps once rerouted (run 16). `out_q` drives the `punt_data` ports, so useful skew leaves its clock alone. A buffer on that net, a later clock on the two registers within the port skew limit, or the punt data mux placed together is still to be tried (runs, Run 15). Hold passes at every corner.
+- Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above). Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+- Placed timing: placement 14 read -81.3 ps at SS, against the plan's 45 ps of the period (runs, Run 13); the floorplan and RTL changes that would bring it back have not been made.
+- Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14 and 15, and routed again in the same session keeps 1,295 and 1,566 markers, which the second round clears (runs, Run 15). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
+- tb/pending does not exist: no bench item is open. The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
 
@@ -82,11 +83,11 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan and scan targets, and that check's failure on a rotated macro), `signoff run --early` on the placed database, and the four-state simulation.
 
-The whole build and sign-off:
+The whole build and sign-off, with the settings of runs 14 and 15 (run 14's stages from placement to GDS took 3.2 hours at 12 threads and its signoff run 25 minutes at 10 cores; detailed routing peaked at 38 GB of memory):
 
-    make signoff NUM_THREADS=10 SIGNOFF_CORES=6 SIDE_THREADS=4 SIGNOFF_RECORD=1
+    make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4
 
-It runs every stage to the final database and GDS (`make final`), then the whole `signoff run signoff/mcr.toml` in both modes at the slow and fast corners, and beside it the hand-off views (`make handoff`), the project's own checks on the final database and each of them on a bad input, the four-state simulation and the layout picture. `build/signoff_steps.txt` lists each step's result and the signoff verdict. With `SIGNOFF_RECORD=1` the run writes its figures to runs/signoff.csv.
+It runs every stage to the final database and GDS (`make final`), then the whole `signoff run signoff/mcr.toml` in both modes at SS, TT and FF, and beside it the hand-off views (`make handoff`), the project's own checks on the final database and each of them on a bad input, the four-state simulation and the layout picture. `build/signoff_steps.txt` lists each step's result and the signoff verdict. With `SIGNOFF_RECORD=1` the run writes its figures to runs/signoff.csv.
 
 The project's own checks, each with a target that runs it on a bad input and fails if the check passes:
 
@@ -103,6 +104,8 @@ The project's own checks, each with a target that runs it on a bad input and fai
 
 Clock-path slew has no check of the project's own: neither SDC sets a slew limit, so clock pins are held to Liberty's limits and to signoff's `clocks` check.
 
+The hand-off views alone, from the final database: `make handoff` writes them into build/mcr/handoff/ with a manifest (size and SHA-256 of each file), reads the abstract, models and netlist back and compares the models with the block's own port timing; `make handoff-negative` runs those checks on bad inputs. doc/integration.rst describes the views for the chip team.
+
 `make congestion-probe` global-routes the placed database with the route stage's capacity and prints the overflow by region, so that a floorplan change can be judged before the clock tree. Other targets: `make synth floorplan pdn place cts route eco final handoff` (stages with a saved database each, redone when an input's content changes), `make own-checks` and `make own-checks-negative`. `build/` holds every result and can be deleted.
 
 ## Layout of the repository
@@ -114,5 +117,5 @@ Clock-path slew has no check of the project's own: neither SDC sets a slew limit
 | flow/ | synthesis and OpenROAD stage scripts, constraints per mode (flow/sdc) |
 | scripts/ | CI and sign-off drivers and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
-| doc/ | specification, plan, review table, integration notes |
+| doc/ | specification, plan, review table, integration notes, release notes |
 | runs/ | run records, layout pictures and the signoff figures |
