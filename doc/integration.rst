@@ -3,7 +3,7 @@ Lacerta-MCR integration notes
 
 Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.640 um (die) that sits between the packet parser on its north edge and the egress queue on its south edge. Punt and APB leave on the west edge, scan on the east edge, and the supply comes in on M9 straps that run the height of the block. The block holds 15 SRAM macros of the new memory release and no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
 
-These notes go with release 1.0, whose block is final 10, the final database of run 15 (runs, Run 15). The figures in them come from final 10: signoff's from run 15's whole signoff run, the views and their reports from ``make handoff`` of the release commit on that database, and the project's own checks from the release run, unless a line names another run. The release run, ``make signoff`` from a clean checkout of the release commit, is recorded in runs/run_15.rst (Release run).
+These notes go with release 1.0, whose block is final 10, the final database of run 15 (runs, Run 15). The figures in them come from final 10: signoff's from run 15's whole signoff run, the views and their reports from ``make handoff`` of the release commit on that database, and the project's own checks from the release run, unless a line names another run. The release run (run 17), ``make signoff`` from a clean checkout of the release commit with run 15's build copied in, wrote the views and ran the whole signoff run again, and read every figure below as run 15 had (runs/run_15.rst, Release run).
 
 The block is not signed off. Final 10 routes without a violation and passes signoff's DRC, LVS, electrical, IR drop and clocks checks, but setup misses by 3.5 ps at SS on two endpoints, so its sign-off is ``SIGNOFF OPEN`` with slack open (Signed off and open, below). The views are fit for building the chip's floorplan, power and clock plan and for trying out its flow; the timing models carry that miss.
 
@@ -434,7 +434,7 @@ The macros' Liberty views exist at the typical corner only. The block's timing r
 Signed off and open
 -------------------
 
-The block is not signed off. Run 15's whole signoff run on final 10 (at commit 2e23c89) ended ``SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack``: every item of the clocks check passed, and the check failed only on its row in the pending list of that commit, under which nothing failed any more. The release commit drops that row, so the release run on the same database is expected to end ``SIGNOFF OPEN`` with slack open; its result is recorded in runs/run_15.rst (Release run). The open check stands in signoff/pending with its figures, and so does the project's clock tree check, which fails on five of its ten figures (Clocks, above).
+The block is not signed off. Run 15's whole signoff run on final 10 (at commit 2e23c89) ended ``SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack``: every item of the clocks check passed, and the check failed only on its row in the pending list of that commit, under which nothing failed any more. The release commit drops that row, and the release run on the same database ended ``SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack``. The open check stands in signoff/pending with its figures, and so does the project's clock tree check, which fails on five of its ten figures (Clocks, above).
 
 Passing on final 10 in run 15: the testbench on the RTL and on the synthesized and final netlists, coverage (100% of lines, 99.76% of branches) and mutants, equivalence of the final netlist to the synthesized one, the proof of the final netlist against the RTL, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid, routing (no violation), DRC (no error beyond the classes that stock ASAP7 blocks also show, on 111 sampled windows of 552), LVS (metal and vias traced to the pins, since ASAP7 has no device deck), electrical, IR drop, power, clocks (port skew and clock slew at every corner) and the goals. The goals include both latencies, 16 cycles from header to first copy and 3 cycles a node hop. The proof against the RTL covers 14,269 of the 14,276 registers, and the other seven (among them the copy builder's invalid-member counts) showed no difference in 64 random runs of 20,000 cycles. Beside the signoff run, the hand-off views and their bad inputs passed in run 15, and the scan shift simulation through all 16 chains, the SLVT share (6.27% of cells), utilization (52.17% at the floorplan, 63.03% at the end), the macro count and the four-state simulation passed on final 10 in run 15's clone afterwards.
 

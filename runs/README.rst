@@ -596,6 +596,16 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0 router markers
      -
      - Run 15
+   * - release run (run 17), final 10
+     - 68d2ee2 (``v1.0``), run 15's build
+     - ``make signoff`` from a clean clone: no stage rebuilt; hand-off views, whole signoff run, own checks
+     - -3.5 (signoff, SS)
+     - -5.1 (2 endpoints)
+     - +8.8 (FF)
+     -
+     - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF OPEN, slack open
+     - 63.03% (own check)
+     - Run 15
 
 Pictures
 --------

@@ -134,4 +134,20 @@ The ECO script went back to 2e23c89's (49feca3), so that release 1.0 is final 10
 Release run
 -----------
 
-Run 17 is the release run: ``make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4`` (no record) in a clean clone of the release commit (tag ``v1.0``), with run 15's build copied in. The release commit's stage inputs are those of 2e23c89, so every stage up to the GDS keeps its stamp and final 10 is not rebuilt; the hand-off views are written again, since their makefile changed (one SPEF a corner), and the whole signoff run, the project's own checks and the picture run again. Its result is recorded here when it ends.
+Run 17 is the release run: ``make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4`` (no record) in a clean clone of the release commit 68d2ee2 (tag ``v1.0``), with run 15's build copied in. The release commit's stage inputs are those of 2e23c89, so every stage up to the GDS kept its stamp and final 10 was not rebuilt (the flow step took 1 s); the hand-off views were written again, since their makefile changed (one SPEF a corner), and the whole signoff run, the project's own checks and the picture ran again.
+
+.. code-block:: text
+
+   flow                       pass       1 s
+   handoff                    pass     716 s
+   handoff_negative           pass      20 s
+   own_checks                 pass     163 s   (scan shift through all 16 chains, SLVT 6.27%, utilization 52.17% to 63.03%, 15 macros)
+   own_checks_negative        pass     177 s
+   clock_tree                 FAIL     158 s   (five of ten, the figures of run 15's clone above)
+   clock_tree_negative        pass     135 s
+   four_state                 pass       2 s
+   final_picture              pass       7 s
+   signoff_run                pass    1765 s
+   signoff verdict: SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals run 15's but the bench's run time (the check items differ only in their file paths), the record check passed all 19 figures against runs/signoff.csv, and the clocks check passed with no pending row. The hand-off's abstract, models, port budgets, model comparison, pin order, scan chains and node map are byte for byte those of run 15, and the three SPEFs are the final layout's one extraction. ``make signoff`` exited 1 on the clock tree check. ``signoff run --release`` was not run, since slack is open.
