@@ -131,6 +131,22 @@ The swapped pin's net keeps its 25.5 fF in the repair's view, but the delay thro
 
 The ECO script went back to 2e23c89's (49feca3), so that release 1.0 is final 10. What is left for this path: a buffer on ``_41774_`` (or on the 77 um net), a later clock on ``out_q[33]`` and ``out_q[39]`` within the port skew limit (captured at 386.6 ps, the early arrival with its derate, against signoff's port-register mean of 425.2 ps at SS; ``punt_data`` has 147.2 ps of output setup slack at SS), or the punt data mux placed together.
 
+A later clock for the two punt registers
+----------------------------------------
+
+An analysis session on final 10 (its extraction at SS and FF, func) put one BUFx4f in front of each of ``u_punt.out_q[33]/CLK`` and ``out_q[39]/CLK``, at the flop, on their balance net ``clknet_balance_85520446``; the two new clock nets were timed on the placement estimate, every other net on the extraction. No layout was changed or routed.
+
+.. code-block:: text
+
+                                              final 10         one BUFx4f more
+   out_q[33] clock latency, SS / FF           451.2 / 289.4    470.7 / 299.7 ps (late arrival)
+   setup into the two registers, worst        -3.5 ps          +10.8 ps (out_q[33])
+   hold into the two registers, worst         +21.0 ps         +12.2 ps (SS and FF loaded)
+   punt_data[33] and [39], setup / hold       +163.3 / +86.1   +147.6 / +93.9 ps (worst of the two)
+   worst setup of the block, SS               -3.5 ps          +0.9 ps
+
+Signoff's port skew for the two registers was not computed on the probe; on final 10 the port registers lie within 22.6 ps of their mean at SS, and 19.5 ps later puts these two within the 44.65 ps limit only if they start within 25 ps of the mean. This is the next step for the setup miss: a later clock for a failing port register where its port paths and the port skew limit allow, in the ECO's last round, which has not been built or run.
+
 Release run
 -----------
 

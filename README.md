@@ -65,7 +65,7 @@ What changed since final 6, class by class, each in its record (doc/release.rst 
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
 Open (signoff/pending, with their figures on final 10):
-- Timing (`mcr:slack`): setup -3.5 ps at SS on two punt output registers (`u_punt.beat_q[4]` into `out_q[33]`, `beat_q[0]` into `out_q[39]`), -5.1 ps in all. The path's OA211x2 drives a 26 fF net 93 um long, and its cells are at their largest sizes; the ECO's last round read +10.1 ps on its own timing after a pin swap on that net, and aimed at +25 ps it made the same swap and read -5.0 ps once rerouted (run 16). `out_q` drives the `punt_data` ports, so useful skew leaves its clock alone. A buffer on that net, a later clock on the two registers within the port skew limit, or the punt data mux placed together is still to be tried (runs, Run 15). Hold passes at every corner.
+- Timing (`mcr:slack`): setup -3.5 ps at SS on two punt output registers (`u_punt.beat_q[4]` into `out_q[33]`, `beat_q[0]` into `out_q[39]`), -5.1 ps in all. The path's OA211x2 drives a 26 fF net 93 um long, and its cells are at their largest sizes; the ECO's last round read +10.1 ps on its own timing after a pin swap on that net, and aimed at +25 ps it made the same swap and read -5.0 ps once rerouted (run 16). `out_q` drives the `punt_data` ports, so useful skew leaves its clock alone. A buffer on that net, a later clock on the two registers within the port skew limit, or the punt data mux placed together is still to be tried; in an analysis session on final 10, one BUFx4f in front of each register's clock pin gave +10.8 ps of setup into them, +12.2 ps of hold and +0.9 ps for the block's worst setup, on estimated wire for the two new clock nets and with port skew not computed (runs, Run 15). Hold passes at every corner.
 - Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above). Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - Placed timing: placement 14 read -81.3 ps at SS, against the plan's 45 ps of the period (runs, Run 13); the floorplan and RTL changes that would bring it back have not been made.
 - Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14 and 15, and routed again in the same session keeps 1,295 and 1,566 markers, which the second round clears (runs, Run 15). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
