@@ -3,7 +3,7 @@ Lacerta-MCR integration notes
 
 Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.640 um (die) that sits between the packet parser on its north edge and the egress queue on its south edge. Punt and APB leave on the west edge, scan on the east edge, and the supply comes in on M9 straps that run the height of the block. The block holds 15 SRAM macros of the new memory release and no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
 
-These notes go with release 1.0, whose block is final 10, the final database of run 15 (runs, Run 15). The figures in them come from final 10: signoff's from run 15's whole signoff run, the views and their reports from ``make handoff`` of the release commit on that database, and the project's own checks from the release run, unless a line names another run. The release run (run 17), ``make signoff`` from a clean checkout of the release commit with run 15's build copied in, wrote the views and ran the whole signoff run again, and read every figure below as run 15 had (runs/run_15.rst, Release run).
+These notes go with release 1.0, whose block is final 10, the final database of run 15 (runs, Run 15). The figures in them come from final 10: signoff's from run 15's whole signoff run, the views and their reports from ``make handoff`` of the release commit on that database, and the project's own checks from the release run, unless a line names another run. The release run (run 17), ``make signoff`` from a clean checkout of the release commit with run 15's build copied in, wrote the views and ran the whole signoff run again, and read every figure below as run 15 had, with no stage rebuilt (runs/run_15.rst, Release run).
 
 The block is not signed off. Final 10 routes without a violation and passes signoff's DRC, LVS, electrical, IR drop and clocks checks, but setup misses by 3.5 ps at SS on two endpoints, so its sign-off is ``SIGNOFF OPEN`` with slack open (Signed off and open, below). The views are fit for building the chip's floorplan, power and clock plan and for trying out its flow; the timing models carry that miss.
 

@@ -1,7 +1,7 @@
 Lacerta-MCR release 1.0
 =======================
 
-Release 1.0 is the commit tagged ``v1.0`` on main. Its block is final 10, the final database of run 15 (runs, Run 15): ``make signoff`` at 12 threads in a clean clone of 2e23c89, started from route 14, whose stage stamps are the same at 2e23c89 as at eab8fe5, where run 14 made them. The release commit, 68d2ee2, has the stage inputs of 2e23c89, so ``make signoff`` from a clean checkout of it builds final 10 again. The release run, run 17 (runs/run_15.rst, Release run), did so in a clean clone of ``v1.0`` with run 15's build copied in, every stage stamp equal, and its whole signoff run read every figure of run 15's again. The figures below are final 10's, from those two signoff runs unless a line says otherwise.
+Release 1.0 is the commit tagged ``v1.0`` on main. Its block is final 10, the final database of run 15 (runs, Run 15): ``make signoff`` at 12 threads in a clean clone of 2e23c89, started from route 14, whose stage stamps are the same at 2e23c89 as at eab8fe5, where run 14 made them. The release commit, 68d2ee2, has the stage inputs of 2e23c89, so ``make signoff`` from a clean checkout of it builds final 10 from the same inputs; it was not run from an empty build folder. The release run, run 17 (runs/run_15.rst, Release run), did so in a clean clone of ``v1.0`` with run 15's build copied in, every stage stamp equal, and its whole signoff run read every figure of run 15's again but the bench's run time. The figures below are final 10's, from those two signoff runs unless a line says otherwise.
 
 **Release 1.0 is not signed off.** Run 15's signoff run ended ``SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack``. The clocks check passed every item and failed only on a pending row that no longer applied, which the release commit drops. The release run ended ``SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults``, and its ``make signoff`` exited 1 on the project's clock tree check, every other step passing. ``signoff run signoff/mcr.toml --release`` has not been run, since a check is open.
 

@@ -8,7 +8,7 @@ The routed layout of final 10 (run 15, `make final-picture`, cells coloured by u
 
 ## Release 1.0
 
-Release 1.0 is commit 68d2ee2, tagged `v1.0`; the commits after it record its release run and change no stage input. Its block is final 10, the final database of run 15, and doc/release.rst gives its figures, views and misses. **It is not signed off.** Run 15 (`make signoff` at 12 threads in a clean clone of 2e23c89, started from route 14, whose stage stamps are the same at 2e23c89 as at eab8fe5, where run 14 made them) ended `SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack`: setup misses by 3.5 ps at SS on two punt output registers, and the clocks check failed only on its pending row, since every clock item passed (clock slew 41.7 ps at TT against 60, port skew 22.6 ps at SS against 44.65). The release commit removes that row, and its stage inputs are those of 2e23c89 (the ECO script went back to it after run 16 came out worse), so `make signoff` from a clean checkout of the release commit builds final 10 again. The release run, run 17 (that `make signoff` in a clean clone of `v1.0` with run 15's build copied in, every stage stamp equal), ended `SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack`, with every figure of run 15's signoff run read again to the last digit and the record check passing against runs/signoff.csv; its `make signoff` exited 1 on the project's clock tree check, every other step passing (runs/run_15.rst, Release run). `signoff run signoff/mcr.toml --release` has not been run, since a check is open. The project's clock tree check misses five of its ten figures. Both stand in signoff/pending with their figures and attempts; tb/pending does not exist, since no bench item is open.
+Release 1.0 is commit 68d2ee2, tagged `v1.0`; the commits after it record its release run and change no stage input. Its block is final 10, the final database of run 15, and doc/release.rst gives its figures, views and misses. **It is not signed off.** Run 15 (`make signoff` at 12 threads in a clean clone of 2e23c89, started from route 14, whose stage stamps are the same at 2e23c89 as at eab8fe5, where run 14 made them) ended `SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack`: setup misses by 3.5 ps at SS on two punt output registers, and the clocks check failed only on its pending row, since every clock item passed (clock slew 41.7 ps at TT against 60, port skew 22.6 ps at SS against 44.65). The release commit removes that row, and its stage inputs are those of 2e23c89 (the ECO script went back to it after run 16 came out worse), so `make signoff` from a clean checkout of the release commit builds final 10 from the same inputs (it was not run from an empty build folder). The release run, run 17 (that `make signoff` in a clean clone of `v1.0` with run 15's build copied in, every stage stamp equal), ended `SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack`, with every figure of run 15's signoff run but the bench's run time read again to the last digit and the record check passing against runs/signoff.csv; its `make signoff` exited 1 on the project's clock tree check, every other step passing (runs/run_15.rst, Release run). `signoff run signoff/mcr.toml --release` has not been run, since a check is open. The project's clock tree check misses five of its ten figures. Both stand in signoff/pending with their figures and attempts; tb/pending does not exist, since no bench item is open.
 
 ## RTL freeze
 
