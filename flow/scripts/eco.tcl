@@ -100,6 +100,241 @@ puts "ECO: $clock_resized clock buffers resized"
 # repaired to +0.1 ps on its own timing, and rerouting its nets took
 # 3.6 ps (runs, Run 14).
 set eco_setup_margin_ps 10
+
+# Useful skew on port registers, in the last round (ECO_ROUND 2)
+# With the design timed on extracted parasitics, before the setup repair.
+#
+# Final 10's one setup miss (-3.5 ps at SS) ended in two punt output
+# registers, u_punt.out_q[33] and [39]. They are clocked on the gated punt
+# branch, 80 ps before the register tree that launches into them, and the
+# clock tree stage's useful skew leaves every port register alone; yet
+# their output ports had 162 ps of setup to spare, and their clock pins
+# sat 6.3 ps under the mean arrival of the port registers, against
+# sign-off's bound of 5% of the period either side of that mean (runs,
+# Run 15). Here a port register of core_clk whose setup is short of the
+# ECO's margin is clocked later, behind one or more BUFx4f, where
+#  - its nominal arrival (the mean of the early and late arrival at its
+#    clock pin) stays port_skew_margin_ps inside the bound at SS and FF,
+#  - the paths that it launches keep port_skew_launch_margin_ps of setup,
+#  - and its hold keeps HOLD_MARGIN_PS at each corner.
+# Registers that share a clock net go behind the same buffers, so paths
+# between them keep their timing and are left out of the last two tests.
+# A stage's delay is taken as port_skew_stage_ps, the late delay that one
+# BUFx4f added in front of out_q[33] in an analysis session on final 10
+# (19.5 ps at SS, 10.3 ps at FF; runs, Run 15), rounded up.
+if {$eco_round == 2} {
+  set port_skew_cell BUFx4f_ASAP7_75t_L
+  set port_skew_stage_ps {ss 20.0 ff 11.0}
+  set port_skew_limit_share 0.05
+  set port_skew_margin_ps 10.0
+  set port_skew_launch_margin_ps 15.0
+  set port_skew_max_stages 2
+  set port_skew_clock core_clk
+  # Inputs that only set_max_delay bounds (resets, scan enable) reach every
+  # register, and the clocks are no port paths.
+  set port_skew_bounded {clk apb_pclk rst_n apb_presetn scan_en}
+
+  # Early and late arrival of the rising clock edge at a clock pin, by corner
+  proc port_skew_arrivals {pin clock} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \^(min|max) (\S+) \^ \(clock prop\)} [$path tag] -> corner kind name]
+            && $name eq $clock} {
+          dict set found $corner $kind [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    return $found
+  }
+
+  # The register that a timing pin belongs to, by its database name, or ""
+  # for a port, a macro, a clock gate or a combinational cell
+  proc port_skew_register {pin} {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      return ""
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      return ""
+    }
+    return [$inst getName]
+  }
+
+  # Port registers: those that an output's fan-in starts from, and those
+  # that a timed input's fan-out ends in.
+  sta::worst_slack_cmd max
+  set port_skew_registers {}
+  foreach port [all_outputs] {
+    foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
+      set name [port_skew_register $pin]
+      if {$name ne ""} {
+        dict set port_skew_registers $name 1
+      }
+    }
+  }
+  set port_skew_inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $port_skew_bounded [get_name $port]] < 0} {
+      lappend port_skew_inputs $port
+    }
+  }
+  foreach pin [sta::get_fanout -from $port_skew_inputs -endpoints_only -flat] {
+    set name [port_skew_register $pin]
+    if {$name ne ""} {
+      dict set port_skew_registers $name 1
+    }
+  }
+
+  # Nominal arrivals and their mean, by corner, over the clock's port registers
+  set port_skew_nominal {}
+  set port_skew_sum {}
+  set port_skew_count 0
+  dict for {name flag} $port_skew_registers {
+    set arrivals [port_skew_arrivals [get_pins $name/CLK] $port_skew_clock]
+    if {[dict size $arrivals] != [llength $backend_corners]} continue
+    incr port_skew_count
+    foreach corner $backend_corners {
+      set nominal [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2.0}]
+      dict set port_skew_nominal $name $corner $nominal
+      if {![dict exists $port_skew_sum $corner]} {
+        dict set port_skew_sum $corner 0.0
+      }
+      dict set port_skew_sum $corner [expr {[dict get $port_skew_sum $corner] + $nominal}]
+    }
+  }
+  if {$port_skew_count == 0} {
+    error "port skew: no port register of $port_skew_clock found"
+  }
+  set port_skew_period [get_property [get_clocks $port_skew_clock] period]
+  set port_skew_bound [expr {$port_skew_limit_share * $port_skew_period - $port_skew_margin_ps}]
+  set port_skew_mean {}
+  foreach corner $backend_corners {
+    dict set port_skew_mean $corner [expr {[dict get $port_skew_sum $corner] / $port_skew_count}]
+    puts [format "port skew: %d port registers of %s, mean nominal arrival %.1f ps at %s, each kept within %.1f ps of it" \
+      $port_skew_count $port_skew_clock [dict get $port_skew_mean $corner] $corner $port_skew_bound]
+  }
+
+  # Port registers short of the setup margin, grouped by clock net
+  set port_skew_need {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin_ps] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq "" || [get_name $clock] ne $port_skew_clock} continue
+    set name [port_skew_register [get_property $path endpoint]]
+    if {![dict exists $port_skew_nominal $name]} continue
+    set need [expr {$eco_setup_margin_ps - [get_property $path slack]}]
+    if {![dict exists $port_skew_need $name] || $need > [dict get $port_skew_need $name]} {
+      dict set port_skew_need $name $need
+    }
+  }
+  set port_skew_groups {}
+  dict for {name need} $port_skew_need {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend port_skew_groups [$net getName] $name
+  }
+
+  # Worst slack of the paths that a register launches (max) or captures
+  # (min, by corner), leaving out paths to or from the other registers of
+  # its group
+  proc port_skew_launch_slack {name group} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -from [get_pins $name/CLK] \
+                    -group_path_count 50 -endpoint_path_count 1] {
+      if {[lsearch -exact $group [port_skew_register [get_property $path endpoint]]] >= 0} continue
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+  }
+  proc port_skew_hold_slack {name group corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -to [get_cells $name] -corner $corner \
+                    -group_path_count 50 -endpoint_path_count 50] {
+      if {[lsearch -exact $group [port_skew_register [get_property $path startpoint]]] >= 0} continue
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+  }
+
+  set port_skew_buffers 0
+  dict for {net group} $port_skew_groups {
+    set need 0
+    foreach name $group {
+      set need [expr {max($need, [dict get $port_skew_need $name])}]
+    }
+    set stages [expr {min($port_skew_max_stages, int(ceil($need / [dict get $port_skew_stage_ps ss])))}]
+    # Fewest stages that the tests allow, counting down from the need
+    set limits {}
+    foreach name $group {
+      set launch [port_skew_launch_slack $name $group]
+      foreach corner $backend_corners {
+        set port_skew_hold($name,$corner) [port_skew_hold_slack $name $group $corner]
+      }
+      for {} {$stages > 0} {incr stages -1} {
+        set fits [expr {$launch >= $stages * [dict get $port_skew_stage_ps ss] + $port_skew_launch_margin_ps}]
+        foreach corner $backend_corners {
+          set delay [expr {$stages * [dict get $port_skew_stage_ps $corner]}]
+          set offset [expr {[dict get $port_skew_nominal $name $corner] + $delay - [dict get $port_skew_mean $corner]}]
+          if {abs($offset) > $port_skew_bound || $port_skew_hold($name,$corner) < $delay + $::env(HOLD_MARGIN_PS)} {
+            set fits 0
+          }
+        }
+        if {$fits} break
+      }
+      lappend limits [format "%s (setup short by %.1f ps, launch %.1f ps, hold %s)" $name \
+        [dict get $port_skew_need $name] $launch \
+        [join [lmap corner $backend_corners {format "%s %.1f" $corner $port_skew_hold($name,$corner)}] ", "]]
+    }
+    if {$stages < 1} {
+      puts "port skew: net $net left as it is: [join $limits {; }]"
+      continue
+    }
+    set pins [lmap name $group {get_pins $name/CLK}]
+    set sum_x 0
+    set sum_y 0
+    foreach name $group {
+      lassign [[$block findInst $name] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$sum_x / [llength $group] / double($dbu)}]
+    set y [expr {$sum_y / [llength $group] / double($dbu)}]
+    set load_pins $pins
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $port_skew_cell -net [get_nets -of_objects [lindex $load_pins 0]] \
+        -load_pins $load_pins -location [list $x $y] \
+        -buffer_name clkbuf_port_skew_$port_skew_buffers -net_name clknet_port_skew_$port_skew_buffers
+      set load_pins [list [get_pins clkbuf_port_skew_$port_skew_buffers/A]]
+      incr port_skew_buffers
+    }
+    puts "port skew: $stages BUFx4f in front of net $net's [join $group {, }]: [join $limits {; }]"
+  }
+
+  # Arrivals and slack after the edit, the new clock nets unextracted
+  sta::worst_slack_cmd max
+  dict for {net group} $port_skew_groups {
+    foreach name $group {
+      set arrivals [port_skew_arrivals [get_pins $name/CLK] $port_skew_clock]
+      set setup 1e9
+      foreach path [find_timing_paths -path_delay max -to [get_pins $name/D] -group_path_count 1] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+      }
+      puts [format "port skew: %s now %s from the mean, setup at D %.1f ps" $name \
+        [join [lmap corner $backend_corners {format "%s %.1f" $corner \
+          [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2.0 - [dict get $port_skew_mean $corner]}]}] ", "] \
+        $setup]
+    }
+  }
+  puts "port skew: $port_skew_buffers buffers"
+}
+
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
