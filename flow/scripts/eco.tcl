@@ -311,7 +311,10 @@ if {$eco_round == 2} {
       insert_buffer -buffer_cell $port_skew_cell -net [get_nets -of_objects [lindex $load_pins 0]] \
         -load_pins $load_pins -location [list $x $y] \
         -buffer_name clkbuf_port_skew_$port_skew_buffers -net_name clknet_port_skew_$port_skew_buffers
-      set load_pins [list [get_pins clkbuf_port_skew_$port_skew_buffers/A]]
+      # insert_buffer may add a number to the names given, so the next
+      # stage is found from the new driver of the registers' clock net.
+      set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+      set load_pins [list [sta::find_pin "[[$driver getInst] getName]/A"]]
       incr port_skew_buffers
     }
     puts "port skew: $stages BUFx4f in front of net $net's [join $group {, }]: [join $limits {; }]"
