@@ -3,14 +3,14 @@ Lacerta-MCR integration notes
 
 Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.640 um (die) that sits between the packet parser on its north edge and the egress queue on its south edge. Punt and APB leave on the west edge, scan on the east edge, and the supply comes in on M9 straps that run the height of the block. The block holds 15 SRAM macros of the new memory release and no ``fakeram7_256x256``. Its ports, formats and registers are given in the specification (Lacerta-MCR interface), and its floorplan, clocks and budgets in the plan (Lacerta-MCR design plan).
 
-These notes go with release 1.0, whose block is final 10, the final database of run 15 (runs, Run 15). The figures in them come from final 10: signoff's from run 15's whole signoff run, the views and their reports from ``make handoff`` of the release commit on that database, and the project's own checks from the release run, unless a line names another run. The release run (run 17), ``make signoff`` from a clean checkout of the release commit with run 15's build copied in, wrote the views and ran the whole signoff run again, and read every figure below as run 15 had, with no stage rebuilt (runs/run_15.rst, Release run).
+These notes go with release 1.1, whose block is final 12, the final database that run 18 built and the release run, run 19, built again from the release commit (runs, Run 18). The figures in them come from final 12 in the release run: signoff's from its whole signoff run, the views and their reports from its ``make handoff``, and the project's own checks from its ``make signoff``, unless a line names another run. Run 19 read every figure of run 18's again (runs/run_18.rst, Release run). Release 1.0's block, final 10, differed in one step (doc/release.rst).
 
-The block is not signed off. Final 10 routes without a violation and passes signoff's DRC, LVS, electrical, IR drop and clocks checks, but setup misses by 3.5 ps at SS on two endpoints, so its sign-off is ``SIGNOFF OPEN`` with slack open (Signed off and open, below). The views are fit for building the chip's floorplan, power and clock plan and for trying out its flow; the timing models carry that miss.
+The block is signed off: the release run's whole signoff run on final 12 ended ``SIGNOFF PASS``. Final 12 routes without a violation and passes every signoff check, setup at SS by +0.9 ps. The project's own clock tree check misses five of its ten figures against the plan (Clocks, below), and the SRAM views are typical-only, so every figure through a macro is an estimate (SRAM views, below).
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database (``build/mcr/6_final.odb``) into ``build/mcr/handoff/``. It reads the abstract, the three timing models and the netlist back into OpenROAD and fails on an error or on a pin, outline, supply or obstruction that differs from the plan. ``make handoff-negative`` runs the hand-off checks on bad inputs, each of which must fail. Final 10's views passed the read-back, the model comparison and the node-map check, and each check failed on its bad input, as it must, in run 15 and again in the release run.
+``make handoff`` writes every view from the final database (``build/mcr/6_final.odb``) into ``build/mcr/handoff/``. It reads the abstract, the three timing models and the netlist back into OpenROAD and fails on an error or on a pin, outline, supply or obstruction that differs from the plan. ``make handoff-negative`` runs the hand-off checks on bad inputs, each of which must fail. Final 12's views passed the read-back, the model comparison and the node-map check, and each check failed on its bad input, as it must, in run 18 and again in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -59,14 +59,14 @@ Hand-off views
      - ``mcr_manifest.txt``
      - size and SHA-256 of every file above, and the SRAM views of the release by path
 
-The read-back of final 10 finds 1,366 signal pins in the abstract, the three models and the netlist alike, 15 macros and no physical-only cell in the netlist, the outline of 450.63 x 116.64 um, both supplies on M9 and obstructions on M1 to M8.
+The read-back of final 12 finds 1,366 signal pins in the abstract, the three models and the netlist alike, 15 macros and no physical-only cell in the netlist, the outline of 450.63 x 116.64 um, both supplies on M9 and obstructions on M1 to M8.
 
 Abstract and pins
 -----------------
 
 The pins follow the data flow. The parser's 512-bit bus enters along the north edge and the egress bus leaves along the south edge, both between x = 61 and 220 um, where the ingress registers and the copy builder sit. Both buses use the same west-to-east byte-lane order, so each lane runs straight across the strip. The clock and core reset enter on the north edge just east of the ingress bus, near the middle of the strip where the clock tree's root is. Punt and APB sit on the west edge above the template macro, which fills the south-west corner up to y = 86.2 um, next to the firmware logic at the west end. Scan is on the east edge below the node memory.
 
-.. list-table:: Pin order (final 10)
+.. list-table:: Pin order (final 12)
    :header-rows: 1
    :widths: 10 42 8 8 32
 
@@ -105,7 +105,7 @@ Power
 
 ``VDD`` and ``VSS`` are 1.6 um straps on M9 that alternate every 2.7 um across the whole block, so each net has a strap every 5.4 um. They run from y = 2.15 um to 114.49 um (``VSS``) or 114.56 um (``VDD``).
 
-.. list-table:: Supply straps (final 10)
+.. list-table:: Supply straps (final 12)
    :header-rows: 1
 
    * - net
@@ -128,9 +128,9 @@ This grid was designed again after final 6, whose 11 straps a net lay 43.2 um ap
 
 The block takes its supply from a flip-chip bump array of 50 um pitch with pads at least 25 um across, ``VDD`` and ``VSS`` in a checkerboard. The array must fall on the block with bump rows at y = 33.32 and 83.32 um and columns at x = 25.315 + 50 i um (i = 0 to 8) of the block's own coordinates, ``VDD`` where i plus the row number is even, 9 bumps a net. Each pad must connect to every M9 strap of its net beneath it. The drop below was measured with the crossings of each net's M9 and M8 straps that lie whole inside a pad as the sources, 13 or 14 for each bump, 123 for ``VDD`` and 122 for ``VSS`` (Lacerta-MCR design plan, Feed points). If the chip's bumps lie elsewhere, the block's drop must be measured again with its own pads as the sources.
 
-On the workload run at TT the block draws 66.6 mW (signoff, final 10). The SRAM macros take 47.5 mW of it at their Liberty power, about 3.2 mW a macro, which lies above the 2.5 mW that the specification gives a macro at the full access rate, and the clock network takes 12.1 mW. Fed at the points above, the block drops as follows.
+On the workload run at TT the block draws 66.6 mW (signoff, final 12). The SRAM macros take 47.5 mW of it at their Liberty power, about 3.2 mW a macro, which lies above the 2.5 mW that the specification gives a macro at the full access rate, and the clock network takes 12.1 mW. Fed at the points above, the block drops as follows.
 
-.. list-table:: Static drop at TT, 0.7 V (signoff, final 10)
+.. list-table:: Static drop at TT, 0.7 V (signoff, final 12)
    :header-rows: 1
 
    * - rail
@@ -174,7 +174,7 @@ The two clocks are asynchronous to each other. Every crossing lies inside the bl
 
 The port budgets count from the block's mean clock arrival. Sign-off takes it as the mean, over every register, of the latency midway between the early and the late path with the SDC's derates. The earliest and latest insertion delays below are the ones that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``), without derates.
 
-.. list-table:: Clock insertion delay and port skew (final 10, ps, rising edge)
+.. list-table:: Clock insertion delay and port skew (final 12, ps, rising edge)
    :header-rows: 1
 
    * - clock
@@ -222,9 +222,9 @@ The port budgets count from the block's mean clock arrival. Sign-off takes it as
 
 The block's port budgets assume that the chip's registers on the other side of each port are clocked at the block's mean arrival. The chip's tree should therefore reach ``clk`` about one mean insertion delay (425 ps at SS) before it reaches those registers, and ``apb_pclk`` about 287 ps before. What is left of the skew between the chip's port registers and the block's mean must fit in the specification's uncertainty of 27 ps for setup and 8 ps for hold. Inside the block the 2,304 ``core_clk`` port registers lie up to 22.6 ps from their mean at SS, and the 312 ``apb_clk`` port registers up to 64.4 ps. The timing models carry each port's own latency, so a chip timed with the models sees that spread. Sign-off holds the ``core_clk`` port registers within 44.65 ps (5% of the period) of the mean and the ``apb_clk`` ones within 200 ps, and both pass at every corner. The worst clock slew at any clock pin is 41.7 ps at TT, against sign-off's limit of 60 ps. The earliest and latest figures of ``clk`` span the SRAM macros, which the tree clocks early on purpose, and the registers that it clocks late on purpose (useful skew), so they are wider than the port registers' spread.
 
-The plan budgets the tree by its flops' mean late latency, their spread and how late a macro may be clocked after that mean (Lacerta-MCR design plan, Clock trees). The project's clock tree check reads final 10 on extracted parasitics as follows, and five of its ten figures miss.
+The plan budgets the tree by its flops' mean late latency, their spread and how late a macro may be clocked after that mean (Lacerta-MCR design plan, Clock trees). The project's clock tree check reads final 12 on extracted parasitics as follows, as it read final 10, and five of its ten figures miss.
 
-.. list-table:: Clock trees against the plan (final 10, ps)
+.. list-table:: Clock trees against the plan (final 12, ps)
    :header-rows: 1
 
    * - clock
@@ -260,7 +260,7 @@ Port budgets
 
 The budgets below are the delays that the chip may spend outside the block, the same for inputs and outputs, counted from the block's mean clock arrival. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 10 fF. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
 
-.. list-table:: Budgets and the block's worst port slack in ``func`` (final 10, ps)
+.. list-table:: Budgets and the block's worst port slack in ``func`` (final 12, ps)
    :header-rows: 1
 
    * - ports
@@ -271,33 +271,33 @@ The budgets below are the delays that the chip may spend outside the block, the 
    * - ``in_*`` inputs
      - ``core_clk``
      - 360
-     - 23.5 (``in_tvalid``)
-     - 9.6 (``in_tdata[153]``)
+     - 23.0 (``in_tvalid``)
+     - 10.8 (``in_tdata[153]``)
    * - ``in_tready``
      - ``core_clk``
      - 360
-     - 299.2
-     - 94.2
+     - 299.6
+     - 93.0
    * - ``eg_*`` outputs
      - ``core_clk``
      - 400
-     - 214.0 (``eg_tdata[246]``)
-     - 34.3 (``eg_tdata[137]``)
+     - 214.5 (``eg_tdata[246]``)
+     - 33.1 (``eg_tdata[137]``)
    * - ``eg_tready``
      - ``core_clk``
      - 400
-     - 22.0
-     - 29.7
+     - 21.6
+     - 30.9
    * - ``punt_*`` outputs
      - ``core_clk``
      - 490
-     - 87.6 (``punt_last``)
-     - 65.3 (``punt_data[3]``)
+     - 88.0 (``punt_last``)
+     - 64.1 (``punt_data[3]``)
    * - ``punt_ready``
      - ``core_clk``
      - 490
-     - 38.8
-     - 23.9
+     - 38.4
+     - 25.1
    * - ``apb_*`` inputs
      - ``apb_clk``
      - 2,000
@@ -311,26 +311,26 @@ The budgets below are the delays that the chip may spend outside the block, the 
    * - ``scan_in``, ``scan_out``, chains 0 to 14
      - ``core_clk``
      - 446
-     - 119.7 (``scan_in[6]``)
-     - 28.2 (``scan_in[13]``)
+     - 119.3 (``scan_in[6]``)
+     - 29.3 (``scan_in[13]``)
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``apb_clk``
      - 446
      - 3,217.1 (``scan_out[15]``)
      - 101.0 (``scan_in[15]``)
 
-Every port meets its budget in ``func`` at SS and at FF, so the chip can spend the whole budget. Little is left on ``eg_tready`` (22.0 ps), ``in_tvalid`` (23.5 ps) and ``in_tdata`` hold at FF (9.6 ps), so the chip should not count on more than the budget there. ``eg_tlast`` is constant and has no timed path. ``mcr_port_budgets.rpt`` lists every bus at SS and FF.
+Every port meets its budget in ``func`` at SS and at FF, so the chip can spend the whole budget. Little is left on ``eg_tready`` (21.6 ps), ``in_tvalid`` (23.0 ps) and ``in_tdata`` hold at FF (10.8 ps), so the chip should not count on more than the budget there. ``eg_tlast`` is constant and has no timed path. ``mcr_port_budgets.rpt`` lists every bus at SS and FF.
 
-In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sign-off found +494.2 ps of setup slack in ``shift`` at SS over the whole block, +5.66 ns at the outputs (``scan_out[15]``), and the same hold as in ``func`` (final 10). The hand-off's port report covers ``func`` only.
+In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sign-off found +494.2 ps of setup slack in ``shift`` at SS over the whole block, +5.66 ns at the outputs (``scan_out[15]``), and the same hold as in ``func`` (final 12). The hand-off's port report covers ``func`` only.
 
-``rst_n``, ``apb_presetn`` and ``scan_en`` carry no clock. The block bounds each of them by a ``set_max_delay`` of 0.893 ns from the pin, with no hold relation, and leaves 849.6, 838.6 and 87.3 ps of it at SS (final 10). The chip should bound the wires that feed them the same way.
+``rst_n``, ``apb_presetn`` and ``scan_en`` carry no clock. The block bounds each of them by a ``set_max_delay`` of 0.893 ns from the pin, with no hold relation, and leaves 849.6, 838.6 and 87.4 ps of it at SS (final 12). The chip should bound the wires that feed them the same way.
 
 Timing models
 -------------
 
 Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``, ``apb_penable``) and the constant outputs (``eg_tlast`` and ten ``eg_tuser`` bits, ``eg_tuser[24]`` and ``eg_tuser[43:35]``) have none. The models also carry arcs on ``rst_n``, ``apb_presetn`` and ``scan_en``, which the block bounds by ``set_max_delay`` alone. Those arcs were not compared, and the chip should time the three inputs by the bound (Port budgets, above). The models describe ``func`` only.
 
-``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). On final 10, without derates, as the models are written, every setup and hold and both insertion delays of each clock agree to 0.01 ps, and the latest clock-to-output lies within 0.1 ps. The models leave out two things that the chip must cover itself.
+``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). On final 12, without derates, as the models are written, every setup and hold and both insertion delays of each clock agree to 0.01 ps, and the latest clock-to-output lies within 0.1 ps. The models leave out two things that the chip must cover itself.
 
 - Derates. The models carry no OCV. Against the block's own timing with its 5% derates (10% on the SRAM macros), the models' setup and hold are up to 42 ps optimistic at SS and 25 ps at FF, and the latest clock-to-output up to 33 ps at SS. The chip should apply its own derates to the models' arcs and keep that margin on the block's inputs.
 - Earliest clock-to-output. A model has one clock-to-output arc, the latest, and the chip's hold check uses it too. The earliest arrival at the outputs lies up to 22 ps below it at FF without derates and 39 ps with them (35 and 62 ps at SS), so the chip's hold on paths from the block's outputs is optimistic by as much.
@@ -369,7 +369,7 @@ The chip must meet these points:
 Scan
 ----
 
-.. list-table:: Scan chains (final 10)
+.. list-table:: Scan chains (final 12)
    :header-rows: 1
 
    * - chains
@@ -389,7 +389,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and is enabled by ``scan
 
 Every scan flop is an ``SDFHx1``, which has a QN output only, so each flop inverts the bit that it passes on. A bit that has passed an odd number of flops leaves the chain inverted. The pattern generator takes the chain order from ``mcr_scan_chains.txt``. For example, a 1 shifted into chain 15 comes out of ``scan_out[15]`` as a 1 after 320 ``apb_pclk`` edges, since 320 is even, and a 1 shifted into chain 4 comes out as a 0 after 931 ``clk`` edges.
 
-The project's scan shift simulation of final 10's netlist shifted all 16 chains for 1,870 cycles and found every bit at ``scan_out`` after its chain length. The same simulation fails when two flops of chain 7 exchange their scan inputs.
+The project's scan shift simulation of final 12's netlist shifted all 16 chains for 1,870 cycles and found every bit at ``scan_out`` after its chain length. The same simulation fails when two flops of chain 7 exchange their scan inputs.
 
 Node address map
 ----------------
@@ -422,34 +422,34 @@ The node memory was planned as four ``fakeram7_256x256`` macros (macro = node[9:
 
 Node 300, for example, was row 44 of old macro 1. It is now row 44 of ``u_node_memory.g_bank[1].u_low.u_macro`` (bits 127:0) and of ``u_node_memory.g_bank[1].u_high.u_macro`` (bits 255:128). ``mcr_node_map.txt`` lists all 1,024 nodes this way. ``make handoff`` builds it from the RTL's parameters and instance names and fails if it differs from the plan's table (Lacerta-MCR design plan, Node memory).
 
-In final 10 the eight macros stand in one row at the east end, each 16.72 x 84 um, from y = 30.48 um up to the core's north edge. Each bank's low macro (MY) and high macro (R0) face each other across a 10 um pin channel, and the banks follow from west to east, bank 0 from x = 274.71 um and bank 3 up to x = 448.47 um. The file gives every macro's corner and orientation.
+In final 12 the eight macros stand in one row at the east end, each 16.72 x 84 um, from y = 30.48 um up to the core's north edge. Each bank's low macro (MY) and high macro (R0) face each other across a 10 um pin channel, and the banks follow from west to east, bank 0 from x = 274.71 um and bank 3 up to x = 448.47 um. The file gives every macro's corner and orientation.
 
 SRAM views
 ----------
 
 The block instantiates four ``fakeram_256x64`` (group table), nine ``fakeram_256x128`` (node memory and template table) and two ``fakeram7_64x256`` (header store). The release ships them as LEF and Liberty only, with no layout, so their cells in ``mcr.gds`` are empty and the chip merges no SRAM layout from the block. ``mcr_manifest.txt`` names the release's LEF and Liberty of each macro by path under ``$FLOW_HOME``, with their SHA-256, and the hand-off copies neither. The release has no simulation model of ``fakeram7_64x256``, so the block's testbench uses its own (tb/models).
 
-The macros' Liberty views exist at the typical corner only. The block's timing reads that one view at every corner with a 10% derate, so every figure through a macro is an estimate. That includes the hop loop, the table reads, the hold into the header store at FF (which rests on the view's 50 ps of hold) and the macro power in the drop figures. In final 10 the node memory's and the group table's macros are clocked early to give their read paths room, up to 201.5 ps before the flops' mean at SS, so the margins on their inputs and read data also rest on this view.
+The macros' Liberty views exist at the typical corner only. The block's timing reads that one view at every corner with a 10% derate, so every figure through a macro is an estimate. That includes the hop loop, the table reads, the hold into the header store at FF (which rests on the view's 50 ps of hold) and the macro power in the drop figures. In final 12 the node memory's and the group table's macros are clocked early to give their read paths room, up to 201.5 ps before the flops' mean at SS, so the margins on their inputs and read data also rest on this view.
 
 Signed off and open
 -------------------
 
-The block is not signed off. Run 15's whole signoff run on final 10 (at commit 2e23c89) ended ``SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack``: every item of the clocks check passed, and the check failed only on its row in the pending list of that commit, under which nothing failed any more. The release commit drops that row, and the release run on the same database ended ``SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack``. The open check stands in signoff/pending with its figures, and so does the project's clock tree check, which fails on five of its ten figures (Clocks, above).
+The block is signed off. The release run's whole signoff run on final 12 (run 19, at the release commit cee0edf) ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Run 18 had read the same figures on the same database and failed only on its row for slack in the pending list of its commit, under which nothing failed any more; the release commit drops that row. After it, in the same clone, ``signoff run signoff/mcr.toml --record`` wrote final 12's figures to runs/signoff.csv (``SIGNOFF PASS``, its record check not compared), and ``signoff run signoff/mcr.toml --release`` then ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record check passing against those figures. The project's clock tree check fails on five of its ten figures (Clocks, above) and stands in signoff/pending with its figures; it is the project's own check against the plan's figures, not one of signoff's.
 
-Passing on final 10 in run 15: the testbench on the RTL and on the synthesized and final netlists, coverage (100% of lines, 99.76% of branches) and mutants, equivalence of the final netlist to the synthesized one, the proof of the final netlist against the RTL, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid, routing (no violation), DRC (no error beyond the classes that stock ASAP7 blocks also show, on 111 sampled windows of 552), LVS (metal and vias traced to the pins, since ASAP7 has no device deck), electrical, IR drop, power, clocks (port skew and clock slew at every corner) and the goals. The goals include both latencies, 16 cycles from header to first copy and 3 cycles a node hop. The proof against the RTL covers 14,269 of the 14,276 registers, and the other seven (among them the copy builder's invalid-member counts) showed no difference in 64 random runs of 20,000 cycles. Beside the signoff run, the hand-off views and their bad inputs passed in run 15, and the scan shift simulation through all 16 chains, the SLVT share (6.27% of cells), utilization (52.17% at the floorplan, 63.03% at the end), the macro count and the four-state simulation passed on final 10 in run 15's clone afterwards.
+Passing on final 12 in the release run: the testbench on the RTL and on the synthesized and final netlists, coverage (100% of lines, 99.76% of branches) and mutants, equivalence of the final netlist to the synthesized one, the proof of the final netlist against the RTL, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid, routing (no violation), DRC (258 rules; the GDS holds every wire, via, pin and cell of the database), LVS (metal and vias traced to the pins, since ASAP7 has no device deck), electrical, IR drop, power, clocks (port skew and clock slew at every corner), slack at every corner in both modes and the goals. The goals include both latencies, 16 cycles from header to first copy and 3 cycles a node hop. The proof against the RTL covers 14,269 of the 14,276 registers, and the other seven (among them the copy builder's invalid-member counts) showed no difference in 64 random runs of 20,000 cycles. Beside the signoff run, the hand-off views and their bad inputs, the scan shift simulation through all 16 chains, the SLVT share (6.27% of cells), utilization (52.17% at the floorplan, 63.03% at the end), the macro count and the four-state simulation passed.
 
-.. list-table:: Open on final 10
+.. list-table:: Open on final 12
    :header-rows: 1
    :widths: 18 27 55
 
    * - item
      - figure
      - where and why
-   * - setup, SS
-     - -3.5 ps, 2 of 46,804 endpoints, -5.1 ps in all
-     - the punt's beat counter into its output register (``u_punt.beat_q[4]`` into ``out_q[33]``, ``beat_q[0]`` into ``out_q[39]``), through the punt data mux, whose OA211x2 drives a 26 fF net 93 um long. TT has +117.0 ps and FF +158.8 ps; hold passes at every corner. ``out_q`` drives ``punt_data``, whose ports keep 87.6 ps or more of their budget at SS.
    * - clock trees (own check)
      - five of ten figures
      - insertion delay at SS and FF, ``core_clk`` skew at both and ``apb_clk`` skew at SS (Clocks, above)
+   * - setup margin, SS
+     - +0.9 ps
+     - the hop loop's ``u_walker.read_ptr_q[1]`` into ``u_copy_builder.m_word[258]``, through the node memory's read data; met, but with less than a picosecond, and the path runs through the typical-only SRAM view (SRAM views, above)
 
-Since final 8 (run 12), setup at SS went from -106.2 ps to -3.5 ps, hold at FF from -13.7 ps to +8.8 ps, port skew at SS from 47.0 ps to 22.6 ps and the worst clock slew at TT from 58.7 ps to 41.7 ps (runs, Run 14; Run 15). The miss lies between two registers inside the block, so the models, which describe the ports, do not show it; the two registers' paths to ``punt_data`` meet their budget. A later release that closes the miss changes the final database, so the models, the scan chain order within a chain and the clock figures may change with it; the pins, the supply straps and the node map are set by the floorplan and the RTL's instance names.
+Release 1.0's block, final 10, missed setup at SS by 3.5 ps on two punt output registers inside the block. Final 12 clocks those two registers 14.6 ps above the port registers' mean at SS, within signoff's 44.65 ps, and their path reads +11.7 ps; their ``punt_data`` ports keep 142.3 ps of output setup slack, and every port meets its budget (Port budgets, above). Since final 8 (run 12), setup at SS went from -106.2 ps to +0.9 ps, hold at FF from -13.7 ps to +9.8 ps, port skew at SS from 47.0 ps to 22.6 ps and the worst clock slew at TT from 58.7 ps to 41.7 ps (runs, Run 14; Run 15; Run 18). A later release that changes the final database may change the models, the scan chain order within a chain and the clock figures with it; the pins, the supply straps and the node map are set by the floorplan and the RTL's instance names.

@@ -606,6 +606,46 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF OPEN, slack open
      - 63.03% (own check)
      - Run 15
+   * - port-register skew probe
+     - 8011bbd and 74dabb7, analysis sessions on run 15's first-round database and extraction
+     - the ECO's port-register step alone, no routing: one BUFx4f in front of ``u_punt.out_q[33]`` and ``[39]`` (and a forced two-stage chain)
+     - +5.7 on ``out_q[33]`` (was -7.8), the ECO's own timing
+     -
+     - +12.7 (FF) into the two registers
+     -
+     -
+     -
+     - Run 18
+   * - ECO 18, final 12 (run 18)
+     - 8011bbd, run 15's build from the route stage
+     - ECO in two rounds, the last with useful skew on port registers (one BUFx4f in front of ``u_punt.out_q[33]`` and ``[39]``), final database, whole signoff run, hand-off views, own checks
+     - +0.9 (signoff, SS)
+     - 0
+     - +9.8 (FF)
+     -
+     - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF FAIL only on the stale pending row for slack
+     - 63.03% (own check)
+     - Run 18
+   * - release run (run 19), final 12
+     - cee0edf (``v1.1``), run 18's build
+     - ``make signoff`` from a clean clone: both ECO rounds rebuilt byte for byte as run 18's, final database and GDS kept; views, whole signoff run, own checks
+     - +0.9 (signoff, SS)
+     - 0
+     - +9.8 (FF)
+     -
+     - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed
+     - 63.03% (own check)
+     - Run 18
+   * - record and release bars, final 12
+     - cee0edf (``v1.1``), run 19's clone after its ``make signoff``
+     - ``signoff run --record`` (runs/signoff.csv written), then ``signoff run --release``
+     - +0.9 (signoff, SS)
+     - 0
+     - +9.8 (FF)
+     -
+     - SIGNOFF PASS, 29 passed, with the release bars
+     - 63.40% (signoff)
+     - Run 18
 
 Pictures
 --------
@@ -613,6 +653,7 @@ Pictures
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_12_units.png`` is the final layout of final 12, the database of release 1.1, drawn by ``make final-picture`` in the release run (run 19).
 - ``final_10_units.png`` is the final layout of final 10 (run 15), the database of release 1.0, drawn by ``make final-picture`` in run 15's clone after that run.
 - ``final_9_units.png`` is the final layout of final 9 (run 14), drawn by ``make final-picture`` in that run's ``make signoff``.
 - ``final_8_units.png`` is the final layout of final 8 (run 12), drawn by ``make final-picture`` in that run's ``make signoff``.

@@ -2,13 +2,17 @@
 
 Lacerta-MCR is the hairpin multicast replicator of a DPU's virtual switch. It takes the 128-byte header of each tunneled frame from the packet parser, strips the outer Ethernet, IPv4, UDP and VXLAN or Geneve headers, looks the inner (VNI, IPv4 group) up in a four-way hashed group table, walks the group's list of member nodes with eight walker contexts, and sends one copy header per member to the egress queue at one copy per cycle. IGMP and malformed frames go to firmware on a punt port, and firmware writes every table through an indirect window on APB. The block is one flat level, `mcr`, on ASAP7 at 1.12 GHz (893 ps) with 15 SRAM macros.
 
-<img src="runs/final_10_units.png" alt="routed layout of mcr, final 10, cells coloured by unit" width="640">
+<img src="runs/final_12_units.png" alt="routed layout of mcr, final 12, cells coloured by unit" width="640">
 
-The routed layout of final 10 (run 15, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band between the two halves of the copy builder. Earlier layouts are in runs/ (runs/README.rst, Pictures).
+The routed layout of final 12 (run 19, `make final-picture`, cells coloured by unit, power grid left out, macros outlined): the node memory's eight macros along the north edge at the east end, the group table's four in two rows 2.16 um apart to their west, the two header-store macros back to back in the middle band, and the template macro on the west edge. The vport table fills the south band between the two halves of the copy builder. Earlier layouts are in runs/ (runs/README.rst, Pictures).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 68d2ee2, tagged `v1.0`; the commits after it record its release run and change no stage input. Its block is final 10, the final database of run 15, and doc/release.rst gives its figures, views and misses. **It is not signed off.** Run 15 (`make signoff` at 12 threads in a clean clone of 2e23c89, started from route 14, whose stage stamps are the same at 2e23c89 as at eab8fe5, where run 14 made them) ended `SIGNOFF FAIL mcr (not signed off): 26 passed; failed: clocks; open: slack`: setup misses by 3.5 ps at SS on two punt output registers, and the clocks check failed only on its pending row, since every clock item passed (clock slew 41.7 ps at TT against 60, port skew 22.6 ps at SS against 44.65). The release commit removes that row, and its stage inputs are those of 2e23c89 (the ECO script went back to it after run 16 came out worse), so `make signoff` from a clean checkout of the release commit builds final 10 from the same inputs (it was not run from an empty build folder). The release run, run 17 (that `make signoff` in a clean clone of `v1.0` with run 15's build copied in, every stage stamp equal), ended `SIGNOFF OPEN mcr (not signed off): 28 passed; open: slack`, with every figure of run 15's signoff run but the bench's run time read again to the last digit and the record check passing against runs/signoff.csv; its `make signoff` exited 1 on the project's clock tree check, every other step passing (runs/run_15.rst, Release run). `signoff run signoff/mcr.toml --release` has not been run, since a check is open. The project's clock tree check misses five of its ten figures. Both stand in signoff/pending with their figures and attempts; tb/pending does not exist, since no bench item is open.
+Release 1.1 is commit cee0edf, tagged `v1.1`; the commits after it record its release run and change no stage input. Its block is final 12, and doc/release.rst gives its figures, views and what changed since release 1.0. **It is signed off:** the release run, run 19, ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, setup at SS met by +0.9 ps. The project's own clock tree check still misses five of its ten figures, so `make signoff` exits 1 on that one step (signoff/pending, the row `clock_tree`), and placed timing is short of the plan's figure (below).
+
+Final 12 differs from release 1.0's final 10 in one step: the ECO's last round clocks a port register later where its setup is short of the margin and sign-off's port bound, its launched paths and its hold leave room. Run 18 (`make signoff NUM_THREADS=12` in a clean clone of 8011bbd, started from a copy of run 15's build, whose stamps up to the route stage are the same) built final 12 that way: the two punt output registers went behind one BUFx4f, 14.6 ps above the port registers' mean at SS against the 44.65 ps bound, their path went from -3.5 ps to +11.7 ps, and setup at SS became +0.9 ps (the hop loop's path, as on final 10). Its signoff run failed only on the pending row for slack, under which nothing failed any more. The release commit drops that row and mends the step's lookup of a second buffer stage, which final 12 does not use. The release run, run 19 (`make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of `v1.1` with run 18's build copied in), redid the ECO stage, the final database and everything after from the release commit's inputs (it was not run from an empty build folder): both ECO rounds came out byte for byte as run 18's, so the final database and GDS kept run 18's stamps, the views written again are run 18's byte for byte but for the manifest's commit line, and its whole signoff run read every figure of run 18's but the bench's run time. After it, in the same clone, `signoff run signoff/mcr.toml --record` wrote final 12's figures to runs/signoff.csv (`SIGNOFF PASS`, its record check not compared), and `signoff run signoff/mcr.toml --release` then ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its record check passing against those figures (runs/run_18.rst, Release run). tb/pending does not exist, since no bench item is open.
+
+Release 1.0 (commit 68d2ee2, tag `v1.0`, final 10 from run 15) ended `SIGNOFF OPEN` with setup 3.5 ps short at SS on the same two punt registers; its release run was run 17 (runs/run_15.rst).
 
 ## RTL freeze
 
@@ -23,52 +27,52 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures come from run 15's whole `signoff run` on final 10 (runs/signoff.csv, runs/run_15.rst), which the release run (run 17) read again with the same figures, unless a row names another run; the project's own checks on final 10 come from the release run, which read them as they had been read in run 15's clone after that run (runs/run_15.rst). The stages of runs 14 and 15 ran at 12 threads.
+Signoff figures and the project's own checks come from the release run's (run 19) whole `signoff run` and `make signoff` on final 12 (runs/run_18.rst; runs/signoff.csv, written by `signoff run --record` in run 19's clone), which read every figure of run 18's again, unless a row names another run. The stages of runs 14, 15, 18 and 19 ran at 12 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup -3.5 ps at SS (2 of 46,804 endpoints, -5.1 ps in all), +117.0 ps at TT, +158.8 ps at FF; the two misses are the punt's beat counter into its output register. -71.1 ps after the tree and its repair, -109.0 ps after global routing and its repair, -88.8 ps extracted before the ECO, -7.8 ps after its first round | final 10; clock tree 14, route 14, ECO 15 |
-| hold | 8 ps uncertainty, SS and FF | signoff: +19.9 ps (SS), +15.2 ps (TT), +8.8 ps (FF), the same in shift | final 10 |
-| scan shift | 10 ns, both clocks | signoff: setup +494.2 ps (SS); hold as in `func`; the project's shift simulation through all 16 chains on the final netlist | final 10 |
-| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.2 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.7 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 10 |
-| routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker in 6 passes, and after the ECO's last round; signoff: clean | route 14, final 10 |
-| DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 10 |
-| APB clock | 4.0 ns, asynchronous | no violating APB path | final 10 |
-| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 66.6 mW at TT on the workload run, 12.1 mW of it in the clock network and 47.5 mW in the macros | final 10 |
-| static IR drop | at most 3% per rail | signoff: 1.66% (VDD), 1.86% (VSS), fed at a 50 um bump array | final 10 |
+| core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup +0.9 ps at SS (the hop loop's walker read pointer into the copy builder's `m_word`), +117.1 ps at TT, +159.9 ps at FF. -71.1 ps after the tree and its repair, -109.0 ps after global routing and its repair, -88.8 ps extracted before the ECO, -7.8 ps after its first round; the punt output path that final 10 missed by 3.5 ps reads +11.7 ps after the port registers' useful skew | final 12; clock tree 14, route 14, ECO 18 |
+| hold | 8 ps uncertainty, SS and FF | signoff: +19.9 ps (SS), +15.2 ps (TT), +9.8 ps (FF), the same in shift | final 12 |
+| scan shift | 10 ns, both clocks | signoff: setup +494.2 ps (SS); hold as in `func`; the project's shift simulation through all 16 chains on the final netlist | final 12 |
+| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.2 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.7 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 12 (final 10's figures) |
+| routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker in 6 passes, and after the ECO's last round; signoff: clean | route 14, final 12 |
+| DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 12 |
+| APB clock | 4.0 ns, asynchronous | no violating APB path | final 12 |
+| power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz); workload run | signoff: 66.6 mW at TT on the workload run, 12.1 mW of it in the clock network and 47.5 mW in the macros | final 12 |
+| static IR drop | at most 3% per rail | signoff: 1.66% (VDD), 1.86% (VSS), fed at a 50 um bump array | final 12 |
 | node hop | exactly 3 cycles | 3 (`bench_hop_cycles`) | bench, latency |
 | header in to first copy out | at most 18 cycles | 16 (`bench_first_copy_cycles`) | bench, latency |
 | egress copy rate, nodes of 3 or more members | at least 99% | 100.0% (`bench_copy_rate_pct`) | bench, workload |
 | ingress interval | at most 2 cycles | 2.00 (`bench_ingress_interval_cycles`) | bench, ingress |
-| size | about 50,000 cell instances | 51,469 cells after synthesis; 47,773 cells on the final database by signoff's count, buffers and ties aside | final 10 |
-| utilization | 52% at the start | 52.17% at the floorplan, 63.03% on the final database (the project's floorplan-figures check) | final 10 |
-| SLVT share | at most 28% of cells | 6.27% on the final database | final 10 |
-| SRAM macros | 15 to 23, no 256x256 | 15 | final 10 |
+| size | about 50,000 cell instances | 51,469 cells after synthesis; 47,773 cells on the final database by signoff's count, buffers and ties aside | final 12 |
+| utilization | 52% at the start | 52.17% at the floorplan, 63.03% on the final database (the project's floorplan-figures check) | final 12 |
+| SLVT share | at most 28% of cells | 6.27% on the final database | final 12 |
+| SRAM macros | 15 to 23, no 256x256 | 15 | final 12 |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | CI |
-| line and branch coverage | 90% | 100% lines, 99.756% branches | final 10 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 10 |
+| line and branch coverage | 90% | 100% lines, 99.756% branches | final 12 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | final 12 |
 
 The flow's power at TT (`reports/6_power.rpt`) uses default activity, signoff's the workload run, so the two totals differ.
 
 ## What is closed and what is open
 
-Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks (doc/integration.rst), the project's own checks each with its failing input, and the whole signoff run. On final 10 every signoff check passes except slack: function, logic and constraint checks, routing, DRC, LVS, electrical, ir, power, rtl and clocks (port skew and clock slew at every corner).
+Closed: the specification (Lacerta-MCR interface) and the plan (Lacerta-MCR design plan), the review table (Lacerta-MCR design review), the RTL of every unit (frozen, three changes since, each with its reason), the top-level bench with its reference model (twelve runs, all passing), mutants and coverage in CI, the four-state X check, and the whole back end driven by `make signoff`: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, global and detailed routing on M2 to M7, fill, extraction, the GDS streamed with the platform's layer map, the hand-off views with their own checks (doc/integration.rst), the project's own checks each with its failing input, and the whole signoff run. On final 12 every signoff check passes: function, logic and constraint checks, routing, DRC, LVS, electrical, ir, power, rtl, clocks (port skew and clock slew at every corner) and slack at every corner in both modes.
 
 What changed since final 6, class by class, each in its record (doc/release.rst has the figures side by side):
-- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). From final 8 to final 10 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
+- Flow timing against signoff. The flow reads final 6 within 1.2 ps of signoff at every endpoint (shift-mode clock gates, fitted wire capacitance; runs, Flow timing against signoff). From final 8 to final 12 the flow's extraction and signoff agree on the worst setup and hold figures to 0.1 ps.
 - RTL proof. Registers are sized to what they can hold (c30c60e), and signoff's rtl check passes (runs, RTL registers sized to their contents).
 - Scan. Each chain runs out and back in its own lane with both ends near its pins, and each clock gate's flops stay together in the lane (runs, Scan chain ordering).
-- Power grid. Designed again from final 6's current map; signoff's ir check on final 10 reads 1.66% and 1.86% (runs, Power grid; Run 15).
+- Power grid. Designed again from final 6's current map; signoff's ir check on final 10 and final 12 reads 1.66% and 1.86% (runs, Power grid; Run 15; Run 18).
 - Routing. Global routing leaves no overflow (routes 10 to 14), and detailed routing runs to the router's own end; with the group table's rows apart, routes 12 and 14 and their ECOs end with no marker and signoff's routing check passes (runs, Run 11; Run 12; Run 14; Run 15).
 - Clock tree. Each clock gate is copied to clusters of at most 32 flops, the tree is built on M5 wire, every flop net that the tree leaves early gets delay buffers of its own (runs, Run 13), each SRAM is clocked earlier where its read data have less margin than its inputs (up to 150 ps), which took the hop loop out of the failing paths (runs, Run 12), the tree is timed with clock wire fitted to route 13b's extraction, which took the port registers to within 22.6 ps of their mean at SS (runs, Run 14), and the ECO resizes clock buffers whose sinks see slow edges, which took the worst clock slew at TT from 68.8 ps to 41.7 ps (runs, Run 15).
-- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, aims setup at +10 ps, retries detailed routing after DRT-1231, and runs twice, the second round on the first one's extraction (runs, Run 11; Run 14; Run 15). Setup at signoff went from -532.9 ps (final 6) and -106.2 ps (final 8) to -3.5 ps (final 10).
+- Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, aims setup at +10 ps, retries detailed routing after DRT-1231, and runs twice, the second round on the first one's extraction; its last round clocks a port register later where its setup is short and sign-off's port bound, its launched paths and its hold leave room (runs, Run 11; Run 14; Run 15; Run 18). Setup at signoff went from -532.9 ps (final 6) and -106.2 ps (final 8) to -3.5 ps (final 10) and +0.9 ps (final 12).
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
-Open (signoff/pending, with their figures on final 10):
-- Timing (`mcr:slack`): setup -3.5 ps at SS on two punt output registers (`u_punt.beat_q[4]` into `out_q[33]`, `beat_q[0]` into `out_q[39]`), -5.1 ps in all. The path's OA211x2 drives a 26 fF net 93 um long, and its cells are at their largest sizes; the ECO's last round read +10.1 ps on its own timing after a pin swap on that net, and aimed at +25 ps it made the same swap and read -5.0 ps once rerouted (run 16). `out_q` drives the `punt_data` ports, so useful skew leaves its clock alone. A buffer on that net, a later clock on the two registers within the port skew limit, or the punt data mux placed together is still to be tried; in an analysis session on final 10, one BUFx4f in front of each register's clock pin gave +10.8 ps of setup into them, +12.2 ps of hold and +0.9 ps for the block's worst setup, on estimated wire for the two new clock nets and with port skew not computed (runs, Run 15). Hold passes at every corner.
+Open (signoff/pending, with their figures on final 12):
 - Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above). Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - Placed timing: placement 14 read -81.3 ps at SS, against the plan's 45 ps of the period (runs, Run 13); the floorplan and RTL changes that would bring it back have not been made.
-- Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14 and 15, and routed again in the same session keeps 1,295 and 1,566 markers, which the second round clears (runs, Run 15). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
+- Thin setup margin: the worst setup path, the hop loop's walker read pointer into the copy builder's `m_word[258]`, has +0.9 ps at SS on final 12 (and had +0.9 ps on final 10); the ECO does not touch it, and a change anywhere upstream of the ECO can take it below zero.
+- Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14, 15, 18 and 19, and routed again in the same session keeps 1,295 and 1,566 markers, which the second round clears (runs, Run 15). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
 - tb/pending does not exist: no bench item is open. The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
@@ -83,7 +87,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan and scan targets, and that check's failure on a rotated macro), `signoff run --early` on the placed database, and the four-state simulation.
 
-The whole build and sign-off, with the settings of runs 14 and 15 (run 14's stages from placement to GDS took 3.2 hours at 12 threads and its signoff run 25 minutes at 10 cores; detailed routing peaked at 38 GB of memory):
+The whole build and sign-off, with the settings of runs 14, 15 and 19 (run 14's stages from placement to GDS took 3.2 hours at 12 threads and its signoff run 25 minutes at 10 cores; detailed routing peaked at 38 GB of memory):
 
     make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4
 
