@@ -64,7 +64,7 @@ Misses and weak points (1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The project's clock tree check, five of ten figures, as on final 10. Its skew is the largest less the smallest latency, which useful skew widens on purpose; the plan's figures were set before useful skew, and the APB tree has no balance of its own (signoff/pending, clock_tree).
-- Placed timing, -81.3 ps at SS on placement 14 against the plan's 45 ps of the period: the floorplan or RTL change that would bring it back has not been made.
+- Placed timing, -81.3 ps at SS on placement 14 with ideal clocks against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded, and the floorplan or RTL change that would bring it back has not been made (signoff/pending, placed_timing).
 - Setup at SS is met by +0.9 ps, on the hop loop's path from the walker's read pointer into the copy builder, which the ECO does not touch; any change ahead of the ECO can take it below zero.
 - Not traced: in the ECO's first round the router stops on DRT-1231 at the same pin in runs 14, 15, 18 and 19, and routed again in the same session keeps over 1,200 markers, which the second round clears.
 - Estimates: the SRAM views are typical-only, so every figure through a macro, the macro power and the drop are estimates (doc/integration.rst, SRAM views).

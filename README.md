@@ -8,7 +8,7 @@ The routed layout of final 12 (run 19, `make final-picture`, cells coloured by u
 
 ## Release 1.1
 
-Release 1.1 is commit cee0edf, tagged `v1.1`; the commits after it record its release run and change no stage input. Its block is final 12, and doc/release.rst gives its figures, views and what changed since release 1.0. **It is signed off:** the release run, run 19, ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, setup at SS met by +0.9 ps. The project's own clock tree check still misses five of its ten figures, so `make signoff` exits 1 on that one step (signoff/pending, the row `clock_tree`), and placed timing is short of the plan's figure (below).
+Release 1.1 is commit cee0edf, tagged `v1.1`; the commits after it record its release run and change no stage input. Its block is final 12, and doc/release.rst gives its figures, views and what changed since release 1.0. **It is signed off:** the release run, run 19, ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, setup at SS met by +0.9 ps. The project's own clock tree check still misses five of its ten figures, so `make signoff` exits 1 on that one step (signoff/pending, the project's row `clock_tree`), and placed timing is short of the plan's figure (the project's row `placed_timing`; below).
 
 Final 12 differs from release 1.0's final 10 in one step: the ECO's last round clocks a port register later where its setup is short of the margin and sign-off's port bound, its launched paths and its hold leave room. Run 18 (`make signoff NUM_THREADS=12` in a clean clone of 8011bbd, started from a copy of run 15's build, whose stamps up to the route stage are the same) built final 12 that way: the two punt output registers went behind one BUFx4f, 14.6 ps above the port registers' mean at SS against the 44.65 ps bound, their path went from -3.5 ps to +11.7 ps, and setup at SS became +0.9 ps (the hop loop's path, as on final 10). Its signoff run failed only on the pending row for slack, under which nothing failed any more. The release commit drops that row and mends the step's lookup of a second buffer stage, which final 12 does not use. The release run, run 19 (`make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of `v1.1` with run 18's build copied in), redid the ECO stage, the final database and everything after from the release commit's inputs (it was not run from an empty build folder): both ECO rounds came out byte for byte as run 18's, so the final database and GDS kept run 18's stamps, the views written again are run 18's byte for byte but for the manifest's commit line, and its whole signoff run read every figure of run 18's but the bench's run time. After it, in the same clone, `signoff run signoff/mcr.toml --record` wrote final 12's figures to runs/signoff.csv (`SIGNOFF PASS`, its record check not compared), and `signoff run signoff/mcr.toml --release` then ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its record check passing against those figures (runs/run_18.rst, Release run). tb/pending does not exist, since no bench item is open.
 
@@ -70,7 +70,7 @@ What changed since final 6, class by class, each in its record (doc/release.rst 
 
 Open (signoff/pending, with their figures on final 12):
 - Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above). Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
-- Placed timing: placement 14 read -81.3 ps at SS, against the plan's 45 ps of the period (runs, Run 13); the floorplan and RTL changes that would bring it back have not been made.
+- Placed timing (`placed_timing`, the project's own row): placement 14 read -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13), and a floorplan or RTL change that brings the placed figure back has not been made.
 - Thin setup margin: the worst setup path, the hop loop's walker read pointer into the copy builder's `m_word[258]`, has +0.9 ps at SS on final 12 (and had +0.9 ps on final 10); the ECO does not touch it, and a change anywhere upstream of the ECO can take it below zero.
 - Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14, 15, 18 and 19, and routed again in the same session keeps 1,295 and 1,566 markers, which the second round clears (runs, Run 15). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
 - tb/pending does not exist: no bench item is open. The surviving mutants are argued in runs/bench_mutants.rst.
