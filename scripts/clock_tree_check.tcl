@@ -13,6 +13,10 @@
 #              signoff's to judge)
 # Each figure is printed as a PASS or FAIL line against the plan's limit;
 # any FAIL, a missing input or a clock without pins exits 1.
+# The flops' latencies are also printed less the delay of the useful-skew
+# buffers on their clock paths (clkbuf_skew_*, clkbuf_port_skew_*), with the
+# earliest and latest flops, to tell the tree's own balance from delays
+# added on purpose. Those lines carry no verdict.
 #
 # Inputs: CLOCK_ODB, CLOCK_SPEF (default: the final database and SPEF),
 # CLOCK_LIMITS (default: the plan's), a list of
@@ -55,6 +59,39 @@ foreach corner $backend_corners {
 read_constraints func
 sta::worst_slack_cmd max
 
+# Useful-skew buffers above a clock pin
+proc skew_buffers {iterm} {
+  set found {}
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match clkbuf_skew_* [$inst getName]] || [string match clkbuf_port_skew_* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+    set iterm ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+        break
+      }
+    }
+    if {$iterm eq ""} break
+  }
+  return $found
+}
+
+proc buffer_delay {name clock corner} {
+  set input [clock_pin_latency [get_pins $name/A] $clock]
+  set output [clock_pin_latency [get_pins $name/Y] $clock]
+  if {![dict exists $input $corner] || ![dict exists $output $corner]} {
+    error "clock_tree: no $clock arrival at $name at $corner"
+  }
+  return [expr {[dict get $output $corner] - [dict get $input $corner]}]
+}
+
 set failed 0
 set figures {}
 foreach clock_object [all_clocks] {
@@ -63,6 +100,8 @@ foreach clock_object [all_clocks] {
   foreach corner $backend_corners {
     set flops {}
     set macros {}
+    set balanced {}
+    set delayed 0
     dict for {group pins} $groups {
       foreach pin $pins {
         set latency [clock_pin_latency $pin $clock]
@@ -73,9 +112,17 @@ foreach clock_object [all_clocks] {
         }
         if {$group eq "macro"} {
           lappend macros [dict get $latency $corner]
-        } else {
-          lappend flops [dict get $latency $corner]
+          continue
         }
+        lappend flops [dict get $latency $corner]
+        set added 0.0
+        foreach buffer [skew_buffers [sta::sta_to_db_pin $pin]] {
+          set added [expr {$added + [buffer_delay $buffer $clock $corner]}]
+        }
+        if {$added > 0.0} {
+          incr delayed
+        }
+        lappend balanced [list [expr {[dict get $latency $corner] - $added}] [get_full_name $pin]]
       }
     }
     if {![llength $flops]} {
@@ -97,6 +144,15 @@ foreach clock_object [all_clocks] {
     puts [format "clock_tree: %s %s, %d flops, latency %.1f to %.1f ps, mean %.1f; %d macros" \
       $clock $corner [llength $flops] [tcl::mathfunc::min {*}$flops] \
       [tcl::mathfunc::max {*}$flops] $mean [llength $macros]]
+    set balanced [lsort -real -index 0 $balanced]
+    set values [lmap entry $balanced {lindex $entry 0}]
+    puts [format "clock_tree: %s %s less useful skew (%d flops delayed), latency %.1f to %.1f ps, spread %.1f, mean %.1f" \
+      $clock $corner $delayed [lindex $values 0] [lindex $values end] \
+      [expr {[lindex $values end] - [lindex $values 0]}] \
+      [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+    foreach entry [concat [lrange $balanced 0 2] [lrange $balanced end-2 end]] {
+      puts [format "clock_tree: %s %s   %.1f ps %s" $clock $corner {*}$entry]
+    }
   }
 }
 
