@@ -407,7 +407,7 @@ The macro offset, how late a macro may be clocked after the flops' mean, stays a
      - at most 60 ps
      -
 
-The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, read 513.8 ps and 121.6 ps at SS on estimated parasitics (runs, Clock tree with gate copies). With the early gate branches delayed, the final database of run 11 (final 7) reads 463.6 ps of mean insertion and 76.3 ps of skew at SS, 292.7 ps and 63.9 ps at FF, with the macros up to 50.9 ps from the flops' mean at SS, on the flow's extraction (runs, Run 11): skew at SS meets its figure, the rest miss by 13 to 21 ps. Final 8 (run 12) was built on placement 12, whose tree as the builder leaves it spans 444 to 603 ps at SS, and with the same balance it reads 486.3 ps and 108.5 ps at SS and 304.1 ps and 56.0 ps at FF, with the macros clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it (runs, Run 12). Balancing leaf branches as well as gates is still to be done: two finer balances probed on placement 12 widened the spread. Final 9 (run 14), with every flop net balanced on the fitted clock wire, reads 458.3 ps of mean insertion at SS and 292.3 ps at FF; its port registers lie within 22.6 ps of their mean at SS on signoff's count, and its largest less smallest latency (166.5 ps at SS) now includes the registers that useful skew clocks up to 190 ps late on purpose (runs, Run 14).
+The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, read 513.8 ps and 121.6 ps at SS on estimated parasitics (runs, Clock tree with gate copies). With the early gate branches delayed, the final database of run 11 (final 7) reads 463.6 ps of mean insertion and 76.3 ps of skew at SS, 292.7 ps and 63.9 ps at FF, with the macros up to 50.9 ps from the flops' mean at SS, on the flow's extraction (runs, Run 11): skew at SS meets its figure, the rest miss by 13 to 21 ps. Final 8 (run 12) was built on placement 12, whose tree as the builder leaves it spans 444 to 603 ps at SS, and with the same balance it reads 486.3 ps and 108.5 ps at SS and 304.1 ps and 56.0 ps at FF, with the macros clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it (runs, Run 12). Balancing leaf branches as well as gates is still to be done: two finer balances probed on placement 12 widened the spread. Final 9 (run 14), with every flop net balanced on the fitted clock wire, reads 458.3 ps of mean insertion at SS and 292.3 ps at FF; its port registers lie within 22.6 ps of their mean at SS on signoff's count, and its largest less smallest latency (166.5 ps at SS) now includes the registers that useful skew clocks up to 190 ps late on purpose (runs, Run 14). The check also prints each flop's latency less the delay of the useful-skew buffers above it: on final 12 and final 13 the core tree then spreads 66 ps at SS, within its figure, and 65 ps at FF, over it, with a mean of 458 ps at SS, and three APB flops behind a wire repeater and a slew buffer set that tree's 87 ps (runs, Run 20).
 
 Resets
 ------

@@ -646,12 +646,53 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - SIGNOFF PASS, 29 passed, with the release bars
      - 63.40% (signoff)
      - Run 18
+   * - run 20, final 13
+     - 0ebb576 (the stage inputs of ``v1.1``), empty build folder, 12 threads
+     - ``make signoff`` from synthesis to the signoff run: stages to the tree the same files as run 14's, route and later a new layout; ECO in two rounds (DRT-1231 at the same pin in the first), views, own checks
+     - +1.9 (signoff, SS)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
+     - 63.03% (own check)
+     - Run 20
+   * - placement 15
+     - 5abc01d (branch ``placed-timing``), 3 threads
+     - placement: the walker's node checks per bank ahead of the bank mux
+     - -214.9 (copy builder, ``c_candidates`` update)
+     - -9,798
+     - -13.6
+     -
+     -
+     - 28,761 (57%)
+     - Placements 15 to 17
+   * - placement 16
+     - be0bec6 and 5abc01d (branch ``placed-timing``), 3 threads
+     - placement: and the pick stage's registered candidate counts
+     - -351.0 (``c_candidates`` update, across the strip twice)
+     - -70,861
+     - -13.8
+     -
+     -
+     - 28,747 (57%)
+     - Placements 15 to 17
+   * - placement 17
+     - e06930e (branch ``placed-timing``), 3 threads, fourth try
+     - placement: and the vport table in an 80 x 80 um region at the south-west corner
+     - -44.7 (node memory into the walker's node queue)
+     - -801
+     - -11.0
+     -
+     -
+     - 28,815 (57%)
+     - Placements 15 to 17
 
 Pictures
 --------
 
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
+- ``place_16.png`` and ``place_17.png`` are the placement stage's own pictures of placements 16 and 17 (``reports/3_place.png`` of each run): the vport table along the south band between two halves of the copy builder, and the table in its region with the copy builder in one band.
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
 - ``final_12_units.png`` is the final layout of final 12, the database of release 1.1, drawn by ``make final-picture`` in the release run (run 19).
 - ``final_10_units.png`` is the final layout of final 10 (run 15), the database of release 1.0, drawn by ``make final-picture`` in run 15's clone after that run.

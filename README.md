@@ -12,6 +12,8 @@ Release 1.1 is commit cee0edf, tagged `v1.1`; the commits after it record its re
 
 Final 12 differs from release 1.0's final 10 in one step: the ECO's last round clocks a port register later where its setup is short of the margin and sign-off's port bound, its launched paths and its hold leave room. Run 18 (`make signoff NUM_THREADS=12` in a clean clone of 8011bbd, started from a copy of run 15's build, whose stamps up to the route stage are the same) built final 12 that way: the two punt output registers went behind one BUFx4f, 14.6 ps above the port registers' mean at SS against the 44.65 ps bound, their path went from -3.5 ps to +11.7 ps, and setup at SS became +0.9 ps (the hop loop's path, as on final 10). Its signoff run failed only on the pending row for slack, under which nothing failed any more. The release commit drops that row and mends the step's lookup of a second buffer stage, which final 12 does not use. The release run, run 19 (`make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of `v1.1` with run 18's build copied in), redid the ECO stage, the final database and everything after from the release commit's inputs (it was not run from an empty build folder): both ECO rounds came out byte for byte as run 18's, so the final database and GDS kept run 18's stamps, the views written again are run 18's byte for byte but for the manifest's commit line, and its whole signoff run read every figure of run 18's but the bench's run time. After it, in the same clone, `signoff run signoff/mcr.toml --record` wrote final 12's figures to runs/signoff.csv (`SIGNOFF PASS`, its record check not compared), and `signoff run signoff/mcr.toml --release` then ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its record check passing against those figures (runs/run_18.rst, Release run). tb/pending does not exist, since no bench item is open.
 
+Main carries the stage inputs of `v1.1` (the commits since change the clock tree check's printout and the records only). Run 20 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` on it from an empty build folder in a clean clone of 0ebb576: the flow took 3.5 hours, and the run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `make signoff` again failing only on the project's clock tree check (runs/run_20.rst). Its stages up to the tree wrote run 14's databases again byte for byte, but the route stage's repair on global-routing parasitics did not, so from detailed routing on its layout is a new one, final 13, with setup +1.9 ps at SS, hold +9.4 ps at FF and every other figure within a fraction of final 12's. The route stage is therefore not reproducible byte for byte, and the thin setup margin can come out either side of final 12's from a clean build.
+
 Release 1.0 (commit 68d2ee2, tag `v1.0`, final 10 from run 15) ended `SIGNOFF OPEN` with setup 3.5 ps short at SS on the same two punt registers; its release run was run 17 (runs/run_15.rst).
 
 ## RTL freeze
@@ -27,14 +29,14 @@ The core sits 2.16 um inside the die on every side. `flow/settings.tcl` holds th
 
 ## Targets and results
 
-Signoff figures and the project's own checks come from the release run's (run 19) whole `signoff run` and `make signoff` on final 12 (runs/run_18.rst; runs/signoff.csv, written by `signoff run --record` in run 19's clone), which read every figure of run 18's again, unless a row names another run. The stages of runs 14, 15, 18 and 19 ran at 12 threads.
+Signoff figures and the project's own checks come from the release run's (run 19) whole `signoff run` and `make signoff` on final 12 (runs/run_18.rst; runs/signoff.csv, written by `signoff run --record` in run 19's clone), which read every figure of run 18's again, unless a row names another run. The stages of runs 14, 15, 18, 19 and 20 ran at 12 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup +0.9 ps at SS (the hop loop's walker read pointer into the copy builder's `m_word`), +117.1 ps at TT, +159.9 ps at FF. -71.1 ps after the tree and its repair, -109.0 ps after global routing and its repair, -88.8 ps extracted before the ECO, -7.8 ps after its first round; the punt output path that final 10 missed by 3.5 ps reads +11.7 ps after the port registers' useful skew | final 12; clock tree 14, route 14, ECO 18 |
 | hold | 8 ps uncertainty, SS and FF | signoff: +19.9 ps (SS), +15.2 ps (TT), +9.8 ps (FF), the same in shift | final 12 |
 | scan shift | 10 ns, both clocks | signoff: setup +494.2 ps (SS); hold as in `func`; the project's shift simulation through all 16 chains on the final netlist | final 12 |
-| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.2 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.7 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 12 (final 10's figures) |
+| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.2 ps, skew 166.5 ps (useful skew clocks some registers up to 190 ps late on purpose), macros at most 14.7 ps before the mean; FF 292.3 ps, 116.7 ps, 8.0 ps after; `apb_clk` skew 87.2 ps (SS), 54.3 ps (FF): five of ten met. Less the useful-skew buffers' delay, the core tree spreads 66.6 ps at SS and 64.8 ps at FF (runs/run_20.rst). Signoff's clocks check: port skew 22.6 ps at SS (21.0 TT, 21.8 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 12 (final 10's figures) |
 | routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker in 6 passes, and after the ECO's last round; signoff: clean | route 14, final 12 |
 | DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 12 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path | final 12 |
@@ -69,10 +71,11 @@ What changed since final 6, class by class, each in its record (doc/release.rst 
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
 Open (signoff/pending, with their figures on final 12):
-- Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above). Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose, and the plan's figures have not been derived again for a tree with useful skew; the APB tree has no balance of its own. Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
-- Placed timing (`placed_timing`, the project's own row): placement 14 read -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13), and a floorplan or RTL change that brings the placed figure back has not been made.
-- Thin setup margin: the worst setup path, the hop loop's walker read pointer into the copy builder's `m_word[258]`, has +0.9 ps at SS on final 12 (and had +0.9 ps on final 10); the ECO does not touch it, and a change anywhere upstream of the ECO can take it below zero.
-- Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14, 15, 18 and 19, and routed again in the same session keeps 1,295 and 1,566 markers, which the second round clears (runs, Run 15). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
+- Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above), on final 13 as on final 12. Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose; the check now also prints the latencies less those buffers' delay, and then the core tree spreads 65.8 ps at SS, within the plan's 80 ps, but 64.7 ps at FF against 50 ps, with a mean of 457.7 ps at SS against 450, since the balance raises early flop nets to the 99th percentile at SS and is judged at SS only. The APB tree has no balance of its own, and three of its flops sit 62 ps after the other 317 behind a wire repeater and a slew buffer (runs, Run 20). Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+- Placed timing (`placed_timing`, the project's own row): placement 14 reads -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13). A fourth, on the branch `placed-timing` and not on main, reads -44.7 ps on placement 17: the walker's node checks per bank ahead of the bank mux, the copy builder's pick stage on registered candidate counts (both proved cycle-equivalent in scratch proofs, with a bench addition for two new surviving mutants), and the vport table in an 80 x 80 um region at the south-west corner, which keeps the copy builder in one band (runs, Placements 15 to 17). The region is joined only in the placement stage, and the branch has not been taken through the tree, routing or signoff.
+- Thin setup margin: the worst setup path, the hop loop's walker read pointer into the copy builder's `m_word[258]`, has +0.9 ps at SS on final 12 (and had +0.9 ps on final 10) and +1.9 ps on final 13; the ECO does not touch it, and a change anywhere upstream of the ECO can take it below zero.
+- Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote a different database in run 20 than in run 14 from the same inputs, with the same log lines (runs, Run 20).
+- Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14, 15, 18, 19 and 20. The markers that its same-session retry keeps (1,566 in run 18, 1,524 in run 20) are exactly those the stopped call had counted, which the router keeps in the session, and the second round, in a new session, clears them; why the first call finds no access point at that pin was not found, and a retry in a fresh session has not been run (runs, Run 15; Run 20). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
 - tb/pending does not exist: no bench item is open. The surviving mutants are argued in runs/bench_mutants.rst.
 
 ## Tools
@@ -87,7 +90,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan and scan targets, and that check's failure on a rotated macro), `signoff run --early` on the placed database, and the four-state simulation.
 
-The whole build and sign-off, with the settings of runs 14, 15 and 19 (run 14's stages from placement to GDS took 3.2 hours at 12 threads and its signoff run 25 minutes at 10 cores; detailed routing peaked at 38 GB of memory):
+The whole build and sign-off, with the settings of runs 14, 15, 19 and 20 (run 20, from an empty build folder, took 3.5 hours for the flow to the GDS, 11 minutes for the views and 26 minutes for the signoff run at 10 cores; detailed routing peaked at 39 GB of memory):
 
     make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4
 
