@@ -686,6 +686,16 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      - 28,815 (57%)
      - Placements 15 to 17
+   * - clock tree 17
+     - 75ee168 (branch ``placed-timing``), on placement 17, 12 threads
+     - tree and its repair, region kept through every legalization
+     - -191.7 (the vport table's counters)
+     - -24,351
+     - +7.1 (FF)
+     -
+     -
+     -
+     - Placements 15 to 17
 
 Pictures
 --------

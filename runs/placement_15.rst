@@ -1,7 +1,7 @@
 Placements 15 to 17
 ===================
 
-Placement 14, the placement of final 10 to final 13, reads -81.3 ps at SS with ideal clocks against the plan's -45 ps. Placements 15 to 17 are the fourth attempt at that figure, two RTL changes and a floorplan region, each placed with ``make place NUM_THREADS=3`` in a clone of its own from an empty build folder (placement 13, made at 3 threads, came out the same as placement 14 at 12). The three changes are the commits of branch ``placed-timing`` (5abc01d, be0bec6, 53164ab and e06930e, on top of 0ebb576). They have not been taken past placement, and main does not carry them.
+Placement 14, the placement of final 10 to final 13, reads -81.3 ps at SS with ideal clocks against the plan's -45 ps. Placements 15 to 17 are the fourth attempt at that figure, two RTL changes and a floorplan region, each placed with ``make place NUM_THREADS=3`` in a clone of its own from an empty build folder (placement 13, made at 3 threads, came out the same as placement 14 at 12). The three changes are the commits of branch ``placed-timing`` (5abc01d, be0bec6, 53164ab, e06930e and 75ee168, on top of 0ebb576). They have not been routed, and main does not carry them.
 
 Placement 14
 ------------
@@ -117,7 +117,36 @@ Placement 17 took four tries, each from the same synthesis and floorplan:
      - the same, its top on a row edge and fixed cells left out of the group
      - placement 17
 
-Placement 17 meets the plan's -45 ps with 0.3 ps to spare. All of its 28 endpoints below zero, timed again from its database as placement 14's were, are the node memory's read data into the walker's node queue, which the tree stage's SRAM clock advance is for. The region is kept only in the placement stage: the tree, route and ECO stages legalize without joining new buffers to it, which the detailed placer refuses inside a region (placement 17's first try). The branch has not been taken through the tree, routing or sign-off, and the hop loop's share of the final setup margin is not known for it.
+Placement 17 meets the plan's -45 ps with 0.3 ps to spare. All of its 28 endpoints below zero, timed again from its database as placement 14's were, are the node memory's read data into the walker's node queue, which the tree stage's SRAM clock advance is for. At e06930e the region's group takes new buffers only in the placement stage, since the detailed placer refuses other cells inside a region (placement 17's first try), and 75ee168 extends that to every later stage. Placement 17 and clock tree 17 were made from the same files with the region's size passed to the flow in the environment (80 and 80 um), before e06930e took it into the flow settings. The branch has not been taken through routing or sign-off.
+
+Clock tree 17
+-------------
+
+The tree stage then ran on placement 17's database (``make cts NUM_THREADS=12``), with buffers that the tree and repair put inside the region joining its group before every legalization (75ee168 on the branch). It ran through, and came out much worse than clock tree 13 on placement 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock tree 13 (main)
+     - clock tree 17 (branch)
+   * - setup before repair, SS (ps)
+     - -289.2
+     - -581.4, ``u_punt.u_hold_gate`` copies' enables
+   * - after the first setup repair (ps)
+     - -128.0
+     - -175.7
+   * - after the tree and its repair, SS (ps)
+     - -71.1 (TNS -2,705)
+     - -191.7 (TNS -24,351), the vport table's counters in the region
+   * - setup at FF (ps)
+     - +146.8
+     - +37.1
+   * - hold buffers
+     - 3,553
+     - 5,007
+
+So the fourth attempt meets the placed figure but loses 120 ps at the tree stage, on the punt hold gate's enables and on the counters that the region packs together. Neither was traced further.
 
 Pictures
 --------

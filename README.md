@@ -72,7 +72,7 @@ What changed since final 6, class by class, each in its record (doc/release.rst 
 
 Open (signoff/pending, with their figures on final 12):
 - Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above), on final 13 as on final 12. Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose; the check now also prints the latencies less those buffers' delay, and then the core tree spreads 65.8 ps at SS, within the plan's 80 ps, but 64.7 ps at FF against 50 ps, with a mean of 457.7 ps at SS against 450, since the balance raises early flop nets to the 99th percentile at SS and is judged at SS only. The APB tree has no balance of its own, and three of its flops sit 62 ps after the other 317 behind a wire repeater and a slew buffer (runs, Run 20). Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
-- Placed timing (`placed_timing`, the project's own row): placement 14 reads -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13). A fourth, on the branch `placed-timing` and not on main, reads -44.7 ps on placement 17: the walker's node checks per bank ahead of the bank mux, the copy builder's pick stage on registered candidate counts (both proved cycle-equivalent in scratch proofs, with a bench addition for two new surviving mutants), and the vport table in an 80 x 80 um region at the south-west corner, which keeps the copy builder in one band (runs, Placements 15 to 17). The region is joined only in the placement stage, and the branch has not been taken through the tree, routing or signoff.
+- Placed timing (`placed_timing`, the project's own row): placement 14 reads -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13). A fourth, on the branch `placed-timing` and not on main, reads -44.7 ps on placement 17: the walker's node checks per bank ahead of the bank mux, the copy builder's pick stage on registered candidate counts (both proved cycle-equivalent in scratch proofs, with a bench addition for two new surviving mutants), and the vport table in an 80 x 80 um region at the south-west corner, which keeps the copy builder in one band (runs, Placements 15 to 17). Its tree stage, run on placement 17, ends at -191.7 ps at SS after repair against main's -71.1 ps, on the punt hold gate's enables and the counters packed into the region, so the branch is not adopted; it has not been routed or signed off.
 - Thin setup margin: the worst setup path, the hop loop's walker read pointer into the copy builder's `m_word[258]`, has +0.9 ps at SS on final 12 (and had +0.9 ps on final 10) and +1.9 ps on final 13; the ECO does not touch it, and a change anywhere upstream of the ECO can take it below zero.
 - Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote a different database in run 20 than in run 14 from the same inputs, with the same log lines (runs, Run 20).
 - Not traced: the ECO's first round stops on DRT-1231 at the same pin in runs 14, 15, 18, 19 and 20. The markers that its same-session retry keeps (1,566 in run 18, 1,524 in run 20) are exactly those the stopped call had counted, which the router keeps in the session, and the second round, in a new session, clears them; why the first call finds no access point at that pin was not found, and a retry in a fresh session has not been run (runs, Run 15; Run 20). The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
