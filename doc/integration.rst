@@ -5,7 +5,7 @@ Lacerta-MCR is delivered as one hard block, ``mcr``, a strip of 450.630 x 116.64
 
 These notes go with release 1.1, whose block is final 12, the final database that run 18 built and the release run, run 19, built again from the release commit (runs, Run 18). The figures in them come from final 12 in the release run: signoff's from its whole signoff run, the views and their reports from its ``make handoff``, and the project's own checks from its ``make signoff``, unless a line names another run. Run 19 read every figure of run 18's again (runs/run_18.rst, Release run). Release 1.0's block, final 10, differed in one step (doc/release.rst).
 
-The block is signed off: the release run's whole signoff run on final 12 ended ``SIGNOFF PASS``. Final 12 routes without a violation and passes every signoff check, setup at SS by +0.9 ps. The project's own clock tree check misses five of its ten figures against the plan (Clocks, below), and the SRAM views are typical-only, so every figure through a macro is an estimate (SRAM views, below).
+Signoff passes on the block, which is not signed off as a whole: the release run's whole signoff run on final 12 ended ``SIGNOFF PASS``, while two of the project's own figures stay open: the clock tree check (below) and the flow's timing at placement, which the views do not depend on. Final 12 routes without a violation and passes every signoff check, setup at SS by +0.9 ps. The project's own clock tree check misses five of its ten figures against the plan (Clocks, below), and the SRAM views are typical-only, so every figure through a macro is an estimate (SRAM views, below).
 
 Hand-off views
 --------------
@@ -434,7 +434,7 @@ The macros' Liberty views exist at the typical corner only. The block's timing r
 Signed off and open
 -------------------
 
-The block is signed off. The release run's whole signoff run on final 12 (run 19, at the release commit cee0edf) ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Run 18 had read the same figures on the same database and failed only on its row for slack in the pending list of its commit, under which nothing failed any more; the release commit drops that row. After it, in the same clone, ``signoff run signoff/mcr.toml --record`` wrote final 12's figures to runs/signoff.csv (``SIGNOFF PASS``, its record check not compared), and ``signoff run signoff/mcr.toml --release`` then ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record check passing against those figures. The project's clock tree check fails on five of its ten figures (Clocks, above) and stands in signoff/pending with its figures; it is the project's own check against the plan's figures, not one of signoff's.
+Signoff passes on the block. The release run's whole signoff run on final 12 (run 19, at the release commit cee0edf) ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Run 18 had read the same figures on the same database and failed only on its row for slack in the pending list of its commit, under which nothing failed any more; the release commit drops that row. After it, in the same clone, ``signoff run signoff/mcr.toml --record`` wrote final 12's figures to runs/signoff.csv (``SIGNOFF PASS``, its record check not compared), and ``signoff run signoff/mcr.toml --release`` then ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record check passing against those figures. The project's clock tree check fails on five of its ten figures (Clocks, above) and stands in signoff/pending with its figures; it is the project's own check against the plan's figures, not one of signoff's.
 
 Passing on final 12 in the release run: the testbench on the RTL and on the synthesized and final netlists, coverage (100% of lines, 99.76% of branches) and mutants, equivalence of the final netlist to the synthesized one, the proof of the final netlist against the RTL, structure, clock-domain crossings, constraints and exceptions, placement, macros, the power grid, routing (no violation), DRC (258 rules; the GDS holds every wire, via, pin and cell of the database), LVS (metal and vias traced to the pins, since ASAP7 has no device deck), electrical, IR drop, power, clocks (port skew and clock slew at every corner), slack at every corner in both modes and the goals. The goals include both latencies, 16 cycles from header to first copy and 3 cycles a node hop. The proof against the RTL covers 14,269 of the 14,276 registers, and the other seven (among them the copy builder's invalid-member counts) showed no difference in 64 random runs of 20,000 cycles. Beside the signoff run, the hand-off views and their bad inputs, the scan shift simulation through all 16 chains, the SLVT share (6.27% of cells), utilization (52.17% at the floorplan, 63.03% at the end), the macro count and the four-state simulation passed.
 

@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 is the commit tagged ``v1.1`` on main, cee0edf. Its block is final 12 (runs, Run 18). Run 18 built final 12 at 8011bbd from a copy of run 15's build, whose stamps up to the route stage are the same, and redid the ECO stage and everything after it; its signoff run failed only on the pending row for slack, under which nothing failed any more. The release commit drops that row and changes the ECO script only where final 12 does not reach (the lookup of a second buffer stage in the port-register step). The release run, run 19 (runs/run_18.rst, Release run), ran ``make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4`` in a clean clone of ``v1.1`` with run 18's build copied in, so it redid the ECO stage, the final database, the views and the whole signoff run from the release commit's inputs; it was not run from an empty build folder. The figures below are run 19's.
 
-**Release 1.1 is signed off.** The release run ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its ECO stage rebuilt both rounds' databases byte for byte as run 18's, so the final database, the GDS and the views are run 18's, and its whole signoff run read every figure of run 18's. Its ``make signoff`` exited 1 on the project's clock tree check alone, which misses five of its ten figures (below); every other step passed. After it, in the same clone, ``signoff run signoff/mcr.toml --record`` wrote final 12's figures to runs/signoff.csv (``SIGNOFF PASS``, its record check not compared), and ``signoff run signoff/mcr.toml --release`` then ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record check passing against those figures.
+**Signoff passes on release 1.1, which is not signed off as a whole,** since the project's clock tree check misses five of its ten figures and placed timing misses the plan's figure (signoff/pending). The release run ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its ECO stage rebuilt both rounds' databases byte for byte as run 18's, so the final database, the GDS and the views are run 18's, and its whole signoff run read every figure of run 18's. Its ``make signoff`` exited 1 on the project's clock tree check alone, which misses five of its ten figures (below); every other step passed. After it, in the same clone, ``signoff run signoff/mcr.toml --record`` wrote final 12's figures to runs/signoff.csv (``SIGNOFF PASS``, its record check not compared), and ``signoff run signoff/mcr.toml --release`` then ended ``SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record check passing against those figures.
 
 Figures against the targets (1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ The routed layout of final 12 (run 19, `make final-picture`, cells coloured by u
 
 ## Release 1.1
 
-Release 1.1 is commit cee0edf, tagged `v1.1`; the commits after it record its release run and change no stage input. Its block is final 12, and doc/release.rst gives its figures, views and what changed since release 1.0. **It is signed off:** the release run, run 19, ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, setup at SS met by +0.9 ps. The project's own clock tree check still misses five of its ten figures, so `make signoff` exits 1 on that one step (signoff/pending, the project's row `clock_tree`), and placed timing is short of the plan's figure (the project's row `placed_timing`; below).
+Release 1.1 is commit cee0edf, tagged `v1.1`; the commits after it record its release run and change no stage input. Its block is final 12, and doc/release.rst gives its figures, views and what changed since release 1.0. **Signoff passes, but the design is not signed off as a whole:** the release run, run 19, ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, setup at SS met by +0.9 ps, while the project's own clock tree check still misses five of its ten figures, so `make signoff` exits 1 on that one step (signoff/pending, the project's row `clock_tree`), and placed timing is short of the plan's figure (the project's row `placed_timing`; below). The design counts as signed off once signoff passes and the project's own checks pass as well; both rows have missed after three or more recorded attempts.
 
 Final 12 differs from release 1.0's final 10 in one step: the ECO's last round clocks a port register later where its setup is short of the margin and sign-off's port bound, its launched paths and its hold leave room. Run 18 (`make signoff NUM_THREADS=12` in a clean clone of 8011bbd, started from a copy of run 15's build, whose stamps up to the route stage are the same) built final 12 that way: the two punt output registers went behind one BUFx4f, 14.6 ps above the port registers' mean at SS against the 44.65 ps bound, their path went from -3.5 ps to +11.7 ps, and setup at SS became +0.9 ps (the hop loop's path, as on final 10). Its signoff run failed only on the pending row for slack, under which nothing failed any more. The release commit drops that row and mends the step's lookup of a second buffer stage, which final 12 does not use. The release run, run 19 (`make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of `v1.1` with run 18's build copied in), redid the ECO stage, the final database and everything after from the release commit's inputs (it was not run from an empty build folder): both ECO rounds came out byte for byte as run 18's, so the final database and GDS kept run 18's stamps, the views written again are run 18's byte for byte but for the manifest's commit line, and its whole signoff run read every figure of run 18's but the bench's run time. After it, in the same clone, `signoff run signoff/mcr.toml --record` wrote final 12's figures to runs/signoff.csv (`SIGNOFF PASS`, its record check not compared), and `signoff run signoff/mcr.toml --release` then ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its record check passing against those figures (runs/run_18.rst, Release run). tb/pending does not exist, since no bench item is open.
 
