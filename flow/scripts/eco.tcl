@@ -338,8 +338,19 @@ if {$eco_round == 2} {
   puts "port skew: $port_skew_buffers buffers"
 }
 
+# Setup repair only resizes cells and swaps their threshold voltage.
+# The other moves leave a pin on a net that the SPEF does not describe,
+# and the timer then gives that pin no wire: a pin swap moves the net to
+# another input, a clone or a buffer makes a new net, and removing a
+# buffer joins two. Run 20's second round swapped the inputs of _50021_ on
+# final 13's worst path, and the round timed it 32.3 ps faster than the
+# extraction of its result did (27.3 ps against 59.6 ps for that stage),
+# so the round read the path at +34.7 ps and final 13 at +1.9 ps
+# (runs, Run 21). Its first round swapped pins on 23 cells and cloned 6,
+# and read +9.7 ps where the extraction of its result read -23.1 ps.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
