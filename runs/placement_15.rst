@@ -146,7 +146,19 @@ The tree stage then ran on placement 17's database (``make cts NUM_THREADS=12``)
      - 3,553
      - 5,007
 
-So the fourth attempt meets the placed figure but loses 120 ps at the tree stage, on the punt hold gate's enables and on the counters that the region packs together. Neither was traced further.
+So the fourth attempt meets the placed figure but loses 120 ps at the tree stage, on the punt hold gate's enables and on the counters that the region packs together.
+
+The tree stage's loss, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock tree 17's database was timed again with propagated clocks and placement estimates (a scratch script, not part of the flow; it reads the worst slack as -245.9 ps at SS, where the stage's own report reads -191.7 ps, since the stage times the port paths from the mean clock arrival that its SDC sets, and the scratch run did not). Of its 1,666 endpoints below zero, 742 are paths from the table access unit into the vport table's counters, 579 the copy builder's and 67 the punt unit's port paths, and 32 the node memory into the walker. The worst counter path, ``u_table_access.table_q[0]`` into ``u_vport_table.g_counter[52].high_q[23]/D`` at -184.1 ps, shows both causes:
+
+- The group held only the vport table's registers and clock gates: the branch's global placement adds each instance whose name starts with ``u_vport_table.`` (3,309 of them), and in the flat netlist only registers and clock gates keep that name, so the counters' next-state logic was placed outside the region. On that path the last gates (``_78833_``, ``_78834_``, an AOI21x1) stand at x = 180 um, while the 16 counter bits that ``_78834_`` drives, bit 23 of counters 35 and 48 to 63, stand at x = 21 to 29 um in the region: one BUFx12 drives 61 fF over that distance, and the edge reaches the flops with 474 ps of slew.
+- The counters' gated branch is early: the launching register sits on the register tree behind seven delay buffers and is clocked at 362.4 ps, while counter 52's clock gate, a sink of the gate tree, clocks its flops at 250.2 ps (1,143.2 ps less the period), 112 ps earlier, which the path loses in full.
+
+- The tree stage's setup repair took the buffers off that net. On placement 17 the same endpoint reads +23.8 ps with ideal clocks: ``_78834_`` drives a chain of five wire buffers (``wire13750``, ``wire13748``, ``wire13747``, ``wire13744``, ``wire13743``) that fans out near the flops. In clock tree 17 only ``wire13750`` is left, beside its driver; the stage's two setup repairs removed 90 and 34 buffers (RSZ-0059, their first move being to take buffers out) while they worked on other paths.
+
+So the region did not break these paths at placement; the tree stage did, through the gate branches' early clock and the buffers that its repair took out of nets whose logic stands 150 um from their flops. A region for the vport table would need its logic in the group as well (by connectivity, or a netlist that keeps the unit's names), and the gate branches in it balanced against the register tree. Neither was tried.
 
 Pictures
 --------
