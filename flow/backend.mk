@@ -76,11 +76,15 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(TECH_LIBS)
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-# Two rounds, the second on the extraction of the first one's routed
-# result (flow/scripts/eco.tcl). ECO_SPEF_SS and ECO_SPEF_FF, where set,
-# replace the first round's parasitics.
+# Three rounds, each after the first on the extraction of the previous
+# one's routed result; the last one's setup repair only resizes
+# (flow/scripts/eco.tcl). ECO_SPEF_SS and ECO_SPEF_FF, where set, replace
+# the first round's parasitics.
+ECO_ROUNDS := 3
+export ECO_ROUNDS
 ECO_SPEF := $(BUILD_DIR)/eco/5_route.spef
 ECO_SPEF_1 := $(BUILD_DIR)/eco/5_eco_1.spef
+ECO_SPEF_2 := $(BUILD_DIR)/eco/5_eco_2.spef
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(TECH_LIBS)
 	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(ECO_SPEF) \
@@ -90,8 +94,12 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(TECH_LIBS)
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco.log flow/scripts/eco.tcl
 	EXTRACT_DB=$(BUILD_DIR)/5_eco_1.odb EXTRACT_SPEF=$(ECO_SPEF_1) \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco2_extract.log flow/scripts/extract.tcl
-	ECO_ROUND=2 ECO_IN=$(BUILD_DIR)/5_eco_1.odb ECO_OUT=$@ EXTRACT_SPEF=$(ECO_SPEF_1) ECO_SPEF_SS= ECO_SPEF_FF= \
+	ECO_ROUND=2 ECO_IN=$(BUILD_DIR)/5_eco_1.odb ECO_OUT=$(BUILD_DIR)/5_eco_2.odb EXTRACT_SPEF=$(ECO_SPEF_1) ECO_SPEF_SS= ECO_SPEF_FF= \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco2.log flow/scripts/eco.tcl
+	EXTRACT_DB=$(BUILD_DIR)/5_eco_2.odb EXTRACT_SPEF=$(ECO_SPEF_2) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco3_extract.log flow/scripts/extract.tcl
+	ECO_ROUND=3 ECO_IN=$(BUILD_DIR)/5_eco_2.odb ECO_OUT=$@ EXTRACT_SPEF=$(ECO_SPEF_2) ECO_SPEF_SS= ECO_SPEF_FF= \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco3.log flow/scripts/eco.tcl
 
 # ---------------------------------------------------------------------------
 # Fill, final database, DEF, netlist, reports and GDS

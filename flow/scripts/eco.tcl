@@ -1,9 +1,10 @@
 # ECO on the routed database: last setup, hold and slew repairs
 # One round reads ECO_IN and writes ECO_OUT, its reports named by
-# ECO_ROUND. The stage runs two rounds, the second on the extraction of
-# the first one's routed result: final 8's one round left the header
-# store's hold at +10.0 ps on its own timing and -13.7 ps once rerouted
-# and extracted (runs, Run 14).
+# ECO_ROUND, of ECO_ROUNDS. The stage runs three rounds, each after the
+# first on the extraction of the previous one's routed result: final 8's
+# one round left the header store's hold at +10.0 ps on its own timing and
+# -13.7 ps once rerouted and extracted (runs, Run 14), and the third round
+# is for the setup that the second round's edits lose (runs, Run 21).
 source [file join [file dirname [info script]] backend.tcl]
 
 set eco_round $::env(ECO_ROUND)
@@ -101,7 +102,7 @@ puts "ECO: $clock_resized clock buffers resized"
 # 3.6 ps (runs, Run 14).
 set eco_setup_margin_ps 10
 
-# Useful skew on port registers, in the last round (ECO_ROUND 2)
+# Useful skew on port registers, in the second round (ECO_ROUND 2)
 # With the design timed on extracted parasitics, before the setup repair.
 #
 # Final 10's one setup miss (-3.5 ps at SS) ended in two punt output
@@ -338,19 +339,27 @@ if {$eco_round == 2} {
   puts "port skew: $port_skew_buffers buffers"
 }
 
-# Setup repair only resizes cells and swaps their threshold voltage.
-# The other moves leave a pin on a net that the SPEF does not describe,
-# and the timer then gives that pin no wire: a pin swap moves the net to
-# another input, a clone or a buffer makes a new net, and removing a
-# buffer joins two. Run 20's second round swapped the inputs of _50021_ on
-# final 13's worst path, and the round timed it 32.3 ps faster than the
-# extraction of its result did (27.3 ps against 59.6 ps for that stage),
-# so the round read the path at +34.7 ps and final 13 at +1.9 ps
-# (runs, Run 21). Its first round swapped pins on 23 cells and cloned 6,
-# and read +9.7 ps where the extraction of its result read -23.1 ps.
+# The last round's setup repair only resizes cells and swaps their
+# threshold voltage. The other moves leave a pin on a net that the SPEF
+# does not describe, and the timer then gives that pin no wire: a pin swap
+# moves the net to another input, a clone or a buffer makes a new net, and
+# removing a buffer joins two. Run 20's second and last round swapped the
+# inputs of _50021_ on final 13's worst path, and timed that stage 32.3 ps
+# faster than the extraction of its result did (27.3 ps against 59.6 ps),
+# so the round read the path at +34.7 ps and final 13 at +1.9 ps (runs,
+# Run 21). Resizing alone cannot take the first rounds' larger misses:
+# with it in both rounds, run 21's second round was left at -9.2 ps on its
+# own timing, 16 endpoints short, clock gate enables first. The first two
+# rounds therefore repair with every move, each corrected by the next
+# round's extraction, and the third, on the extraction of the second,
+# makes only edits that its parasitics still describe.
+set setup_moves {}
+if {$eco_round == $::env(ECO_ROUNDS)} {
+  set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+}
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  {*}$setup_moves
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
