@@ -310,3 +310,4 @@ clean-flow:
 
 # Back end: clock tree, routing, ECO, final database and hand-off views
 include flow/backend.mk
+include flow/eco.mk
