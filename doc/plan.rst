@@ -580,7 +580,7 @@ Timing
 
 Setup is closed at SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 27 ps uncertainty, so 866 ps of each cycle is usable. Hold is closed at SS and at FF (0.77 V, 0 C) with 8 ps uncertainty. The macros have a typical view only, so their paths carry a 10% derate, and their read data is 218 ps after the clock, 240 ps with the derate. Figures that rest on these macro views are estimates.
 
-Repair runs at placement, after the tree, on global-routing parasitics and, last, on the routed database in two ECO rounds, each on the extraction of the layout before it, each aiming setup at +10 ps. A net that repair changes is timed on a re-estimated wire until it is routed again, and no round after the last corrects that. On final 10 the last round read +10.1 ps on its own timing and -3.5 ps extracted: its one edit on the failing path, a pin swap at the end of a 93 um net, gained 4.3 ps of the 17.9 ps that the estimate promised. Aiming the last round at +25 ps (run 16) made the same pin swap on that path, which rerouted read -5.0 ps, and without pin swaps the repair found nothing on that path, whose cells are at their largest sizes; the path needed a buffer on that net or a later clock on its port register (runs, Run 15). The last round now clocks a port register later where its setup is short of the margin: behind one or two BUFx4f, with its nominal arrival kept 10 ps inside sign-off's port bound (5% of the period either side of the port registers' mean) at SS and FF, 15 ps left on the paths that it launches and its hold margin kept. On final 12 it put the two punt output registers behind one buffer, 14.6 ps above the mean at SS, and their path went from -3.5 ps to +11.7 ps; the worst setup is then the hop loop's +0.9 ps, which the ECO does not touch (runs, Run 18). The ECO also resizes to BUFx12f every clock buffer whose sinks see more than 60 ps of slew at SS, which took final 9's one slow clock pin (68.8 ps at TT against sign-off's 60) to 41.7 ps at worst on final 10.
+Repair runs at placement, after the tree, on global-routing parasitics and, last, on the routed database in three ECO rounds, each on the extraction of the layout before it, each aiming setup at +10 ps. A net that repair changes is timed on a re-estimated wire until it is routed again, and no round after the last corrects that; where a move puts a pin on a net that the SPEF does not describe (a pin swap, a clone, a new buffer, a removed one), the timer gives that pin no wire at all. The first two rounds repair with every move, and the third resizes cells and swaps their threshold voltage only, so that its edits are ones that its parasitics still describe: on final 13 the second and then last round swapped the inputs of a gate on the hop loop's path and timed that stage 32.3 ps faster than the extraction of its result, which read +1.9 ps (runs, Run 21). On final 10 the last round read +10.1 ps on its own timing and -3.5 ps extracted: its one edit on the failing path, a pin swap at the end of a 93 um net, gained 4.3 ps of the 17.9 ps that the estimate promised. Aiming the last round at +25 ps (run 16) made the same pin swap on that path, which rerouted read -5.0 ps, and without pin swaps the repair found nothing on that path, whose cells are at their largest sizes; the path needed a buffer on that net or a later clock on its port register (runs, Run 15). The last round now clocks a port register later where its setup is short of the margin: behind one or two BUFx4f, with its nominal arrival kept 10 ps inside sign-off's port bound (5% of the period either side of the port registers' mean) at SS and FF, 15 ps left on the paths that it launches and its hold margin kept. On final 12 it put the two punt output registers behind one buffer, 14.6 ps above the mean at SS, and their path went from -3.5 ps to +11.7 ps; the worst setup is then the hop loop's +0.9 ps, which the ECO does not touch (runs, Run 18). The ECO also resizes to BUFx12f every clock buffer whose sinks see more than 60 ps of slew at SS, which took final 9's one slow clock pin (68.8 ps at TT against sign-off's 60) to 41.7 ps at worst on final 10.
 
 The paths to watch are the hop loop's three stages, the 224-bit prune and priority pick, the checksum tree and header mux at the south edge, the decap offset chain, the 64-way vport attribute read, and the port paths. A path that placed timing at SS (with scan flops, clock gates, OCV and uncertainty) shows more than 5% of the period (45 ps) short is cut in the RTL rather than left to repair.
 
@@ -768,8 +768,8 @@ The figures below come from the run records in runs/. Placement figures are at S
      - route 8
    * - signoff, final database
      - SIGNOFF PASS
-     - SIGNOFF OPEN, eight checks open (final 6); SIGNOFF OPEN, routing and slack open (final 7); SIGNOFF OPEN, slack and clocks open (final 8); SIGNOFF OPEN, slack (-3.5 ps) and clocks (one pin's slew at TT) open (final 9); slack (-3.5 ps) open, clocks met (final 10, release 1.0); SIGNOFF PASS (final 12, release 1.1)
-     - final 6, final 7, final 8, final 9, final 10, final 12
+     - SIGNOFF OPEN, eight checks open (final 6); SIGNOFF OPEN, routing and slack open (final 7); SIGNOFF OPEN, slack and clocks open (final 8); SIGNOFF OPEN, slack (-3.5 ps) and clocks (one pin's slew at TT) open (final 9); slack (-3.5 ps) open, clocks met (final 10, release 1.0); SIGNOFF PASS (final 12, release 1.1; final 13; final 14)
+     - final 6, final 7, final 8, final 9, final 10, final 12, final 13, final 14
    * - setup WNS at placement, run 11 and the group table's rows apart
      - -45 ps or better
      - -64.8 ps, -108.8 ps, the copy builder's ``m_word`` into ``c_header_pending``
@@ -784,8 +784,8 @@ The figures below come from the run records in runs/. Placement figures are at S
      - route 11, final 7; route 12, final 8; route 14, final 9, final 10, final 12
    * - setup and hold on the final database, extracted
      - 0
-     - setup -106.2 ps (SS), hold +9.4 ps (FF), the flow's extraction (final 7); setup -106.2 ps (SS), hold -13.7 ps (FF) on one endpoint, signoff (final 8); setup -3.5 ps (SS) on two endpoints, hold +8.8 ps (FF), signoff (final 9 and final 10); setup +0.9 ps (SS), hold +9.8 ps (FF), signoff (final 12)
-     - final 7, final 8, final 9, final 10, final 12
+     - setup -106.2 ps (SS), hold +9.4 ps (FF), the flow's extraction (final 7); setup -106.2 ps (SS), hold -13.7 ps (FF) on one endpoint, signoff (final 8); setup -3.5 ps (SS) on two endpoints, hold +8.8 ps (FF), signoff (final 9 and final 10); setup +0.9 ps (SS), hold +9.8 ps (FF), signoff (final 12); setup +1.9 ps, hold +9.4 ps (final 13); setup +13.2 ps, hold +10.0 ps, signoff, with the ECO's third round (final 14)
+     - final 7, final 8, final 9, final 10, final 12, final 13, final 14
    * - clock tree on the final database, ``core_clk``
      - SS insertion at most 450 ps, skew at most 80 ps; FF 280 and 50; macros 30
      - SS mean 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps and 63.9 ps (final 7); SS mean 486.3 ps, skew 108.5 ps, macros 14.1 ps after the mean; FF 304.1 ps and 56.0 ps (final 8); SS mean 458.3 ps, skew 166.5 ps with useful skew, macros 14.7 ps before the mean; FF 292.3 ps and 116.8 ps (final 9); the same to 0.1 ps on final 10 and final 12

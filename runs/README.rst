@@ -656,6 +656,36 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
      - 63.03% (own check)
      - Run 20
+   * - route 20, repeats a and b
+     - 0ebb576, run 20's ``4_cts.odb``, 12 threads each, side by side
+     - the route stage's script up to the database after repair on global-routing parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run 21 (the route stage's repair, repeated): four runs, four different files, all differing in one 1.3 MB stretch
+   * - run 21
+     - 445ee4a (dc53e84: the ECO resizes only), run 20's build folder copied in, 12 threads
+     - ECO from route 20, stopped in its second round
+     - -25.6 extracted after the first round; -9.2 on the second round's own timing
+     - -293.8
+     - +8.9
+     -
+     -
+     -
+     - Run 21
+   * - run 22, final 14
+     - 2319c24 (three ECO rounds, the last resizing only), run 20's build folder copied in, the tree and route stamps rewritten by hand, 12 threads
+     - ``make signoff`` from the ECO stage on route 20: rounds 1 and 2 the same files as run 20's, round 3 three cells resized; views, own checks, signoff run
+     - +13.2 (signoff, SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
+     - 63.03% (own check)
+     - Run 21 (Run 22: a third round)
    * - placement 15
      - 5abc01d (branch ``placed-timing``), 3 threads
      - placement: the walker's node checks per bank ahead of the bank mux
@@ -704,6 +734,7 @@ In the layout pictures a standard cell takes the unit of its instance name. Gate
 
 - ``place_16.png`` and ``place_17.png`` are the placement stage's own pictures of placements 16 and 17 (``reports/3_place.png`` of each run): the vport table along the south band between two halves of the copy builder, and the table in its region with the copy builder in one band.
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_14_units.png`` is the final layout of final 14, drawn by ``make final-picture`` in run 22's ``make signoff``.
 - ``final_12_units.png`` is the final layout of final 12, the database of release 1.1, drawn by ``make final-picture`` in the release run (run 19).
 - ``final_10_units.png`` is the final layout of final 10 (run 15), the database of release 1.0, drawn by ``make final-picture`` in run 15's clone after that run.
 - ``final_9_units.png`` is the final layout of final 9 (run 14), drawn by ``make final-picture`` in that run's ``make signoff``.
