@@ -656,8 +656,8 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
      - 63.03% (own check)
      - Run 20
-   * - route 20, repeats a and b
-     - 0ebb576, run 20's ``4_cts.odb``, 12 threads each, side by side
+   * - route 20, repeats a to d
+     - 0ebb576 (a, b) and 6e6bc07 (c, d; the route stage unchanged), run 20's ``4_cts.odb``, 12 threads each, two side by side
      - the route stage's script up to the database after repair on global-routing parasitics
      -
      -
@@ -665,7 +665,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      -
-     - Run 21 (the route stage's repair, repeated): four runs, four different files, all differing in one 1.3 MB stretch
+     - Run 21 (the route stage's repair, repeated): six runs, six different files, all differing in one 1.3 MB stretch, already right after the repairs
    * - run 21
      - 445ee4a (dc53e84: the ECO resizes only), run 20's build folder copied in, 12 threads
      - ECO from route 20, stopped in its second round

@@ -136,10 +136,18 @@ The route stage's script up to the database after repair on global-routing paras
      - the same
      - 85,358,540, 24a04777cf8c
      - from 38,787,799 to 40,088,013
+   * - repeat c
+     - the same
+     - 85,358,524, ea0ff993d602
+     -
+   * - repeat d
+     - the same
+     - 85,358,540, 2ae433bd9b07
+     -
 
 (MD5, first 12 digits.) The logs of the two repeats are the same but for run times. Runs 14 and 20 were compared in full: the DEF written from each database, the global-routing guides, every instance's pins' preferred access points, and each net's and guide's flags are the same. In run 20's file the first differing bytes lie in a table of 4-byte object numbers whose count reads 1,180 where run 14's reads 1,181, and all differences of the four files lie in that one 1.3 MB stretch. This is most likely the pin access points' lists of the instance pins that use them, written in an order that depends on the threads; it was not decoded further. Detailed routing reads the database with those lists and, in run 20, counted one marker fewer after its first pass than in run 14, and the layouts part from there.
 
-Which step between the two databases writes those lists in a varying order (the repairs, the detailed placement or the second global routing) was not found: a repeat that writes the database after each of them was prepared but not run, since it could not run beside the ECO's detailed routing in the machine's memory. Run 22 does not change the route stage, which stays not reproducible byte for byte.
+Two more repeats (c and d, side by side at 12 threads, after run 22) wrote the database after each step. Their first global routing and that database written again are the same file as run 20's; the database right after the repairs on global-routing parasitics (slew and capacitance, setup, then hold), before the detailed placement, already differs between them (85,366,642 against 85,366,658 bytes), in the same stretch (from byte 38,783,119, 1.34 MB), and so do the files after the detailed placement and after the second global routing. The varying bytes therefore come from the repairs at 12 threads; which of the three, and whether one thread would repeat, was not tried. Run 22 does not change the route stage, which stays not reproducible byte for byte.
 
 DRT-1231 in the ECO's first round
 ---------------------------------

@@ -76,7 +76,7 @@ Open (signoff/pending, with their figures on final 14):
 - Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above), on final 14 as on finals 12 and 13. Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose; the check now also prints the latencies less those buffers' delay, and then the core tree spreads 65.8 ps at SS, within the plan's 80 ps, but 64.7 ps at FF against 50 ps, with a mean of 457.7 ps at SS against 450, since the balance raises early flop nets to the 99th percentile at SS and is judged at SS only. The APB tree has no balance of its own, and three of its flops sit 62 ps after the other 317 behind a wire repeater and a slew buffer (runs, Run 20). Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - Placed timing (`placed_timing`, the project's own row): placement 14 reads -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13). A fourth, on the branch `placed-timing` and not on main, reads -44.7 ps on placement 17: the walker's node checks per bank ahead of the bank mux, the copy builder's pick stage on registered candidate counts (both proved cycle-equivalent in scratch proofs, with a bench addition for two new surviving mutants), and the vport table in an 80 x 80 um region at the south-west corner, which keeps the copy builder in one band (runs, Placements 15 to 17). Its tree stage, run on placement 17, ends at -191.7 ps at SS after repair against main's -71.1 ps, on the punt hold gate's enables and the counters packed into the region, so the branch is not adopted. Traced since: the region's group held only the vport table's registers and clock gates, since the flat netlist names no other cell of the unit, so the counters' logic stood up to 150 um from them; the tree clocked their gate branches 112 ps before the registers that launch into them; and the stage's setup repair took the wire buffers off their nets (runs, Placements 15 to 17, The tree stage's loss, traced); it has not been routed or signed off.
 - Setup margin: final 14's worst setup path at SS has +13.2 ps, where finals 12 and 13 had +0.9 and +1.9 ps. On final 13 the cause was the ECO's last round, which swapped the inputs of a gate on that path, put the net on a pin that its SPEF did not describe, and timed the stage 32.3 ps too fast (runs, Run 21). Final 14 was built from run 20's routed database; from another layout of the route stage (next item) the three rounds have not been run.
-- Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote four different databases in four runs from the same inputs at 12 threads (runs 14 and 20 and two repeats), with the same log lines. Runs 14 and 20 write the same DEF, global-routing guides and preferred pin access points; the four files differ only in one 1.3 MB stretch that most likely holds the access points' lists of the pins that use them, in an order that depends on the threads, and detailed routing then parts (runs, Run 21). Which step writes them differently was not found.
+- Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote six different databases in six runs from the same inputs at 12 threads (runs 14 and 20 and four repeats), with the same log lines. Runs 14 and 20 write the same DEF, global-routing guides and preferred pin access points; the four files differ only in one 1.3 MB stretch that most likely holds the access points' lists of the pins that use them, in an order that depends on the threads, and detailed routing then parts (runs, Run 21). The database already differs right after the repairs, before detailed placement; which repair, and whether one thread would repeat, was not tried.
 - DRT-1231: the ECO's first round stops at the same pin, `u_vport_table.g_counter[14].high_q[18]/SE`, in runs 14 to 22, run 21 included, whose edits were others. Pin access before the routing finds an access point for every pin; the stop comes from a routing worker halfway through the first iteration, on a pin whose cell, neighbours and net the ECO did not touch and whose access point is in the database before and after (runs, Run 21). The stage's retry in the same session, with that net's wires removed, routes on; its markers (1,524 in run 20) are the stopped call's, and the second round, in a new session, clears them. The router's source is not installed, and why its worker finds no access point there is not known. The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
 - tb/pending does not exist: no bench item is open. The surviving mutants are argued in runs/bench_mutants.rst.
 
