@@ -768,8 +768,8 @@ The figures below come from the run records in runs/. Placement figures are at S
      - route 8
    * - signoff, final database
      - SIGNOFF PASS
-     - SIGNOFF OPEN, eight checks open (final 6); SIGNOFF OPEN, routing and slack open (final 7); SIGNOFF OPEN, slack and clocks open (final 8); SIGNOFF OPEN, slack (-3.5 ps) and clocks (one pin's slew at TT) open (final 9); slack (-3.5 ps) open, clocks met (final 10, release 1.0); SIGNOFF PASS (final 12, release 1.1; final 13; final 14)
-     - final 6, final 7, final 8, final 9, final 10, final 12, final 13, final 14
+     - SIGNOFF OPEN, eight checks open (final 6); SIGNOFF OPEN, routing and slack open (final 7); SIGNOFF OPEN, slack and clocks open (final 8); SIGNOFF OPEN, slack (-3.5 ps) and clocks (one pin's slew at TT) open (final 9); slack (-3.5 ps) open, clocks met (final 10, release 1.0); SIGNOFF PASS (final 12, release 1.1; final 13; final 14; final 15, from an empty build folder)
+     - final 6, final 7, final 8, final 9, final 10, final 12, final 13, final 14, final 15
    * - setup WNS at placement, run 11 and the group table's rows apart
      - -45 ps or better
      - -64.8 ps, -108.8 ps, the copy builder's ``m_word`` into ``c_header_pending``
@@ -784,11 +784,11 @@ The figures below come from the run records in runs/. Placement figures are at S
      - route 11, final 7; route 12, final 8; route 14, final 9, final 10, final 12
    * - setup and hold on the final database, extracted
      - 0
-     - setup -106.2 ps (SS), hold +9.4 ps (FF), the flow's extraction (final 7); setup -106.2 ps (SS), hold -13.7 ps (FF) on one endpoint, signoff (final 8); setup -3.5 ps (SS) on two endpoints, hold +8.8 ps (FF), signoff (final 9 and final 10); setup +0.9 ps (SS), hold +9.8 ps (FF), signoff (final 12); setup +1.9 ps, hold +9.4 ps (final 13); setup +13.2 ps, hold +10.0 ps, signoff, with the ECO's third round (final 14)
-     - final 7, final 8, final 9, final 10, final 12, final 13, final 14
+     - setup -106.2 ps (SS), hold +9.4 ps (FF), the flow's extraction (final 7); setup -106.2 ps (SS), hold -13.7 ps (FF) on one endpoint, signoff (final 8); setup -3.5 ps (SS) on two endpoints, hold +8.8 ps (FF), signoff (final 9 and final 10); setup +0.9 ps (SS), hold +9.8 ps (FF), signoff (final 12); setup +1.9 ps, hold +9.4 ps (final 13); setup +13.2 ps, hold +10.0 ps, signoff, with the ECO's third round (final 14); setup +11.6 ps, hold +10.0 ps, signoff, from an empty build folder (final 15)
+     - final 7, final 8, final 9, final 10, final 12, final 13, final 14, final 15
    * - clock tree on the final database, ``core_clk``
      - SS insertion at most 450 ps, skew at most 80 ps; FF 280 and 50; macros 30
-     - SS mean 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps and 63.9 ps (final 7); SS mean 486.3 ps, skew 108.5 ps, macros 14.1 ps after the mean; FF 304.1 ps and 56.0 ps (final 8); SS mean 458.3 ps, skew 166.5 ps with useful skew, macros 14.7 ps before the mean; FF 292.3 ps and 116.8 ps (final 9); the same to 0.1 ps on final 10 and final 12
+     - SS mean 463.6 ps, skew 76.3 ps, macros 50.9 ps; FF 292.7 ps and 63.9 ps (final 7); SS mean 486.3 ps, skew 108.5 ps, macros 14.1 ps after the mean; FF 304.1 ps and 56.0 ps (final 8); SS mean 458.3 ps, skew 166.5 ps with useful skew, macros 14.7 ps before the mean; FF 292.3 ps and 116.8 ps (final 9); the same to 0.1 ps on final 10 and final 12, and to 0.4 ps on finals 13 to 15
      - final 7, final 8, final 9, final 10, final 12
    * - static IR drop at the M9 sources
      - at most 3%

@@ -686,6 +686,26 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
      - 63.03% (own check)
      - Run 21 (Run 22: a third round)
+   * - route 20, repeats e and f
+     - 014af17, run 20's ``4_cts.odb``, one thread each, two side by side
+     - the route stage's script up to the database right after the repairs on global-routing parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run 23 (the route stage's repair at one thread): the two files the same byte for byte
+   * - run 23, final 15
+     - 014af17, empty build folder, 12 threads
+     - ``make signoff`` from synthesis: stages to the tree the same files as run 20's, route a new layout, three ECO rounds (DRT-1231 at the same pin in the first); views, own checks, signoff run
+     - +11.6 (signoff, SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
+     - 63.03% (own check)
+     - Run 23
    * - placement 15
      - 5abc01d (branch ``placed-timing``), 3 threads
      - placement: the walker's node checks per bank ahead of the bank mux
@@ -734,6 +754,7 @@ In the layout pictures a standard cell takes the unit of its instance name. Gate
 
 - ``place_16.png`` and ``place_17.png`` are the placement stage's own pictures of placements 16 and 17 (``reports/3_place.png`` of each run): the vport table along the south band between two halves of the copy builder, and the table in its region with the copy builder in one band.
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_15_units.png`` is the final layout of final 15, drawn by ``make final-picture`` in run 23's ``make signoff``, from an empty build folder.
 - ``final_14_units.png`` is the final layout of final 14, drawn by ``make final-picture`` in run 22's ``make signoff``.
 - ``final_12_units.png`` is the final layout of final 12, the database of release 1.1, drawn by ``make final-picture`` in the release run (run 19).
 - ``final_10_units.png`` is the final layout of final 10 (run 15), the database of release 1.0, drawn by ``make final-picture`` in run 15's clone after that run.
