@@ -696,6 +696,16 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      -
      -
      - Run 23 (the route stage's repair at one thread): the two files the same byte for byte
+   * - route 23, detailed routing g and h
+     - 014af17's route stage, run 23's ``5_2_repair.odb`` read in a new session, 12 threads, one after the other
+     - the route stage's detailed routing call alone, stopped in its first iteration (g at 90%, h after it)
+     -
+     -
+     -
+     -
+     - 27,855 markers after the first iteration (h); run 23's own route 28,024
+     -
+     - Run 23 (Detailed routing from the database, twice): g and h the same markers as far as g went, both other than run 23's in-session route from 30% on
    * - run 23, final 15
      - 014af17, empty build folder, 12 threads
      - ``make signoff`` from synthesis: stages to the tree the same files as run 20's, route a new layout, three ECO rounds (DRT-1231 at the same pin in the first); views, own checks, signoff run

@@ -150,3 +150,42 @@ Two more repeats (e and f), side by side at one thread each (``NUM_THREADS=1``, 
 (MD5, first 12 digits.) At one thread the repairs wrote the same file twice; at 12 threads, every run a different one. The logs of repeats e and f read the same as those of repeats c and d up to that database, but for run times and the thread count: 20 buffers on 13 slew nets, then setup repair with 7 buffers removed, 43 inserted, 625 cells resized, pin swaps on 59 cells and 4 clones, then 203 hold buffers. A dump of every instance (name, master, place, orientation) and every net's pins is the same for repeats c, d and e, in the same order; repeat e's file parts from repeat c's at byte 38,517,894, in the same stretch as the 12-thread files part from each other. So the threads change the order of the stretch's lists and not the netlist or the placement.
 
 At one thread the repairs took 23 minutes (repeat e, from the first global routing to the database), against 16 minutes at 12 threads (repeat c); the pin access before the first global routing took 34 minutes at one thread. The detailed routing step runs pin access again at its start (``DRT-0165`` in the route stage's log), so whether the lists change the detailed route, or whether the detailed route repeats from one and the same database, has not been run: that needs two detailed routes of about 40 minutes and 38 GB each, one after the other. The flow was not changed, since run 23 was running on the current route stage.
+
+Detailed routing from the database, twice
+-----------------------------------------
+
+After run 23, its route stage's database after the repairs (``5_2_repair.odb``) was read in a new session and routed by the route stage's own ``detailed_route`` call at 12 threads, with the same routing layers (a scratch script that reads the database and makes only that call, in a scratch folder; repeats g and h, one after the other, on the otherwise idle machine). The router's progress lines in the first iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration, markers at
+     - run 23's route stage (same session as its global routing)
+     - repeat g (database read again)
+     - repeat h (database read again)
+   * - 30%
+     - 7,345
+     - 7,443
+     - 7,443
+   * - 60%
+     - 13,906
+     - 13,963
+     - 13,963
+   * - 80%
+     - 18,119
+     - 18,068
+     - 18,068
+   * - 90%
+     - 18,119
+     - 18,068
+     - 18,068
+   * - 100%
+     - 21,368
+     - stopped
+     - 21,156
+   * - after the first iteration
+     - 28,024
+     - stopped
+     - 27,855
+
+Pin access found the same counts in all three (5,005 pins, 512 unique instance patterns, 44,836 groups, as in run 20) and the guides' region queries are the same sizes. So from one and the same database read in a new session the router repeated its markers so far, and the route stage's own call, in the session that global-routed and repaired, parts from both by 30% of the first iteration. Repeat g was stopped at 90% of the first iteration, once it had parted from run 23's route, and repeat h after its first iteration, once it had matched repeat g as far as g went; neither the whole route nor its database was compared. The route stage therefore has a second source of variation besides the repairs' order at 12 threads: most likely what its session holds beside the database when detailed routing starts (in-session the router follows global routing and the repairs in the same process; what it reads from them was not traced). Whether the route stage repeats once the repairs run at one thread was not run.

@@ -74,11 +74,11 @@ What changed since final 6, class by class, each in its record (doc/release.rst 
 - Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, aims setup at +10 ps, retries detailed routing after DRT-1231, and runs three rounds, each after the first on the previous one's extraction; its second round clocks a port register later where its setup is short and sign-off's port bound, its launched paths and its hold leave room, and its third only resizes, so that its edits are ones that its SPEF still describes (runs, Run 11; Run 14; Run 15; Run 18; Run 21). Setup at signoff went from -532.9 ps (final 6) and -106.2 ps (final 8) to -3.5 ps (final 10), +0.9 ps (final 12), +1.9 ps (final 13), +13.2 ps (final 14) and +11.6 ps (final 15, from an empty build folder).
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
-Open (signoff/pending, with their figures on final 15):
+Open (signoff/pending, with their figures on final 15). Final 15, main's block, passes signoff but is not signed off as a whole: the project's clock tree check misses five figures, so `make signoff` exits 2 on that step, and placed timing is short of the plan's figure; both rows stay open after the attempts listed with them.
 - Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above), on final 15 as on finals 12 to 14. Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose; the check now also prints the latencies less those buffers' delay, and then the core tree spreads 66.0 ps at SS, within the plan's 80 ps, but 64.7 ps at FF against 50 ps, with a mean of 457.6 ps at SS against 450, since the balance raises early flop nets to the 99th percentile at SS and is judged at SS only. The APB tree has no balance of its own, and three of its flops sit 62 ps after the other 317 behind a wire repeater and a slew buffer (runs, Run 20). Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - Placed timing (`placed_timing`, the project's own row): placement 14 reads -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13). A fourth, on the branch `placed-timing` and not on main, reads -44.7 ps on placement 17: the walker's node checks per bank ahead of the bank mux, the copy builder's pick stage on registered candidate counts (both proved cycle-equivalent in scratch proofs, with a bench addition for two new surviving mutants), and the vport table in an 80 x 80 um region at the south-west corner, which keeps the copy builder in one band (runs, Placements 15 to 17). Its tree stage, run on placement 17, ends at -191.7 ps at SS after repair against main's -71.1 ps, on the punt hold gate's enables and the counters packed into the region, so the branch is not adopted. Traced since: the region's group held only the vport table's registers and clock gates, since the flat netlist names no other cell of the unit, so the counters' logic stood up to 150 um from them; the tree clocked their gate branches 112 ps before the registers that launch into them; and the stage's setup repair took the wire buffers off their nets (runs, Placements 15 to 17, The tree stage's loss, traced); it has not been routed or signed off.
 - Setup margin: final 15's worst setup path at SS has +11.6 ps and final 14's +13.2 ps, where finals 12 and 13 had +0.9 and +1.9 ps. On final 13 the cause was the ECO's last round, which swapped the inputs of a gate on that path, put the net on a pin that its SPEF did not describe, and timed the stage 32.3 ps too fast (runs, Run 21). Final 15 was built from an empty build folder, on a route stage layout other than final 14's; on both, the extraction after the second round read +1.9 ps and the third round's resizing took it above +10 ps (runs, Run 23). Two layouts are not a distribution: how far the margin moves from one route stage layout to another is not known.
-- Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote six different databases in six runs from the same inputs at 12 threads (runs 14 and 20 and four repeats), with the same log lines, and run 23 a seventh. Runs 14 and 20 write the same DEF, global-routing guides and preferred pin access points; the four files differ only in one 1.3 MB stretch that most likely holds the access points' lists of the pins that use them, in an order that depends on the threads, and detailed routing then parts (runs, Run 21). The database already differs right after the repairs, before detailed placement. At one thread the repairs wrote the same file twice (repeats e and f, 23 minutes against 16 at 12 threads), with the same instances, places and net pins as at 12 threads (runs, Run 23). Which of the three repairs varies with the threads, and whether detailed routing repeats from one and the same database, were not run; the flow still repairs at 12 threads.
+- Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote six different databases in six runs from the same inputs at 12 threads (runs 14 and 20 and four repeats), with the same log lines, and run 23 a seventh. Runs 14 and 20 write the same DEF, global-routing guides and preferred pin access points; the four files differ only in one 1.3 MB stretch that most likely holds the access points' lists of the pins that use them, in an order that depends on the threads, and detailed routing then parts (runs, Run 21). The database already differs right after the repairs, before detailed placement. At one thread the repairs wrote the same file twice (repeats e and f, 23 minutes against 16 at 12 threads), with the same instances, places and net pins as at 12 threads (runs, Run 23). Detailed routing from run 23's database after the repairs, read twice in new sessions, counted the same markers through its first iteration both times, and other ones than run 23's route stage, which routes in the session that repaired, from 30% of that iteration on (runs, Run 23). So the session adds a second source of variation; which of the three repairs varies with the threads, and whether the whole route stage repeats with the repairs at one thread, were not run, and the flow still repairs at 12 threads.
 - DRT-1231: the ECO's first round stops at the same pin, `u_vport_table.g_counter[14].high_q[18]/SE`, in runs 14 to 23, run 21 included, whose edits were others, and run 23, whose routed layout was another. Pin access before the routing finds an access point for every pin; the stop comes from a routing worker halfway through the first iteration, on a pin whose cell, neighbours and net the ECO did not touch and whose access point is in the database before and after (runs, Run 21). The stage's retry in the same session, with that net's wires removed, routes on; its markers (1,524 in run 20, 1,473 in run 23) are the stopped call's, and the second round, in a new session, clears them. The router's source is not installed, and why its worker finds no access point there is not known. The ECO's repair times a net that it changes on a re-estimated wire, which on the punt path was 13.6 ps too kind.
 - tb/pending does not exist: no bench item is open. The surviving mutants are argued in runs/bench_mutants.rst.
 
