@@ -708,7 +708,7 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - Run 23 (Detailed routing from the database, twice): g and h the same markers as far as g went, both other than run 23's in-session route from 30% on
    * - run 23, final 15
      - 014af17, empty build folder, 12 threads
-     - ``make signoff`` from synthesis: stages to the tree the same files as run 20's, route a new layout, three ECO rounds (DRT-1231 at the same pin in the first); views, own checks, signoff run
+     - ``make signoff`` from synthesis: stages to the tree the same files as run 20's but for two cells' orientations in ``3_place.odb``, route a new layout, three ECO rounds (DRT-1231 at the same pin in the first); views, own checks, signoff run
      - +11.6 (signoff, SS)
      - 0
      - +10.0 (FF)

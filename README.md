@@ -14,7 +14,7 @@ Final 12 differs from release 1.0's final 10 in one step: the ECO's last round c
 
 Main has changed the ECO stage since `v1.1`: it now runs three rounds, and the third, on the extraction of the second, only resizes cells and swaps their threshold voltage (ebd721e); the stage's recipe moved to flow/eco.mk (2319c24). On final 13 the second and then last round had swapped the inputs of a gate on the hop loop's path, whose new pin the round's SPEF did not describe, and timed that stage 32.3 ps faster than the extraction of its result, which read +1.9 ps (runs/run_21.rst). Run 22 (`make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of 2319c24, with run 20's build folder copied in) started at the ECO stage on run 20's routed database; the stamps of the tree and route stages in that folder were written again by hand for the moved recipe, the one change to the file that they name. Its first two rounds wrote run 20's databases again byte for byte, the third resized three cells, and the run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with final 14: setup +13.2 ps at SS (+1.9 ps on final 13), hold +10.0 ps at FF, and every other figure as on final 13. `make signoff` again failed only on the project's clock tree check. Final 14 was not built from an empty build folder.
 
-Run 23 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of 014af17 from an empty build folder, the first run of the three ECO rounds from synthesis on (runs/run_23.rst). Its stages up to the tree wrote run 20's databases again byte for byte, the route stage a new layout, and the flow took 4.15 hours to the GDS. The ECO's first round stopped on DRT-1231 at the same pin as in runs 14 to 22 and went on through its retry; the extraction after its second round read +1.9 ps at SS, and the third resized three cells. The run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with final 15, the block of main: setup +11.6 ps at SS, hold +10.0 ps at FF, every other figure within a fraction of final 14's. `make signoff` exited 2, on the project's clock tree check alone, whose five misses are the two pending rows' business (below); the project's other checks passed.
+Run 23 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of 014af17 from an empty build folder, the first run of the three ECO rounds from synthesis on (runs/run_23.rst). Its stages up to the tree wrote run 20's databases again byte for byte, but for two cells' orientations exchanged in the placed database, which the tree stage's databases no longer show; the route stage wrote a new layout, and the flow took 4.15 hours to the GDS. The ECO's first round stopped on DRT-1231 at the same pin as in runs 14 to 22 and went on through its retry; the extraction after its second round read +1.9 ps at SS, and the third resized three cells. The run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with final 15, the block of main: setup +11.6 ps at SS, hold +10.0 ps at FF, setup at TT 4.4 ps below final 14's and every other figure within a fraction of final 14's. `make signoff` exited 2, on the project's clock tree check alone, whose five misses are the pending row `clock_tree` (below); the project's other checks passed.
 
 Run 20 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` on 0ebb576, which has the stage inputs of `v1.1`, from an empty build folder in a clean clone: the flow took 3.5 hours, and the run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `make signoff` again failing only on the project's clock tree check (runs/run_20.rst). Its stages up to the tree wrote run 14's databases again byte for byte, but the route stage's repair on global-routing parasitics did not, so from detailed routing on its layout is a new one, final 13, with setup +1.9 ps at SS, hold +9.4 ps at FF and every other figure within a fraction of final 12's. The route stage is therefore not reproducible byte for byte.
 
