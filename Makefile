@@ -73,7 +73,7 @@ $(BUILD_DIR)/3_global_place.stamp: $(BUILD_DIR)/2_3_pdn.odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl,timing_driven=$(GPL_TIMING_DRIVEN))
 
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_global_place.odb FORCE
-	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/layout_image.py,)
+	$(call stamp,$< $(COMMON_TCL) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/place.tcl flow/scripts/spare_cells.tcl flow/scripts/report.tcl flow/scripts/layout_image.py,)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -244,6 +244,23 @@ clock-tree-check-negative:
 	  { echo "FAIL clock-tree-check-negative: the check stopped before judging the skew"; exit 1; }
 	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps fails"
 
+# Spare cell groups of the final database, for the integration notes
+SPARE_ODB   ?= $(BUILD_DIR)/6_final.odb
+SPARE_TABLE ?= $(BUILD_DIR)/reports/spare_cells.rst
+spare-table:
+	mkdir -p $(dir $(SPARE_TABLE))
+	SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) $(OPENROAD) -log $(BUILD_DIR)/logs/spare_table.log scripts/spare_table.tcl
+
+# The global placement holds no spare cells, so the table must fail there
+spare-table-negative:
+	mkdir -p $(OWNCHECK_DIR)
+	if SPARE_ODB=$(BUILD_DIR)/3_1_global_place.odb SPARE_TABLE=$(OWNCHECK_DIR)/spare_cells_negative.rst \
+	    $(OPENROAD) -log $(OWNCHECK_DIR)/spare_table_negative.log scripts/spare_table.tcl > /dev/null; then \
+	  echo "FAIL spare-table-negative: a database without spare cells passed"; exit 1; fi
+	grep -q '^FAIL spare_table: no spare cells' $(OWNCHECK_DIR)/spare_table_negative.log || \
+	  { echo "FAIL spare-table-negative: the script stopped for another reason"; exit 1; }
+	@echo "PASS spare-table-negative: a database without spare cells fails"
+
 # Congestion probe on the placed database: global routing with the route
 # stage's capacity, overflow by region, and timing on its parasitics
 PROBE_ODB ?= $(BUILD_DIR)/3_place.odb
@@ -299,7 +316,7 @@ congestion-picture:
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
-.PHONY: signoff clock-tree-check clock-tree-check-negative place-picture route-picture final-picture \
+.PHONY: signoff clock-tree-check clock-tree-check-negative spare-table spare-table-negative place-picture route-picture final-picture \
   congestion-picture congestion-probe ndr-probe
 
 signoff:

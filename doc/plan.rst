@@ -342,6 +342,48 @@ The 512-bit byte lanes of ingress and egress run north to south beside the heade
 
 The long edges carry their pins on M5 at an average pitch of 0.30 um (north) and 0.25 um (south), about one pin per five to six M5 tracks. The short edges use M4.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a late functional fix can be made in metal alone, with the base layers of the release unchanged. They are added after global placement (flow/scripts/spare_cells.tcl), before the placement repairs, and legalized with the rest.
+
+There are 64 groups of 18 cells, 1,152 cells in all, which is about 1.5% of the 75,000 cells of a final database. Each group holds the mix below. The kit has no 2:1 mux, so a group carries an AO22x1, which forms one with one of the group's three inverters on the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - INVx2
+     - 3
+     - inversion, mux select
+   * - BUFx2, BUFx4
+     - 1 each
+     - buffering at two drive strengths
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - general logic
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - complex gates
+   * - AO22x1
+     - 1
+     - 2:1 mux with an inverter
+   * - XOR2x1
+     - 1
+     - parity, compare
+   * - SDFHx1
+     - 2
+     - state, on ``clk``
+   * - TIELOx1
+     - 2
+     - ties for the group's inputs
+
+Every input is tied low through the group's two TIELOx1 cells and every output is open. The gates, ties and tie nets are dont_touch, so no repair sizes, buffers or removes them. The flops are not dont_touch, since a dont_touch flop stops the tree builder. They hang on ``clk``, so the tree builder balances them with the register tree, and a fix that uses one needs no new clock wire. Their SI and SE are tied low, so they stay out of the scan chains, and the project's scan checks count them apart by name (``spare_<group>_flop_<index>``).
+
+The groups follow the logic. The core is cut into 16 by 4 tiles of about 27.9 x 28.1 um. Each tile gets a share of the 64 groups in proportion to the standard-cell area that global placement put in it, rounded by largest remainder, and its groups sit side by side at the area-weighted centre of that logic. The copy builder's and walker's bands along the south edge and the ingress and punt logic in the north-west so get two or three groups a tile, while tiles that are mostly macro get none. Legalization then spreads a group over a few rows. The integration notes list each group's place on the release database, and the spare cells count against utilization like any other cell.
+
 Clocks
 ------
 

@@ -37,7 +37,7 @@ $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/useful_skew.tcl flow/scripts/mode_repair.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
+	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/backend.mk,$(HOLD_MARGIN_PS) $(SETUP_REPAIR_ITERATIONS) $(GRT_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) $(BACKEND_SDC) flow/scripts/final.tcl flow/backend.mk,$(FILL_CELLS))
@@ -57,13 +57,14 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(TECH_LIBS)
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts_shift.log flow/scripts/mode_repair.tcl
 
 # ---------------------------------------------------------------------------
-# Global routing, repair, detailed routing
+# Global routing and repair, then detailed routing in a session of its own
 
 route: $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(TECH_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_route.log flow/scripts/route.tcl
-	grep -E 'Start (detail routing|[0-9]+(st|nd|rd|th) optimization)|Number of violations' $(BUILD_DIR)/logs/5_route.log \
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_route_detail.log flow/scripts/detail_route.tcl
+	grep -E 'Start (detail routing|[0-9]+(st|nd|rd|th) optimization)|Number of violations' $(BUILD_DIR)/logs/5_route_detail.log \
 	  > $(BUILD_DIR)/reports/5_route_passes.txt
 
 # ---------------------------------------------------------------------------

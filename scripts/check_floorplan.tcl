@@ -256,12 +256,20 @@ foreach clock {core_clk apb_clk} {
     set clock_of([string map {\\ {}} [get_full_name $cell]]) $clock
   }
 }
+# Spare flops (spare_*_flop_*) stay out of the chains, with SI and SE
+# tied low, until a metal fix takes them into use. They are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_*_flop_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "scan flops: $scan_flops in the design, $spare_flops spare flops left out of the chains"
 
 set lengths [dict create core_clk {} apb_clk {}]
 set chained 0

@@ -23,7 +23,8 @@ proc verdict {ok name detail} {
   }
 }
 
-# Utilization is the area of the netlist's cells and macros over the core.
+# Utilization is the area of the netlist's cells, spare cells among them,
+# and macros over the core.
 # Taps and fill are left out, so the figure at the end compares with the
 # one at the start.
 proc figures {path} {
@@ -38,6 +39,8 @@ proc figures {path} {
   set cells 0.0
   set macros 0.0
   set physical 0.0
+  set spares 0.0
+  set spare_count 0
   set masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -50,13 +53,17 @@ proc figures {path} {
       set physical [expr {$physical + $area}]
     } else {
       set cells [expr {$cells + $area}]
+      if {[string match spare_* [$inst getName]]} {
+        set spares [expr {$spares + $area}]
+        incr spare_count
+      }
     }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
   set utilization [expr {($cells + $macros) / $core_area}]
-  puts [format "%s: core %.1f um2, cells %.1f um2, macros %.1f um2, taps and fill %.1f um2, utilization %.2f%%" \
-    $path $core_area $cells $macros $physical [expr {100 * $utilization}]]
+  puts [format "%s: core %.1f um2, cells %.1f um2 (%d spare cells, %.1f um2), macros %.1f um2, taps and fill %.1f um2, utilization %.2f%%" \
+    $path $core_area $cells $spare_count $spares $macros $physical [expr {100 * $utilization}]]
   odb::dbDatabase_destroy $db
   return [list $utilization $masters]
 }

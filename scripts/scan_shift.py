@@ -10,6 +10,7 @@ import sys
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 HEADER = re.compile(r"^ (\S+) (\\\S+ |\S+) ?\(", re.M)
 INSTANCE = re.compile(r"^ (\S+) (\\\S+ |\S+) ?\((.*?)\);", re.M | re.S)
 SCAN_INPUT = re.compile(r"\.SI\(\s*(\\\S+ |[^\s()]+)\s*\)")
@@ -117,6 +118,10 @@ def main():
             connected.add(master)
         if master == SCAN_FLOP:
             flop_names.add(name.strip().lstrip("\\"))
+    # Spare flops have SI and SE tied low and belong to no chain
+    spares = {name for name in flop_names if SPARE_FLOP.fullmatch(name)}
+    flop_names -= spares
+    print(f"{len(flop_names)} scan flops in the netlist, {len(spares)} spare flops left out of the chains")
     listed = [name for chain in chains for name in chain["flops"]]
     unknown = [name for name in listed if name not in flop_names]
     if unknown:

@@ -54,6 +54,8 @@ step own_checks make own-checks CHECK_ODB="$final" NUM_THREADS="$side"
 step own_checks_negative make own-checks-negative CHECK_ODB="$final" NUM_THREADS="$side"
 step clock_tree make clock-tree-check NUM_THREADS="$side"
 step clock_tree_negative make clock-tree-check-negative NUM_THREADS="$side"
+step spare_table make spare-table NUM_THREADS="$side"
+step spare_table_negative make spare-table-negative NUM_THREADS="$side"
 step four_state make four-state
 step final_picture make final-picture
 

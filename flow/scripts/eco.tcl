@@ -357,6 +357,8 @@ set setup_moves {}
 if {$eco_round == $::env(ECO_ROUNDS)} {
   set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 }
+# One thread, as in the route stage, so that a round repeats
+set_thread_count 1
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
   {*}$setup_moves
@@ -364,6 +366,7 @@ set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 set_dont_use $hold_cells
+set_thread_count $::env(NUM_THREADS)
 
 # Placement of new and resized cells only
 # Every other cell is locked while the placer runs, then set back.
@@ -413,52 +416,9 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to reroute"
 
 global_route -end_incremental -congestion_report_file [file join $build reports 5_eco${eco_round}_congestion.rpt] -allow_congestion
-if {[dict size $touched]} {
-  set route_args {}
-  if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
-    lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
-  }
-  # The router can stop with DRT-1231, a pin without an access point, on
-  # a net next to the edits (ECO 11: u_punt.hold_q[55]/D, after 2 passes).
-  # The named pins' nets lose their wires too and the router runs again,
-  # at most three times; any other error stops the stage.
-  set route_log [file join $build logs 5_eco${eco_round}_detailed_route.log]
-  for {set round 1} {1} {incr round} {
-    set failed [catch {tee -file $route_log [list detailed_route \
-      -output_drc [file join $build reports 5_eco${eco_round}_drc.rpt] \
-      {*}$route_args \
-      -verbose 1]} message]
-    if {!$failed} break
-    if {$message ne "DRT-1231" || $round == 3} {
-      error "ECO: detailed routing stopped in round $round: $message"
-    }
-    set handle [open $route_log]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "ECO: DRT-1231 without a pin named in $route_log"
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "ECO: round $round stopped on $pin, its net to be routed again"
-    }
-  }
-} else {
-  puts "ECO: nothing to reroute"
-}
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_stage $::env(ECO_OUT)
+# Detailed routing follows in a session of its own (flow/scripts/eco_route.tcl)
+set handle [open $::env(ECO_EDIT).nets w]
+puts $handle [dict size $touched]
+close $handle
+write_stage $::env(ECO_EDIT)

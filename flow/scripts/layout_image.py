@@ -18,6 +18,7 @@ UNITS = [
     ("template table", ["u_template_table"], 0x9467BD),
     ("vport table", ["u_vport_table"], 0x17BECF),
     ("APB and table access", ["u_apb_regs", "u_table_access"], 0x1F3B73),
+    ("spare cells", [], 0x000000),
     ("other", [], 0xB0B0B0),
 ]
 OTHER = len(UNITS) - 1
@@ -31,7 +32,12 @@ VOTING_FANOUT = 24
 UNIT_OF_PREFIX = {prefix: index for index, (_, prefixes, _) in enumerate(UNITS) for prefix in prefixes}
 
 
+SPARE = OTHER - 1
+
+
 def unit_of_name(name):
+    if re.match(r"spare_\d+_", name):
+        return SPARE
     return UNIT_OF_PREFIX.get(re.split(r"[./\\]", name, maxsplit=1)[0])
 
 

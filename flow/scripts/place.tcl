@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage [file join $build 3_1_global_place.odb]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $::env(DONT_USE_CELLS)
+
+source [file join [file dirname [info script]] spare_cells.tcl]
 estimate_parasitics -placement
 
 # Port buffers and electrical repair

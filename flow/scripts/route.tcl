@@ -1,4 +1,4 @@
-# Global routing, timing on routed parasitics, detailed routing
+# Global routing and repair on its parasitics
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
@@ -42,12 +42,18 @@ write_stage [file join $build 5_1_global_route.odb]
 estimate_parasitics -global_routing
 read_constraints func
 timing_summary 5_global_route_before_repair.rpt "after global routing, before repair (ps)"
+
+# The repairs run on one thread. At 12 threads every run wrote another
+# repaired database from the same input, and at one thread two runs wrote
+# the same file byte for byte, in 23 minutes against 16 (runs, Run 23).
+set_thread_count 1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 set_dont_use $hold_cells
+set_thread_count $::env(NUM_THREADS)
 detailed_placement
 check_placement -verbose
 tee -file [file join $build reports 5_global_route_repaired.rpt] [list \
@@ -59,31 +65,3 @@ estimate_parasitics -global_routing
 read_constraints func
 timing_summary 5_global_route_timing.rpt "after global routing and repair (ps)"
 report_stage 5_global_route
-
-# Antennas
-# The ASAP7 technology LEF states no antenna rules and the platform has no
-# diode cell, so repair_antennas has nothing to act on; check_antennas runs
-# and its report is kept.
-check_antennas -report_file [file join $build reports 5_antenna_global.rpt]
-
-# Detailed routing
-set drc_report [file join $build reports 5_route_drc.rpt]
-# The router runs to its own end unless DRT_END_ITERATION bounds it.
-set route_args {}
-if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
-  lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
-}
-detailed_route \
-  -output_drc $drc_report \
-  {*}$route_args \
-  -verbose 1
-
-check_antennas -report_file [file join $build reports 5_antenna.rpt]
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "detailed routing left $markers markers"
-write_stage [file join $build 5_route.odb]

@@ -72,9 +72,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # Clock-domain crossings
 # core_clk and apb_clk are asynchronous. Every crossing goes through the
-# table-access handshake, whose command and data are held while a toggle
-# is in flight, so each path is bounded to one core period and has no hold
-# relation.
+# table-access handshake. Its request and acknowledge are levels of a
+# four-phase handshake, and the command and result stay stable while the
+# request is high, so each path is bounded to one core period and has no
+# hold relation.
 set_max_delay -ignore_clock_latency 893 -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Same bound for the other direction
