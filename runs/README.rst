@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at SS with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree. Area is the placed design area (standard cells, taps and macros) unless the stage is synthesis.
 
+The history of the finals from final 6 to final 15, and the open items on final 15, are told in Run history (history.rst).
+
 .. list-table::
    :header-rows: 1
 
