@@ -353,7 +353,12 @@ if {$eco_round == 2} {
 # rounds therefore repair with every move, each corrected by the next
 # round's extraction, and the third, on the extraction of the second,
 # makes only edits that its parasitics still describe.
-set setup_moves {}
+# No round rebuffers. Rebuffering builds each net's tree from the global
+# routes that the round's incremental routing read from the database, and
+# in run 24's second round one of them did not reach a pin (RSZ-0074 on
+# _02649_, whose guides the round had not touched). No round of runs 20
+# to 23 inserted a buffer in its setup repair.
+set setup_moves {-skip_buffering}
 if {$eco_round == $::env(ECO_ROUNDS)} {
   set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 }
