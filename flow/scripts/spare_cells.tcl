@@ -124,15 +124,6 @@ foreach tile [lsort -dictionary [dict keys $shares]] {
       }
     }
 
-    # Ties and gates dont_touch once connected
-    foreach inst $cells {
-      if {![string match *_flop_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-      }
-    }
-    foreach inst $ties {
-      [[$inst findITerm L] getNet] setDoNotTouch 1
-    }
     # Six cells a row, rows one site row apart, legalized with the rest
     set row_height [$tie_master getHeight]
     set position 0
@@ -148,6 +139,20 @@ foreach tile [lsort -dictionary [dict keys $shares]] {
     incr group
   }
 }
+# Supplies first, then dont_touch on ties, tie nets and gates
+# global_connect skips a dont_touch cell (ODB-0383), which left run 24's
+# spare gates and ties without VDD and VSS.
+global_connect
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_\d+_} $name] && ![string match *_flop_* $name]} {
+    $inst setDoNotTouch 1
+    if {[string match *_tie_* $name]} {
+      [[$inst findITerm L] getNet] setDoNotTouch 1
+    }
+  }
+}
+
 file mkdir [file join $build reports]
 set handle [open [file join $build reports 3_spare_cells.rpt] w]
 puts $handle [join $report \n]
