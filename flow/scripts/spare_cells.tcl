@@ -110,7 +110,7 @@ foreach tile [lsort -dictionary [dict keys $shares]] {
       for {set index 0} {$index < $number} {incr index} {
         set inst [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
         foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
           set iterm [$inst findITerm [$mterm getName]]
           if {[$mterm getName] eq "CLK"} {
             $iterm connect $clock_net
