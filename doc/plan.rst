@@ -382,7 +382,7 @@ There are 64 groups of 18 cells, 1,152 cells in all, which is about 1.5% of the 
 
 Every input is tied low through the group's two TIELOx1 cells and every output is open. The gates, ties and tie nets are dont_touch, so no repair sizes, buffers or removes them. The flops are not dont_touch, since a dont_touch flop stops the tree builder. They hang on ``clk``, so the tree builder balances them with the register tree, and a fix that uses one needs no new clock wire. Their SI and SE are tied low, so they stay out of the scan chains, and the project's scan checks count them apart by name (``spare_<group>_flop_<index>``).
 
-The groups follow the logic. The core is cut into 16 by 4 tiles of about 27.9 x 28.1 um. Each tile gets a share of the 64 groups in proportion to the standard-cell area that global placement put in it, rounded by largest remainder, and its groups sit side by side at the area-weighted centre of that logic. The copy builder's and walker's bands along the south edge and the ingress and punt logic in the north-west so get two or three groups a tile, while tiles that are mostly macro get none. Legalization then spreads a group over a few rows. The integration notes list each group's place on the release database, and the spare cells count against utilization like any other cell.
+The groups follow the logic. The core is cut into 16 by 4 tiles of about 27.9 x 28.1 um. Each tile gets a share of the 64 groups in proportion to the standard-cell area that global placement put in it, rounded by largest remainder, and its groups sit side by side at the area-weighted centre of that logic. On placement 14's global placement the south band of the vport table, the copy builder and the walker gets two groups a tile along its whole length (one to three), the north band of ingress and punt logic two or three, and the middle rows two where logic lies between the macros. The template table's corner on the west edge and the tiles that are mostly macro get none. Legalization then spreads a group over a few rows. The integration notes list each group's place on the release database, and the spare cells count against utilization like any other cell.
 
 Clocks
 ------
@@ -723,6 +723,17 @@ The first change after the freeze was made for the path from the template table'
 A second change (c30c60e) sizes every register to what the specification lets it hold, for signoff's ``rtl`` report on final 6. That report left 73 registers unproved, beside 133 RTL registers without a partner. Synthesis removed 183 register bits of the RTL, 147 of them because they can hold only a constant or the value of another bit (the fixed bits of the inner offset, destination bits 9 and 8, the copy offset's upper byte, key bytes that the inner header register holds too, the punt descriptor's constants) and 36 for want of a load. It also kept the copy builder's fourteen invalid-member counts under one name. The frame descriptor now carries the inner offset as ``O[3:1]`` and 14 bits of entropy, the copy builder and the punt queue hold only the bits that vary, and each group count is a register of its own. Synthesis then removes no register but the assertion-only ``hop_due_q``, and the ``rtl`` check matches every register of the synthesized netlist. Ports, latencies and bench figures are unchanged (runs, RTL registers sized to their contents).
 
 A third change takes the OR over the kept vports out of the prune stage, for placement 12's report. Its worst path ran from the transport register ``m_word`` through the 32 length comparators and the OR of their results to ``c_header_pending`` (-108.8 ps at placement, -59.7 ps on final 7), because the comparators are spread with the vport table's maximum lengths along the south band, and the OR gathers them from its whole length. A local node's candidates, as loaded into the pick stage, are exactly its kept vports, and they stay as loaded until its first copy fires. So the pick stage now loads only ``c_header_wanted`` (a valid local node), and the header is pending while that is set and any of the candidate register's low 32 bits is. The same comparators still feed the candidate register, bit by bit, without the OR. Placement 13 (the change on the floorplan of placement 12) has no path from ``m_word`` among its ten worst endpoints, and ports, latencies and bench figures are unchanged (runs, Run 12, Placement 13).
+
+Rebuilding a release
+--------------------
+
+A chip team must be able to rebuild the signed-off database from the release commit, so the flow avoids every source of variation that we have found. Each stage reads its input database in a session of its own, and the flow's own thread count (``NUM_THREADS``, 12 for every release run) stays fixed. Three steps needed more than that.
+
+- The repairs on global-routing parasitics wrote another file in every run at 12 threads. They now run at one thread, which in the route stage costs nothing measurable (run 24: 14.7 minutes from global routing to the repaired database, against 16 for run 23 at 12 threads).
+- Detailed routing in the session that had repaired counted other markers than two runs from the saved database, which matched each other. The route stage therefore saves ``5_2_repair.odb`` and routes it in a new session, and each ECO round saves its edits after the incremental global route and routes them in a new session.
+- The ECO's repairs run at one thread too.
+
+The run records give the checksums of each stage's database and say which stages have been seen to repeat (runs, Run 24).
 
 Measured
 --------

@@ -718,6 +718,56 @@ The history of the finals from final 6 to final 15, and the open items on final 
      - routing clean; DRC 258 rules; LVS clean; clocks met; SIGNOFF PASS, 29 passed; own clock tree check 5 of 10 missed
      - 63.03% (own check)
      - Run 23
+   * - ECO round test on route 23
+     - 5bfa6e5's split round, run 23's ``5_route.odb`` and extraction, 12 threads
+     - ECO round 1 edits saved, then routed in a new session: guides read from the database, DRT-1231 on the same pin, the retry routing on (stopped at 30% of its first pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run 24; DRT-1231
+   * - placement test
+     - 5bfa6e5, run 23's ``3_1_global_place.odb``, 12 threads
+     - placement with the spare cells
+     - -81.3
+     - -2,230.4
+     - -12.8
+     -
+     -
+     - 28,896 (58%)
+     - Run 24: the same file as run 24's placement
+   * - route 20, repeats i to l
+     - 014af17's route stage, run 23's ``4_cts.odb``, two side by side, then two more
+     - the route stage's script to the database after each repair, at 12 threads (i, j) and with setup repair at one thread (k, l)
+     - -23.7 (own timing after setup repair)
+     -
+     -
+     -
+     -
+     -
+     - Run 24: four different files after setup repair, the same moves and instances
+   * - run 24
+     - 5bfa6e5, empty build folder, 12 threads
+     - ``make signoff`` to the ECO's second round, stopped there with RSZ-0074; spare supplies and spare flop clocks found open afterwards
+     - -41.0 (extracted, before ECO round 2)
+     - -311.0
+     - +9.0 (FF)
+     - 0
+     - route 24 no marker; ECO round 1 no DRT-1231, no marker
+     - 28,896 (58%) at placement
+     - Run 24
+   * - route 24 repeat
+     - 5bfa6e5's route stage, run 24's ``4_cts.odb``, 12 threads, beside run 24's detailed routing
+     - the route stage's script to ``5_2_repair.odb``
+     - -130.7 (after repair and global routing again)
+     -
+     -
+     - 0
+     -
+     -
+     - Run 24: the same global routing, a repaired file 12 bytes shorter with the same instances, connections and guides
    * - placement 15
      - 5abc01d (branch ``placed-timing``), 3 threads
      - placement: the walker's node checks per bank ahead of the bank mux

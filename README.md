@@ -26,6 +26,10 @@ The figures are final 15's, the block of main. Run 23 built it with `make signof
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow and held by the floorplan check | CI |
 | verification | 90% line and branch coverage, mutants 26 of 30 and 14 of 20 in control | 100% lines, 99.756% branches, mutants 29 of 30 and 18 of 20 | run 23 |
 
+## Work after final 15
+
+Main's flow adds 64 groups of spare cells after global placement (Lacerta-MCR design plan, Spare cells), repairs at one thread in the route stage and the ECO, routes each saved database in a session of its own, and no longer rebuffers in the ECO's setup repair. Run 24 built it from an empty build folder to the ECO's second round, which stopped with RSZ-0074, and its databases showed the spare supplies and spare flop clocks left open. All three faults are fixed at 2376097 (runs, Run 24). No build of 2376097 has ended yet, so final 15 stays main's signed-off block.
+
 ## Releases
 
 Release 1.1 is commit cee0edf (`v1.1`) with final 12, and release 1.0 is commit 68d2ee2 (`v1.0`) with final 10. doc/release.rst gives their figures, views and misses.
@@ -39,8 +43,8 @@ The block is not signed off as a whole, because two of the project's own rows in
 - `clock_tree`: the clock tree check misses five of its ten figures (`core_clk` at SS insertion 458.2 ps and skew 166.9 ps, at FF 292.3 ps and 117.1 ps, `apb_clk` skew 87.0 ps at SS). Useful skew clocks 155 registers late on purpose. Less those buffers' delay the core tree spreads 66.0 ps at SS and 64.7 ps at FF. `make signoff` fails on this step alone.
 - `placed_timing`: placement 14 reads -81.3 ps at SS with ideal clocks on the hop loop, against the plan's -45 ps. A fourth attempt on the branch `placed-timing` reaches -44.7 ps at placement but -191.7 ps after its tree and repair, so it is not adopted.
 - Setup at SS is +11.6 ps on final 15 and was +13.2 ps on final 14, which had another route layout. How far the margin moves from one route layout to another is not known.
-- The route stage is not reproducible byte for byte. Its repair on global-routing parasitics writes a different database at 12 threads in every run, and detailed routing in the same session adds a second source of variation.
-- In the ECO's first round the router stops on DRT-1231 at the same pin in runs 14 to 23. The retry routes on, and the second round clears its markers. Why it stops is not known.
+- The route stage is not reproducible byte for byte. On final 15's commit its repair on global-routing parasitics wrote a different database at 12 threads in every run, and detailed routing in the same session added a second source of variation. Main's flow now repairs at one thread and routes in sessions of its own, and its repaired database still differs from run to run in the order of lists that our probes cannot read, while every instance, connection and route guide repeats (runs, Run 24). Whether detailed routing repeats from it has not been run.
+- In the ECO's first round the router stopped on DRT-1231 at the same pin in runs 14 to 23. Route 20 and route 23 left that pin's scan-enable wire cut on the pin's M2 bar at exactly an edge of the router's first-pass workers, and the worker beyond the edge holds none of the pin's access points (runs, DRT-1231). No other pin has such a cut, route 24 has none, and its ECO round did not stop. The retry stays in the ECO for any later layout.
 - The SRAM views are typical-only, so every figure through a macro, the macro power and the IR drop are estimates (doc/integration.rst, SRAM views).
 
 ## Tools
