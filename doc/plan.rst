@@ -729,7 +729,7 @@ Rebuilding a release
 
 A chip team must be able to rebuild the signed-off database from the release commit, so the flow avoids every source of variation that we have found. Each stage reads its input database in a session of its own, and the flow's own thread count (``NUM_THREADS``, 12 for every release run) stays fixed. Three steps needed more than that.
 
-- The repairs on global-routing parasitics wrote another file in every run at 12 threads. They now run at one thread, which in the route stage costs nothing measurable (run 24: 14.7 minutes from global routing to the repaired database, against 16 for run 23 at 12 threads).
+- The repairs on global-routing parasitics wrote another file in every run at 12 threads, and the same file with the whole session at one thread. They now run at one thread, which costs nothing measurable (run 24: 14.7 minutes from global routing to the repaired database, against 16 for run 23 at 12 threads). Their file still differs from run to run, since the steps before them fill lists at 12 threads, but every instance, connection and route guide repeats. Pin access at one thread took 34 minutes, so the rest of the session stays at 12 threads.
 - Detailed routing in the session that had repaired counted other markers than two runs from the saved database, which matched each other. The route stage therefore saves ``5_2_repair.odb`` and routes it in a new session, and each ECO round saves its edits after the incremental global route and routes them in a new session.
 - The ECO's repairs run at one thread too.
 
