@@ -102,7 +102,7 @@ puts "ECO: $clock_resized clock buffers resized"
 # 3.6 ps (runs, Run 14).
 set eco_setup_margin_ps 10
 
-# Useful skew on port registers, in the second round (ECO_ROUND 2)
+# Useful skew on failing registers, in the second round (ECO_ROUND 2)
 # With the design timed on extracted parasitics, before the setup repair.
 #
 # Final 10's one setup miss (-3.5 ps at SS) ended in two punt output
@@ -118,6 +118,12 @@ set eco_setup_margin_ps 10
 #    clock pin) stays port_skew_margin_ps inside the bound at SS and FF,
 #  - the paths that it launches keep port_skew_launch_margin_ps of setup,
 #  - and its hold keeps HOLD_MARGIN_PS at each corner.
+# Any other register of core_clk short of the margin is clocked later
+# under the last two tests alone. Run 24's second round started at
+# -41.0 ps, and resizing alone left -24.9 ps on its own timing. On a copy
+# of the same database the step put one register behind a buffer and the
+# repair then reached +10.5 ps; the other failing registers kept their
+# clocks for want of hold margin at FF.
 # Registers that share a clock net go behind the same buffers, so paths
 # between them keep their timing and are left out of the last two tests.
 # A stage's delay is taken as port_skew_stage_ps, the late delay that one
@@ -228,7 +234,7 @@ if {$eco_round == 2} {
     set clock [get_property $path endpoint_clock]
     if {$clock eq "" || [get_name $clock] ne $port_skew_clock} continue
     set name [port_skew_register [get_property $path endpoint]]
-    if {![dict exists $port_skew_nominal $name]} continue
+    if {$name eq ""} continue
     set need [expr {$eco_setup_margin_ps - [get_property $path slack]}]
     if {![dict exists $port_skew_need $name] || $need > [dict get $port_skew_need $name]} {
       dict set port_skew_need $name $need
@@ -281,8 +287,13 @@ if {$eco_round == 2} {
         set fits [expr {$launch >= $stages * [dict get $port_skew_stage_ps ss] + $port_skew_launch_margin_ps}]
         foreach corner $backend_corners {
           set delay [expr {$stages * [dict get $port_skew_stage_ps $corner]}]
-          set offset [expr {[dict get $port_skew_nominal $name $corner] + $delay - [dict get $port_skew_mean $corner]}]
-          if {abs($offset) > $port_skew_bound || $port_skew_hold($name,$corner) < $delay + $::env(HOLD_MARGIN_PS)} {
+          if {[dict exists $port_skew_nominal $name]} {
+            set offset [expr {[dict get $port_skew_nominal $name $corner] + $delay - [dict get $port_skew_mean $corner]}]
+            if {abs($offset) > $port_skew_bound} {
+              set fits 0
+            }
+          }
+          if {$port_skew_hold($name,$corner) < $delay + $::env(HOLD_MARGIN_PS)} {
             set fits 0
           }
         }
