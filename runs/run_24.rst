@@ -7,7 +7,7 @@ Run 24 was meant as release 1.2's release run: ``make signoff NUM_THREADS=12 SIG
 - The route stage repairs on global-routing parasitics at one thread, saves ``5_2_repair.odb`` and routes it in a session of its own (flow/scripts/detail_route.tcl).
 - Each ECO round repairs at one thread, saves its edits after the incremental global route (``5_eco_N_edit.odb``) and routes them in a session of its own (flow/scripts/eco_route.tcl).
 
-The run stopped in the ECO's second round, and reading its databases found two faults in the spare cells as well. Each has its fix, and run 26 built release 1.2 from an empty build folder with all three (runs, Run 26).
+The run stopped in the ECO's second round, and reading its databases found two faults in the spare cells as well. Each has its fix, and run 26 built release 1.2 from an empty build folder with them (runs, Run 26).
 
 Stages
 ------
@@ -48,7 +48,37 @@ The ECO's second round
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_node_memory.bank_q\[1\]/QN' and net '_02649_' at grid (224865, 61275): found route to 1 pins, expected 2
    Error: eco.tcl, 364 RSZ-0074
 
-Setup repair's rebuffer move builds a net's tree from the global routes, which the round's ``global_route -start_incremental`` read from the database's guides. Net ``_02649_`` had the same five guides in ``5_route.odb``, ``5_eco_1_edit.odb`` and ``5_eco_1.odb``, since no round had touched it, and they did not reach one of its three pins as the incremental router placed it. No ECO round of runs 20 to 23 inserted a buffer in its setup repair (no RSZ-0040 in their logs), so the rounds now skip the move (``-skip_buffering``) and keep resizing, pin swaps and clones. A copy of run 24's build folder with the fix (run 24b) redid the ECO stage from ``5_route.odb`` (below).
+Setup repair's rebuffer move builds a net's tree from the global routes, which the round's ``global_route -start_incremental`` read from the database's guides. Net ``_02649_`` had the same five guides in ``5_route.odb``, ``5_eco_1_edit.odb`` and ``5_eco_1.odb``, since no round had touched it, and they did not reach one of its three pins as the incremental router placed it. No ECO round of runs 20 to 23 inserted a buffer in its setup repair (no RSZ-0040 in their logs), so the rounds now skip the move (``-skip_buffering``) and keep resizing, pin swaps and clones (c2770e5).
+
+Run 24b redid the ECO stage at c2770e5 on a copy of run 24's build folder, from ``5_route.odb``. Its rounds did not stop, but resizing alone could not close the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extracted before it (ps)
+     - own timing after its setup repair (ps)
+     - moves
+   * - 1
+     - -29.0
+     - +5.7
+     - 58 resized, 27 pin swaps, 1 clone, 360 hold buffers
+   * - 2
+     - -41.0
+     - -24.9, 8 endpoints, ``u_walker.request_q[2]``
+     - 6 resized, 9 pin swaps, 5 hold buffers
+   * - 3
+     - -33.0
+     - -33.0, 8 endpoints, ``u_walker.request_q[0]``
+     - 10 resized, 5 hold buffers
+
+Run 24b was stopped while its third round routed, to leave the memory to run 26. Three ways to keep rebuffering were tried on a copy of its first-round database and extraction, each with the second round's edit session alone:
+
+- A full ``global_route`` with the route stage's capacity in the round's session, ahead of ``-start_incremental``. The repair stopped with RSZ-0074 on the same net.
+- The named net made dont_touch, with its driver, and the repair run again. It stopped on ``_17763_``, driven by ``_44726_`` beside ``u_node_memory.bank_q[1]``, in the same gcell column, three times over.
+- The repair run again with ``-skip_buffering`` after the first stop. It stopped on ``_17763_`` as well.
+
+The round's useful skew, which took only port registers, now takes any failing register of ``core_clk`` under its launch and hold tests (d0648a3). On the same copy, the second round then put ``u_copy_builder.cnt_drop_mask[24]`` behind one BUFx4f, and its repair reached +10.5 ps on its own timing with no failing endpoint (7 resized, 15 pin swaps). The other failing registers kept their clocks for want of hold margin at FF, ``u_walker.request_q[2]`` for example with 15.7 ps against the 21 ps that one stage and the margin need. That round was not routed, so what its edits keep once extracted is not known.
 
 The spare cells
 ---------------

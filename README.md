@@ -28,7 +28,7 @@ The figures are final 15's, the block of main. Run 23 built it with `make signof
 
 ## Work after final 15
 
-Main's flow adds 64 groups of spare cells after global placement (Lacerta-MCR design plan, Spare cells), repairs at one thread in the route stage and the ECO, routes each saved database in a session of its own, and no longer rebuffers in the ECO's setup repair. Run 24 built it from an empty build folder to the ECO's second round, which stopped with RSZ-0074, and its databases showed the spare supplies and spare flop clocks left open. All three faults are fixed at 2376097 (runs, Run 24). No build of 2376097 has ended yet, so final 15 stays main's signed-off block.
+Main's flow adds 64 groups of spare cells after global placement (Lacerta-MCR design plan, Spare cells), repairs at one thread in the route stage and the ECO, and routes each saved database in a session of its own. Run 24 built it from an empty build folder to the ECO's second round, which stopped with RSZ-0074 when it rebuffered, and its databases showed the spare supplies and spare flop clocks left open. Those faults are fixed at 2376097. The ECO no longer rebuffers, and its second round's useful skew now takes any failing register of `core_clk` (d0648a3), because resizing alone left run 24's layout at -33.0 ps (runs, Run 24). No build of these commits has ended yet, so final 15 stays main's signed-off block.
 
 ## Releases
 
