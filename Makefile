@@ -234,15 +234,18 @@ clock-tree-check:
 	mkdir -p $(OWNCHECK_DIR)
 	$(OPENROAD) -log $(OWNCHECK_DIR)/clock_tree.log scripts/clock_tree_check.tcl
 
-# A skew limit of 1 ps must fail on any real tree
+# A skew limit of 1 ps must fail on any real tree, and a useful-skew limit
+# of -50 ps on any tree
 clock-tree-check-negative:
 	mkdir -p $(OWNCHECK_DIR)
-	if CLOCK_LIMITS="{core_clk ss skew 1}" $(OPENROAD) -log $(OWNCHECK_DIR)/clock_tree_negative.log \
+	if CLOCK_LIMITS="{core_clk ss skew 1} {core_clk ss useful_skew -50}" $(OPENROAD) -log $(OWNCHECK_DIR)/clock_tree_negative.log \
 	    scripts/clock_tree_check.tcl > /dev/null; then \
-	  echo "FAIL clock-tree-check-negative: a skew limit of 1 ps passed"; exit 1; fi
-	grep -q '^FAIL clock_tree core_clk ss skew' $(OWNCHECK_DIR)/clock_tree_negative.log || \
-	  { echo "FAIL clock-tree-check-negative: the check stopped before judging the skew"; exit 1; }
-	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps fails"
+	  echo "FAIL clock-tree-check-negative: a skew limit of 1 ps and a useful-skew limit of -50 ps passed"; exit 1; fi
+	for figure in skew useful_skew; do \
+	  grep -q "^FAIL clock_tree core_clk ss $$figure" $(OWNCHECK_DIR)/clock_tree_negative.log || \
+	    { echo "FAIL clock-tree-check-negative: the check stopped before judging the $$figure"; exit 1; }; \
+	done
+	@echo "PASS clock-tree-check-negative: a skew limit of 1 ps and a useful-skew limit of -50 ps fail"
 
 # Congestion probe on the placed database: global routing with the route
 # stage's capacity, overflow by region, and timing on its parasitics

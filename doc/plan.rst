@@ -376,7 +376,9 @@ The targets follow from three margins.
 - Insertion delay. OCV of 5% applies to the launch and capture clock paths below their common point, which for flops in different parts of the strip is near the root. The derate then costs up to a tenth of the insertion delay on such a path, and at 450 ps that is 45 ps, the 5% of the period that placement may leave short before the RTL is cut. At FF the same tree gives about 280 ps.
 - Hold. With 50 ps of skew at FF and 8 ps of uncertainty, a path between the earliest and the latest branch needs at most about 60 ps of hold delay, two of the HB delay cells.
 
-The macro offset, how late a macro may be clocked after the flops' mean, stays at 30 ps, and the APB clock, whose ports have 2 ns outside, keeps 60 ps of skew for its hold margin. The project's clock tree check (``make clock-tree-check``) measures these figures on the final layout with extracted parasitics. Insertion delay is the mean latency of the rising edge at the flops' clock pins from the clock port, skew is the largest minus the smallest such latency, and the macro offset is how far the latest SRAM clock pin lies after the flops' mean (the check also prints how far the earliest lies before it).
+The macro offset, how late a macro may be clocked after the flops' mean, stays at 30 ps, and the APB clock, whose ports have 2 ns outside, keeps 60 ps of skew for its hold margin. The project's clock tree check (``make clock-tree-check``) measures these figures on the final layout with extracted parasitics. Insertion delay is the mean latency of the rising edge at the flops' clock pins from the clock port, skew is the largest minus the smallest such latency, each taken less the useful-skew delay described below, and the macro offset is how far the latest SRAM clock pin lies after the flops' mean (the check also prints how far the earliest lies before it).
+
+Useful skew clocks some registers late on purpose, and the skew target is there to bound the spread that nobody planned. The check therefore subtracts from each flop's latency the delay of the useful-skew buffers on its clock path (the tree stage's ``clkbuf_skew_*`` and the ECO's ``clkbuf_port_skew_*``), measured from input to output at each buffer, before it takes the skew. In return it holds each planned offset to the delay that its stage chose for it: the number of BUFx4f stages times the delay planned for one stage, which is 19 ps at SS for the tree stage (its step) and 20 ps for the ECO, and 11 ps at FF for both (the ECO's measured 10.3 ps, rounded up). A flop's useful-skew buffers may add at most 10 ps more than that (the useful-skew offset in the table below). This is the smallest margin that either stage keeps around the delay it chooses. The tree stage leaves 15 ps of setup on the paths that the delayed register launches, and the ECO keeps the register's nominal arrival 10 ps inside sign-off's port bound and its hold slack 10 ps above the planned delay. A chain that adds less than planned spends none of these margins. Its register simply gains less setup than was planned, which sign-off times, so the check prints the shortfall and does not judge it. For example, a register behind three tree-stage buffers is planned 57 ps late at SS and 33 ps at FF, and its buffers may add at most 67 ps and 43 ps.
 
 .. list-table::
    :header-rows: 1
@@ -386,28 +388,33 @@ The macro offset, how late a macro may be clocked after the flops' mean, stays a
      - insertion delay
      - skew
      - macro offset
+     - useful-skew offset
    * - ``core_clk``
      - SS
      - at most 450 ps
      - at most 80 ps
      - at most 30 ps
+     - at most 10 ps over planned
    * - ``core_clk``
      - FF
      - at most 280 ps
      - at most 50 ps
      - at most 30 ps
+     - at most 10 ps over planned
    * - ``apb_clk``
      - SS
      - at most 350 ps
      - at most 60 ps
+     -
      -
    * - ``apb_clk``
      - FF
      - at most 220 ps
      - at most 60 ps
      -
+     -
 
-The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, read 513.8 ps and 121.6 ps at SS on estimated parasitics (runs, Clock tree with gate copies). With the early gate branches delayed, the final database of run 11 (final 7) reads 463.6 ps of mean insertion and 76.3 ps of skew at SS, 292.7 ps and 63.9 ps at FF, with the macros up to 50.9 ps from the flops' mean at SS, on the flow's extraction (runs, Run 11): skew at SS meets its figure, the rest miss by 13 to 21 ps. Final 8 (run 12) was built on placement 12, whose tree as the builder leaves it spans 444 to 603 ps at SS, and with the same balance it reads 486.3 ps and 108.5 ps at SS and 304.1 ps and 56.0 ps at FF, with the macros clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it (runs, Run 12). Balancing leaf branches as well as gates is still to be done: two finer balances probed on placement 12 widened the spread. Final 9 (run 14), with every flop net balanced on the fitted clock wire, reads 458.3 ps of mean insertion at SS and 292.3 ps at FF; its port registers lie within 22.6 ps of their mean at SS on signoff's count, and its largest less smallest latency (166.5 ps at SS) now includes the registers that useful skew clocks up to 190 ps late on purpose (runs, Run 14). The check also prints each flop's latency less the delay of the useful-skew buffers above it: on final 12 and final 13 the core tree then spreads 66 ps at SS, within its figure, and 65 ps at FF, over it, with a mean of 458 ps at SS, and three APB flops behind a wire repeater and a slew buffer set that tree's 87 ps (runs, Run 20).
+The first full pass was built for looser figures (540 ps and 120 ps at SS) and missed even those: 641.4 ps of insertion and 197.7 ps of skew on final 6, with 277 ps of clock slew on gated branches at TT. Clock tree 10, with the gate copies, read 513.8 ps and 121.6 ps at SS on estimated parasitics (runs, Clock tree with gate copies). With the early gate branches delayed, the final database of run 11 (final 7) reads 463.6 ps of mean insertion and 76.3 ps of skew at SS, 292.7 ps and 63.9 ps at FF, with the macros up to 50.9 ps from the flops' mean at SS, on the flow's extraction (runs, Run 11): skew at SS meets its figure, the rest miss by 13 to 21 ps. Final 8 (run 12) was built on placement 12, whose tree as the builder leaves it spans 444 to 603 ps at SS, and with the same balance it reads 486.3 ps and 108.5 ps at SS and 304.1 ps and 56.0 ps at FF, with the macros clocked up to 161.1 ps before the flops' mean and at most 14.1 ps after it (runs, Run 12). Balancing leaf branches as well as gates is still to be done: two finer balances probed on placement 12 widened the spread. Final 9 (run 14), with every flop net balanced on the fitted clock wire, reads 458.3 ps of mean insertion at SS and 292.3 ps at FF; its port registers lie within 22.6 ps of their mean at SS on signoff's count, and its largest less smallest latency (166.5 ps at SS) now includes the registers that useful skew clocks up to 190 ps late on purpose (runs, Run 14). The check also prints each flop's latency less the delay of the useful-skew buffers above it: on final 12 and final 13 the core tree then spreads 66 ps at SS, within its figure, and 65 ps at FF, over it, with a mean of 458 ps at SS, and three APB flops behind a wire repeater and a slew buffer set that tree's 87 ps (runs, Run 20). Judged that way, final 15 (run 23) meets the skew figure at SS (66.0 ps) and the useful-skew offset at both corners (at most 7.9 ps over planned at SS and 3.4 ps at FF, over 155 delayed flops, with chains up to 10.8 ps short of plan), and misses four figures: insertion delay at SS (458.2 ps) and FF (292.3 ps), skew at FF (64.7 ps) and the APB clock's skew at SS (87.0 ps).
 
 Resets
 ------
