@@ -104,41 +104,60 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] clock_balance.tcl]
-
-# SRAM clock pins onto the register tree
-# Each macro is hung on the ungated tree net that brings its clock pin to
-# 10 ps under the flops' mean latency at SS, since an SRAM clocked after
-# its flops loses hold on every input. A chain of BUFx12 runs from that
-# net's driver to the pin, the last one beside it, so that the pin sees a
-# sharp edge and no wire in between is longer than 80 um. The first pick
-# uses a rough delay model. The macros are then timed, and any that lands
-# more than 10 ps off is hung again with its own error added to the model.
+# Clock pins hung by arrival
+# Shared by the balance (late branches) and the SRAM clock pins. A pin is
+# hung on the ungated net of its clock whose arrival, plus a chain of
+# BUFx12 from that net's driver to the pin, comes nearest its target at SS.
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc slow_arrival {iterm} {
+proc slow_arrival {iterm {clock core_clk}} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set latency [clock_pin_latency $pin core_clk]
+  set latency [clock_pin_latency $pin $clock]
   if {![dict exists $latency ss]} {
     return ""
   }
   return [dict get $latency ss]
 }
 
-proc pick_net {x y offset macro_target} {
-  global macro_nets dbu
+# Ungated tree nets of a clock below its port net, with their arrival and
+# driver location
+proc ungated_nets {root clock} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      # A buffer whose output drives nothing carries no net to hang a pin on
+      if {[$output getNet] eq "NULL"} continue
+      set arrival [slow_arrival $output $clock]
+      if {$arrival eq ""} continue
+      lassign [iterm_centre $output] x y
+      lappend found [list [$output getNet] $arrival $x $y]
+      lappend queue [$output getNet]
+    }
+  }
+  return $found
+}
+
+proc pick_net {candidates x y offset target {excluded {}}} {
+  global dbu
   set best ""
-  foreach candidate $macro_nets {
+  foreach candidate $candidates {
     lassign $candidate net arrival net_x net_y
+    if {[lsearch -exact $excluded [$net getName]] >= 0} continue
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     if {$distance > 300} continue
     set fewest [expr {max(1, int(ceil($distance / 80.0)))}]
     for {set stages $fewest} {$stages <= $fewest + 4} {incr stages} {
       set estimate [expr {$arrival + $offset + 20.0 + $stages * 28.0 + 0.25 * $distance}]
-      set cost [expr {abs($estimate - $macro_target) + 2.0 * $stages + 0.02 * $distance}]
+      set cost [expr {abs($estimate - $target) + 2.0 * $stages + 0.02 * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best [list $net $stages $estimate $distance]
         set best_cost $cost
@@ -151,14 +170,14 @@ proc pick_net {x y offset macro_target} {
   return $best
 }
 
-proc hang_macro {index iterm net stages} {
+proc hang_pin {prefix index iterm net stages} {
   global block dbu
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   lassign [iterm_centre [$net getFirstOutput]] from_x from_y
   lassign [iterm_centre $iterm] to_x to_y
   set buffers {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set name clkbuf_macro_${index}_$stage
+    set name clkbuf_${prefix}_${index}_$stage
     set buffer [odb::dbInst_create $block $master $name]
     set fraction [expr {double($stage) / $stages}]
     set x [expr {round($from_x + ($to_x - $from_x) * $fraction)}]
@@ -166,7 +185,7 @@ proc hang_macro {index iterm net stages} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clknet_macro_${index}_$stage]
+    set net [odb::dbNet_create $block clknet_${prefix}_${index}_$stage]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend buffers $buffer
@@ -175,7 +194,7 @@ proc hang_macro {index iterm net stages} {
   return $buffers
 }
 
-proc unhang_macro {iterm buffers} {
+proc unhang_pin {iterm buffers} {
   $iterm disconnect
   set nets {}
   foreach buffer $buffers {
@@ -187,6 +206,17 @@ proc unhang_macro {iterm buffers} {
   }
 }
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# SRAM clock pins onto the register tree
+# Each macro is hung on the ungated tree net that brings its clock pin to
+# 10 ps under the flops' mean latency at SS, since an SRAM clocked after
+# its flops loses hold on every input. A chain of BUFx12 runs from that
+# net's driver to the pin, the last one beside it, so that the pin sees a
+# sharp edge and no wire in between is longer than 80 um. The first pick
+# uses a rough delay model. The macros are then timed, and any that lands
+# more than 10 ps off is hung again with its own error added to the model.
+
 # Target and candidate nets
 sta::worst_slack_cmd max
 set latencies {}
@@ -196,24 +226,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 set macro_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - 10.0}]
 puts [format "macro clock target %.1f ps, 10 ps under the mean of %d flops" $macro_target [llength $latencies]]
 
-set macro_nets {}
-set queue [list [$block findNet clk]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    # A buffer whose output drives nothing carries no net to hang a macro on
-    if {[$output getNet] eq "NULL"} continue
-    set arrival [slow_arrival $output]
-    if {$arrival eq ""} continue
-    lassign [iterm_centre $output] x y
-    lappend macro_nets [list [$output getNet] $arrival $x $y]
-    lappend queue [$output getNet]
-  }
-}
+set macro_nets [ungated_nets [$block findNet clk] core_clk]
 puts "[llength $macro_nets] ungated tree nets"
 
 # First pick
@@ -222,8 +235,8 @@ set macro_index 0
 dict for {name iterm} $macro_clocks {
   lassign [iterm_centre $iterm] x y
   set target [expr {$macro_target - [dict get $macro_advance $name]}]
-  lassign [pick_net $x $y 0 $target] net stages estimate distance
-  set buffers [hang_macro $macro_index $iterm $net $stages]
+  lassign [pick_net $macro_nets $x $y 0 $target] net stages estimate distance
+  set buffers [hang_pin macro $macro_index $iterm $net $stages]
   dict set hung $name [list $iterm $buffers $estimate]
   incr macro_index
   puts [format "%s on %s, %d buffers, %.0f um, estimate %.1f, target %.1f" $name [$net getName] $stages $distance $estimate $target]
@@ -240,10 +253,10 @@ for {set pass 2} {$pass <= 3} {incr pass} {
     set arrival [slow_arrival $iterm]
     set target [expr {$macro_target - [dict get $macro_advance $name]}]
     if {abs($arrival - $target) <= 10} continue
-    unhang_macro $iterm $buffers
+    unhang_pin $iterm $buffers
     lassign [iterm_centre $iterm] x y
-    lassign [pick_net $x $y [expr {$arrival - $estimate}] $target] net stages estimate distance
-    set buffers [hang_macro $macro_index $iterm $net $stages]
+    lassign [pick_net $macro_nets $x $y [expr {$arrival - $estimate}] $target] net stages estimate distance
+    set buffers [hang_pin macro $macro_index $iterm $net $stages]
     dict set hung $name [list $iterm $buffers $estimate]
     incr macro_index
     incr moved
