@@ -14,7 +14,12 @@
 # from an earlier point of its clock's ungated tree, aimed at the median:
 # its clock gate's clock pin where a gate lies above it, else its driving
 # buffer's input, the buffer placed at its flops' centre first when it
-# lies away from them. A net under the band gets a chain of BUFx4f in
+# lies away from them. The chain's first buffer sits beside the driver of
+# the net that it taps, so that the net gains a pin and no wire. A chain
+# whose first buffer lies a stage's length away loads the tapped net with
+# that wire, and on clock tree 19 the flops' median moved 19.7 ps later at
+# SS between the two balances, with six macro chains on the root net. The
+# last pass only measures. A net under the band gets a chain of BUFx4f in
 # front of its driver, or behind a buffer of its own where the net also
 # drives other clock cells, with the stage count that leaves it nearest
 # the band at both corners. Four passes, timed again between them, since a
@@ -27,7 +32,7 @@ set clock_balance_step_ps {ss 19.0 ff 11.0}
 set clock_balance_max_stages 12
 set clock_balance_passes 4
 set clock_late_tolerance_ps 10.0
-set clock_late_passes 4
+set clock_late_passes 5
 
 proc flop_latency {pin clock corner} {
   set latency [clock_pin_latency $pin $clock]
@@ -160,8 +165,11 @@ proc insert_balance_buffer {pins x y} {
   incr balance_buffers
 }
 
-set balance_buffers 0
-set late_index 0
+# The stage balances again once the macros are hung, so the names count on
+if {![info exists balance_buffers]} {
+  set balance_buffers 0
+  set late_index 0
+}
 dict for {clock root_name} $clock_balance_roots {
   set skew_figure [dict get $clock_balance_skew_ps $clock]
 
@@ -202,9 +210,21 @@ dict for {clock root_name} $clock_balance_roots {
         $clock $name [dict get $means ss] [dict get $means ff]]
       continue
     }
+    if {[string match clknet_late_* [[$iterm getNet] getName]]} {
+      puts [format "clock balance %s: net %s late (%.1f ps at SS, %.1f at FF) is left, already hung once" \
+        $clock $name [dict get $means ss] [dict get $means ff]]
+      continue
+    }
     dict set late [[$iterm getInst] getName] $iterm
   }
-  set candidates [ungated_nets [$block findNet $root_name] $clock]
+  # The macros' own chains are left alone, so that each macro keeps the
+  # arrival it was hung for
+  set candidates {}
+  foreach candidate [ungated_nets [$block findNet $root_name] $clock] {
+    if {![string match clknet_macro_* [[lindex $candidate 0] getName]]} {
+      lappend candidates $candidate
+    }
+  }
   set hung {}
   dict for {name iterm} $late {
     set inst [$iterm getInst]
@@ -227,8 +247,8 @@ dict for {clock root_name} $clock_balance_roots {
     set target [expr {[lindex [dict get $band ss] 0] - ([dict get $means ss] - $pin_arrival)}]
     $iterm disconnect
     lassign [iterm_centre $iterm] x y
-    lassign [pick_net $candidates $x $y 0 $target $excluded] net stages estimate distance
-    set buffers [hang_pin late $late_index $iterm $net $stages]
+    lassign [pick_net $candidates $x $y 0 $target $excluded 1] net stages estimate distance
+    set buffers [hang_pin late $late_index $iterm $net $stages 1]
     incr late_index
     dict set hung $name [list $iterm $buffers $estimate $flops $excluded]
     puts [format "clock balance %s: %s (%d flops at %.1f ps at SS, %.1f at FF) on %s, %d buffers, %.0f um, pin estimate %.1f, target %.1f" \
@@ -246,21 +266,26 @@ dict for {clock root_name} $clock_balance_roots {
       set means [mean_arrival $flops $clock]
       set error [expr {[dict get $means ss] - [lindex [dict get $band ss] 0]}]
       if {abs($error) <= $clock_late_tolerance_ps} continue
+      if {$pass == $clock_late_passes} {
+        puts [format "clock balance %s: %s left at %.1f ps at SS, %.1f at FF" \
+          $clock $name [dict get $means ss] [dict get $means ff]]
+        continue
+      }
       set pin_arrival [slow_arrival $iterm $clock]
       set target [expr {$pin_arrival - $error}]
       unhang_pin $iterm $buffers
       lassign [iterm_centre $iterm] x y
-      lassign [pick_net $candidates $x $y [expr {$pin_arrival - $estimate}] $target $excluded] net stages estimate distance
-      set buffers [hang_pin late $late_index $iterm $net $stages]
+      lassign [pick_net $candidates $x $y [expr {$pin_arrival - $estimate}] $target $excluded 1] net stages estimate distance
+      set buffers [hang_pin late $late_index $iterm $net $stages 1]
       incr late_index
       dict set hung $name [list $iterm $buffers $estimate $flops $excluded]
       incr moved
       puts [format "clock balance %s: %s at %.1f ps at SS, again on %s, %d buffers, %.0f um, pin estimate %.1f" \
         $clock $name [dict get $means ss] [$net getName] $stages $distance $estimate]
     }
+    if {!$moved} break
     detailed_placement
     estimate_parasitics -placement
-    if {!$moved} break
   }
   puts "clock balance $clock: [dict size $hung] late branches hung again"
 

@@ -146,7 +146,9 @@ proc ungated_nets {root clock} {
   return $found
 }
 
-proc pick_net {candidates x y offset target {excluded {}}} {
+# A chain tapped at the driver (tap 1) has its first buffer beside the
+# driver and needs one stage more for the same longest wire.
+proc pick_net {candidates x y offset target {excluded {}} {tap 0}} {
   global dbu
   set best ""
   foreach candidate $candidates {
@@ -155,6 +157,9 @@ proc pick_net {candidates x y offset target {excluded {}}} {
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     if {$distance > 300} continue
     set fewest [expr {max(1, int(ceil($distance / 80.0)))}]
+    if {$tap && $distance > 40} {
+      incr fewest
+    }
     for {set stages $fewest} {$stages <= $fewest + 4} {incr stages} {
       set estimate [expr {$arrival + $offset + 20.0 + $stages * 28.0 + 0.25 * $distance}]
       set cost [expr {abs($estimate - $target) + 2.0 * $stages + 0.02 * $distance}]
@@ -170,7 +175,7 @@ proc pick_net {candidates x y offset target {excluded {}}} {
   return $best
 }
 
-proc hang_pin {prefix index iterm net stages} {
+proc hang_pin {prefix index iterm net stages {tap 0}} {
   global block dbu
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   lassign [iterm_centre [$net getFirstOutput]] from_x from_y
@@ -179,7 +184,11 @@ proc hang_pin {prefix index iterm net stages} {
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set name clkbuf_${prefix}_${index}_$stage
     set buffer [odb::dbInst_create $block $master $name]
-    set fraction [expr {double($stage) / $stages}]
+    if {$tap && $stages > 1} {
+      set fraction [expr {double($stage - 1) / ($stages - 1)}]
+    } else {
+      set fraction [expr {double($stage) / $stages}]
+    }
     set x [expr {round($from_x + ($to_x - $from_x) * $fraction)}]
     set y [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
     $buffer setLocation $x $y
@@ -277,6 +286,11 @@ reset_dont_use
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
+
+# Balance again
+# Hanging the macros loads the tree nets above them, so the flops below
+# drift from the band that the first balance set.
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Clock pins with a slow edge
 # A few registers far from their cluster's buffer keep over 120 ps of
