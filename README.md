@@ -14,7 +14,7 @@ Final 12 differs from release 1.0's final 10 in one step: the ECO's last round c
 
 Main has changed the ECO stage since `v1.1`: it now runs three rounds, and the third, on the extraction of the second, only resizes cells and swaps their threshold voltage (ebd721e); the stage's recipe moved to flow/eco.mk (2319c24). On final 13 the second and then last round had swapped the inputs of a gate on the hop loop's path, whose new pin the round's SPEF did not describe, and timed that stage 32.3 ps faster than the extraction of its result, which read +1.9 ps (runs/run_21.rst). Run 22 (`make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of 2319c24, with run 20's build folder copied in) started at the ECO stage on run 20's routed database; the stamps of the tree and route stages in that folder were written again by hand for the moved recipe, the one change to the file that they name. Its first two rounds wrote run 20's databases again byte for byte, the third resized three cells, and the run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with final 14: setup +13.2 ps at SS (+1.9 ps on final 13), hold +10.0 ps at FF, and every other figure as on final 13. `make signoff` again failed only on the project's clock tree check. Final 14 was not built from an empty build folder.
 
-Run 23 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of 014af17 from an empty build folder, the first run of the three ECO rounds from synthesis on (runs/run_23.rst). Its stages up to the tree wrote run 20's databases again byte for byte, but for two cells' orientations exchanged in the placed database, which the tree stage's databases no longer show; the route stage wrote a new layout, and the flow took 4.15 hours to the GDS. The ECO's first round stopped on DRT-1231 at the same pin as in runs 14 to 22 and went on through its retry; the extraction after its second round read +1.9 ps at SS, and the third resized three cells. The run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with final 15, the block of main: setup +11.6 ps at SS, hold +10.0 ps at FF, setup at TT 4.4 ps below final 14's and every other figure within a fraction of final 14's. `make signoff` exited 2, on the project's clock tree check alone, whose five misses are the pending row `clock_tree` (below); the project's other checks passed.
+Run 23 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` in a clean clone of 014af17 from an empty build folder, the first run of the three ECO rounds from synthesis on (runs/run_23.rst). Its stages up to the tree wrote run 20's databases again byte for byte, but for two cells' orientations exchanged in the placed database, which the tree stage's databases no longer show; the route stage wrote a new layout, and the flow took 4.15 hours to the GDS. The ECO's first round stopped on DRT-1231 at the same pin as in runs 14 to 22 and went on through its retry; the extraction after its second round read +1.9 ps at SS, and the third resized three cells. The run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with final 15, the block of main: setup +11.6 ps at SS, hold +10.0 ps at FF, setup at TT 4.4 ps below final 14's and every other figure within a fraction of final 14's. `make signoff` exited 2, on the project's clock tree check alone, which missed five figures there and misses four as revised since, with skew taken less the useful-skew buffers (the pending row `clock_tree`, below); the project's other checks passed.
 
 Run 20 ran `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4` on 0ebb576, which has the stage inputs of `v1.1`, from an empty build folder in a clean clone: the flow took 3.5 hours, and the run ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `make signoff` again failing only on the project's clock tree check (runs/run_20.rst). Its stages up to the tree wrote run 14's databases again byte for byte, but the route stage's repair on global-routing parasitics did not, so from detailed routing on its layout is a new one, final 13, with setup +1.9 ps at SS, hold +9.4 ps at FF and every other figure within a fraction of final 12's. The route stage is therefore not reproducible byte for byte.
 
@@ -40,7 +40,7 @@ Signoff figures and the project's own checks come from run 23's whole `signoff r
 | core clock | 893 ps at SS, 0.63 V, 100 C, 5% OCV | signoff: setup +11.6 ps at SS (the vport table's `select_q` into `read_copy_q`; the hop loop's paths next at +12.2 ps), +114.2 ps at TT, +159.3 ps at FF. -71.1 ps after the tree and its repair, -109.0 ps after global routing and its repair, -89.8 ps extracted before the ECO, -26.1 ps after its first round, +1.9 ps after its second, which clocks two punt output registers later (port registers' useful skew), +11.6 ps after its third | final 15 (run 23) |
 | hold | 8 ps uncertainty, SS and FF | signoff: +19.9 ps (SS), +15.2 ps (TT), +10.0 ps (FF), the same in shift | final 15 |
 | scan shift | 10 ns, both clocks | signoff: setup +494.3 ps (SS); hold as in `func`; the project's shift simulation through all 16 chains on the final netlist | final 15 |
-| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check: `core_clk` SS insertion 458.2 ps, skew 166.9 ps (useful skew clocks 155 registers late on purpose, the latest at 600.2 ps), macros at most 14.7 ps before the mean; FF 292.3 ps, 117.1 ps, 8.0 ps after; `apb_clk` skew 87.0 ps (SS), 54.0 ps (FF): five of ten met. Less the useful-skew buffers' delay, the core tree spreads 66.0 ps at SS and 64.7 ps at FF. Signoff's clocks check: port skew 22.5 ps at SS (20.6 TT, 21.4 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 15 (clock tree 13's tree) |
+| clock tree | plan (from the port-register rule, OCV and hold): `core_clk` insertion at most 450 ps and skew at most 80 ps at SS, 280 ps and 50 ps at FF, no macro more than 30 ps after the flops' mean; `apb_clk` skew at most 60 ps | the project's clock tree check, skew taken less the useful-skew buffers' delay (useful skew clocks 155 registers late on purpose, the latest at 600.2 ps): `core_clk` SS insertion 458.2 ps, skew 66.0 ps, macros at most 14.7 ps before the mean, useful-skew delay at most 7.9 ps over planned; FF 292.3 ps, 64.7 ps, 8.0 ps after, 3.4 ps; `apb_clk` skew 87.0 ps (SS), 54.0 ps (FF): eight of twelve met. Signoff's clocks check: port skew 22.5 ps at SS (20.6 TT, 21.4 FF) against 44.65, clock slew at most 41.7 ps at TT against 60, every item met | final 15 (clock tree 13's tree) |
 | routing | clean, M2 to M7 | global routing without overflow (26.35% of the derated tracks); detailed routing to no marker, and after each ECO round; signoff: clean | route 23, final 15 |
 | DRC and LVS | clean | signoff: drc passes (258 rules; GDS wires and cells match the database); LVS clean (metal and vias traced to the pins; the kit has no device deck) | final 15 |
 | APB clock | 4.0 ns, asynchronous | no violating APB path | final 15 |
@@ -74,8 +74,8 @@ What changed since final 6, class by class, each in its record (doc/release.rst 
 - Repair. Setup repair at placement runs twice, repair runs on global-routing parasitics, the tree stage clocks failing registers later where their launched paths allow (useful skew) and repairs setup again, and the ECO stage repairs on extracted parasitics with no endpoint limit, aims setup at +10 ps, retries detailed routing after DRT-1231, and runs three rounds, each after the first on the previous one's extraction; its second round clocks a port register later where its setup is short and sign-off's port bound, its launched paths and its hold leave room, and its third only resizes, so that its edits are ones that its SPEF still describes (runs, Run 11; Run 14; Run 15; Run 18; Run 21). Setup at signoff went from -532.9 ps (final 6) and -106.2 ps (final 8) to -3.5 ps (final 10), +0.9 ps (final 12), +1.9 ps (final 13), +13.2 ps (final 14) and +11.6 ps (final 15, from an empty build folder).
 - Bench. The `members` run gained directed frames in which the header read of a node's first local copy is seen, after a planted fault there passed every run (runs, Bench, mutants and coverage).
 
-Open (signoff/pending, with their figures on final 15). Final 15, main's block, passes signoff but is not signed off as a whole: the project's clock tree check misses five figures, so `make signoff` exits 2 on that step, and placed timing is short of the plan's figure; both rows stay open after the attempts listed with them.
-- Clock tree (`clock_tree`, the project's own row): the project's check misses five of its ten figures (table above), on final 15 as on finals 12 to 14. Its skew figure, largest less smallest latency, counts the registers that useful skew clocks late on purpose; the check now also prints the latencies less those buffers' delay, and then the core tree spreads 66.0 ps at SS, within the plan's 80 ps, but 64.7 ps at FF against 50 ps, with a mean of 457.6 ps at SS against 450, since the balance raises early flop nets to the 99th percentile at SS and is judged at SS only. The APB tree has no balance of its own, and three of its flops sit 62 ps after the other 317 behind a wire repeater and a slew buffer (runs, Run 20). Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
+Open (signoff/pending, with their figures on final 15). Final 15, main's block, passes signoff but is not signed off as a whole: the project's clock tree check misses four figures, so `make signoff` exits 2 on that step, and placed timing is short of the plan's figure; both rows stay open after the attempts listed with them.
+- Clock tree (`clock_tree`, the project's own row): the project's check misses four of its twelve figures on final 15 (table above). Its skew figure is taken on each flop's latency less the delay of the useful-skew buffers above it, and each such delay is held to what its stage planned (Lacerta-MCR design plan, Clock trees). The core tree then spreads 66.0 ps at SS, within the plan's 80 ps, but 64.7 ps at FF against 50 ps, with a mean of 458.2 ps at SS against 450 and 292.3 ps at FF against 280, since the balance raises early flop nets to the 99th percentile at SS and is judged at SS only. The APB tree has no balance of its own, and three of its flops sit 62 ps after the other 317 behind a wire repeater and a slew buffer (runs, Run 20). Attempts are recorded in runs, Clock tree with gate copies, Run 11, Run 12, Run 13 and Run 14. The clock nets still lose the builder's non-default rule before global routing; keeping it on the 1,772 trunk nets routes globally without overflow (runs, Run 11, Clock trunk rule) but has not been taken further.
 - Placed timing (`placed_timing`, the project's own row): placement 14 reads -81.3 ps at SS with ideal clocks, against the plan's 45 ps of the period, on the hop loop that the tree stage's SRAM clock advance is for; three attempts are recorded (placements 11, 12 and 13; runs, Run 11; Run 12; Run 13). A fourth, on the branch `placed-timing` and not on main, reads -44.7 ps on placement 17: the walker's node checks per bank ahead of the bank mux, the copy builder's pick stage on registered candidate counts (both proved cycle-equivalent in scratch proofs, with a bench addition for two new surviving mutants), and the vport table in an 80 x 80 um region at the south-west corner, which keeps the copy builder in one band (runs, Placements 15 to 17). Its tree stage, run on placement 17, ends at -191.7 ps at SS after repair against main's -71.1 ps, on the punt hold gate's enables and the counters packed into the region, so the branch is not adopted. Traced since: the region's group held only the vport table's registers and clock gates, since the flat netlist names no other cell of the unit, so the counters' logic stood up to 150 um from them; the tree clocked their gate branches 112 ps before the registers that launch into them; and the stage's setup repair took the wire buffers off their nets (runs, Placements 15 to 17, The tree stage's loss, traced); it has not been routed or signed off.
 - Setup margin: final 15's worst setup path at SS has +11.6 ps and final 14's +13.2 ps, where finals 12 and 13 had +0.9 and +1.9 ps. On final 13 the cause was the ECO's last round, which swapped the inputs of a gate on that path, put the net on a pin that its SPEF did not describe, and timed the stage 32.3 ps too fast (runs, Run 21). Final 15 was built from an empty build folder, on a route stage layout other than final 14's; on both, the extraction after the second round read +1.9 ps and the third round's resizing took it above +10 ps (runs, Run 23). Two layouts are not a distribution: how far the margin moves from one route stage layout to another is not known.
 - Not reproducible byte for byte: the route stage's repair on global-routing parasitics wrote six different databases in six runs from the same inputs at 12 threads (runs 14 and 20 and four repeats), with the same log lines, and run 23 a seventh. Runs 14 and 20 write the same DEF, global-routing guides and preferred pin access points; the four files differ only in one 1.3 MB stretch that most likely holds the access points' lists of the pins that use them, in an order that depends on the threads, and detailed routing then parts (runs, Run 21). The database already differs right after the repairs, before detailed placement. At one thread the repairs wrote the same file twice (repeats e and f, 23 minutes against 16 at 12 threads), with the same instances, places and net pins as at 12 threads (runs, Run 23). Detailed routing from run 23's database after the repairs, read twice in new sessions, counted the same markers through its first iteration both times, and other ones than run 23's route stage, which routes in the session that repaired, from 30% of that iteration on (runs, Run 23). So the session adds a second source of variation; which of the three repairs varies with the threads, and whether the whole route stage repeats with the repairs at one thread, were not run, and the flow still repairs at 12 threads.
@@ -108,7 +108,7 @@ The project's own checks, each with a target that runs it on a bad input and fai
 | four-state (X) simulation after reset, Icarus | `four-state` | the same bench without reset |
 | SLVT share at most 28% of cells | `vt-share` | a limit of 0% |
 | utilization at the start (52%) and at the end, macro count 15 to 23 | `floorplan-figures` | a start target of 56%, a macro range of 16 to 23, a withdrawn macro |
-| clock skew, insertion delay and macro offset against the plan | `clock-tree-check` | a skew limit of 1 ps |
+| clock skew (less useful skew), insertion delay, macro offset and useful-skew offset against the plan | `clock-tree-check` | a skew limit of 1 ps and a useful-skew limit of -50 ps |
 | node address map generated from the RTL against the plan's table | `node-map-negative` (in `handoff-negative`) | banks 2 and 3 exchanged in a copy of the plan |
 | read-back of the hand-off LEF, models and netlist | `readback-negative` (in `handoff-negative`) | the abstract with `in_tvalid` moved from M5 to M4 |
 | Liberty models against the block's own port timing | `liberty-compare-negative` (in `handoff-negative`) | the SS model with the setup of `in_tdata[0]` made 50 ps easier |
