@@ -1,29 +1,28 @@
 # Clock balance
-# The builder leaves each clock's flops spread widely. On placement 14 the
-# core flops arrived from 408 to 502 ps at SS and from 244 to 325 ps at FF
-# before any balance, and three APB flops behind a wire repeater came
-# 62 ps after the other 317 (runs, Run 20). Each clock is held in a band
-# at both corners, centred on its median arrival and as wide as the plan's
-# skew figure less a guard for the step from estimated to extracted clock
-# wire (two standard deviations of the fit, 13 ps at SS, and 0.6 of that
-# at FF). The old balance lifted every early net to the 99th percentile at
-# SS and judged SS alone, which raised the mean by about 20 ps and left
-# the few late nets above it.
+# The builder leaves each clock's flops spread widely: on placement 14 the
+# core flops arrive from 408 to 541 ps at SS and from 246 to 367 ps at FF,
+# and three APB flops behind a wire repeater came 62 ps after the other 317
+# (runs, Run 20). Each clock is held in a band at both corners, centred on
+# its median and as wide as the clock's skew target less a guard for the
+# step from estimated to extracted clock wire (two standard deviations of
+# the wire fit at SS, 0.6 of that at FF). Lifting every early net to the
+# 99th percentile at SS instead raised the mean by over 20 ps and left the
+# late nets where they were.
 #
-# A flop net whose mean lies above the band at either corner is hung again
-# from an earlier point of its clock's ungated tree, aimed at the median:
-# its clock gate's clock pin where a gate lies above it, else its driving
-# buffer's input, the buffer placed at its flops' centre first when it
-# lies away from them. The chain's first buffer sits beside the driver of
-# the net that it taps, so that the net gains a pin and no wire. A chain
-# whose first buffer lies a stage's length away loads the tapped net with
-# that wire, and on clock tree 19 the flops' median moved 19.7 ps later at
-# SS between the two balances, with six macro chains on the root net. The
-# last pass only measures. A net under the band gets a chain of BUFx4f in
-# front of its driver, or behind a buffer of its own where the net also
-# drives other clock cells, with the stage count that leaves it nearest
-# the band at both corners. Four passes, timed again between them, since a
-# chain also unloads the net above it (runs, Run 12, Clock balance probes).
+# A flop net above the band at either corner is hung again from an earlier
+# ungated net, aimed at the median, by the clock pin of the gate above it
+# or else by its driving buffer's input (the buffer moved to its flops'
+# centre first when it lies away from them). The chain's first buffer sits
+# beside the tapped net's driver, so that the net gains a pin and no wire:
+# with that buffer a stage's length away, six macro chains on the root net
+# moved the flops' median 19.7 ps later at SS (clock tree 19). The last
+# pass only measures.
+#
+# A net under the band gets a chain of BUFx4f in front of its driver, or
+# behind a buffer of its own where the net also drives other clock cells,
+# with the stage count that leaves it nearest the band at both corners.
+# Four passes, timed again between them, since a chain also unloads the
+# net above it (runs, Run 12, Clock balance probes).
 
 set clock_balance_roots {core_clk clk apb_clk apb_pclk}
 set clock_balance_skew_ps {core_clk {ss 80.0 ff 50.0} apb_clk {ss 60.0 ff 60.0}}
