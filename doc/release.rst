@@ -1,6 +1,65 @@
 Lacerta-MCR releases
 ====================
 
+Final layouts since release 1.1
+-------------------------------
+
+Release 1.2 has not been made. Its release run built final 16 with the spare cells from an empty build folder, and final 16 misses setup at SS (runs, Run 26). Each final since final 13 has a detailed route of its own, and the table shows how far a new route layout moves the margins. Figures are signoff's, in ps, in the functional mode, except final 16's, which come from the flow's final report on its own extraction (``reports/6_final_func.rpt``). On final 15 that report read within 1.4 ps of signoff at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final
+     - run
+     - route layout
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+     - worst setup path at SS
+   * - final 13
+     - run 20
+     - route 20
+     - +1.9
+     - +118.6
+     - +160.5
+     - +19.7
+     - +15.2
+     - +9.4
+     - ``u_walker.read_ptr_q[1]`` into ``u_copy_builder.m_word[258]``
+   * - final 14
+     - run 22
+     - route 20, a third ECO round
+     - +13.2
+     - +118.6
+     - +160.9
+     - +19.7
+     - +15.2
+     - +10.0
+     - ``u_walker.read_ptr_q[1]`` into ``u_copy_builder.m_word[258]``
+   * - final 15
+     - run 23
+     - route 23
+     - +11.6
+     - +114.2
+     - +159.3
+     - +19.9
+     - +15.2
+     - +10.0
+     - ``u_vport_table.select_q[2]`` into ``u_vport_table.read_copy_q[7]``
+   * - final 16
+     - run 26
+     - route 26, with the spare cells
+     - -53.4
+     - +58.7
+     - +123.8
+     - +11.8
+     - +12.6
+     - +10.0
+     - ``u_node_memory.bank_q[1]`` into ``u_walker.request_q[2]``
+
 Release 1.1
 -----------
 

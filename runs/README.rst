@@ -768,6 +768,46 @@ The history of the finals from final 6 to final 15, and the open items on final 
      -
      -
      - Run 24: the same global routing, a repaired file 12 bytes shorter with the same instances, connections and guides
+   * - placement test 2
+     - 2376097, run 23's ``3_1_global_place.odb``, 12 threads
+     - placement with the fixed spare cells
+     - -81.3
+     - -2,230.4
+     - -12.8
+     -
+     -
+     - 28,896 (58%)
+     - Run 26: the same file as run 26's placement
+   * - ECO round 2 tests on run 24b
+     - d0648a3 and variants, run 24b's first-round database and extraction, edit session alone
+     - the second round's edits with rebuffering kept three ways (each stopped on RSZ-0074), then with useful skew on any failing register
+     - +10.5 (the round's own timing, useful skew on any failing register)
+     -
+     - +10.0
+     -
+     -
+     -
+     - Run 24
+   * - run 26, final 16
+     - 2376097, empty build folder, brought to d0648a3 before the ECO stage, 12 threads
+     - ``make signoff`` from synthesis with ``SIGNOFF_RECORD=1``: spare cells, route 26, three ECO rounds (DRT-1231 on ``u_table_access.data_q[126]/SI`` in the first), views, own checks, signoff run
+     - -53.4 (flow, extracted, SS)
+     - -327.1
+     - +10.0 (FF)
+     - 0
+     - route 26 no marker; ECO rounds routed to no marker; own clock tree check, as revised, 4 of 12 missed
+     - see Run 26
+     - Run 26
+   * - tree stage repeat on placement 26
+     - 2376097's tree stage, run 26's ``3_place.odb``, 12 threads, beside run 26's detailed routing
+     - the tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run 26: the same three databases as run 26's
    * - placement 15
      - 5abc01d (branch ``placed-timing``), 3 threads
      - placement: the walker's node checks per bank ahead of the bank mux

@@ -54,6 +54,12 @@ The block of main is final 15, which run 23 built from an empty build folder at 
      - an empty build folder
      - +11.6
      - +10.0
+   * - final 16 (spare cells)
+     - run 26
+     - 2376097, then d0648a3 from the ECO on
+     - an empty build folder
+     - -53.4 (the flow's extraction)
+     - +10.0 (the flow's extraction)
 
 The stages of runs 14, 15, 18, 19, 20, 22 and 23 ran at 12 threads.
 

@@ -1,5 +1,5 @@
 Run 24: spare cells, split sessions, and three faults
-====================================================
+=====================================================
 
 Run 24 was meant as release 1.2's release run: ``make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4 SIGNOFF_RECORD=1`` in a clean clone of 5bfa6e5 with an empty build folder. 5bfa6e5 changed three things against final 15's commit (014af17):
 

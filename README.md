@@ -8,7 +8,7 @@ The picture is the routed layout of final 15, drawn by `make final-picture` in r
 
 ## Targets and results
 
-The figures are final 15's, the block of main. Run 23 built it with `make signoff` from an empty build folder at 014af17, and main still has that commit's stage inputs. runs/signoff.csv holds release 1.1's figures (final 12), which `signoff run --record` wrote after the release run, run 19. runs/history.rst gives final 15's setup stage by stage and how each final got there.
+The figures are final 15's, the last block that passed signoff. Run 23 built it with `make signoff` from an empty build folder at 014af17. Main's flow has changed since (Work after final 15, below). runs/signoff.csv holds release 1.1's figures (final 12), which `signoff run --record` wrote after the release run, run 19. runs/history.rst gives final 15's setup stage by stage and how each final got there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,7 +28,11 @@ The figures are final 15's, the block of main. Run 23 built it with `make signof
 
 ## Work after final 15
 
-Main's flow adds 64 groups of spare cells after global placement (Lacerta-MCR design plan, Spare cells), repairs at one thread in the route stage and the ECO, and routes each saved database in a session of its own. Run 24 built it from an empty build folder to the ECO's second round, which stopped with RSZ-0074 when it rebuffered, and its databases showed the spare supplies and spare flop clocks left open. Those faults are fixed at 2376097. The ECO no longer rebuffers, and its second round's useful skew now takes any failing register of `core_clk` (d0648a3), because resizing alone left run 24's layout at -33.0 ps (runs, Run 24). No build of these commits has ended yet, so final 15 stays main's signed-off block.
+Main's flow adds 64 groups of spare cells after global placement (Lacerta-MCR design plan, Spare cells), repairs at one thread in the route stage and the ECO, and routes each saved database in a session of its own. Run 24 built it from an empty build folder and stopped in the ECO's second round with RSZ-0074 when a rebuffer needed a net's global route, and its databases showed the spare supplies and spare flop clocks left open (runs, Run 24). The spare cells are fixed, the ECO no longer rebuffers, and its second round's useful skew now takes any failing register of `core_clk`.
+
+Run 26 then built final 16 from an empty build folder with those fixes (runs, Run 26). Every stage up to the tree wrote the same files as a second run of it, but the ECO could not close the new route layout. The hop loop's path from the node memory's bank select into the walker's request queue is 100 ps longer there than on final 15, and final 16 misses setup at SS by 53.4 ps on the ECO's last extraction. So release 1.2 has not been made, and final 15 stays main's signed-off block.
+
+Main also carries, since run 26, the clock tree work of clock trees 18 to 20 (runs, Clock trees 18 to 20). The clock tree check now judges skew less the useful-skew buffers and holds each planned offset to its stage's delay, and the tree stage's balance is held in a band at SS and FF with an APB balance of its own. That balance meets every figure of the check on estimated parasitics at the tree stage of placement 14, but no tree built with it has been routed yet.
 
 ## Releases
 
@@ -36,15 +40,16 @@ Release 1.1 is commit cee0edf (`v1.1`) with final 12, and release 1.0 is commit 
 
 ## What is closed and what is open
 
-This is the state at 014af17, whose stage inputs main still has, on final 15. Every signoff check passes on final 15: function, logic and constraints, routing, DRC, LVS, electrical, ir, power, rtl, clocks and slack at every corner in both modes. Run 23 ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Closed are the specification, the plan and its review table, and the RTL of every unit (frozen, with three changes since, each with its reason). The testbench with its reference model passes all twelve of its runs, and mutants and coverage run in CI, as does the four-state check. `make signoff` drives the whole back end: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, routing on M2 to M7, fill, extraction, GDS, the hand-off views and the project's own checks. tb/pending does not exist, since no bench item is open, and the surviving mutants are argued in runs/bench_mutants.rst.
+This is the state on final 15, built at 014af17, with main's later work in the section above. Every signoff check passes on final 15: function, logic and constraints, routing, DRC, LVS, electrical, ir, power, rtl, clocks and slack at every corner in both modes. Run 23 ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Closed are the specification, the plan and its review table, and the RTL of every unit (frozen, with three changes since, each with its reason). The testbench with its reference model passes all twelve of its runs, and mutants and coverage run in CI, as does the four-state check. `make signoff` drives the whole back end: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, routing on M2 to M7, fill, extraction, GDS, the hand-off views and the project's own checks. tb/pending does not exist, since no bench item is open, and the surviving mutants are argued in runs/bench_mutants.rst.
 
 The block is not signed off as a whole, because two of the project's own rows in signoff/pending stay open after the attempts recorded with them. Both rows come first in the list below, then the weak points, and runs/history.rst traces each of them.
 
-- `clock_tree`: the clock tree check misses five of its ten figures (`core_clk` at SS insertion 458.2 ps and skew 166.9 ps, at FF 292.3 ps and 117.1 ps, `apb_clk` skew 87.0 ps at SS). Useful skew clocks 155 registers late on purpose. Less those buffers' delay the core tree spreads 66.0 ps at SS and 64.7 ps at FF. `make signoff` fails on this step alone.
-- `placed_timing`: placement 14 reads -81.3 ps at SS with ideal clocks on the hop loop, against the plan's -45 ps. A fourth attempt on the branch `placed-timing` reaches -44.7 ps at placement but -191.7 ps after its tree and repair, so it is not adopted.
-- Setup at SS is +11.6 ps on final 15 and was +13.2 ps on final 14, which had another route layout. How far the margin moves from one route layout to another is not known.
-- The route stage is not reproducible byte for byte. On final 15's commit its repair on global-routing parasitics wrote a different database at 12 threads in every run, and detailed routing in the same session added a second source of variation. Main's flow now repairs at one thread and routes in sessions of its own, and its repaired database still differs from run to run in the order of lists that our probes cannot read, while every instance, connection and route guide repeats (runs, Run 24). Whether detailed routing repeats from it has not been run.
-- In the ECO's first round the router stopped on DRT-1231 at the same pin in runs 14 to 23. Route 20 and route 23 left that pin's scan-enable wire cut on the pin's M2 bar at exactly an edge of the router's first-pass workers, and the worker beyond the edge holds none of the pin's access points (runs, DRT-1231). No other pin has such a cut, route 24 has none, and its ECO round did not stop. The retry stays in the ECO for any later layout.
+- `clock_tree`: the clock tree check, as revised, misses four of its twelve figures on final 15 (`core_clk` at SS insertion 458.2 ps, at FF insertion 292.3 ps and skew 64.7 ps less the useful-skew buffers, `apb_clk` skew 87.0 ps at SS). On final 16 it misses the same four (483.4 ps, 309.2 ps, 64.2 ps and 84.0 ps). `make signoff` fails on this step alone. The band balance on main meets all twelve on estimated parasitics at the tree stage (clock tree 20), not yet routed.
+- `placed_timing`: placement 14, and final 16's placement with the spare cells, read -81.3 ps at SS with ideal clocks on the hop loop, against the plan's -45 ps. A fourth attempt, recorded and not on main, reached -44.7 ps at placement but -191.7 ps after its tree and repair, so it is not adopted.
+- Setup at SS is +11.6 ps on final 15 and was +13.2 ps on final 14, and final 16's new layout with the spare cells misses it by 53.4 ps on the hop loop (doc/release.rst, Final layouts since release 1.1). How far one route layout moves the margin from the next is larger than the ECO can take back.
+- Two whole builds of one commit have not been compared. With runs 23, 24 and 26, every stage up to the tree has been seen to write the same file in a second run, and the route stage's repaired database repeats in every instance, connection and route guide but not in its file, which differs in the order of lists that our probes cannot read (runs, Run 24; Run 26). Whether detailed routing repeats from it has not been run.
+- DRT-1231: in the ECO's first round the router stopped on one pin in runs 14 to 23. Routes 20 and 23 left that pin's scan-enable wire cut on its M2 bar at an edge of the router's first-pass workers (runs, DRT-1231). Route 24 had no such cut and did not stop. Route 26 has none either, yet its first round stopped on `u_table_access.data_q[126]/SI`, so that cause covers the first pin and not this one. The retry removes the named net's wire and routes on.
+- The ECO's setup repair no longer rebuffers, since rebuffering stopped run 24's second round with RSZ-0074 on a net whose global route missed a pin (runs, Run 24).
 - The SRAM views are typical-only, so every figure through a macro, the macro power and the IR drop are estimates (doc/integration.rst, SRAM views).
 
 ## Tools
@@ -70,6 +75,7 @@ The project's own checks are listed below. Each has a target that runs it on a b
 | SLVT share at most 28% of cells | `vt-share` | a limit of 0% |
 | utilization at the start (52%) and at the end, macro count 15 to 23 | `floorplan-figures` | a start target of 56%, a macro range of 16 to 23, a withdrawn macro |
 | clock skew (less useful skew), insertion delay, macro offset and useful-skew offset against the plan | `clock-tree-check` | a skew limit of 1 ps and a useful-skew limit of -50 ps |
+| spare cell groups of the final database, each with the whole mix | `spare-table` | the global placement, which holds no spare cells |
 | node address map generated from the RTL against the plan's table | `node-map-negative` (in `handoff-negative`) | banks 2 and 3 exchanged in a copy of the plan |
 | read-back of the hand-off LEF, models and netlist | `readback-negative` (in `handoff-negative`) | the abstract with `in_tvalid` moved from M5 to M4 |
 | Liberty models against the block's own port timing | `liberty-compare-negative` (in `handoff-negative`) | the SS model with the setup of `in_tdata[0]` made 50 ps easier |
