@@ -41,7 +41,7 @@ Stages
      - -41.0 ps extracted before it. Setup repair stopped with RSZ-0074 at its first move.
 
 The ECO's second round
----------------------
+----------------------
 
 .. code-block:: text
 
