@@ -856,6 +856,7 @@ In the layout pictures a standard cell takes the unit of its instance name. Gate
 
 - ``place_16.png`` and ``place_17.png`` are the placement stage's own pictures of placements 16 and 17 (``reports/3_place.png`` of each run): the vport table along the south band between two halves of the copy builder, and the table in its region with the copy builder in one band.
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
+- ``final_16_units.png`` is the final layout of final 16, with the 64 spare groups in black, drawn by ``make final-picture`` in run 26's ``make signoff``, from an empty build folder. ``spare_cells_final_16.rst`` gives each group's place on it.
 - ``final_15_units.png`` is the final layout of final 15, drawn by ``make final-picture`` in run 23's ``make signoff``, from an empty build folder.
 - ``final_14_units.png`` is the final layout of final 14, drawn by ``make final-picture`` in run 22's ``make signoff``.
 - ``final_12_units.png`` is the final layout of final 12, the database of release 1.1, drawn by ``make final-picture`` in the release run (run 19).

@@ -19,6 +19,8 @@ The flow's final report on its extraction (``reports/6_final_func.rpt``) reads:
 
 The project's clock tree check as revised on main (c84a21d), run on final 16's database and SPEF, misses four of its twelve figures, as on final 15: ``core_clk`` insertion 483.4 ps at SS and 309.2 ps at FF, skew less useful skew 64.2 ps at FF, and ``apb_clk`` skew 84.0 ps at SS. It meets ``core_clk`` skew at SS (61.9 ps), the macro offset (9.7 and -3.7 ps), the useful-skew offsets (6.1 and 2.2 ps over planned, 194 flops) and the other APB figures. Final 16's core tree is some 25 ps later than final 15's at SS, the 34 ps later launch of the hop loop among it. Run 26's own ``make signoff`` runs the check as it stood at d0648a3.
 
+The final layout is runs/final_16_units.png, with the spare groups in black, and each group's place is in runs/spare_cells_final_16.rst.
+
 Stages
 ------
 
