@@ -4,7 +4,7 @@ Lacerta-MCR releases
 Final layouts since release 1.1
 -------------------------------
 
-Release 1.2 has not been made. Its release run built final 16 with the spare cells from an empty build folder, and final 16 misses setup at SS (runs, Run 26). Each final since final 13 has a detailed route of its own, and the table shows how far a new route layout moves the margins. Figures are signoff's, in ps, in the functional mode, except final 16's, which come from the flow's final report on its own extraction (``reports/6_final_func.rpt``). On final 15 that report read within 1.4 ps of signoff at every corner.
+Release 1.2 has not been made. Its release run built final 16 with the spare cells from an empty build folder, and final 16 misses setup at SS. Its whole signoff run ended ``SIGNOFF FAIL mcr (not signed off): 27 passed; failed: slack``, so every other check passed with the spare cells in (runs, Run 26). Each final since final 13 has a detailed route of its own, and the table shows how far a new route layout moves the margins. Figures are signoff's, in ps, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,8 @@ Release 1.2 has not been made. Its release run built final 16 with the spare cel
      - +123.8
      - +11.8
      - +12.6
-     - +10.0
-     - ``u_node_memory.bank_q[1]`` into ``u_walker.request_q[2]``
+     - +9.7
+     - ``u_walker.request_q[2]``, from the node memory's bank select
 
 Release 1.1
 -----------

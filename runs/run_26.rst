@@ -17,6 +17,14 @@ The flow's final report on its extraction (``reports/6_final_func.rpt``) reads:
    func   tt           58.7        0.0       12.6        0.0
    func   ff          123.8        0.0       10.0        0.0
 
+The whole signoff run, beside the views and the project's own checks, ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcr (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+So with the spare cells in, every check but slack passed, routing, DRC, LVS, equivalence, the grid, IR drop and the electrical checks among them. Setup at SS is -53.4 ps, and the worst paths at TT (+58.7 ps) and FF (+123.8 ps) end in ``u_walker.request_q[2]`` as well, from the node memory's ``g_bank[1].u_high`` macro. Hold is +11.8, +12.6 and +9.7 ps at SS, TT and FF, shift setup +492.2 ps. Port skew is 30.9, 28.2 and 31.4 ps against 44.65 ps, clock slew 46.1 ps at TT, power 68.0 mW, IR drop 1.55% (VDD) and 1.70% (VSS), SLVT 6.09%, and utilization at the end 64.31% with the spare cells. The record check wrote its figures into the clone's runs/signoff.csv, which main does not take, since final 16 is no release. The project's own checks passed (scan shift through all 16 chains with the 128 spare flops apart, SLVT share, floorplan figures, spare table, four-state, hand-off views), each failing on its bad input, but for the clock tree check. The final database's SHA-256 is ``664e60df366ac0ae6ef0f216cc332da40ed1aa680c9b7cf846bd1edd72480948`` and the GDS's ``1a3081741336a687a0d4a6cc3e1fcb4fad66179aa38a227409744edac77f291b``. The flow took 3.70 hours, the views 10 minutes and the signoff run 23 minutes.
+
 The project's clock tree check as revised on main (c84a21d), run on final 16's database and SPEF, misses four of its twelve figures, as on final 15: ``core_clk`` insertion 483.4 ps at SS and 309.2 ps at FF, skew less useful skew 64.2 ps at FF, and ``apb_clk`` skew 84.0 ps at SS. It meets ``core_clk`` skew at SS (61.9 ps), the macro offset (9.7 and -3.7 ps), the useful-skew offsets (6.1 and 2.2 ps over planned, 194 flops) and the other APB figures. Final 16's core tree is some 25 ps later than final 15's at SS, the 34 ps later launch of the hop loop among it. Run 26's own ``make signoff`` runs the check as it stood at d0648a3.
 
 The final layout is runs/final_16_units.png, with the spare groups in black, and each group's place is in runs/spare_cells_final_16.rst.
@@ -124,7 +132,7 @@ SHA-256 of run 26's databases:
    8f08123993741935586b8c0554378c3705a3d4604da48e39725ab75fb5ed7feb  5_eco_2.odb
    2d8b42845ec58c9b52e9e16137b0e8683876e3d1c57feb3a8c1e0d5974b7b88f  5_eco_3_edit.odb
 
-The final database and the GDS are listed under Signoff, above.
+The final database and the GDS are listed under Final database, above.
 
 Not run
 -------

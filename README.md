@@ -30,7 +30,7 @@ The figures are final 15's, the last block that passed signoff. Run 23 built it 
 
 Main's flow adds 64 groups of spare cells after global placement (Lacerta-MCR design plan, Spare cells), repairs at one thread in the route stage and the ECO, and routes each saved database in a session of its own. Run 24 built it from an empty build folder and stopped in the ECO's second round with RSZ-0074 when a rebuffer needed a net's global route, and its databases showed the spare supplies and spare flop clocks left open (runs, Run 24). The spare cells are fixed, the ECO no longer rebuffers, and its second round's useful skew now takes any failing register of `core_clk`.
 
-Run 26 then built final 16 from an empty build folder with those fixes (runs, Run 26). Every stage up to the tree wrote the same files as a second run of it, but the ECO could not close the new route layout. The hop loop's path from the node memory's bank select into the walker's request queue is 100 ps longer there than on final 15, and final 16 misses setup at SS by 53.4 ps on the ECO's last extraction. So release 1.2 has not been made, and final 15 stays main's signed-off block.
+Run 26 then built final 16 from an empty build folder with those fixes (runs, Run 26). Every stage up to the tree wrote the same files as a second run of it, but the ECO could not close the new route layout. The hop loop's path from the node memory's bank select into the walker's request queue is 100 ps longer there than on final 15, and final 16 misses setup at SS by 53.4 ps. Its whole signoff run ended `SIGNOFF FAIL mcr (not signed off): 27 passed; failed: slack`, so every other check passed with the spare cells in. Release 1.2 has therefore not been made, and final 15 stays main's signed-off block.
 
 Main also carries, since run 26, the clock tree work of clock trees 18 to 20 (runs, Clock trees 18 to 20). The clock tree check now judges skew less the useful-skew buffers and holds each planned offset to its stage's delay, and the tree stage's balance is held in a band at SS and FF with an APB balance of its own. That balance meets every figure of the check on estimated parasitics at the tree stage of placement 14, but no tree built with it has been routed yet.
 
