@@ -50,20 +50,26 @@ module mcr_apb_regs (
   // Transfer decode
   // A transfer is new while the slave has not answered it yet. This also
   // catches a transfer that was already in its access phase when the APB
-  // side left reset.
+  // side left reset. A CMD write seen first in its access phase was started
+  // before or during the reset, whose window the reset has cleared, so it
+  // ends with an error instead of starting a command.
   logic [13:0] word;
   logic        new_transfer;
   logic        data_hit;
   logic        mapped;
+  logic        command_write;
   logic        command;
+  logic        command_abandoned;
   logic        plain;
 
-  assign word         = apb_paddr[15:2];
-  assign new_transfer = apb_psel & ~apb_pready & ~busy_q;
-  assign data_hit     = word < 14'd8;
-  assign mapped       = word <= WORD_ID;
-  assign command      = new_transfer & apb_pwrite & (word == WORD_CMD);
-  assign plain        = new_transfer & ~command;
+  assign word              = apb_paddr[15:2];
+  assign new_transfer      = apb_psel & ~apb_pready & ~busy_q;
+  assign data_hit          = word < 14'd8;
+  assign mapped            = word <= WORD_ID;
+  assign command_write     = new_transfer & apb_pwrite & (word == WORD_CMD);
+  assign command           = command_write & ~apb_penable;
+  assign command_abandoned = command_write & apb_penable;
+  assign plain             = new_transfer & ~command_write;
 
   assign cmd_start   = command;
   assign cmd_write   = write_q;
@@ -162,8 +168,8 @@ module mcr_apb_regs (
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
-      apb_pready  <= plain | command_end;
-      apb_pslverr <= (plain & ~mapped) | (command_end & cmd_error);
+      apb_pready  <= plain | command_abandoned | command_end;
+      apb_pslverr <= (plain & ~mapped) | command_abandoned | (command_end & cmd_error);
       if (plain & ~apb_pwrite) begin
         apb_prdata <= read_value;
       end

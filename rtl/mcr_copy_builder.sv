@@ -294,6 +294,7 @@ module mcr_copy_builder
   logic [13:0]             c_hash;
   logic [SLOT_W-1:0]       c_slot;
   logic                    c_epoch;
+  logic [LOCAL_VPORTS*12-1:0] c_tags;
   logic                    c_clk;
   logic                    c_candidates_clk;
 
@@ -443,6 +444,16 @@ module mcr_copy_builder
     end
   end
 
+  // Vport tags of the pruning read
+  // A command may rewrite a vport entry while the node's copies are still
+  // being picked, so each copy takes its tag from the read that pruned it
+  // and never pairs the old enable and length with a new tag.
+  always_ff @(posedge c_clk) begin
+    if (c_load) begin
+      c_tags <= vp_tag;
+    end
+  end
+
   mcr_clock_gate u_candidates_gate (
     .clk         (clk),
     .enable      (m_valid | c_valid),
@@ -475,6 +486,7 @@ module mcr_copy_builder
   logic        a_final;
   logic        a_first;
   logic [7:0]  a_dest;
+  logic [11:0] a_tag;
   logic [15:0] a_handle;
   logic [15:0] a_inner_length;
   logic [2:0]  a_offset;
@@ -499,12 +511,31 @@ module mcr_copy_builder
   logic       pick_first;
   logic [7:0] pick_dest;
   logic       pick_header_pending;
+  logic [LOCAL_VPORTS-1:0] pick_local;
+  logic [11:0] pick_tag;
 
   assign pick_kind           = ~pick_any ? KIND_RELEASE : (c_remote ? KIND_REMOTE : KIND_LOCAL);
   assign pick_final          = c_final & ~pick_two;
   assign pick_first          = c_first & pick_any & ~c_remote;
   assign pick_dest           = pick_any ? c_base + pick_index : '0;
   assign pick_header_pending = pick_first & c_header_pending & ~c_header_grant;
+
+  // Tag of the lowest local candidate
+  // A local node's candidates lie below LOCAL_VPORTS, so the lowest of them
+  // is the picked vport, and its tag is selected here without the member
+  // tree's index.
+  always_comb begin : pick_tag_select
+    logic below;
+    below = 1'b0;
+    for (int k = 0; k < LOCAL_VPORTS; k++) begin
+      pick_local[k] = c_candidates[k] & ~below & ~c_remote;
+      below         = below | c_candidates[k];
+    end
+    pick_tag = '0;
+    for (int k = 0; k < LOCAL_VPORTS; k++) begin
+      pick_tag = pick_tag | (c_tags[12*k +: 12] & {12{pick_local[k]}});
+    end
+  end
 
   // Address skid
   // The skid takes the picked copy in a cycle where the address stage stalls.
@@ -514,6 +545,7 @@ module mcr_copy_builder
   logic        b_final;
   logic        b_first;
   logic [7:0]  b_dest;
+  logic [11:0] b_tag;
   logic [15:0] b_handle;
   logic [15:0] b_inner_length;
   logic [2:0]  b_offset;
@@ -547,6 +579,7 @@ module mcr_copy_builder
     b_final        <= pick_final;
     b_first        <= pick_first;
     b_dest         <= pick_dest;
+    b_tag          <= pick_tag;
     b_handle       <= c_handle;
     b_inner_length <= c_inner_length;
     b_offset       <= c_offset;
@@ -585,6 +618,7 @@ module mcr_copy_builder
       a_final        <= b_valid ? b_final : pick_final;
       a_first        <= b_valid ? b_first : pick_first;
       a_dest         <= b_valid ? b_dest : pick_dest;
+      a_tag          <= b_valid ? b_tag : pick_tag;
       a_handle       <= b_valid ? b_handle : c_handle;
       a_inner_length <= b_valid ? b_inner_length : c_inner_length;
       a_offset       <= b_valid ? b_offset : c_offset;
@@ -616,6 +650,7 @@ module mcr_copy_builder
   logic        r_final;
   logic        r_first;
   logic [7:0]  r_dest;
+  logic [11:0] r_tag;
   logic [15:0] r_handle;
   logic [15:0] r_inner_length;
   logic [2:0]  r_offset;
@@ -654,6 +689,7 @@ module mcr_copy_builder
     r_final        <= a_final;
     r_first        <= a_first;
     r_dest         <= a_dest;
+    r_tag          <= a_tag;
     r_handle       <= a_handle;
     r_inner_length <= a_inner_length;
     r_offset       <= a_offset;
@@ -662,8 +698,6 @@ module mcr_copy_builder
   end
 
   // Frame words for the build stage
-  logic [11:0] tag_table [128];
-  logic [11:0] r_tag;
   logic [6:0]  r_keep;
   logic [6:0]  r_inner_offset;
   logic [6:0]  r_local_offset;
@@ -671,14 +705,7 @@ module mcr_copy_builder
   logic [16:0] r_sum_wide;
   logic        r_local;
 
-  always_comb begin
-    for (int k = 0; k < 128; k++) begin
-      tag_table[k] = (k < LOCAL_VPORTS) ? vp_tag[12*(k % LOCAL_VPORTS) +: 12] : 12'd0;
-    end
-  end
-
   assign r_local        = r_kind == KIND_LOCAL;
-  assign r_tag          = r_local ? tag_table[r_dest[6:0]] : 12'd0;
   assign r_keep         = (r_inner_length[15:6] != 10'd0) ? 7'd64 : r_inner_length[6:0];
   assign r_inner_offset = inner_offset(r_offset);
   // A local copy's offset O + n is at most 62 + 64 = 126, so it fits seven bits.

@@ -116,7 +116,6 @@ module mcr_walker
   logic                    epoch_q;
   logic                    fence_pending_q;
   logic                    fence_held_q;
-  logic                    fence_seen_q;
   logic [COUNT_W-1:0]      frames_q [2];
 
   logic                    issue_open;
@@ -449,17 +448,15 @@ module mcr_walker
       epoch_q <= 1'b0;
       fence_pending_q <= 1'b0;
       fence_held_q <= 1'b0;
-      fence_seen_q <= 1'b0;
     end else begin
       epoch_q <= epoch_q ^ fence_flip;
       fence_pending_q <= (fence_pending_q && !fence_complete) || fence_flip;
       fence_held_q <= fence_held_q ? !fence_complete : (fence_write && fence_pending_q && !fence_complete);
-      fence_seen_q <= fence_seen_q || fence_write;
     end
   end
 
   assign epoch_current = epoch_q;
-  assign fence_status = {fence_held_q, fence_seen_q && !fence_pending_q};
+  assign fence_status = {fence_held_q, !fence_pending_q};
 
   // Hop check: a node that continues its walk raises the request in the next cycle, and an
   // unblocked request is issued in that cycle, so address register to address register is 3.

@@ -73,8 +73,8 @@ reason = "every copy is one beat, so eg_tlast is 1; member IDs stop at 767, so d
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are word aligned, and the slave answers from its own state after the setup phase, so it needs no penable"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned"
 
 # Power for the workload run (the bench's run named workload). The supply
 # enters where the chip's bumps meet the block's M9 straps. We take a

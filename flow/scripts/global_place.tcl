@@ -8,9 +8,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Timing-driven placement weighs nets by a virtual repair whose buffers
 # are dropped again, so the scan_en tree below starts from the bare net.
 # A reweighting takes longer than the rest of the placement (the repair
-# rebuffers every driver), so it is done once. Routability mode is left
-# off, because it never reached its target here and only reverted to its
-# best try.
+# rebuffers every driver), so it is done once. Routability-driven mode
+# also widens cells where the router's estimate overflows.
 set timing_args {}
 if {$::env(GPL_TIMING_DRIVEN)} {
   set timing_args [list -timing_driven -timing_driven_net_reweight_overflow $place_timing_overflow \
