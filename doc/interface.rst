@@ -90,7 +90,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 250 MHz, asynchronous to ``clk``
+     - APB clock, 250 MHz or slower, asynchronous to ``clk``
    * - ``apb_presetn``
      - in
      - 1
@@ -191,7 +191,7 @@ The decap unit reads these fields. ``L2`` is 14, or 18 when bytes 12-13 are 0x81
 
 The frame is classified in this order, and the first rule that applies decides.
 
-#. An exception, when a rule of the table fails, when ``O`` is over 64 (the 64-byte inner header would pass byte 127), or when the frame length is below ``O`` + 34. The frame is punted with the lowest exception code that applies (table below).
+#. An exception, when a rule of the table fails, when ``O`` is over 64 (the 64-byte inner header would pass byte 127), or when the frame length is below ``O`` + 34 (a frame length above 65,535 counts as below it). The frame is punted with the lowest exception code that applies (table below).
 #. IGMP, when the inner protocol is 2. The frame is punted.
 #. Drop, when forwarding is disabled (``control.enable`` = 0), or when the frame came from a local vport (``in_tuser[24]`` = 0) whose number is ``LOCAL_VPORTS`` or more. The frame gets a release beat and ``decap_drops`` counts it.
 #. Forward. The lookup key is (VNI, group). A group in 224.0.0.0/24 uses the key (VNI, 224.0.0.0), so one flood entry per VNI serves link-local protocols such as VRRP.
@@ -251,7 +251,7 @@ A punted frame leaves as one message of 17 beats of 64 bits. ``punt_first`` is 1
    * - 63:48
      - frame length, ``L2`` + outer total length in 16 bits, 0 for exception codes 1 and 2
 
-The punt queue holds two messages. A frame to be punted while the queue is full is dropped, counted in ``punt_drops``, and released on egress. A punted frame gets no egress beat, since its handle goes to firmware. The fast path never waits for ``punt_ready``.
+The punt queue holds two messages. A message holds its place until its last beat is taken. A frame to be punted while the queue is full is dropped, counted in ``punt_drops`` only, and released on egress. A punted frame gets no egress beat, since its handle goes to firmware. The fast path never waits for ``punt_ready``.
 
 A receiver that sees ``punt_first`` while a message is unfinished discards the unfinished one. This happens only after a core reset cut a message.
 
@@ -372,7 +372,7 @@ A remote copy carries a new 50-byte outer header in bytes 0 to 49, ``eg_tkeep`` 
    * - 40-41
      - UDP checksum 0
    * - 42-49
-     - VXLAN: 0x08, 0, 0, 0, VNI, 0. Geneve: 0, 0, 0x65, 0x58, VNI, 0
+     - VXLAN: 0x08, 0, 0, 0, the template's VNI, 0. Geneve: 0, 0, 0x65, 0x58, the template's VNI, 0
 
 The header checksum is the ones' complement of the ones' complement sum of the ten 16-bit words of bytes 14-33, with bytes 24-25 taken as 0.
 
@@ -451,7 +451,9 @@ The APB slave holds only the indirect access window. Every table and configurati
      - RO
      - 0x4D435201
 
-A write to ``CMD`` starts the command, and the transfer ends only when the core has executed it, with ``apb_pready`` low until then. A command that the core completes ends with ``apb_pslverr`` = 0, and a read command leaves its data in ``DATA0``-``DATA7`` (bits above the table's width read 0). A transfer to any other offset ends in the next cycle. A transfer to an unmapped offset, or a command with an unknown table or an index out of range, ends with ``apb_pslverr`` = 1 and does nothing.
+A write to ``CMD`` starts the command, and the transfer ends only when the core has executed it, with ``apb_pready`` low until then. A command that the core completes ends with ``apb_pslverr`` = 0, and a read command leaves its data in ``DATA0``-``DATA7`` (bits above the table's width read 0). A transfer to any other offset ends in the next cycle. A write to ``STATUS`` or ``ID`` is ignored and ends with ``apb_pslverr`` = 0. A transfer to an unmapped offset, or a command with an unknown table or an index out of range, ends with ``apb_pslverr`` = 1 and does nothing.
+
+Fields marked zero in the formats above are ignored. A read returns them as written in group entries, nodes and templates, and as 0 in vport attributes. Bits above a register's width read 0. This applies to ``ADDR`` (bits 31:16) and to the configuration registers of table 5, for example bits 31:1 of ``control``.
 
 .. list-table:: Tables
    :header-rows: 1
@@ -523,11 +525,11 @@ A write to ``CMD`` starts the command, and the transfer ends only when the core 
    * - 10
      - ``exception_punts``
      - RW
-     -
+     - frames punted as exceptions
    * - 11
      - ``igmp_punts``
      - RW
-     -
+     - IGMP frames punted
    * - 12
      - ``punt_drops``
      - RW
@@ -544,6 +546,8 @@ A write to ``CMD`` starts the command, and the transfer ends only when the core 
      - ``decap_drops``
      - RW
      -
+
+Indices 5 to 7 and above 15 are out of range.
 
 All configuration registers, vport attributes and counters are 0 after a core reset, so forwarding starts disabled and every vport is disabled. The SRAM tables (group entries, nodes, templates) keep their contents over a reset and hold unknown data after power-up, so firmware writes every group entry and template before it sets ``control.enable``. Counters are 32 bits and wrap, and a write sets them.
 
@@ -565,7 +569,7 @@ Each table has one port, shared by the readers in the data path and by firmware 
    * - requests
      - outcome
    * - command write against a lookup of the same group entry
-     - the lookup sees the old or the new entry, whole. A header accepted on ingress after the APB transfer of the write has ended sees the new entry.
+     - the lookup sees the old or the new entry, whole
    * - command write against a walk reading the same node
      - the walk sees the old or the new node, whole
    * - command write against copies using the same template or vport entry
@@ -583,10 +587,12 @@ Each table has one port, shared by the readers in the data path and by firmware 
    * - a fence write against a lookup in the same cycle
      - the lookup belongs to the old epoch
 
+A header accepted on ingress after the APB transfer of a write has ended sees the new contents of every table and configuration register.
+
 Resets
 ------
 
-Each reset is asynchronous at its port and is synchronized into its own clock, and the logic behind it resets synchronously. Both clocks must run during a reset.
+Each reset is asynchronous at its port and is synchronized into its own clock, and the logic behind it resets synchronously. Both clocks must run during a reset. Outside a reset the APB clock may stop between transfers, and the core clock while no frame or command is in flight.
 
 .. list-table::
    :header-rows: 1
@@ -595,12 +601,12 @@ Each reset is asynchronous at its port and is synchronized into its own clock, a
      - minimum length
      - effect
    * - ``rst_n``
-     - 16 ns and 16 ``clk`` cycles
+     - 16 ns, 16 ``clk`` cycles and 4 ``apb_pclk`` cycles
      - clears every frame, table port, counter, vport attribute and configuration register of the core. Table contents in the SRAMs are kept. An APB command in progress ends with ``apb_pslverr`` = 1, and a write may or may not have happened.
    * - ``apb_presetn``
-     - 16 ns and 16 ``clk`` cycles
-     - clears the APB window. A command in progress is abandoned on the APB side, and the core finishes or drops it. Traffic and every core register are unaffected.
+     - 16 ns, 16 ``clk`` cycles and 4 ``apb_pclk`` cycles
+     - clears the APB window (``DATA0``-``DATA7``, ``ADDR`` and ``STATUS[1]`` read 0). A command in progress is abandoned on the APB side, and the core finishes or drops it. Traffic and every core register are unaffected.
 
 The minimum length lets each reset reach the other clock through its two-stage synchronizer and clear the command handshake on both sides. Both resets may be asserted together.
 
-No port accepts or offers a transfer while the logic behind it is in reset. ``in_tready``, ``eg_tvalid`` and ``punt_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls at the latest, and stay 0 until at least the fourth ``clk`` edge after it rises. The rest of the core enters reset one edge after these ports and leaves it no later than they do. The APB slave holds ``apb_pready`` at 0 while its side is in reset, so a transfer started then waits. While the core is in reset a ``CMD`` transfer ends with ``apb_pslverr`` = 1, and ``STATUS[0]`` reads 0. Frames cut by a core reset get no final beat, and the egress queue and firmware free their handles. A punt message cut by the reset is discarded by the receiver when it sees the next ``punt_first``.
+No port accepts or offers a transfer while the logic behind it is in reset. ``in_tready``, ``eg_tvalid`` and ``punt_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls at the latest, and stay 0 until at least the fourth ``clk`` edge after it rises. The rest of the core enters reset one edge after these ports and leaves it no later than they do. The APB slave holds ``apb_pready`` at 0 while its side is in reset, so a transfer started then waits. While the core is in reset a ``CMD`` transfer ends with ``apb_pslverr`` = 1, and ``STATUS[0]`` reads 0. Frames cut by a core reset get neither a final beat nor a whole punt message, and the egress queue frees their handles. A punt message cut by the reset is discarded by the receiver when it sees the next ``punt_first``.
