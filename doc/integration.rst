@@ -170,7 +170,7 @@ Clocks
      - 10 ns
      - the APB slave and the APB side of the table access
 
-The two clocks are asynchronous to each other. Every crossing lies inside the block, so the chip needs no relation between them.
+The two clocks are asynchronous to each other. Every crossing lies inside the block, so the chip needs no phase relation between them, but ``apb_pclk`` must not run faster than 250 MHz (Lacerta-MCR interface, Ports).
 
 The port budgets count from the block's mean clock arrival. Sign-off takes it as the mean, over every register, of the latency midway between the early and the late path with the SDC's derates. The earliest and latest insertion delays below are the ones that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``), without derates.
 
@@ -349,11 +349,11 @@ Resets
      - clears
    * - ``rst_n``
      - ``clk``
-     - 16 ns and 16 ``clk`` cycles
+     - 16 ns, 16 ``clk`` cycles and 4 ``apb_pclk`` cycles
      - the core: frames, table ports, counters, vport attributes, configuration. SRAM contents are kept.
    * - ``apb_presetn``
      - ``apb_pclk``
-     - 16 ns and 16 ``clk`` cycles
+     - 16 ns, 16 ``clk`` cycles and 4 ``apb_pclk`` cycles
      - the APB window. Traffic and core registers are unaffected.
 
 Both resets are active low and asynchronous at the pin, and each passes a synchronizer in its own clock. They may be asserted alone or together, in any order, but both clocks must run while either is asserted. After ``rst_n`` falls, ``in_tready``, ``eg_tvalid`` and ``punt_valid`` are 0 from the third ``clk`` edge at the latest and stay 0 until at least the fourth ``clk`` edge after it rises.
@@ -361,9 +361,10 @@ Both resets are active low and asynchronous at the pin, and each passes a synchr
 The chip must meet these points:
 
 - Each reset lasts at least its minimum length.
-- After a core reset the egress queue and firmware free every handle that did not get its final beat.
+- After a core reset the egress queue frees every handle that got neither its final beat nor a whole punt message.
 - The punt receiver discards an unfinished message when it sees ``punt_first``.
 - A command that ends with ``apb_pslverr`` = 1 during a core reset is repeated by firmware after the reset.
+- The system tells firmware of every core reset, and firmware then writes the configuration registers and vport attributes again.
 - After power-up, firmware writes every group entry (valid 0 where unused), the nodes, templates, vport attributes and configuration registers before it sets ``control.enable``, since no reset clears the SRAMs.
 
 Scan
