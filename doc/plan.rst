@@ -108,7 +108,7 @@ Throughput
 
 A minimum-size VXLAN frame at 400 Gb/s arrives every three cycles (373 Mpps). The ingress takes a header every two cycles (560 Mpps), which leaves a third of its cycles to absorb bursts after back-pressure.
 
-Egress runs at one copy per cycle for nodes of three or more members after pruning, with ``eg_tready`` high. One walker context alone delivers a node every three cycles, which is just enough for three-member nodes. The eight contexts keep the node stream full across short lists, group misses and the copy builder's pauses, and the node queue between walker and copy builder covers the copy builder's latency.
+Egress runs at one copy per cycle for nodes of three or more members after pruning, with ``eg_tready`` high. The copy builder takes at most one node or release every other cycle, so a node of one copy and a release beat each take two egress cycles. For example, with 10% group misses among frames of four-member nodes, egress carries about 0.97 beats per cycle (37 beats in 38 cycles). One walker context alone delivers a node every three cycles, which is just enough for three-member nodes. The eight contexts keep the node stream full across short lists, group misses and the copy builder's pauses, and the node queue between walker and copy builder covers the copy builder's latency.
 
 .. list-table:: Port demand at the targets
    :header-rows: 1
@@ -403,7 +403,7 @@ Clocks
      - 4.0 ns
      - ``mcr_apb_regs`` and the APB side of ``mcr_table_access``
 
-The two clocks are asynchronous, and every crossing lies in ``mcr_table_access``. A command crosses as a four-phase handshake: a request level goes through a two-flop synchronizer, with its table, index and data held stable while it is high, and an acknowledge level comes back the same way with the read data held behind it. Both levels return to 0 before the next command. A toggle handshake was planned first, but a reset of one side clears its toggle, and the other side then reads that change as a request or an acknowledge. With levels, 0 is the idle state after any reset. Each domain's reset is synchronized into the other domain for the handshake flops, and the APB side sees a synchronized core-ready level. Every register that the core reads lives in the core domain, so an APB reset changes no core state.
+The two clocks are asynchronous, and every crossing lies in ``mcr_table_access``. A command crosses as a four-phase handshake: a request level goes through a two-flop synchronizer, with its table, index and data held stable while it is high, and an acknowledge level comes back the same way with the read data held behind it. Both levels return to 0 before the next command. A toggle handshake was planned first, but a reset of one side clears its toggle, and the other side then reads that change as a request or an acknowledge. With levels, 0 is the idle state after any reset. Each domain's reset is synchronized into the other domain for the handshake flops, and the APB side sees a synchronized core-ready level. The core takes the APB side's early port reset, so it stops taking commands before the APB window is cleared one APB edge later. Its two-flop synchronizer passes that reset within three core edges, and one APB period at 250 MHz holds about four core periods, so ``apb_pclk`` may run slower than 250 MHz but not faster. Every register that the core reads lives in the core domain, so an APB reset changes no core state.
 
 Every crossing path and every asynchronous input carries a ``set_max_delay`` of one core period (0.893 ns) instead of a clock-group exception. The held data must settle before the level that announces it has passed two synchronizer flops, and one core period keeps these wires short and still timed.
 
@@ -467,7 +467,7 @@ The effect and the minimum length of each reset are given in the specification's
 
 The early port reset closes a hazard at the ports. If a port could accept a beat in the cycle that the logic behind it enters reset, that beat would be lost, and the next beat from the parser would be taken as the start of a header. With the port flops one edge ahead, no port accepts or offers a transfer in that cycle. The ingress also frames by ``in_tlast`` and drops a lone tail beat, and each punt message marks its first beat with ``punt_first``, so both sides recover after a reset in mid-transfer.
 
-A clock gate whose flops have a synchronous reset has its enable ORed with its domain's reset, so those flops see the reset. Gates over flops without a reset leave the reset out, since the reset net crosses the die and the gate's enable is timed against its early clock. The handshake flops on both sides of ``mcr_table_access`` are held in reset while either domain is in reset. The minimum length of 16 ns and 16 ``clk`` cycles is long enough for one domain's reset to pass its own synchronizer, cross the two-flop synchronizer into the other clock, and clear the handshake there. For a core reset, 16 ns is four APB cycles, so the APB side samples it with room to spare.
+A clock gate whose flops have a synchronous reset has its enable ORed with its domain's reset, so those flops see the reset. Gates over flops without a reset leave the reset out, since the reset net crosses the die and the gate's enable is timed against its early clock. The handshake flops on both sides of ``mcr_table_access`` are held in reset while either domain is in reset. The minimum length of 16 ns, 16 ``clk`` cycles and 4 ``apb_pclk`` cycles is long enough for one domain's reset to pass its own synchronizer, cross the two-flop synchronizer into the other clock, and clear the handshake there. At 250 MHz the four APB cycles take 16 ns. With a slower ``apb_pclk`` a 16 ns reset could pass the APB side's synchronizers unseen.
 
 Modes and scan
 --------------
