@@ -16,7 +16,7 @@ The figures are final 15's, the last block that passed signoff. Run 23 built it 
 | hold | 8 ps uncertainty, SS and FF | signoff +19.9 ps (SS), +15.2 ps (TT), +10.0 ps (FF), the same in shift | run 23 |
 | scan shift | 10 ns, both clocks | signoff setup +494.3 ps at SS, and the shift simulation passes through all 16 chains | run 23 |
 | clock skew and slew (signoff) | port registers within 44.65 ps of their mean, clock slew at most 60 ps at TT | port skew 22.5 ps (SS), 20.6 ps (TT), 21.4 ps (FF), clock slew at most 41.7 ps | run 23 |
-| clock trees (plan) | `core_clk` insertion 450 ps and skew 80 ps at SS, 280 ps and 50 ps at FF, macros at most 30 ps after the flops' mean, `apb_clk` insertion 350 ps at SS and 220 ps at FF, `apb_clk` skew 60 ps | five of ten met (see Open below) | run 23, on clock tree 14's tree |
+| clock trees (plan) | `core_clk` insertion 450 ps and skew 80 ps at SS, 280 ps and 50 ps at FF, macros at most 30 ps after the flops' mean, useful-skew delay at most 10 ps over planned, `apb_clk` insertion 350 ps at SS and 220 ps at FF, `apb_clk` skew 60 ps | four of the revised check's twelve figures missed (see the open list below) | run 23, on clock tree 14's tree |
 | routing, DRC and LVS | clean, routing on M2 to M7 | no global-routing overflow (26.35% of the derated tracks), no marker after detailed routing or on the final database, signoff's routing check clean, DRC passes (258 rules), LVS clean (metal and vias traced to the pins, as the kit has no device deck) | route 23, run 23 |
 | power | each SRAM at its Liberty power (3.0 mW a macro at 1.12 GHz), workload run | 66.6 mW at TT, of which 47.5 mW in the macros and 12.1 mW in the clock network (the flow's own report, `reports/6_power.rpt`, uses default activity, so its total differs) | run 23 |
 | static IR drop | at most 3% per rail | 1.66% (VDD), 1.86% (VSS), fed at a 50 um bump array | run 23 |
