@@ -328,7 +328,7 @@ In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sig
 Timing models
 -------------
 
-Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``, ``apb_penable``) and the constant outputs (``eg_tlast`` and ten ``eg_tuser`` bits, ``eg_tuser[24]`` and ``eg_tuser[43:35]``) have none. The models also carry arcs on ``rst_n``, ``apb_presetn`` and ``scan_en``, which the block bounds by ``set_max_delay`` alone. Those arcs were not compared, and the chip should time the three inputs by the bound (Port budgets, above). The models describe ``func`` only.
+Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``) and the constant outputs (``eg_tlast`` and ten ``eg_tuser`` bits, ``eg_tuser[24]`` and ``eg_tuser[43:35]``) have none. The models also carry arcs on ``rst_n``, ``apb_presetn`` and ``scan_en``, which the block bounds by ``set_max_delay`` alone. Those arcs were not compared, and the chip should time the three inputs by the bound (Port budgets, above). The models describe ``func`` only.
 
 ``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). On final 12, without derates, as the models are written, every setup and hold and both insertion delays of each clock agree to 0.01 ps, and the latest clock-to-output lies within 0.1 ps. The models leave out two things that the chip must cover itself.
 

@@ -554,7 +554,7 @@ All configuration registers, vport attributes and counters are 0 after a core re
 Walk fence
 ----------
 
-Firmware changes a tree by writing the new nodes, writing the group entry with the new root, and then writing ``fence``. ``fence.done`` reads 0 after a core reset and reads 1 once every frame that looked up a group entry before the fence write has sent its final beat on egress. Only then may firmware reuse the old nodes, and also any template or vport entry that it removed from every tree. A frame counts from its group lookup until its final beat is taken, so a copy still waiting for its template keeps the fence open.
+Firmware changes a tree by writing the new nodes, writing the group entry with the new root, and then writing ``fence``. ``fence.done`` reads 1 once no frame that looked up a group entry before the fence write remains, that is, once each of them has sent its final beat on egress or been ended by a core reset. A core reset ends every frame, so after it ``fence`` reads ``done`` = 1 and ``fence[1]`` = 0. Only then may firmware reuse the old nodes, and also any template or vport entry that it removed from every tree. A frame counts from its group lookup until its final beat is taken, so a copy still waiting for its template keeps the fence open.
 
 Each lookup carries a one-bit epoch, and the block counts unfinished frames per epoch. A fence write flips the epoch when no fence is pending, and ``done`` reads 1 once the old epoch's count is zero. A fence written while another is pending is held as a request: ``fence[1]`` reads 1, ``done`` reads 0, and the epoch flips for it when the first fence completes. Further fence writes while one is held add nothing, since the held fence already covers them.
 
@@ -605,7 +605,7 @@ Each reset is asynchronous at its port and is synchronized into its own clock, a
      - clears every frame, table port, counter, vport attribute and configuration register of the core. Table contents in the SRAMs are kept. An APB command in progress ends with ``apb_pslverr`` = 1, and a write may or may not have happened.
    * - ``apb_presetn``
      - 16 ns, 16 ``clk`` cycles and 4 ``apb_pclk`` cycles
-     - clears the APB window (``DATA0``-``DATA7``, ``ADDR`` and ``STATUS[1]`` read 0). A command in progress is abandoned on the APB side, and the core finishes or drops it. Traffic and every core register are unaffected.
+     - clears the APB window (``DATA0``-``DATA7``, ``ADDR`` and ``STATUS[1]`` read 0). A command in progress is abandoned on the APB side, and the core finishes or drops it. A ``CMD`` transfer that is under way when the APB side leaves reset ends with ``apb_pslverr`` = 1 and does nothing, so firmware repeats the command. Traffic and every core register are unaffected.
 
 The minimum length lets each reset reach the other clock through its two-stage synchronizer and clear the command handshake on both sides. Both resets may be asserted together.
 
