@@ -130,7 +130,7 @@ CI_DIR    := $(BUILD_DIR)/ci
 LEGAL_ODB := $(CI_DIR)/3_1_legalized.odb
 CI_CHECK  := CHECK_ODB=$(BUILD_DIR)/3_1_global_place.odb $(OPENROAD)
 
-$(LEGAL_ODB): $(BUILD_DIR)/3_1_global_place.odb $(COMMON_TCL) $(FUNC_SDC) flow/scripts/ci_checks.tcl
+$(LEGAL_ODB): $(BUILD_DIR)/3_1_global_place.odb $(COMMON_TCL) $(FUNC_SDC) flow/scripts/backend.tcl flow/scripts/ci_checks.tcl
 	mkdir -p $(@D)
 	CHECK_SDC=$(FUNC_SDC) CHECK_LAYOUT=1 LEGAL_ODB=$@ \
 	  $(CI_CHECK) -log $(BUILD_DIR)/logs/ci_checks_func.log flow/scripts/ci_checks.tcl

@@ -4,10 +4,7 @@ HANDOFF_DIR  := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-# Port slack is read in func only. With scan_en held at 1 the timer passes
-# no edge through the clock gates, so most port registers go untimed in
-# shift.
-HANDOFF_BUDGETS := func_ss func_ff
+HANDOFF_BUDGETS := func_ss func_ff shift_ss shift_ff
 # Inputs that the functional SDC bounds by set_max_delay alone, with no
 # clock, so the models' arcs on them are not compared
 HANDOFF_BOUNDED := rst_n apb_presetn scan_en

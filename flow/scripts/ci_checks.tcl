@@ -1,5 +1,5 @@
 # Landing checks on the globally placed design: constraints, macros, supplies
-source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] backend.tcl]
 
 set failures {}
 
@@ -8,7 +8,7 @@ set odb $::env(CHECK_ODB)
 set sdc $::env(CHECK_SDC)
 set layout $::env(CHECK_LAYOUT)
 read_technology
-read_corners
+read_corner_libraries $backend_corners
 read_db $odb
 set_parasitics
 if {[catch {tee -variable sdc_log [list read_sdc $sdc]} message]} {
@@ -21,33 +21,31 @@ foreach line [split $sdc_log \n] {
   }
 }
 
-# The layout and endpoint checks run in the functional mode. In shift,
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# so the registers behind it would show as unclocked.
-if {$layout} {
-  # Every endpoint constrained
-  # OpenSTA lists an endpoint that only a set_max_delay from an unclocked
-  # port reaches (scan_en) as unconstrained, so those with a slack pass.
-  tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-  set unconstrained {}
-  set other {}
-  foreach line [split [string trim $setup_log] \n] {
-    if {[regexp {^\s+(\S+)$} $line -> name]} {
-      set pins [get_pins -quiet $name]
-      if {[llength $pins] == 0} {
-        set pins [get_ports -quiet $name]
-      }
-      if {[llength $pins] == 0 || [get_property $pins slack_max] eq "INF" || abs([get_property $pins slack_max]) > 1e6} {
-        lappend unconstrained $name
-      }
-    } elseif {![regexp {unconstrained endpoints} $line]} {
-      lappend other $line
+# Every endpoint constrained, in each mode
+# OpenSTA lists an endpoint that only a set_max_delay from an unclocked
+# port reaches (scan_en) as unconstrained, so those with a slack pass.
+tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+set unconstrained {}
+set other {}
+foreach line [split [string trim $setup_log] \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
     }
+    if {[llength $pins] == 0 || [get_property $pins slack_max] eq "INF" || abs([get_property $pins slack_max]) > 1e6} {
+      lappend unconstrained $name
+    }
+  } elseif {![regexp {unconstrained endpoints} $line]} {
+    lappend other $line
   }
-  if {[llength $unconstrained] || [llength $other]} {
-    lappend failures "check_setup: [llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4] [lrange $other 0 4]"
-  }
+}
+if {[llength $unconstrained] || [llength $other]} {
+  lappend failures "check_setup: [llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4] [lrange $other 0 4]"
+}
 
+# The layout checks run once, in the functional mode
+if {$layout} {
   # Macros: inside the core, apart, and the cells legal after a trial legalization
   set block [ord::get_db_block]
   set core [$block getCoreArea]
