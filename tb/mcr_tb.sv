@@ -1093,6 +1093,7 @@ module mcr_tb;
   bit [31:0] data_shadow [8];
   bit        data_shadow_known [8];
   realtime   apb_end_time;
+  realtime   command_not_before;
   int        apb_last_waits;
   int        command_wait_max;
 
@@ -1215,6 +1216,10 @@ module mcr_tb;
       log_index = write_log.size() - 1;
       tables.set(table_id, index, masked);
     end
+
+    // A test may hold the CMD transfer back to place a frame ahead of it
+    if (command_not_before > $realtime)
+      #(command_not_before - $realtime);
 
     command_start_time = $realtime;
     ->command_started;
@@ -2306,6 +2311,132 @@ module mcr_tb;
     end
   endtask
 
+  // A write that disables vport 2 against frames to vports 1 and 2. Beat 0 is
+  // swept against the CMD transfer in half-cycle steps, and each copy to
+  // vport 2 must follow the old entry (tag 222) or the new one (no copy, one
+  // drop). The offset counts core cycles from beat 0 to the CMD setup edge.
+  task automatic vport_write_sweep();
+    bit [31:0] group;
+    bit [255:0] value;
+    bit [255:0] rdata;
+    bit [63:0] counters_before;
+    realtime apb_edge;
+    realtime core_edge;
+    realtime core_period;
+    int old_copies;
+    int new_drops;
+    real lowest_old;
+    real highest_new;
+
+    group = group_in_set(vni_a, 8'h8a, 0);
+    write_node(88, 0, '{1, 2}, 0, 1, 1);
+    map_group(vni_a, group, 88, 0);
+    write_vport(1, 1'b1, 16'hffff, 12'h111);
+    read_table(TABLE_COUNTER, 2, value);
+    counters_before = value[63:0];
+
+    // Clock grids
+    @(posedge clk);
+    core_edge = $realtime;
+    @(posedge clk);
+    core_period = $realtime - core_edge;
+    @(posedge apb_pclk);
+    apb_edge = $realtime;
+
+    old_copies = 0;
+    new_drops = 0;
+    lowest_old = 100.0;
+    highest_new = -100.0;
+    for (int step = 0; step < 128; step++) begin
+      real offset;
+      real achieved;
+      realtime setup_edge;
+      realtime beat0_edge;
+      realtime earliest;
+      realtime best_error;
+      int handle;
+      int status;
+      int copies;
+      frame_spec s;
+      frame_record record;
+
+      write_vport(2, 1'b1, 16'hffff, 12'h222);
+      s = random_spec(vni_a, group);
+      s.vlan = 0;
+      s.ihl = 5;
+      s.geneve = 0;
+      s.options = 0;
+      s.protocol = 8'd17;
+      s.length = 736;
+
+      // Of two APB edges, take the one whose phase puts beat 0 nearest the
+      // target, since consecutive APB edges move about half a core cycle
+      offset = -30.0 + 0.5 * step;
+      earliest = $realtime + 40.0 + ((offset > 0) ? offset * core_period : 0.0);
+      best_error = 1.0e9;
+      for (int c = 0; c < 2; c++) begin
+        realtime candidate;
+        realtime target;
+        realtime edge_time;
+        candidate = apb_edge + 4.0 * ($ceil((earliest - apb_edge) / 4.0) + c);
+        target = candidate - offset * core_period;
+        edge_time = core_edge + core_period * $floor((target - core_edge) / core_period + 0.5);
+        if ((edge_time > target ? edge_time - target : target - edge_time) < best_error) begin
+          best_error = (edge_time > target) ? edge_time - target : target - edge_time;
+          setup_edge = candidate;
+          beat0_edge = edge_time;
+        end
+      end
+
+      command_not_before = setup_edge - 6.0;
+      fork
+        table_command(1'b1, TABLE_VPORT, 2, 256'(32'h1333fffe), rdata, status);
+        begin
+          #(beat0_edge - 1.5 * core_period - $realtime);
+          handle = send_frame(s, 31, 1'b0);
+        end
+      join
+      command_not_before = 0;
+      if (status != 0)
+        fail($sformatf("vport 2 write at offset %.1f ends with status %0d", offset, status));
+      if (command_start_time > setup_edge - 5.9)
+        fail($sformatf("bench: the CMD transfer at offset %.1f starts late", offset));
+      wait_idle(2000);
+
+      record = frames[handle];
+      achieved = (setup_edge - record.accept_time) / core_period;
+      if (achieved - offset > 0.3 || offset - achieved > 0.3)
+        fail($sformatf("bench: beat 0 lies %.2f cycles before the CMD transfer, planned %.1f", achieved, offset));
+      copies = 0;
+      foreach (record.seen[p])
+        if (record.seen[p].user[27:26] == 2'(KIND_LOCAL) && record.seen[p].user[25:16] == 10'd2) begin
+          copies++;
+          if (record.seen[p].user[56:45] != 12'h222)
+            fail($sformatf("copy to vport 2 with beat 0 %.2f cycles before the CMD transfer carries tag %03h (final %0d): the old entry gives tag 222, the new one no copy",
+                           achieved, record.seen[p].user[56:45], record.seen[p].user[44]));
+        end
+      if (copies > 0) begin
+        old_copies++;
+        if (achieved < lowest_old)
+          lowest_old = achieved;
+      end else begin
+        new_drops++;
+        if (achieved > highest_new)
+          highest_new = achieved;
+      end
+    end
+    write_vport(2, 1'b1, 16'hffff, 12'h222);
+
+    $display("vport write sweep: %0d frames by the old entry (offset %.2f and up), %0d by the new one (offset %.2f and down)",
+             old_copies, lowest_old, new_drops, highest_new);
+    if (old_copies == 0 || new_drops == 0)
+      fail("bench: the vport write sweep does not reach both entries");
+    read_table(TABLE_COUNTER, 2, value);
+    if (value[31:0] - counters_before[31:0] != 32'(old_copies) || value[63:32] - counters_before[63:32] != 32'(new_drops))
+      fail($sformatf("vport 2 counters rise by %0d copies and %0d drops over the sweep, expected %0d and %0d",
+                     value[31:0] - counters_before[31:0], value[63:32] - counters_before[63:32], old_copies, new_drops));
+  endtask
+
   task automatic test_writes();
     bit [255:0] value;
     int idle_wait;
@@ -2379,6 +2510,8 @@ module mcr_tb;
     read_table(TABLE_NODE, 81, value);
     if (value != tables.base_value(TABLE_NODE, 81))
       fail("node 81 reads back differently after the writes");
+
+    vport_write_sweep();
     check_counters();
   endtask
 
@@ -2707,6 +2840,7 @@ module mcr_tb;
   bit [31:0] history_groups [3];
   bit [31:0] stream_group;
   bit [31:0] busy_group;
+  bit [31:0] fence_group;
   int        sweep_outcomes [3];
 
   task automatic reset_pulse(int kind, realtime length);
@@ -2926,6 +3060,177 @@ module mcr_tb;
     wait_idle(3000);
   endtask
 
+  // Core reset with a fence open on frames held by eg_tready, and with a
+  // second fence waiting. Polling starts as rst_n falls and repeats every
+  // read that ends with pslverr. The reset ends every frame, so the first
+  // read that completes must show done and no waiting fence.
+  task automatic reset_with_fence(bit second);
+    bit [255:0] value;
+    bit [1:0] first;
+    int status;
+    int failed_polls;
+    int polls;
+    realtime fence_time;
+    string what;
+
+    what = second ? "a fence open and a second one waiting" : "a fence open";
+    wait_idle(3000);
+    eg_stall = 1;
+    for (int n = 0; n < 3; n++)
+      void'(send_frame(random_spec(vni_a, fence_group), 3, 1'b0));
+    wait_cycles(60);
+    write_config(CONFIG_FENCE, 32'h1);
+    if (second) begin
+      void'(send_frame(random_spec(vni_a, fence_group), 3, 1'b0));
+      wait_cycles(20);
+      write_config(CONFIG_FENCE, 32'h1);
+    end
+    read_table(TABLE_CONFIG, CONFIG_FENCE, value);
+    if (value[1:0] != {second, 1'b0})
+      fail($sformatf("bench: fence reads %0h before the core reset, with %s planned", value[1:0], what));
+
+    #(0.3 * period_ns);
+    failed_polls = 0;
+    fork
+      begin
+        reset_pulse(0, reset_length);
+        eg_stall = 0;
+      end
+      do begin
+        table_command(1'b0, TABLE_CONFIG, CONFIG_FENCE, '0, value, status);
+        if (status != 0)
+          failed_polls++;
+      end while (status != 0 && failed_polls < 50);
+    join
+    if (failed_polls == 0)
+      fail("bench: no fence poll falls into the core reset");
+    if (status != 0)
+      fail($sformatf("fence read still ends with pslverr %0d polls after a core reset with %s", failed_polls, what));
+    else begin
+      first = value[1:0];
+      polls = 1;
+      while (!value[0] && polls < 20) begin
+        read_table(TABLE_CONFIG, CONFIG_FENCE, value);
+        polls++;
+      end
+      if (first != 2'b01)
+        fail($sformatf("fence reads %0h at the first poll after a core reset with %s (polls failed in the reset: %0d), %s",
+                       first, what, failed_polls, value[0] ? $sformatf("done at poll %0d", polls) : $sformatf("still not done after %0d polls", polls)));
+    end
+    configure_core();
+
+    // The first fence after the reset waits for its own frames
+    eg_stall = 1;
+    for (int n = 0; n < 2; n++)
+      void'(send_frame(random_spec(vni_a, fence_group), 3, 1'b0));
+    wait_cycles(60);
+    fence_time = $realtime;
+    write_config(CONFIG_FENCE, 32'h1);
+    read_table(TABLE_CONFIG, CONFIG_FENCE, value);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("first fence after a core reset with %s reads %0h with its frames held on egress", what, value[1:0]));
+    eg_stall = 0;
+    fence_poll(fence_time, 200);
+    wait_idle(3000);
+  endtask
+
+  // A CMD transfer under way when the APB side leaves reset, held through the
+  // reset by a master that the reset does not reset (hold 0 to 2 APB cycles
+  // into the access phase) or started in the reset (hold -1), after DATA0 to
+  // DATA3 and ADDR were set for template 250. It must end with pslverr and
+  // run no command, and firmware then repeats it.
+  task automatic command_through_reset(bit write, int hold);
+    bit [255:0] template_old;
+    bit [255:0] template_new;
+    bit [255:0] value;
+    bit [31:0] rdata;
+    bit [31:0] word;
+    bit slverr;
+    int waits;
+    bit aborted;
+    bit ready_at_reset;
+    int status;
+    string kind;
+    string what;
+
+    kind = write ? "write" : "read";
+    if (hold < 0)
+      what = {"CMD ", kind, " started in an APB reset"};
+    else
+      what = $sformatf("CMD %s held through an APB reset at access cycle %0d", kind, hold);
+    template_old = tables.base_value(TABLE_TEMPLATE, 250);
+    template_new = 256'(template_word({16'h0200, rand32()}, rand32(), 24'(rand32()), 1'b0, 1'b1));
+    for (int w = 0; w < 4; w++)
+      apb_write(ADDR_DATA + 16'(4 * w), template_new[32*w +: 32]);
+    apb_write(ADDR_ADDR, {4'(TABLE_TEMPLATE), 12'd250});
+
+    ready_at_reset = 0;
+    if (hold >= 0)
+      fork
+        apb_access(1'b1, ADDR_CMD, {31'd0, write}, rdata, slverr, waits, aborted, 1'b1);
+        begin
+          @(posedge apb_pclk iff (apb_psel && !apb_penable && apb_paddr == ADDR_CMD));
+          #(4.0 * hold + 1.3);
+          ready_at_reset = apb_pready;
+          reset_pulse(1, reset_length);
+        end
+      join
+    else begin
+      #1.3;
+      apb_presetn = 1'b0;
+      #20;
+      fork
+        apb_access(1'b1, ADDR_CMD, {31'd0, write}, rdata, slverr, waits, aborted, 1'b1);
+        begin
+          #20;
+          apb_presetn = 1'b1;
+          foreach (data_shadow_known[w]) data_shadow_known[w] = 0;
+        end
+      join
+    end
+    if (ready_at_reset)
+      fail($sformatf("bench: the %s ends before the reset", what));
+    if (!aborted && !slverr)
+      fail($sformatf("%s ends without pslverr", what));
+
+    // The window the reset cleared, then the entry a command on it would reach
+    if (!write)
+      for (int w = 0; w < 4; w++) begin
+        apb_read(ADDR_DATA + 16'(4 * w), word);
+        if (word != 0)
+          fail($sformatf("DATA%0d reads %08h after a %s, not the 0 that the reset left", w, word, what));
+      end
+    read_table(TABLE_GROUP, 0, value);
+    if (value != tables.base_value(TABLE_GROUP, 0)) begin
+      fail($sformatf("group entry way 0 set 0 reads %h after a %s, written %h", value[63:0], what, tables.base_value(TABLE_GROUP, 0)[63:0]));
+      write_table(TABLE_GROUP, 0, tables.base_value(TABLE_GROUP, 0));
+    end
+
+    // The core may finish a held write that it took before the reset
+    if (write && hold >= 0)
+      resolve_entry(TABLE_TEMPLATE, 250, template_old, template_new, 1'b0);
+    else begin
+      read_table(TABLE_TEMPLATE, 250, value);
+      if (value != template_old)
+        fail($sformatf("template 250 reads %h after a %s, written %h", value[127:0], what, template_old[127:0]));
+    end
+
+    // Repeated command
+    if (write) begin
+      table_command(1'b1, TABLE_TEMPLATE, 250, template_new, value, status);
+      if (status != 0)
+        fail($sformatf("write command repeated after a %s ends with status %0d", what, status));
+      read_table(TABLE_TEMPLATE, 250, value);
+      if (value != template_new)
+        fail($sformatf("template 250 reads %h after the repeated write, written %h", value[127:0], template_new[127:0]));
+    end else begin
+      table_command(1'b0, TABLE_TEMPLATE, 250, '0, value, status);
+      if (status != 0 || value != tables.base_value(TABLE_TEMPLATE, 250))
+        fail($sformatf("read command repeated after a %s returns %h with status %0d, template %h",
+                       what, value[127:0], status, tables.base_value(TABLE_TEMPLATE, 250)[127:0]));
+    end
+  endtask
+
   task automatic reset_setup();
     use_vports(1, 4);
     bring_up();
@@ -3010,6 +3315,13 @@ module mcr_tb;
       $display("core reset into a stream of invalid members");
       for (int delay = 0; delay < 4; delay++)
         reset_in_stream(delay);
+
+      $display("core reset with a fence open");
+      write_node(116, 0, '{1, 2}, 0, 1, 1);
+      fence_group = group_in_set(vni_a, 8'hb1, 1);
+      map_group(vni_a, fence_group, 116, 1);
+      reset_with_fence(1'b0);
+      reset_with_fence(1'b1);
     end
 
     if (kind == 1) begin
@@ -3045,6 +3357,14 @@ module mcr_tb;
       eg_ready_percent = 100;
       punt_ready_percent = 100;
       wait_idle(3000);
+
+      $display("CMD transfers under way as the APB reset ends");
+      write_table(TABLE_GROUP, 0, 256'({5'd0, 10'd117, 48'h5225_07a1_16b4, 1'b1}));
+      write_template(250, 1'b1);
+      for (int hold = -1; hold <= 2; hold++) begin
+        command_through_reset(1'b1, hold);
+        command_through_reset(1'b0, hold);
+      end
 
       // Source address change while traffic runs
       for (int n = 0; n < 20; n++)
@@ -3205,6 +3525,7 @@ module mcr_tb;
     reset_recent = 0;
     apb_edges_since_fall = 0;
     apb_end_time = -1;
+    command_not_before = 0;
     command_wait_max = 0;
     write_guard = 0;
     ingress_hold = 0;
