@@ -92,6 +92,32 @@ module mcr_copy_builder
   // register. One node every two cycles still feeds one copy per cycle for
   // nodes of two or more members. The inner length and the valid-ID limit
   // are formed on the way in.
+  // A command may rewrite a vport entry while a node's copies are being
+  // built, so the vport attributes are read once, as the node is taken: the
+  // enable and length checks go into the register and the tags into a bank
+  // that the node's copies pick from. The next local node takes the other
+  // bank, and the one after it can only be taken once this node's last copy
+  // has been picked.
+
+  // Length check, maximum >= inner length
+  // Ripple carries with a select between two halves keep each of the many
+  // comparators small.
+  function automatic logic length_ok(input logic [15:0] maximum, input logic [15:0] length_inverted);
+    logic low;
+    logic high_zero;
+    logic high_one;
+    low       = 1'b1;
+    high_zero = 1'b0;
+    high_one  = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      low = (maximum[i] & length_inverted[i]) | (low & (maximum[i] | length_inverted[i]));
+    end
+    for (int i = 8; i < 16; i++) begin
+      high_zero = (maximum[i] & length_inverted[i]) | (high_zero & (maximum[i] | length_inverted[i]));
+      high_one  = (maximum[i] & length_inverted[i]) | (high_one & (maximum[i] | length_inverted[i]));
+    end
+    return low ? high_one : high_zero;
+  endfunction
 
   logic              nd_ready_q;
   logic              take;
@@ -104,6 +130,12 @@ module mcr_copy_builder
   logic [7:0]        in_limit;
   logic [WORD_W-1:0] in_word;
   logic [WORD_W-1:0] m_word;
+  logic [LOCAL_VPORTS-1:0] in_attr_ok;
+  logic [LOCAL_VPORTS-1:0] m_attr_ok;
+  logic              in_local;
+  logic              bank_next;
+  logic              m_bank;
+  logic [LOCAL_VPORTS*12-1:0] bank_tags [2];
 
   assign take         = nd_valid & nd_ready_q;
   assign nd_ready     = nd_ready_q;
@@ -118,6 +150,13 @@ module mcr_copy_builder
                        : ((in_limit_wide[9:0] >= 10'(NODE_MEMBERS)) ? 8'(NODE_MEMBERS) : in_limit_wide[7:0]);
 
   assign in_inner_length = nd_info[FI_LENGTH_LSB +: 16] - 16'(inner_offset(nd_info[FI_OFFSET_LSB +: OFFSET_CODE_W]));
+  assign in_local        = ~in_base[9];
+
+  always_comb begin
+    for (int k = 0; k < LOCAL_VPORTS; k++) begin
+      in_attr_ok[k] = vp_enable[k] & length_ok(vp_maxlen[16*k +: 16], ~in_inner_length);
+    end
+  end
   assign in_word         = {in_limit, nd_empty, nd_final, nd_info[FRAME_INFO_W-1:FI_LENGTH_LSB+16],
                             in_inner_length, nd_info[FI_LENGTH_LSB-1:0], nd_node[NODE_NEXT_LSB-1:0]};
 
@@ -140,7 +179,37 @@ module mcr_copy_builder
   );
 
   always_ff @(posedge m_clk) begin
-    m_word <= in_word;
+    m_word    <= in_word;
+    m_attr_ok <= in_attr_ok;
+    m_bank    <= bank_next;
+  end
+
+  // Tag banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_next <= 1'b0;
+    end else begin
+      bank_next <= bank_next ^ (take & in_local);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_tag_bank
+    logic        bank_clk;
+    logic [LOCAL_VPORTS*12-1:0] tags_q;
+
+    mcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take & in_local & (bank_next == 1'(b))),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .clk_gated   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      tags_q <= vp_tag;
+    end
+
+    assign bank_tags[b] = tags_q;
   end
 
   // ------------------------------------------------------------------
@@ -171,37 +240,15 @@ module mcr_copy_builder
   // Local members in vport order
   logic [LOCAL_VPORTS-1:0] m_shifted;
   logic [LOCAL_VPORTS-1:0] m_member;
-  logic [LOCAL_VPORTS-1:0] m_attr_ok;
   logic [LOCAL_VPORTS-1:0] m_keep;
   logic [LOCAL_VPORTS-1:0] m_drop;
 
   assign m_shifted = (m_base[9:7] == 3'd0) ? (m_bitmap[LOCAL_VPORTS-1:0] << m_base[6:0]) : '0;
 
-  // Length check, maximum >= inner length
-  // Ripple carries with a select between two halves keep each of the many
-  // comparators small. The inner length leaves a flop, so they fit the cycle.
-  function automatic logic length_ok(input logic [15:0] maximum, input logic [15:0] length_inverted);
-    logic low;
-    logic high_zero;
-    logic high_one;
-    low       = 1'b1;
-    high_zero = 1'b0;
-    high_one  = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      low = (maximum[i] & length_inverted[i]) | (low & (maximum[i] | length_inverted[i]));
-    end
-    for (int i = 8; i < 16; i++) begin
-      high_zero = (maximum[i] & length_inverted[i]) | (high_zero & (maximum[i] | length_inverted[i]));
-      high_one  = (maximum[i] & length_inverted[i]) | (high_one & (maximum[i] | length_inverted[i]));
-    end
-    return low ? high_one : high_zero;
-  endfunction
-
   always_comb begin
     for (int k = 0; k < LOCAL_VPORTS; k++) begin
       m_member[k]  = m_shifted[k] & ~m_remote & ~m_dead
                    & ~(~m_tunnel & (m_info[FI_VPORT_LSB +: 8] == 8'(k)));
-      m_attr_ok[k] = vp_enable[k] & length_ok(vp_maxlen[16*k +: 16], ~m_inner_length);
     end
   end
 
@@ -294,6 +341,7 @@ module mcr_copy_builder
   logic [13:0]             c_hash;
   logic [SLOT_W-1:0]       c_slot;
   logic                    c_epoch;
+  logic                    c_bank;
   logic [LOCAL_VPORTS*12-1:0] c_tags;
   logic                    c_clk;
   logic                    c_candidates_clk;
@@ -441,18 +489,11 @@ module mcr_copy_builder
       c_hash         <= m_info[FI_ENTROPY_LSB +: ENTROPY_W];
       c_slot         <= m_info[FI_SLOT_LSB +: SLOT_W];
       c_epoch        <= m_info[FI_EPOCH_BIT];
+      c_bank         <= m_bank;
     end
   end
 
-  // Vport tags of the pruning read
-  // A command may rewrite a vport entry while the node's copies are still
-  // being picked, so each copy takes its tag from the read that pruned it
-  // and never pairs the old enable and length with a new tag.
-  always_ff @(posedge c_clk) begin
-    if (c_load) begin
-      c_tags <= vp_tag;
-    end
-  end
+  assign c_tags = bank_tags[c_bank];
 
   mcr_clock_gate u_candidates_gate (
     .clk         (clk),
@@ -511,7 +552,6 @@ module mcr_copy_builder
   logic       pick_first;
   logic [7:0] pick_dest;
   logic       pick_header_pending;
-  logic [LOCAL_VPORTS-1:0] pick_local;
   logic [11:0] pick_tag;
 
   assign pick_kind           = ~pick_any ? KIND_RELEASE : (c_remote ? KIND_REMOTE : KIND_LOCAL);
@@ -521,20 +561,23 @@ module mcr_copy_builder
   assign pick_header_pending = pick_first & c_header_pending & ~c_header_grant;
 
   // Tag of the lowest local candidate
-  // A local node's candidates lie below LOCAL_VPORTS, so the lowest of them
-  // is the picked vport, and its tag is selected here without the member
-  // tree's index.
+  // A local node's candidates lie below LOCAL_VPORTS, so the picked vport
+  // is the lowest of them. Its tag is selected by a tree that pairs the
+  // candidates as the member tree does, so it does not wait for the index.
+  localparam int TAG_LEAVES = 1 << $clog2(LOCAL_VPORTS);
+
   always_comb begin : pick_tag_select
-    logic below;
-    below = 1'b0;
-    for (int k = 0; k < LOCAL_VPORTS; k++) begin
-      pick_local[k] = c_candidates[k] & ~below & ~c_remote;
-      below         = below | c_candidates[k];
+    logic        tag_any  [2*TAG_LEAVES];
+    logic [11:0] tag_node [2*TAG_LEAVES];
+    for (int k = 0; k < TAG_LEAVES; k++) begin
+      tag_any[TAG_LEAVES+k]  = (k < LOCAL_VPORTS) & c_candidates[k % LOCAL_VPORTS];
+      tag_node[TAG_LEAVES+k] = (k < LOCAL_VPORTS) ? c_tags[12*(k % LOCAL_VPORTS) +: 12] : 12'd0;
     end
-    pick_tag = '0;
-    for (int k = 0; k < LOCAL_VPORTS; k++) begin
-      pick_tag = pick_tag | (c_tags[12*k +: 12] & {12{pick_local[k]}});
+    for (int i = TAG_LEAVES - 1; i > 0; i--) begin
+      tag_any[i]  = tag_any[2*i] | tag_any[2*i+1];
+      tag_node[i] = tag_any[2*i] ? tag_node[2*i] : tag_node[2*i+1];
     end
+    pick_tag = (tag_any[1] & ~c_remote) ? tag_node[1] : 12'd0;
   end
 
   // Address skid
