@@ -28,8 +28,8 @@ First review
    * - R3
      - A core reset returns the acknowledge toggle to the request's value, so the APB side ends a write with OKAY that the core never performed. An APB reset alone starts a request that firmware never made.
      - serious
-     - The request and acknowledge are levels of a four-phase handshake, so 0 is the idle state after any reset. Handshake flops on both sides are held in reset while either domain is in reset. The APB side sees a synchronized core-ready level and ends a command with PSLVERR when the core is or goes into reset.
-     - 'reset_core', 'reset_apb', 'reset_both', with a reset in each cycle of the handshake and an access in the first cycle after it
+     - The request and acknowledge are levels of a four-phase handshake, so 0 is the idle state after any reset. Handshake flops on both sides are held in reset while either domain is in reset. The APB side sees a synchronized core-ready level and ends a command with PSLVERR when the core is or goes into reset. A ``CMD`` write that the slave first sees in its access phase, held through an APB reset or started during it, ends with PSLVERR and starts no command on the cleared window.
+     - 'reset_core', 'reset_apb', 'reset_both', with a reset in each cycle of the handshake and an access in the first cycle after it, and 'reset_apb' with ``CMD`` writes and read commands held through an APB reset or started during it
    * - R4
      - The source IPv4 is written over APB while remote copies leave, and a copy samples it across the clock boundary with old and new bits mixed. An APB reset zeroes the source address under traffic.
      - serious
