@@ -69,6 +69,7 @@ module mcr_copy_builder
   localparam int GROUPS   = NODE_MEMBERS / 16;
   localparam int REMOTE_W = 400;
   localparam int FIELDS_W = 12 + 1 + 6 + 2 + 8 + HANDLE_W;
+  localparam int INFO_W   = 1 + 8 + 1 + HANDLE_W + 16 + OFFSET_CODE_W + ENTROPY_W + SLOT_W + 1;
 
   // Stage handshakes
   logic consume;
@@ -92,12 +93,13 @@ module mcr_copy_builder
   // register. One node every two cycles still feeds one copy per cycle for
   // nodes of two or more members. The inner length and the valid-ID limit
   // are formed on the way in.
-  // A command may rewrite a vport entry while a node's copies are being
-  // built, so the vport attributes are read once, as the node is taken: the
-  // enable and length checks go into the register and the tags into a bank
-  // that the node's copies pick from. The next local node takes the other
-  // bank, and the one after it can only be taken once this node's last copy
-  // has been picked.
+  // The frame fields that the pick stage hands on go into one of two banks
+  // as the node is taken, so that no register waits for the pick stage's
+  // late load. A command may rewrite a vport entry while a node's copies are
+  // being built, so the vport attributes are read once, here: the enable and
+  // length checks go into the register and the tags into the node's bank.
+  // The next node takes the other bank, and the one after it can only be
+  // taken once this node's last copy has been picked.
 
   // Length check, maximum >= inner length
   // Ripple carries with a select between two halves keep each of the many
@@ -136,6 +138,8 @@ module mcr_copy_builder
   logic              bank_next;
   logic              m_bank;
   logic [LOCAL_VPORTS*12-1:0] bank_tags [2];
+  logic [INFO_W-1:0] in_info;
+  logic [INFO_W-1:0] bank_info [2];
 
   assign take         = nd_valid & nd_ready_q;
   assign nd_ready     = nd_ready_q;
@@ -151,6 +155,10 @@ module mcr_copy_builder
 
   assign in_inner_length = nd_info[FI_LENGTH_LSB +: 16] - 16'(inner_offset(nd_info[FI_OFFSET_LSB +: OFFSET_CODE_W]));
   assign in_local        = ~in_base[9];
+  assign in_info         = {~in_local, in_local ? 8'd0 : in_base[7:0], nd_final, nd_info[FI_HANDLE_LSB +: HANDLE_W],
+                            in_inner_length, nd_info[FI_OFFSET_LSB +: OFFSET_CODE_W],
+                            nd_info[FI_ENTROPY_LSB +: ENTROPY_W], nd_info[FI_SLOT_LSB +: SLOT_W],
+                            nd_info[FI_EPOCH_BIT]};
 
   always_comb begin
     for (int k = 0; k < LOCAL_VPORTS; k++) begin
@@ -184,31 +192,46 @@ module mcr_copy_builder
     m_bank    <= bank_next;
   end
 
-  // Tag banks
+  // Node banks
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_next <= 1'b0;
     end else begin
-      bank_next <= bank_next ^ (take & in_local);
+      bank_next <= bank_next ^ take;
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_tag_bank
-    logic        bank_clk;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic        info_clk;
+    logic        tag_clk;
+    logic [INFO_W-1:0] info_q;
     logic [LOCAL_VPORTS*12-1:0] tags_q;
 
-    mcr_clock_gate u_gate (
+    mcr_clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      (take & (bank_next == 1'(b))),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .clk_gated   (info_clk)
+    );
+
+    mcr_clock_gate u_tag_gate (
       .clk         (clk),
       .enable      (take & in_local & (bank_next == 1'(b))),
       .reset       (1'b0),
       .test_enable (scan_en),
-      .clk_gated   (bank_clk)
+      .clk_gated   (tag_clk)
     );
 
-    always_ff @(posedge bank_clk) begin
+    always_ff @(posedge info_clk) begin
+      info_q <= in_info;
+    end
+
+    always_ff @(posedge tag_clk) begin
       tags_q <= vp_tag;
     end
 
+    assign bank_info[b] = info_q;
     assign bank_tags[b] = tags_q;
   end
 
@@ -218,24 +241,20 @@ module mcr_copy_builder
   logic [NODE_MEMBERS-1:0] m_bitmap;
   logic [9:0]              m_base;
   logic [FRAME_INFO_W-1:0] m_info;
-  logic                    m_final;
   logic                    m_empty;
   logic [7:0]              m_limit;
   logic                    m_remote;
   logic                    m_tunnel;
   logic                    m_dead;
-  logic [15:0]             m_inner_length;
 
   assign m_bitmap       = m_word[NODE_MEMBERS-1:0];
   assign m_base         = m_word[NODE_BASE_LSB +: MEMBER_W];
   assign m_info         = m_word[NODE_NEXT_LSB +: FRAME_INFO_W];
-  assign m_final        = m_word[WORD_W-10];
   assign m_empty        = m_word[WORD_W-9];
   assign m_limit        = m_word[WORD_W-8 +: 8];
   assign m_remote       = m_base[9];
   assign m_tunnel       = m_info[FI_TUNNEL_BIT];
   assign m_dead         = m_empty | m_info[FI_RELEASE_BIT] | (m_remote & m_tunnel);
-  assign m_inner_length = m_info[FI_LENGTH_LSB +: 16];
 
   // Local members in vport order
   logic [LOCAL_VPORTS-1:0] m_shifted;
@@ -480,19 +499,11 @@ module mcr_copy_builder
 
   always_ff @(posedge c_clk) begin
     if (c_load) begin
-      c_remote       <= m_remote;
-      c_base         <= m_remote ? m_base[7:0] : 8'd0;
-      c_final        <= m_final;
-      c_handle       <= m_info[FI_HANDLE_LSB +: HANDLE_W];
-      c_inner_length <= m_inner_length;
-      c_offset       <= m_info[FI_OFFSET_LSB +: OFFSET_CODE_W];
-      c_hash         <= m_info[FI_ENTROPY_LSB +: ENTROPY_W];
-      c_slot         <= m_info[FI_SLOT_LSB +: SLOT_W];
-      c_epoch        <= m_info[FI_EPOCH_BIT];
-      c_bank         <= m_bank;
+      c_bank <= m_bank;
     end
   end
 
+  assign {c_remote, c_base, c_final, c_handle, c_inner_length, c_offset, c_hash, c_slot, c_epoch} = bank_info[c_bank];
   assign c_tags = bank_tags[c_bank];
 
   mcr_clock_gate u_candidates_gate (
