@@ -729,7 +729,9 @@ The first change after the freeze was made for the path from the template table'
 
 A second change (c30c60e) sizes every register to what the specification lets it hold, for signoff's ``rtl`` report on final 6. That report left 73 registers unproved, beside 133 RTL registers without a partner. Synthesis removed 183 register bits of the RTL, 147 of them because they can hold only a constant or the value of another bit (the fixed bits of the inner offset, destination bits 9 and 8, the copy offset's upper byte, key bytes that the inner header register holds too, the punt descriptor's constants) and 36 for want of a load. It also kept the copy builder's fourteen invalid-member counts under one name. The frame descriptor now carries the inner offset as ``O[3:1]`` and 14 bits of entropy, the copy builder and the punt queue hold only the bits that vary, and each group count is a register of its own. Synthesis then removes no register but the assertion-only ``hop_due_q``, and the ``rtl`` check matches every register of the synthesized netlist. Ports, latencies and bench figures are unchanged (runs, RTL registers sized to their contents).
 
-A third change takes the OR over the kept vports out of the prune stage, for placement 12's report. Its worst path ran from the transport register ``m_word`` through the 32 length comparators and the OR of their results to ``c_header_pending`` (-108.8 ps at placement, -59.7 ps on final 7), because the comparators are spread with the vport table's maximum lengths along the south band, and the OR gathers them from its whole length. A local node's candidates, as loaded into the pick stage, are exactly its kept vports, and they stay as loaded until its first copy fires. So the pick stage now loads only ``c_header_wanted`` (a valid local node), and the header is pending while that is set and any of the candidate register's low 32 bits is. The same comparators still feed the candidate register, bit by bit, without the OR. Placement 13 (the change on the floorplan of placement 12) has no path from ``m_word`` among its ten worst endpoints, and ports, latencies and bench figures are unchanged (runs, Run 12, Placement 13).
+A third change takes the OR over the kept vports out of the prune stage, for placement 12's report. Its worst path ran from the transport register ``m_word`` through the 32 length comparators and the OR of their results to ``c_header_pending`` (-108.8 ps at placement, -59.7 ps on final 7), because the comparators are spread with the vport table's maximum lengths along the south band, and the OR gathers them from its whole length. A local node's candidates, as loaded into the pick stage, are exactly its kept vports, and they stay as loaded until its first copy fires. So the pick stage now loads only ``c_header_wanted`` (a valid local node), and the header is pending while that is set and any of the candidate register's low 32 bits is. The comparators then fed the candidate register bit by bit, without the OR, until the fourth change moved them. Placement 13 (the change on the floorplan of placement 12) has no path from ``m_word`` among its ten worst endpoints, and ports, latencies and bench figures are unchanged (runs, Run 12, Placement 13).
+
+A fourth change mends three faults that bench checks showed against the specification. A copy took its vport's enable and maximum length in the prune stage and its tag in the macro-read stage several cycles later, so a command write between the two gave a copy by the old entry with the new tag ('writes'). The copy builder now reads the vport attributes once, as the transport register takes a node. The length checks go into the register beside the node, and the 32 tags into one of two banks, which the node's copies pick from. The next node takes the other bank, and the node after that is taken only once the first node's last copy has been picked, so a bank is never rewritten under its node. The frame fields that the pick stage hands on (handle, inner length, offset, hash, slot, epoch, final flag and remote base) sit in the same banks. A snapshot of the tags loaded with the candidates placed at -449.8 ps, and the pick stage's late load reached its frame registers beside the address stage, 300 um away, at -218.6 ps even without the mend. With the banks, that load reaches only the candidate register and three control flops (runs, Placements 18 to 22). The fence's done bit now reads 1 whenever no fence is pending, because a core reset ends every frame ('reset_core'). The APB slave starts a command only from a setup phase, so a ``CMD`` transfer that it first sees in its access phase, held through an APB reset or started during it, ends with an error and runs nothing on the cleared window ('reset_apb'). The banks and checks raise the cells to 53,716 after synthesis and the start utilization to 52.87% in the frozen outline.
 
 Rebuilding a release
 --------------------
