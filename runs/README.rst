@@ -848,6 +848,56 @@ The history of the finals from final 6 to final 15, and the open items on final 
      -
      -
      - Placements 15 to 17
+   * - placement 18
+     - 5aa7e79, 12 threads, run 27's first start (stopped in its tree stage)
+     - placement: vport tags in a snapshot loaded with the pick stage's candidates
+     - -449.8 (``c_candidates`` update)
+     - -350,651
+     - -12.6
+     -
+     -
+     - 29,167 (58%)
+     - Placements 18 to 22
+   * - placement 19
+     - 5aa7e79 with the tag picked by a tree (not on main), 6 threads
+     - placement
+     - -414.5 (``c_candidates`` update)
+     - -230,295
+     - -12.4
+     -
+     -
+     - 29,106 (58%)
+     - Placements 18 to 22
+   * - placement 20
+     - 14b1d23, 6 threads
+     - placement: vport attributes read as a node is taken, tags in two banks
+     - -386.4 (pick stage's load into ``c_handle``)
+     - -10,133
+     - -13.1
+     -
+     -
+     - 29,329 (59%)
+     - Placements 18 to 22
+   * - placement 21
+     - copy builder of f5909b5 on 9abf5e3 (not on main), 6 threads
+     - placement: control without the vport mend
+     - -218.6 (pick stage's load into ``c_handle``)
+     - -6,235
+     - -12.9
+     -
+     -
+     - 28,862 (58%)
+     - Placements 18 to 22
+   * - placement 22
+     - c4d9477, 4 threads
+     - placement: the frame fields in the node banks too
+     - -117.9 (core reset into ``ev_invalid_members``)
+     - -3,758
+     - -13.4
+     -
+     -
+     - 29,417 (59%)
+     - Placements 18 to 22
 
 Pictures
 --------
