@@ -2591,6 +2591,97 @@ module mcr_tb;
       fail($sformatf("invalid_members reads %0d after %s, model %0d", value[31:0], what, counter_model[COUNTER_INVALID]));
   endtask
 
+  bit boundary_tally;
+  int boundary_copies [int];
+
+  // Local copies by handle and vport, counted at the port, since the model
+  // stops recording a frame at its first mismatch
+  always @(posedge clk)
+    if (boundary_tally && eg_tvalid === 1'b1 && eg_tready === 1'b1 && eg_tuser[27:26] == 2'(KIND_LOCAL))
+      boundary_copies[1024 * int'(eg_tuser[15:0]) + int'(eg_tuser[25:16])]++;
+
+  // Every vport has its own comparator, so each is driven to its limit at
+  // every bit. A vport takes a limit and then the limit's 16-bit complement,
+  // and with each gets one frame of exactly that inner length, to be copied,
+  // and one a byte longer, to be dropped. A limit of 1 or 2 modulo 4 keeps the
+  // carry into the longer length short, so over the two limits each bit of the
+  // inner length is 0 in a copied frame and 1 in a dropped one, and each bit of
+  // the limit is 1 under a copied frame and 0 under a dropped one.
+  task automatic length_boundaries();
+    int        limit [LOCAL_VPORTS];
+    bit [15:0] copied_zeros [LOCAL_VPORTS];
+    bit [15:0] dropped_ones [LOCAL_VPORTS];
+    int        handles [$];
+    int        targets [$];
+    int        lengths [$];
+
+    $display("length boundaries");
+    boundary_copies.delete();
+    boundary_tally = 1;
+    write_table(TABLE_NODE, probe_roots[0], raw_node(0, 224'({LOCAL_VPORTS{1'b1}})));
+    for (int v = 0; v < LOCAL_VPORTS; v++) begin
+      limit[v] = rand_range(140, 65395);
+      limit[v][1:0] = chance(50) ? 2'b01 : 2'b10;
+      copied_zeros[v] = '0;
+      dropped_ones[v] = '0;
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      for (int v = 0; v < LOCAL_VPORTS; v++) begin
+        if (round == 1)
+          limit[v] = 65535 - limit[v];
+        write_vport(v, 1'b1, limit[v], rand_range(0, 4095));
+      end
+
+      // Exactly at the limit, then one byte over
+      handles.delete();
+      targets.delete();
+      lengths.delete();
+      for (int v = 0; v < LOCAL_VPORTS; v++)
+        for (int over = 0; over < 2; over++) begin
+          frame_spec s;
+          bit tunnel;
+          int source;
+          s = random_spec(vni_b, probe_groups[0]);
+          s.protocol = 8'd17;
+          s.length = spec_offset(s) + limit[v] + over;
+          tunnel = chance(50);
+          source = tunnel ? rand_range(0, 255) : (v + rand_range(1, LOCAL_VPORTS - 1)) % LOCAL_VPORTS;
+          handles.push_back(send_frame(s, source, tunnel));
+          targets.push_back(v);
+          lengths.push_back(limit[v] + over);
+          if (over == 0)
+            copied_zeros[v] |= ~16'(limit[v]);
+          else
+            dropped_ones[v] |= 16'(limit[v] + 1);
+        end
+      wait_idle(20000);
+
+      foreach (handles[i]) begin
+        int vport;
+        int copies;
+        vport = targets[i];
+        copies = boundary_copies.exists(1024 * handles[i] + vport) ? boundary_copies[1024 * handles[i] + vport] : 0;
+        if (lengths[i] == limit[vport] && copies != 1)
+          fail($sformatf("length boundary: vport %0d of maximum length %04h gets %0d copies of a frame of inner length %04h, expected 1",
+                         vport, limit[vport], copies, lengths[i]));
+        if (lengths[i] > limit[vport] && copies != 0)
+          fail($sformatf("length boundary: vport %0d of maximum length %04h gets a copy of a frame of inner length %04h, one byte over",
+                         vport, limit[vport], lengths[i]));
+      end
+    end
+
+    boundary_tally = 0;
+
+    for (int v = 0; v < LOCAL_VPORTS; v++)
+      if (copied_zeros[v] != 16'hffff || dropped_ones[v] != 16'hffff)
+        fail($sformatf("bench: vport %0d misses bits at its length boundary (%04h copied at 0, %04h dropped at 1)",
+                       v, copied_zeros[v], dropped_ones[v]));
+    if (!counters_exact)
+      fail("bench: the vport drop counters cannot be compared after the length boundaries");
+    check_vport_counters(vports_in_use);
+  endtask
+
   task automatic test_members();
     bit [255:0] value;
     int all_vports [$];
@@ -2753,6 +2844,7 @@ module mcr_tb;
     end
     wait_idle(60000);
 
+    length_boundaries();
     first_local_copies();
 
     check_counters();
@@ -3535,6 +3627,7 @@ module mcr_tb;
     apb_tolerate_waits = 0;
     feeding = 0;
     feed_mix = 0;
+    boundary_tally = 0;
     vni_a = 24'h00a1b2;
     vni_b = 24'h0c0d0e;
     tables = new;
