@@ -125,3 +125,26 @@ The ``members`` run grows from 58.4 to 61.4 us of simulated time. The three surv
      - ``members`` fails, 1 content error and 29 in the new frames
 
 The bench stops at 30 errors, so the counts in the new frames are a floor. Each error is a local copy with the right destination and length whose header bytes are not its own frame's.
+
+After the vport, fence and APB mends
+------------------------------------
+
+The three mends of the fourth change after the freeze (Lacerta-MCR design plan, RTL freeze) came with a check each, in the runs 'writes', 'reset_core' and 'reset_apb'. On the RTL before the mends the bench passed 13 of its 16 items and failed exactly those three runs. The first mutant run on the mended RTL (CI of ed9fa6f, ``signoff run ... --only lock,design,bench,mutants,coverage``) caught 28 of 30, and its new survivor was in the take-time length check:
+
+.. code-block:: text
+
+   survivor 22 (all): rtl/mcr_copy_builder.sv:165: bit 12 of '~in_inner_length' stuck at 0, in the logic of u_copy_builder.in_attr_ok
+
+Synthesis forms each vport's comparator with its own inverter, so that mutant sits in one vport's check. The bench's length checks used maximum lengths far from the inner length. The 'members' run now drives every vport's comparator at its limit for every bit of the inner length: a frame of inner length M and one of M + 1 against a maximum of M, for a random M of 1 or 2 modulo 4 and for its complement, so every bit is 0 in a frame that must be copied and 1 in one that must be dropped. With the survivor's fault planted by hand at each of the four vports where the old bench passed it, the new bench fails (``length boundary: vport 13 of maximum length 01a9 gets 0 copies of a frame of inner length 01a9, expected 1``). Over every single-vport stuck bit of the inverted inner length, 1,024 faults run on 'members' alone, the old bench missed 270 and the new one none. On c84ddd4:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+         lines 100 % (at least 90), 1015 of 1015 covered
+         branches 99.758 % (at least 90), 412 of 413 covered; not rtl/mcr_group_table.sv:112 (else)
+   PASS  mutants      2 of 2 items passed
+         all 96.667 % (at least 85), 29 of 30 caught (2 set aside)
+         control 90 % (at least 70), 18 of 20 caught (1 set aside)
+
+The three survivors are old ones argued above: the group table's force flag stuck at 0, its wait-counter clear inverted, and the table access unit's core handshake reset stuck at 0. Copy rate, first-copy latency, hop and ingress interval are unchanged (100%, 16, 3 and 2 cycles).
