@@ -7,6 +7,8 @@ These notes go with release 1.1, whose block is final 12, the final database tha
 
 Signoff passes on the block, which is not signed off as a whole: the release run's whole signoff run on final 12 ended ``SIGNOFF PASS``, while two of the project's own figures stay open: the clock tree check (below) and the flow's timing at placement, which the views do not depend on. Final 12 routes without a violation and passes every signoff check, setup at SS by +0.9 ps. The project's own clock tree check misses five of its ten figures against the plan (Clocks, below), and the SRAM views are typical-only, so every figure through a macro is an estimate (SRAM views, below).
 
+Main's RTL has changed since release 1.1 in three ways that the chip can see, and no layout of it has been handed off yet. Each copy now takes its vport's enable, maximum length and tag from one read, as the specification's access-conflict rule requires. After a core reset ``fence`` reads ``done`` = 1. The APB slave reads ``apb_penable`` and ends a ``CMD`` transfer that it first sees in its access phase with ``apb_pslverr`` = 1, so the next release's models will carry arcs on ``apb_penable``. The next hand-off's port report will also cover ``shift`` at SS and FF (Lacerta-MCR design plan, RTL freeze).
+
 Hand-off views
 --------------
 
@@ -328,7 +330,7 @@ In ``shift`` every port has a budget of 4.0 ns against both clocks at 10 ns. Sig
 Timing models
 -------------
 
-Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``) and the constant outputs (``eg_tlast`` and ten ``eg_tuser`` bits, ``eg_tuser[24]`` and ``eg_tuser[43:35]``) have none. The models also carry arcs on ``rst_n``, ``apb_presetn`` and ``scan_en``, which the block bounds by ``set_max_delay`` alone. Those arcs were not compared, and the chip should time the three inputs by the bound (Port budgets, above). The models describe ``func`` only.
+Each model was written by ``write_timing_model`` in a session with its corner alone, so the fast model carries the fast clock-to-output. The functional SDC was read without its driving cells, which the tool would otherwise add into every arc, and before the parasitics, since a load set after them is timed wrongly. Every data port that the block times has setup and hold arcs or a clock-to-output table (load from 1.44 to 92.16 fF), and each clock pin has its insertion delay. The unread inputs (``apb_paddr[1:0]``, ``apb_penable``) and the constant outputs (``eg_tlast`` and ten ``eg_tuser`` bits, ``eg_tuser[24]`` and ``eg_tuser[43:35]``) have none. The models also carry arcs on ``rst_n``, ``apb_presetn`` and ``scan_en``, which the block bounds by ``set_max_delay`` alone. Those arcs were not compared, and the chip should time the three inputs by the bound (Port budgets, above). The models describe ``func`` only.
 
 ``make handoff`` compares every arc with the block's own timing of the same port, from STA of the final database with that corner's parasitics (``mcr_liberty_compare.rpt``). On final 12, without derates, as the models are written, every setup and hold and both insertion delays of each clock agree to 0.01 ps, and the latest clock-to-output lies within 0.1 ps. The models leave out two things that the chip must cover itself.
 
