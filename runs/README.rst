@@ -898,12 +898,23 @@ The history of the finals from final 6 to final 15, and the open items on final 
      -
      - 29,417 (59%)
      - Placements 18 to 22
+   * - run 27
+     - c4d9477, empty build folder, 12 threads (third start)
+     - ``make signoff``, stopped after the route stage's repaired database
+     - -274.4 (vport table counters, global-route estimates)
+     - -122,008
+     - -20.0 (FF)
+     - 0
+     -
+     - 29,417 (59%) at placement
+     - Run 27
 
 Pictures
 --------
 
 In the layout pictures a standard cell takes the unit of its instance name. Gates lose their hierarchy in synthesis, so a gate without a unit prefix takes the unit that most of its neighbours carry. When a fifth of the named cells of placement 8 had their names removed, 92% of them got their own unit back this way.
 
+- ``place_22.png`` is the placement stage's own picture of placement 22, run 27's placement (``reports/3_place.png``).
 - ``place_16.png`` and ``place_17.png`` are the placement stage's own pictures of placements 16 and 17 (``reports/3_place.png`` of each run): the vport table along the south band between two halves of the copy builder, and the table in its region with the copy builder in one band.
 - ``place_8.png`` is the placed layout of the route 8 run, which repeated placement 8, drawn by ``make place-picture`` from a copy of that run's ``3_place.def``.
 - ``final_16_units.png`` is the final layout of final 16, with the 64 spare groups in black, drawn by ``make final-picture`` in run 26's ``make signoff``, from an empty build folder. ``spare_cells_final_16.rst`` gives each group's place on it.
