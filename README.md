@@ -8,7 +8,7 @@ The picture is the routed layout of final 15, drawn by `make final-picture` in r
 
 ## Targets and results
 
-The figures are final 15's, the last block that passed signoff. Run 23 built it with `make signoff` from an empty build folder at 014af17. Main's flow has changed since (Work after final 15, below). runs/signoff.csv holds release 1.1's figures (final 12), which `signoff run --record` wrote after the release run, run 19. runs/history.rst gives final 15's setup stage by stage and how each final got there.
+The figures are final 15's, the last block that passed signoff. Run 23 built it with `make signoff` from an empty build folder at 014af17. Main's flow and RTL have changed since (Work after final 15 and Work after final 16, below). Final 15 carries the three faults that main's RTL has since mended, and no layout of the mended RTL has been routed. runs/signoff.csv holds release 1.1's figures (final 12), which `signoff run --record` wrote after the release run, run 19. runs/history.rst gives final 15's setup stage by stage and how each final got there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,18 +34,29 @@ Run 26 then built final 16 from an empty build folder with those fixes (runs, Ru
 
 Main also carries, since run 26, the clock tree work of clock trees 18 to 20 (runs, Clock trees 18 to 20). The clock tree check now judges skew less the useful-skew buffers and holds each planned offset to its stage's delay, and the tree stage's balance is held in a band at SS and FF with an APB balance of its own. That balance meets every figure of the check on estimated parasitics at the tree stage of placement 14, but no tree built with it has been routed yet.
 
+## Work after final 16
+
+Main's RTL mends three faults against the specification, each found by a bench check that fails on the RTL before it (Lacerta-MCR design plan, RTL freeze). A copy used to take its vport's enable and maximum length in the prune stage and its tag several cycles later, so a command write between them gave a copy by the old entry with the new tag. The copy builder now reads the vport attributes once, as a node is taken, and keeps the tags and the node's frame fields in one of two banks. A fence written before a core reset now reads done after it, and a `CMD` transfer that the APB slave first sees in its access phase, held through an APB reset or started during it, ends with `apb_pslverr` = 1 instead of running on the cleared window. The specification, the plan, the review table and the integration notes say so. The bench's 'writes', 'reset_core', 'reset_apb' and 'members' runs gained the checks, and mutants stand at 29 of 30 and 18 of 20 again (runs, Bench, mutants and coverage).
+
+The landing checks now read the libraries as the back end and sign-off do and check for unconstrained endpoints in `shift` too (none on the global placement; the stock libraries leave 20,040), and the hand-off's port report adds `shift` at SS and FF.
+
+Run 27 built the mended RTL from an empty build folder at c4d9477 (runs, Run 27). Its placement reads -117.9 ps, the tree stage -119.8 ps, and the route stage's repaired database -274.4 ps at SS on global-route estimates, with the vport table's counters, the header store's free slot and the copy builder's pick stage worst. It was stopped before detailed routing, so no final database, hand-off view or whole signoff run of this RTL exists. The first versions of the vport read placed far worse (-449.8 to -386.4 ps), and the old copy builder on the new netlist read -218.6 ps on the pick stage's load (runs, Placements 18 to 22).
+
 ## Releases
 
 Release 1.1 is commit cee0edf (`v1.1`) with final 12, and release 1.0 is commit 68d2ee2 (`v1.0`) with final 10. doc/release.rst gives their figures, views and misses.
 
 ## What is closed and what is open
 
-This is the state on final 15, built at 014af17, with main's later work in the section above. Every signoff check passes on final 15: function, logic and constraints, routing, DRC, LVS, electrical, ir, power, rtl, clocks and slack at every corner in both modes. Run 23 ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Closed are the specification, the plan and its review table, and the RTL of every unit (frozen, with three changes since, each with its reason). The testbench with its reference model passes all twelve of its runs, and mutants and coverage run in CI, as does the four-state check. `make signoff` drives the whole back end: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, routing on M2 to M7, fill, extraction, GDS, the hand-off views and the project's own checks. tb/pending does not exist, since no bench item is open, and the surviving mutants are argued in runs/bench_mutants.rst.
+This is the state on final 15, built at 014af17, with main's later work in the sections above. Every signoff check passes on final 15: function, logic and constraints, routing, DRC, LVS, electrical, ir, power, rtl, clocks and slack at every corner in both modes. Run 23 ended `SIGNOFF PASS mcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Closed are the specification, the plan and its review table, and the RTL of every unit (frozen, with four changes since, each with its reason). The testbench with its reference model passes all twelve of its runs, and mutants and coverage run in CI, as does the four-state check. `make signoff` drives the whole back end: floorplan, power grid, 16 scan chains, clock trees for both clocks with the SRAMs hung on the register tree at targets set from their own margins, repair after the tree, after global routing and on the routed database, routing on M2 to M7, fill, extraction, GDS, the hand-off views and the project's own checks. tb/pending does not exist, since no bench item is open, and the surviving mutants are argued in runs/bench_mutants.rst.
 
-The block is not signed off as a whole, because two of the project's own rows in signoff/pending stay open after the attempts recorded with them. Both rows come first in the list below, then the weak points, and runs/history.rst traces each of them.
+The block is not signed off as a whole. Main's RTL has no routed layout, and three of the project's own rows stay open in signoff/pending. The list below gives them first, then the weak points, and runs/history.rst traces the older ones.
+
+- The mended RTL of main has not passed a whole signoff run: run 27 stopped after its route stage at -274.4 ps (runs, Run 27). Final 15's `SIGNOFF PASS` is for the RTL before the mends.
+- `start_utilization`: the floorplan holds 52.87% of the frozen outline since the vport mend, against the specification's 52% and the floorplan check's 0.5 points.
 
 - `clock_tree`: the clock tree check, as revised, misses four of its twelve figures on final 15 (`core_clk` at SS insertion 458.2 ps, at FF insertion 292.3 ps and skew 64.7 ps less the useful-skew buffers, `apb_clk` skew 87.0 ps at SS). On final 16 it misses the same four (483.4 ps, 309.2 ps, 64.2 ps and 84.0 ps). `make signoff` fails on this step alone. The band balance on main meets all twelve on estimated parasitics at the tree stage (clock tree 20), not yet routed.
-- `placed_timing`: placement 14, and final 16's placement with the spare cells, read -81.3 ps at SS with ideal clocks on the hop loop, against the plan's -45 ps. A fourth attempt, recorded and not on main, reached -44.7 ps at placement but -191.7 ps after its tree and repair, so it is not adopted.
+- `placed_timing`: placement 22, main's placement since the vport mend, reads -117.9 ps at SS with ideal clocks, against the plan's -45 ps. Placement 14, and final 16's placement with the spare cells, read -81.3 ps on the hop loop. A fourth attempt, recorded and not on main, reached -44.7 ps at placement but -191.7 ps after its tree and repair, so it is not adopted.
 - Setup at SS is +11.6 ps on final 15 and was +13.2 ps on final 14, and final 16's new layout with the spare cells misses it by 53.4 ps on the hop loop (doc/release.rst, Final layouts since release 1.1). How far one route layout moves the margin from the next is larger than the ECO can take back.
 - Two whole builds of one commit have not been compared. With runs 23, 24 and 26, every stage up to the tree has been seen to write the same file in a second run, and the route stage's repaired database repeats in every instance, connection and route guide but not in its file, which differs in the order of lists that our probes cannot read (runs, Run 24; Run 26). Whether detailed routing repeats from it has not been run.
 - DRT-1231: in the ECO's first round the router stopped on one pin in runs 14 to 23. Routes 20 and 23 left that pin's scan-enable wire cut on its M2 bar at an edge of the router's first-pass workers (runs, DRT-1231). Route 24 had no such cut and did not stop. Route 26 has none either, yet its first round stopped on `u_table_access.data_q[126]/SI`, so that cause covers the first pin and not this one. The retry removes the named net's wire and routes on.
@@ -62,7 +73,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage` beside the flow. The flow runs through global placement (`make ci-flow`) with its checks for unconstrained endpoints, unmatched constraints, macro legality, supply connections and the floorplan and scan targets, and the floorplan check must fail on a rotated macro. Then `signoff run --early` runs on the global placement, and last the four-state simulation.
+It runs `signoff run signoff/mcr.toml --only lock,design,bench,mutants,coverage` beside the flow. The flow runs through global placement (`make ci-flow`) with its checks for unconstrained endpoints in both modes, unmatched constraints, macro legality, supply connections and the floorplan and scan targets, and the floorplan check must fail on a rotated macro. Then `signoff run --early` runs on the global placement, and last the four-state simulation.
 
 The whole build and sign-off is `make signoff NUM_THREADS=12 SIGNOFF_CORES=10 SIDE_THREADS=4`, with the settings of runs 14, 15, 19, 20 and 23. It runs every stage to the final database and GDS (`make final`) at `NUM_THREADS`. The whole `signoff run signoff/mcr.toml` then runs in both modes at SS, TT and FF on `SIGNOFF_CORES` (by default `NUM_THREADS`). Beside it, at `SIDE_THREADS` (by default 4), come the hand-off views (`make handoff`), the project's own checks on the final database and each of them on a bad input, the four-state simulation and the layout picture. With `SIGNOFF_RECORD=1` the signoff run writes its figures to runs/signoff.csv. `build/signoff_steps.txt` lists each step's result and the signoff verdict, and `make signoff` fails if any step failed. In run 23 the flow took 4.15 hours to the GDS, the views 11 minutes and the signoff run 31 minutes. Detailed routing peaked at 37 GB of memory, the ECO at 39 GB.
 
