@@ -287,6 +287,22 @@ ndr-probe: $(BUILD_DIR)/4_cts.odb
 	PROBE_ODB=$(BUILD_DIR)/4_cts.odb NDR_MODE=$(NDR_MODE) $(OPENROAD) \
 	  -log $(BUILD_DIR)/logs/5_ndr_probe_$(NDR_MODE).log flow/scripts/ndr_probe.tcl
 
+# Clock latency probe: every core_clk register's clock arrival at SS and
+# FF, on the tree stage's estimates (LATENCY_SPEF empty), on an
+# extraction, or on a global route as the route stage's (LATENCY_GLOBAL_ROUTE=1),
+# and its comparison between two dumps
+LATENCY_ODB ?= $(BUILD_DIR)/4_cts.odb
+LATENCY_SPEF ?=
+LATENCY_GLOBAL_ROUTE ?= 0
+LATENCY_OUT ?= $(BUILD_DIR)/reports/clock_latency.txt
+clock-latency-probe: $(LATENCY_ODB)
+	mkdir -p $(dir $(LATENCY_OUT))
+	LATENCY_ODB=$(LATENCY_ODB) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_GLOBAL_ROUTE=$(LATENCY_GLOBAL_ROUTE) LATENCY_OUT=$(LATENCY_OUT) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/clock_latency_probe.log flow/scripts/clock_latency_probe.tcl
+
+clock-latency-compare:
+	$(PYTHON_EXE) flow/scripts/clock_latency_compare.py $(LATENCY_BEFORE) $(LATENCY_AFTER)
+
 # Layout pictures, by KLayout: standard cells coloured by unit, macros named
 place-picture:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/reports/3_place.png \
@@ -320,7 +336,7 @@ congestion-picture:
 # signoff run in every mode
 
 .PHONY: signoff clock-tree-check clock-tree-check-negative spare-table spare-table-negative place-picture route-picture final-picture \
-  congestion-picture congestion-probe ndr-probe
+  congestion-picture congestion-probe ndr-probe clock-latency-probe clock-latency-compare
 
 signoff:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh
