@@ -908,6 +908,16 @@ The history of the finals from final 6 to final 15, and the open items on final 
      -
      - 29,417 (59%) at placement
      - Run 27
+   * - run 28
+     - 95d86c4 (c4d9477's stage inputs), run 27's build folder copied, 10 threads
+     - detailed routing of run 27's ``5_2_repair.odb`` by the route stage's own command, stopped in the router's eleventh pass; no routed database
+     -
+     -
+     -
+     -
+     - 42,088 markers after pass 0, 2,390 after pass 10
+     -
+     - Run 28
 
 Pictures
 --------

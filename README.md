@@ -42,6 +42,8 @@ The landing checks now read the libraries as the back end and sign-off do and ch
 
 Run 27 built the mended RTL from an empty build folder at c4d9477 (runs, Run 27). Its placement reads -117.9 ps, the tree stage -119.8 ps, and the route stage's repaired database -274.4 ps at SS on global-route estimates, with the vport table's counters, the header store's free slot and the copy builder's pick stage worst. It was stopped before detailed routing, so no final database, hand-off view or whole signoff run of this RTL exists. The first versions of the vport read placed far worse (-449.8 to -386.4 ps), and the old copy builder on the new netlist read -218.6 ps on the pick stage's load (runs, Placements 18 to 22).
 
+Run 28 took run 27's repaired database on to detailed routing at 95d86c4, whose stage inputs are c4d9477's (runs, Run 28). The router's markers fell far slower than on the RTL before the mends (42,088 after the first pass, 2,390 after the eleventh, when it was stopped without a routed database), and the route stage's hold repair had added some 4,280 delay cells, three of which put 275 ps on the worst setup path. On a global route of the tree database every register's clock comes 49.4 ps later at FF than on the tree stage's estimate, and eight leaves of the register tree some 150 ps later, so the hold repair answered a skew that the tree stage never saw. `make clock-latency-probe` and `make clock-latency-compare` dump and compare every register's clock arrival, so that the routed extraction can show which estimate holds.
+
 ## Releases
 
 Release 1.1 is commit cee0edf (`v1.1`) with final 12, and release 1.0 is commit 68d2ee2 (`v1.0`) with final 10. doc/release.rst gives their figures, views and misses.
@@ -52,7 +54,7 @@ This is the state on final 15, built at 014af17, with main's later work in the s
 
 The block is not signed off as a whole. Main's RTL has no routed layout, and three of the project's own rows stay open in signoff/pending. The list below gives them first, then the weak points, and runs/history.rst traces the older ones.
 
-- The mended RTL of main has not passed a whole signoff run: run 27 stopped after its route stage at -274.4 ps (runs, Run 27). Final 15's `SIGNOFF PASS` is for the RTL before the mends.
+- The mended RTL of main has not passed a whole signoff run: run 27 stopped after its route stage at -274.4 ps on global-route estimates, and run 28's detailed routing of that database was stopped after its eleventh pass with 2,390 markers (runs, Run 27; Run 28). Final 15's `SIGNOFF PASS` is for the RTL before the mends.
 - `start_utilization`: the floorplan holds 52.87% of the frozen outline since the vport mend, against the specification's 52% and the floorplan check's 0.5 points.
 
 - `clock_tree`: the clock tree check, as revised, misses four of its twelve figures on final 15 (`core_clk` at SS insertion 458.2 ps, at FF insertion 292.3 ps and skew 64.7 ps less the useful-skew buffers, `apb_clk` skew 87.0 ps at SS). On final 16 it misses the same four (483.4 ps, 309.2 ps, 64.2 ps and 84.0 ps). `make signoff` fails on this step alone. The band balance on main meets all twelve on estimated parasitics at the tree stage (clock tree 20), not yet routed.
@@ -91,7 +93,7 @@ The project's own checks are listed below. Each has a target that runs it on a b
 | read-back of the hand-off LEF, models and netlist | `readback-negative` (in `handoff-negative`) | the abstract with `in_tvalid` moved from M5 to M4 |
 | Liberty models against the block's own port timing | `liberty-compare-negative` (in `handoff-negative`) | the SS model with the setup of `in_tdata[0]` made 50 ps easier |
 
-`make handoff` writes the hand-off views from the final database into build/mcr/handoff/ with a manifest (size and SHA-256 of each file). It reads the abstract, models and netlist back and compares the models with the block's own port timing, and `make handoff-negative` runs those checks on bad inputs. doc/integration.rst describes the views for the chip team. `make congestion-probe` global-routes the placed database with the route stage's capacity and prints the overflow by region, so a floorplan change can be judged before the clock tree. The stages are `make synth floorplan pdn place cts route eco final handoff`, each with a saved database and redone when an input's content changes. `make own-checks` and `make own-checks-negative` run the scan shift, SLVT and floorplan checks alone. `build/` holds every result and can be deleted.
+`make handoff` writes the hand-off views from the final database into build/mcr/handoff/ with a manifest (size and SHA-256 of each file). It reads the abstract, models and netlist back and compares the models with the block's own port timing, and `make handoff-negative` runs those checks on bad inputs. doc/integration.rst describes the views for the chip team. `make congestion-probe` global-routes the placed database with the route stage's capacity and prints the overflow by region, so a floorplan change can be judged before the clock tree. `make clock-latency-probe` writes every `core_clk` register's clock arrival at SS and FF, on the tree stage's estimates or, with `LATENCY_SPEF`, on an extraction, and `make clock-latency-compare LATENCY_BEFORE=... LATENCY_AFTER=...` compares two such dumps by pin and by clock-net driver. The stages are `make synth floorplan pdn place cts route eco final handoff`, each with a saved database and redone when an input's content changes. `make own-checks` and `make own-checks-negative` run the scan shift, SLVT and floorplan checks alone. `build/` holds every result and can be deleted.
 
 ## Layout of the repository
 
