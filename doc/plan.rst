@@ -410,7 +410,7 @@ Every crossing path and every asynchronous input carries a ``set_max_delay`` of 
 Clock trees
 ~~~~~~~~~~~
 
-The core clock enters on the north edge at the middle of the strip and the APB clock on the west edge. Synthesis gives each enable one clock gate, and the widest of them drove over 1,000 flops across 190 um from one ICGx1, so the tree below a gate was as deep as the tree above it. Before the tree is built, each gate's flops are cut in halves along their longer side until a cluster holds at most 32 flops within 24 um, and every cluster after the first gets its own copy of the gate (same clock, enable and test enable) at its centre, ICGx1 to ICGx3 by load. The 231 gates of placement 9 became 910. The tree builder takes the gates as macro sinks, in clusters of up to eight within 40 um, and the free registers in clusters of 12 within 25 um, with a BUFx24 root, BUFx16f to BUFx6f buffers every 50 um, LVT only, and wires estimated on M5 (19 ohm/um against the platform's default of 51). Each clock's flops are then held in a band at both corners, centred on the clock's median arrival and as wide as its skew figure below less a guard for the step from estimated to extracted clock wire, 13 ps at SS (two standard deviations of the clock wire fit below) and 8 ps at FF (0.6 of that). For the core clock the band is 67 ps wide at SS and 42 ps at FF. A flop net whose mean lies above the band at either corner is hung again from an earlier net of its clock's ungated tree, by the clock pin of the gate above it or else by the input of its driving buffer, through a chain of BUFx12 whose first buffer sits beside the tapped net's driver, so that the tapped net gains a pin and no wire. It is timed and hung again, up to four times, while its mean lies more than 10 ps from the median at SS. A net under the band gets a chain of BUFx4f (19 ps a stage at SS, 11 ps at FF) in front of its driver, or behind a buffer of its own where the net also drives other clock cells, with the stage count that leaves it nearest the band at both corners, in four passes timed again between them. The balance runs on the bare tree and again once the macros are hung, since each macro's chain loads the net that it taps. The earlier balance lifted every early net to the 99th percentile of the arrivals at SS and judged SS alone. That raised the mean by about 20 ps, left a few register leaves some 30 ps above the rest, and gave the APB tree no balance, so three APB flops behind a wire repeater came 62 ps after the other 317 (runs, Run 20). Delaying whole gate branches instead, by 60 ps steps, left 76 to 109 ps of skew on final 7 and final 8 (runs, Run 12; Run 13). Once built, the tree is timed with clock wire at 18 ohm/um and 0.18 fF/um, the figures that fit route 13b's extracted flop arrivals best (-1.9 ps on average, 6.6 ps standard deviation); the placement stages' 32.8 ohm/um made long branches too slow, so the balance delayed the nets near the root too much and 263 port registers came out late (runs, Run 14). Registers that still see a slow edge get a buffer of their own. After the first setup repair, a register whose setup fails is clocked later, by BUFx4f chains of 19 ps a stage, as far as the paths it launches allow with 15 ps to spare; registers on port paths and the macros keep their clocks, and setup repair runs again before hold repair (useful skew, runs, Run 14). The SRAM macros are taken off the tree while it is built and hung afterwards, each on the ungated net that brings its clock pin to 10 ps under the flops' mean latency, or earlier where its read data need it: a macro whose read paths have less setup margin than its inputs on the placed database (ideal clocks) is clocked earlier by half the difference, at most 150 ps. This is what the hop loop asks for: on final 7 the node memory's upper macros had 169 to 399 ps of margin on their inputs and -107 to -7 ps on their read data. No macro is clocked after its flops' mean by more than the offset below, since a macro clocked after its flops loses hold on every input; one clocked early only spends setup margin on its inputs, which sign-off times.
+The core clock enters on the north edge at the middle of the strip and the APB clock on the west edge. Synthesis gives each enable one clock gate, and the widest of them drove over 1,000 flops across 190 um from one ICGx1, so the tree below a gate was as deep as the tree above it. Before the tree is built, each gate's flops are cut in halves along their longer side until a cluster holds at most 32 flops within 24 um, and every cluster after the first gets its own copy of the gate (same clock, enable and test enable) at its centre, ICGx1 to ICGx3 by load. The 231 gates of placement 9 became 910. The tree builder takes the gates as macro sinks, in clusters of up to eight within 40 um, and the free registers in clusters of 12 within 25 um, with a BUFx24 root, BUFx16f to BUFx6f buffers every 50 um, LVT only, and wires estimated on M5 (19 ohm/um against the platform's default of 51). Each clock's flops are then held in a band at both corners, centred on the clock's median arrival and as wide as its skew figure below less a guard for the step from estimated to extracted clock wire, 13 ps at SS (two standard deviations of the clock wire fit below) and 8 ps at FF (0.6 of that). For the core clock the band is 67 ps wide at SS and 42 ps at FF. A flop net whose mean lies above the band at either corner is hung again from an earlier net of its clock's ungated tree, by the clock pin of the gate above it or else by the input of its driving buffer, through a chain of BUFx12 whose first buffer sits beside the tapped net's driver, so that the tapped net gains a pin and no wire. It is timed and hung again, up to four times, while its mean lies more than 10 ps from the median at SS. A net under the band gets a chain of BUFx4f (19 ps a stage at SS, 11 ps at FF) in front of its driver, or behind a buffer of its own where the net also drives other clock cells, with the stage count that leaves it nearest the band at both corners, in four passes timed again between them. The balance runs on the bare tree and again once the macros are hung, since each macro's chain loads the net that it taps. The earlier balance lifted every early net to the 99th percentile of the arrivals at SS and judged SS alone. That raised the mean by about 20 ps, left a few register leaves some 30 ps above the rest, and gave the APB tree no balance, so three APB flops behind a wire repeater came 62 ps after the other 317 (runs, Run 20). Delaying whole gate branches instead, by 60 ps steps, left 76 to 109 ps of skew on final 7 and final 8 (runs, Run 12; Run 13). Once built, the tree is timed with clock wire at 18 ohm/um and 0.18 fF/um, the figures that fit route 13b's extracted flop arrivals best (-1.9 ps on average, 6.6 ps standard deviation); the placement stages' 32.8 ohm/um made long branches too slow, so the balance delayed the nets near the root too much and 263 port registers came out late (runs, Run 14). Before the first balance, and again after the last, every load pin of a clock net (register, clock gate, tree buffer or macro) whose edge is slower than 60 ps at SS on the estimate gets a buffer shared with the slow pins of its net within 30 um, at their centre, or halfway from the net's driver where the centre lies more than 30 um from it, in up to three passes. The builder leaves level nets long enough that a global route of them put some leaf buffers' inputs at 379 ps of slew at FF (runs, Run 28; Run 29). After the first setup repair, a register whose setup fails is clocked later, by BUFx4f chains of 19 ps a stage, as far as the paths it launches allow with 15 ps to spare; registers on port paths and the macros keep their clocks, and setup repair runs again before hold repair (useful skew, runs, Run 14). The SRAM macros are taken off the tree while it is built and hung afterwards, each on the ungated net that brings its clock pin to 10 ps under the flops' mean latency, or earlier where its read data need it: a macro whose read paths have less setup margin than its inputs on the placed database (ideal clocks) is clocked earlier by half the difference, at most 150 ps. This is what the hop loop asks for: on final 7 the node memory's upper macros had 169 to 399 ps of margin on their inputs and -107 to -7 ps on their read data. No macro is clocked after its flops' mean by more than the offset below, since a macro clocked after its flops loses hold on every input; one clocked early only spends setup margin on its inputs, which sign-off times.
 
 The targets follow from three margins.
 

@@ -73,7 +73,7 @@ The route stage read -241.5 ps at SS before its repair, and its setup repair rea
      ff after   min   208.8  1%   305.5  mean   336.2  99%   408.1  max   523.2
      ff change  min    17.3  1%    30.9  mean    49.4  99%    71.3  max   156.6
 
-  Every register's clock comes later on the global route, by 49.4 ps at FF on average, and the spread between the 1% and 99% arrivals at FF widens from 56.1 ps to 102.6 ps. Eight leaves of the register tree, ``clkbuf_leaf_20``, ``22``, ``23``, ``24``, ``59``, ``65``, ``79`` and ``80_clk_regs`` (91 flops), come 143.2 ps to 156.4 ps later at FF, three times the mean, and ``u_group_table.a_tag_q[7]`` among them reads 450.1 ps against 293.6 ps. A trace of that pin's clock path at FF alone, in a session of its own (the tree database's estimates, then the same global route), reads 293.6 ps on the estimate and 435.3 ps on the global route (the probe, with SS and FF loaded together, read 450.1 ps there). Up to ``clkbuf_3_7_0_clk_regs`` the trunk comes 45.7 ps later (277.2 ps against 231.5 ps), and the leaf buffer ``clkbuf_leaf_20_clk_regs`` then takes 156.4 ps on the global route against 61.4 ps, into almost the same load (11.3 fF against 10.4 fF). The leaf buffer sits among its 12 flops, within a box of about 8 um, so the net is short: its resistance on the global route, not its length, gives the 95 ps. Why the global route's parasitics give this short net so much resistance was not traced.
+  Every register's clock comes later on the global route, by 49.4 ps at FF on average, and the spread between the 1% and 99% arrivals at FF widens from 56.1 ps to 102.6 ps. Eight leaves of the register tree, ``clkbuf_leaf_20``, ``22``, ``23``, ``24``, ``59``, ``65``, ``79`` and ``80_clk_regs`` (91 flops), come 143.2 ps to 156.4 ps later at FF, three times the mean, and ``u_group_table.a_tag_q[7]`` among them reads 450.1 ps against 293.6 ps. A trace of that pin's clock path at FF alone, in a session of its own (the tree database's estimates, then the same global route), reads 293.6 ps on the estimate and 435.3 ps on the global route (the probe, with SS and FF loaded together, read 450.1 ps there). Up to ``clkbuf_3_7_0_clk_regs`` the trunk comes 45.7 ps later (277.2 ps against 231.5 ps), and from that buffer's output to the flop's clock pin the path then takes 156.4 ps on the global route against 61.4 ps. Run 28 read those 156.4 ps as the leaf buffer's own delay and looked for the cause in the short leaf net; a trace with slews in run 29 split them: 126.0 ps are the wire of ``clknet_3_7_0_clk_regs`` into the leaf buffer's input, which arrives with 379.0 ps of slew, the buffer takes 30.5 ps and its short leaf net 1.7 ps (runs, Run 29).
 
 So the route stage's hold repair answered clock arrivals on global-route parasitics that lie far from the tree stage's, and its delay cells landed on setup paths. Whether the extraction of the routed clock agrees with the global-route estimate or with the tree stage's is not known yet: it needs the routed database, which run 28 did not reach (above). That comparison, by ``make clock-latency-probe`` with ``LATENCY_SPEF`` on the routed extraction and ``make clock-latency-compare``, decides the next step: if the extraction follows the tree stage's estimate, the route stage's hold repair should not act on global-route clock parasitics; if it follows the global route, the tree stage's estimate of this tree is wrong and the tree's balance has to be judged on routed clock wire.
 

@@ -122,6 +122,104 @@ proc slow_arrival {iterm {clock core_clk}} {
   return [dict get $latency ss]
 }
 
+# Clock pins with a slow edge
+# Every load pin of a clock net (register, clock gate or tree buffer)
+# whose rising edge is slower than clock_slew_limit_ps at SS on the
+# estimate gets a buffer shared with the slow pins of its net within
+# 30 um of the first of them (at most 12 pins), at their centre, or
+# halfway from the net's driver to that centre where the two lie more
+# than 30 um apart, since a buffer beside a far pin only moves the slow
+# edge to its own input. The builder's level nets run far: on run 27's
+# tree database 79 pins of 15 nets came over 60 ps at SS, up to 187 ps
+# at the input of a leaf buffer. A global route stretches such a net
+# further. clknet_3_7_0_clk_regs (one BUFx16f 40 to 75 um east of its
+# eight leaf buffers, 91 flops) put 379 ps of slew and 126 ps of wire
+# delay on its leaves at FF on the global route, against 113 ps and
+# 37 ps on the estimate, and the route stage's hold repair answered
+# those 91 flops with delay cells on setup paths (runs, Run 28). Three
+# passes, since a new buffer's input net may be slow too. Registers get
+# a BUFx4f, macros a BUFx12 and tree cells a BUFx16f.
+proc buffer_slow_clock_pins {tag} {
+  global dbu clock_slew_limit_ps
+  set cluster_um 30.0
+  set cluster_size 12
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ::clock_tree_built 1
+    read_constraints func
+    sta::worst_slack_cmd max
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        if {[get_property $pin slew_max_rise] > $clock_slew_limit_ps} {
+          dict lappend slow [$net getName] $iterm
+        }
+      }
+    }
+    if {[dict size $slow] == 0} break
+    set pass_added 0
+    dict for {net_name iterms} $slow {
+      set clusters {}
+      foreach iterm $iterms {
+        lassign [iterm_centre $iterm] x y
+        set placed 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+          lassign [lindex $clusters $i] cx cy members
+          if {[llength $members] < $cluster_size
+              && (abs($x - $cx) + abs($y - $cy)) / double($dbu) <= $cluster_um} {
+            lappend members $iterm
+            lset clusters $i [list $cx $cy $members]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} { lappend clusters [list $x $y [list $iterm]] }
+      }
+      foreach cluster $clusters {
+        set members [lindex $cluster 2]
+        set sum_x 0
+        set sum_y 0
+        set cell BUFx4f_ASAP7_75t_L
+        set pins {}
+        foreach iterm $members {
+          lassign [iterm_centre $iterm] x y
+          incr sum_x $x
+          incr sum_y $y
+          if {[[$iterm getInst] isBlock]} {
+            if {$cell eq "BUFx4f_ASAP7_75t_L"} { set cell BUFx12_ASAP7_75t_L }
+          } elseif {![[[$iterm getInst] getMaster] isSequential]} {
+            set cell BUFx16f_ASAP7_75t_L
+          }
+          lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set count [llength $members]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set driver [[[lindex $members 0] getNet] getFirstOutput]
+        lassign [iterm_centre $driver] driver_x driver_y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $cluster_um} {
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clkbuf_slew_${tag}_$added -net_name clknet_slew_${tag}_$added
+        [[lindex $members 0] getNet] setSigType CLOCK
+        incr added
+        incr pass_added
+      }
+    }
+    puts "clock slew ($tag) pass $pass: [llength [concat {*}[dict values $slow]]] pins of [dict size $slow] nets over $clock_slew_limit_ps ps at SS, $pass_added buffers added"
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock slew ($tag): $added buffers added"
+}
+
 # Ungated tree nets of a clock below its port net, with their arrival and
 # driver location
 proc ungated_nets {root clock} {
@@ -215,6 +313,7 @@ proc unhang_pin {iterm buffers} {
   }
 }
 
+buffer_slow_clock_pins tree
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # SRAM clock pins onto the register tree
@@ -292,35 +391,9 @@ estimate_parasitics -placement
 # drift from the band that the first balance set.
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# Clock pins with a slow edge
-# A few registers far from their cluster's buffer keep over 120 ps of
-# clock slew at SS, against the 60 ps that sign-off allows at TT. Those
-# pins of one net get a BUFx4f of their own at their centre.
-set ::clock_tree_built 1
-read_constraints func
-sta::worst_slack_cmd max
-set slow_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] > $clock_slew_limit_ps} {
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set slew_buffers 0
-dict for {net pins} $slow_pins {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $pins]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
-    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-    -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
-  incr slew_buffers
-}
-puts "clock slew: [dict size $slow_pins] nets with pins over $clock_slew_limit_ps ps at SS, $slew_buffers buffers added"
+# Clock pins with a slow edge, again
+# The balance and the SRAM chains add nets of their own.
+buffer_slow_clock_pins final
 detailed_placement
 estimate_parasitics -placement
 
