@@ -918,6 +918,16 @@ The history of the finals from final 6 to final 15, and the open items on final 
      - 42,088 markers after pass 0, 2,390 after pass 10
      -
      - Run 28
+   * - run 29
+     - de018f6, run 27's build folder to the placement copied, 10 threads
+     - ``make route``: the tree with every slow clock pin buffered, the route stage, detailed routing stopped in its 47th pass; no routed database
+     - -216.1 (copy builder prune stage from the walker's read pointer, global-route estimates)
+     - -22,573.6
+     - -14.7 (FF)
+     - 21 (second global route)
+     - 35,576 markers after pass 0, 2 after pass 45
+     -
+     - Run 29
 
 Pictures
 --------

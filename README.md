@@ -44,6 +44,8 @@ Run 27 built the mended RTL from an empty build folder at c4d9477 (runs, Run 27)
 
 Run 28 took run 27's repaired database on to detailed routing at 95d86c4, whose stage inputs are c4d9477's (runs, Run 28). The router's markers fell far slower than on the RTL before the mends (42,088 after the first pass, 2,390 after the eleventh, when it was stopped without a routed database), and the route stage's hold repair had added some 4,280 delay cells, three of which put 275 ps on the worst setup path. On a global route of the tree database every register's clock comes 49.4 ps later at FF than on the tree stage's estimate, and eight leaves of the register tree some 150 ps later, so the hold repair answered a skew that the tree stage never saw. `make clock-latency-probe` and `make clock-latency-compare` dump and compare every register's clock arrival, so that the routed extraction can show which estimate holds.
 
+Run 29 traced those late leaves to one long tree net above them: on the global route its wire put 379 ps of slew and 126 ps of delay on the leaf buffers' inputs (runs, Run 29). The tree stage now buffers every clock pin with an edge slower than 60 ps at SS on the estimate, tree buffers, gates and macros as well as registers, halfway to the net's driver where the pins lie far from it; before, it looked at register pins only. Built again at de018f6 from run 27's placement, the tree reads -161.6 ps at SS, the global route moves the clock 40.1 ps at FF on average and at most 83.3 ps (against 49.4 and 156.6), hold before the route stage's repair reads -45.2 ps at FF instead of -167.1 ps, and that repair adds 1,361 delay cells instead of some 4,280. After the route stage setup reads -216.1 ps at SS, on a logic path from the walker's read pointer into the copy builder's prune stage. Detailed routing then fell from 35,576 markers to 2 after its 46th pass, but it had not ended when the session had to land, so there is still no routed database of the mended RTL.
+
 ## Releases
 
 Release 1.1 is commit cee0edf (`v1.1`) with final 12, and release 1.0 is commit 68d2ee2 (`v1.0`) with final 10. doc/release.rst gives their figures, views and misses.
@@ -54,7 +56,7 @@ This is the state on final 15, built at 014af17, with main's later work in the s
 
 The block is not signed off as a whole. Main's RTL has no routed layout, and three of the project's own rows stay open in signoff/pending. The list below gives them first, then the weak points, and runs/history.rst traces the older ones.
 
-- The mended RTL of main has not passed a whole signoff run: run 27 stopped after its route stage at -274.4 ps on global-route estimates, and run 28's detailed routing of that database was stopped after its eleventh pass with 2,390 markers (runs, Run 27; Run 28). Final 15's `SIGNOFF PASS` is for the RTL before the mends.
+- The mended RTL of main has not passed a whole signoff run: run 29, with main's tree stage, reached -216.1 ps at SS after the route stage on global-route estimates (the walker's read pointer into the copy builder's prune stage, a logic path), and its detailed routing had 2 markers left after its 46th pass when it was stopped without a routed database (runs, Run 29). No ECO, final database, hand-off view or signoff run of this RTL exists, so the shift port report and the integration notes' figures for it are not made either. Final 15's `SIGNOFF PASS` is for the RTL before the mends.
 - `start_utilization`: the floorplan holds 52.87% of the frozen outline since the vport mend, against the specification's 52% and the floorplan check's 0.5 points.
 
 - `clock_tree`: the clock tree check, as revised, misses four of its twelve figures on final 15 (`core_clk` at SS insertion 458.2 ps, at FF insertion 292.3 ps and skew 64.7 ps less the useful-skew buffers, `apb_clk` skew 87.0 ps at SS). On final 16 it misses the same four (483.4 ps, 309.2 ps, 64.2 ps and 84.0 ps). `make signoff` fails on this step alone. The band balance on main meets all twelve on estimated parasitics at the tree stage (clock tree 20), not yet routed.
