@@ -928,6 +928,16 @@ The history of the finals from final 6 to final 15, and the open items on final 
      - 35,576 markers after pass 0, 2 after pass 45
      -
      - Run 29
+   * - run 30
+     - 47931f2 (de018f6's stage inputs), run 29's build folder copied, 10 threads
+     - detailed routing of run 29's ``5_2_repair.odb`` to pass 45, then ``make signoff``: ECO rounds 1 and 2, stopped in round 3; no final database
+     - -1,124.6 (after ECO round 1, extracted, on nets that its routing lengthened); -197.1 before the ECO
+     - -186,012.1
+     - -30.4 (FF, before the ECO)
+     -
+     - route 2 markers after pass 45 (the same passes as run 29); ECO round 1 none, round 2 6,985
+     -
+     - Run 30
 
 Pictures
 --------
