@@ -14,7 +14,7 @@ Markers after each pass, the same as run 29's at every one of the 46 passes that
                         434 293 122 99 94 73 71 71 56 41 40 16 14 14 14 14 14
                         11 11 9 9 9 9 9 8 8 6 6 6 6 6 6 6 4 2 2
 
-So detailed routing from one saved database repeats at 10 threads, pass for pass. The router took 2 hours 27 minutes (00:46 to 03:12), 36.7 GB at its peak, and left 1,097,374 um of wire and 1,012,820 vias. Passes 43 and 44 ran on one thread for 13 and 18 minutes. The iteration bound was set so that the route would end in the session; it ended with two shorts on M2, ``_43800_`` against ``net20081`` at (134.48, 14.42) um and ``net19540`` against ``net29772`` at (133.88, 13.88) um (``reports/5_route_drc.rpt``), both in the copy builder's prune logic in the south band. The ECO's first round routed them away (below).
+So detailed routing from one saved database repeats at 10 threads, pass for pass. The router took 2 hours 27 minutes of the session (started 00:41, database written 03:12), 36.7 GB at its peak, and left 1,097,374 um of wire and 1,012,820 vias. Pass 43 took 20 minutes, and pass 44 ran on one thread for 13 minutes. The iteration bound was set so that the route would end in the session; it ended with two shorts on M2, ``_43800_`` against ``net20081`` at (134.48, 14.42) um and ``net19540`` against ``net29772`` at (133.88, 13.88) um (``reports/5_route_drc.rpt``), both in the copy builder's prune logic in the south band. The ECO's first round routed them away (below).
 
 ECO
 ---
