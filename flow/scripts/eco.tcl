@@ -57,6 +57,31 @@ foreach net [$block getNets] {
 # free, so the shift paths' hold is repaired here too.
 puts "ECO: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violate"
 remove_fillers
+
+# Routed wires are kept out of the incremental global route
+# The global router takes the routed wires of every net as blockages of
+# its grid in a session that read a routed database, and then routes the
+# nets to reroute around them. On the mended RTL's route that left the
+# router 473,133 of M2's 860,779 tracks, and of 1,747 nets of a trial edit
+# in the south band (619 cells resized there, scratch probe on run 31's
+# routed database) 367 came out more than 30 um longer than their guides
+# before; run 30's first round lengthened 106 nets there by more than
+# 5 fF and read -1,124.6 ps afterwards (runs, Run 30; Run 31). So every
+# wire is detached from its net here, the nets to reroute are global-routed
+# on the tracks as the route stage counts them, where the trial's nets
+# grew by at most 30 um, and the kept wires are attached again before the
+# database is written. The detailed router then makes room for the
+# rerouted nets among the kept wires.
+set detached {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set detached [$net getName] $wire
+  }
+}
+puts "ECO: [dict size $detached] routed wires detached"
 global_route -start_incremental
 
 # Clock nets with slow edges
@@ -428,10 +453,33 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[dict exists $detached $name]} {
+    odb::dbWire_destroy [dict get $detached $name]
+    dict unset detached $name
+  }
 }
 puts "ECO: [dict size $touched] nets to reroute"
 
-global_route -end_incremental -congestion_report_file [file join $build reports 5_eco${eco_round}_congestion.rpt] -allow_congestion
+global_route -end_incremental -congestion_report_file [file join $build reports 5_eco${eco_round}_congestion.rpt] -allow_congestion -verbose
+
+# The kept wires go back to their nets. A net that a removed buffer
+# joined to another is gone, and its wire with it.
+set attached 0
+set dropped 0
+dict for {name wire} $detached {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    error "ECO: net $name has a wire already"
+  }
+  $wire attach $net
+  incr attached
+}
+puts "ECO: $attached routed wires attached again, $dropped of removed nets dropped"
 
 # Detailed routing follows in a session of its own (flow/scripts/eco_route.tcl)
 set handle [open $::env(ECO_EDIT).nets w]
