@@ -279,6 +279,15 @@ congestion-probe: $(PROBE_ODB)
 	  echo "FAIL congestion-probe: no congestion report, and no zero-overflow total in the log"; exit 1; \
 	fi
 
+# ECO reroute probe on a routed database: a trial edit in the south band,
+# its nets global-routed as the ECO routes them, with the other routed wires
+# kept on their nets (PROBE_WIRES=keep) or detached (PROBE_WIRES=detach)
+PROBE_WIRES ?= detach
+PROBE_OUT ?= $(BUILD_DIR)/reports/eco_reroute_probe_$(PROBE_WIRES).txt
+eco-reroute-probe: $(BUILD_DIR)/5_route.odb
+	PROBE_ODB=$(BUILD_DIR)/5_route.odb PROBE_WIRES=$(PROBE_WIRES) PROBE_OUT=$(PROBE_OUT) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/eco_reroute_probe_$(PROBE_WIRES).log flow/scripts/eco_reroute_probe.tcl
+
 # Clock non-default rule probe on the tree database: global routing with the
 # builder's rule kept on the trunk (NDR_MODE=trunk) or taken off every
 # clock net as the route stage does (NDR_MODE=none)
@@ -335,7 +344,7 @@ congestion-picture:
 # checks on the final database with their failing inputs, and the whole
 # signoff run in every mode
 
-.PHONY: signoff clock-tree-check clock-tree-check-negative spare-table spare-table-negative place-picture route-picture final-picture \
+.PHONY: signoff eco-reroute-probe clock-tree-check clock-tree-check-negative spare-table spare-table-negative place-picture route-picture final-picture \
   congestion-picture congestion-probe ndr-probe clock-latency-probe clock-latency-compare
 
 signoff:
