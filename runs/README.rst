@@ -938,6 +938,16 @@ The history of the finals from final 6 to final 15, and the open items on final 
      - route 2 markers after pass 45 (the same passes as run 29); ECO round 1 none, round 2 6,985
      -
      - Run 30
+   * - run 31
+     - ec8221c, empty build folder, 10 threads; ECO round 1 at 5cf32af (no routed database)
+     - ``make route`` with detailed routing bounded at pass 21, then the ECO's first round with the routed wires detached during its global route
+     - -216.1 (route stage, global-route estimates); -197.1 extracted before the ECO
+     - -22,573.6
+     - -14.7 (FF, route stage); -30.4 (FF, before the ECO)
+     - 21 (second global route); none in the ECO's global route
+     - route 16 markers after pass 21 (run 29's passes); ECO round 1 922 markers after pass 11, stopped in pass 12
+     - 29,417 (59%) at placement
+     - Run 31
 
 Pictures
 --------

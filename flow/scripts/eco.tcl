@@ -63,10 +63,10 @@ remove_fillers
 # its grid in a session that read a routed database, and then routes the
 # nets to reroute around them. On the mended RTL's route that left the
 # router 473,133 of M2's 860,779 tracks, and of 1,747 nets of a trial edit
-# in the south band (619 cells resized there, scratch probe on run 31's
-# routed database) 367 came out more than 30 um longer than their guides
-# before; run 30's first round lengthened 106 nets there by more than
-# 5 fF and read -1,124.6 ps afterwards (runs, Run 30; Run 31). So every
+# in the south band (619 cells resized there, make eco-reroute-probe on
+# run 31's routed database) 367 came out more than 30 um longer than their
+# guides before; run 30's first round lengthened 106 nets there by more
+# than 5 fF and read -1,124.6 ps afterwards (runs, Run 30; Run 31). So every
 # wire is detached from its net here, the nets to reroute are global-routed
 # on the tracks as the route stage counts them, where the trial's nets
 # grew by at most 30 um, and the kept wires are attached again before the

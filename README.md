@@ -48,6 +48,8 @@ Run 29 traced those late leaves to one long tree net above them: on the global r
 
 Run 30 took run 29's repaired database on through detailed routing and `make signoff` at 47931f2, whose stage inputs are de018f6's (runs, Run 30). Detailed routing, bounded at pass 45, repeated run 29's markers at every pass and ended with two shorts in the copy builder's prune logic in the south band. The ECO's first round started from -197.1 ps at SS and -30.4 ps hold at FF on the extraction and routed to no marker, but its incremental global route ended congested and lengthened 106 nets by more than 5 fF each (up to 85 fF), the 40 longest all in that band, so its routed database read -1,124.6 ps at SS. The second round's routing left 6,985 markers in the same band, and the run was stopped in the third round. So there is still no final database, hand-off view or signoff run of the mended RTL.
 
+Run 31 built the mended RTL again from an empty build folder at ec8221c, since run 30's build folder was gone with its machine (runs, Run 31). Placement wrote the same file as run 27's, and the tree, the route stage and every one of the 22 passes of detailed routing that it ran (bounded at pass 21, 16 markers left) gave run 29's figures. `make eco-reroute-probe` showed why run 30's ECO lengthened its nets: in a session that reads a routed database the global router takes every routed wire as a blockage, so on a trial edit of 619 cells in the south band 367 of the 1,747 rerouted nets grew by more than 30 um. With the wires detached none did. The ECO now detaches the routed wires during its incremental global route and attaches the kept ones again after it. Its first round on run 31's route made run 30's edits and global-routed its 1,731 nets in 19,512 um with no overflow. Its detailed routing started from 14,249 markers and was down to 922 after its twelfth pass, slowing, when it was stopped for the session to land, so there is still no routed ECO database, final database, hand-off view or signoff run of the mended RTL.
+
 ## Releases
 
 Release 1.1 is commit cee0edf (`v1.1`) with final 12, and release 1.0 is commit 68d2ee2 (`v1.0`) with final 10. doc/release.rst gives their figures, views and misses.
@@ -58,13 +60,13 @@ This is the state on final 15, built at 014af17, with main's later work in the s
 
 The block is not signed off as a whole. Main's RTL has no routed layout, and three of the project's own rows stay open in signoff/pending. The list below gives them first, then the weak points, and runs/history.rst traces the older ones.
 
-- The mended RTL of main has not passed a whole signoff run. Run 30 routed run 29's layout (two shorts left in the south band after pass 45, -197.1 ps at SS and -30.4 ps hold at FF extracted), but the ECO's first round lengthened the nets that it re-routed in the band around the copy builder's prune logic (-1,124.6 ps at SS after it), its second round left 6,985 markers there, and the run was stopped in its third round (runs, Run 30). No final database, hand-off view or signoff run of this RTL exists, so the shift port report and the integration notes' figures for it are not made either. The route stage's setup miss in that band (`u_copy_builder.m_attr_ok` from the walker, a logic path) and the ECO's routing there are the next work; neither has been changed. Final 15's `SIGNOFF PASS` is for the RTL before the mends.
+- The mended RTL of main has not passed a whole signoff run. Run 31 routed it again (16 markers left after pass 21 in the south band, -197.1 ps at SS and -30.4 ps hold at FF extracted), and the ECO no longer routes its nets around the routed wires (runs, Run 31). The ECO's first round, with the routed wires detached, made run 30's edits and global-routed them without overflow, but its detailed routing was down to 922 markers after twelve passes when it was stopped, so whether it routes clean is not known. No final database, hand-off view or signoff run of this RTL exists, so the shift port report and the integration notes' figures for it are not made either. The route stage's setup miss in that band (`u_copy_builder.m_attr_ok` from the walker, a logic path, which the ECO's resizing takes only to -121.3 ps on its own timing) is not changed. Final 15's `SIGNOFF PASS` is for the RTL before the mends.
 - `start_utilization`: the floorplan holds 52.87% of the frozen outline since the vport mend, against the specification's 52% and the floorplan check's 0.5 points.
 
 - `clock_tree`: the clock tree check, as revised, misses four of its twelve figures on final 15 (`core_clk` at SS insertion 458.2 ps, at FF insertion 292.3 ps and skew 64.7 ps less the useful-skew buffers, `apb_clk` skew 87.0 ps at SS). On final 16 it misses the same four (483.4 ps, 309.2 ps, 64.2 ps and 84.0 ps). `make signoff` fails on this step alone. The band balance on main meets all twelve on estimated parasitics at the tree stage (clock tree 20), not yet routed.
 - `placed_timing`: placement 22, main's placement since the vport mend, reads -117.9 ps at SS with ideal clocks, against the plan's -45 ps. Placement 14, and final 16's placement with the spare cells, read -81.3 ps on the hop loop. A fourth attempt, recorded and not on main, reached -44.7 ps at placement but -191.7 ps after its tree and repair, so it is not adopted.
 - Setup at SS is +11.6 ps on final 15 and was +13.2 ps on final 14, and final 16's new layout with the spare cells misses it by 53.4 ps on the hop loop (doc/release.rst, Final layouts since release 1.1). How far one route layout moves the margin from the next is larger than the ECO can take back.
-- Two whole builds of one commit have not been compared. With runs 23, 24 and 26, every stage up to the tree has been seen to write the same file in a second run, and the route stage's repaired database repeats in every instance, connection and route guide but not in its file, which differs in the order of lists that our probes cannot read (runs, Run 24; Run 26). Detailed routing from one saved database repeats at 10 threads: run 30 gave run 29's markers at each of the 46 passes that both ran (runs, Run 30).
+- Two whole builds of one commit have not been compared file by file past the placement. Run 31, from an empty build folder at ec8221c, wrote run 27's placement file byte for byte and repeated run 29's figures at the tree and route stages and its markers at every pass of detailed routing that both ran, whose stage inputs are the same (runs, Run 31). With runs 23, 24 and 26, every stage up to the tree has been seen to write the same file in a second run, and the route stage's repaired database repeats in every instance, connection and route guide but not in its file, which differs in the order of lists that our probes cannot read (runs, Run 24; Run 26). Detailed routing from one saved database repeats at 10 threads: run 30 gave run 29's markers at each of the 46 passes that both ran (runs, Run 30).
 - DRT-1231: in the ECO's first round the router stopped on one pin in runs 14 to 23. Routes 20 and 23 left that pin's scan-enable wire cut on its M2 bar at an edge of the router's first-pass workers (runs, DRT-1231). Route 24 had no such cut and did not stop. Route 26 has none either, yet its first round stopped on `u_table_access.data_q[126]/SI`, so that cause covers the first pin and not this one. The retry removes the named net's wire and routes on.
 - The ECO's setup repair no longer rebuffers, since rebuffering stopped run 24's second round with RSZ-0074 on a net whose global route missed a pin (runs, Run 24).
 - The SRAM views are typical-only, so every figure through a macro, the macro power and the IR drop are estimates (doc/integration.rst, SRAM views).
@@ -97,7 +99,7 @@ The project's own checks are listed below. Each has a target that runs it on a b
 | read-back of the hand-off LEF, models and netlist | `readback-negative` (in `handoff-negative`) | the abstract with `in_tvalid` moved from M5 to M4 |
 | Liberty models against the block's own port timing | `liberty-compare-negative` (in `handoff-negative`) | the SS model with the setup of `in_tdata[0]` made 50 ps easier |
 
-`make handoff` writes the hand-off views from the final database into build/mcr/handoff/ with a manifest (size and SHA-256 of each file). It reads the abstract, models and netlist back and compares the models with the block's own port timing, and `make handoff-negative` runs those checks on bad inputs. doc/integration.rst describes the views for the chip team. `make congestion-probe` global-routes the placed database with the route stage's capacity and prints the overflow by region, so a floorplan change can be judged before the clock tree. `make clock-latency-probe` writes every `core_clk` register's clock arrival at SS and FF, on the tree stage's estimates or, with `LATENCY_SPEF`, on an extraction, and `make clock-latency-compare LATENCY_BEFORE=... LATENCY_AFTER=...` compares two such dumps by pin and by clock-net driver. The stages are `make synth floorplan pdn place cts route eco final handoff`, each with a saved database and redone when an input's content changes. `make own-checks` and `make own-checks-negative` run the scan shift, SLVT and floorplan checks alone. `build/` holds every result and can be deleted.
+`make handoff` writes the hand-off views from the final database into build/mcr/handoff/ with a manifest (size and SHA-256 of each file). It reads the abstract, models and netlist back and compares the models with the block's own port timing, and `make handoff-negative` runs those checks on bad inputs. doc/integration.rst describes the views for the chip team. `make congestion-probe` global-routes the placed database with the route stage's capacity and prints the overflow by region, so a floorplan change can be judged before the clock tree. `make eco-reroute-probe` global-routes a trial edit in the south band of the routed database as the ECO does, with the other routed wires kept or detached (`PROBE_WIRES`), and counts the rerouted nets that grew. `make clock-latency-probe` writes every `core_clk` register's clock arrival at SS and FF, on the tree stage's estimates or, with `LATENCY_SPEF`, on an extraction, and `make clock-latency-compare LATENCY_BEFORE=... LATENCY_AFTER=...` compares two such dumps by pin and by clock-net driver. The stages are `make synth floorplan pdn place cts route eco final handoff`, each with a saved database and redone when an input's content changes. `make own-checks` and `make own-checks-negative` run the scan shift, SLVT and floorplan checks alone. `build/` holds every result and can be deleted.
 
 ## Layout of the repository
 
