@@ -945,7 +945,7 @@ The history of the finals from final 6 to final 15, and the open items on final 
      - -22,573.6
      - -14.7 (FF, route stage); -30.4 (FF, before the ECO)
      - 21 (second global route); none in the ECO's global route
-     - route 16 markers after pass 21 (run 29's passes); ECO round 1 922 markers after pass 11, stopped in pass 12
+     - route 16 markers after pass 21 (run 29's passes); ECO round 1 796 markers after pass 12, stopped in pass 13
      - 29,417 (59%) at placement
      - Run 31
 

@@ -48,7 +48,7 @@ ECO round 1
 
 The round started where run 30's did, -197.1 ps at SS (TNS -14,606.8 ps; run 30 -14,612.8 ps, with 16 markers left by the route instead of 2) and -30.4 ps hold at FF on 231 endpoints, and made the same edits: 416 cells resized, 158 pin swaps, 7 clones, -121.3 ps on its own timing, 577 hold buffers, 1,113 new or resized cells, 2,578 nets to reroute. With the wires detached its global route took the 1,731 nets that it rerouted in 19,512 um with no overflow (run 30: GRT-0115, congestion).
 
-Its detailed routing (``flow/scripts/eco_route.tcl``, 10 threads, no iteration bound) read the kept wires back and started from 14,249 markers, since the 1,731 nets now run straight through the band that the kept wires fill. Markers after passes 0 to 11: 14,249 3,837 3,274 2,276 1,884 1,723 1,575 1,301 1,220 1,129 940 922 (``logs/5_eco1_detailed_route.log``), 37.3 GB at the peak; pass 10 alone took 10 minutes 42 seconds. The router was still running in pass 12 at 20:22, about 65 minutes after it started, when the session had to land, and it writes no database before its end, so the round has no routed database, no marker report and no extraction.
+Its detailed routing (``flow/scripts/eco_route.tcl``, 10 threads, no iteration bound) read the kept wires back and started from 14,249 markers, since the 1,731 nets now run straight through the band that the kept wires fill. Markers after passes 0 to 12: 14,249 3,837 3,274 2,276 1,884 1,723 1,575 1,301 1,220 1,129 940 922 796 (``logs/5_eco1_detailed_route.log``), 37.3 GB at the peak; pass 10 alone took 10 minutes 42 seconds. The router was stopped in pass 13 at 20:39, about 80 minutes after it started, when the session had to land, and it writes no database before its end, so the round has no routed database, no marker report and no extraction.
 
 What was not done
 -----------------

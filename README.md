@@ -48,7 +48,7 @@ Run 29 traced those late leaves to one long tree net above them: on the global r
 
 Run 30 took run 29's repaired database on through detailed routing and `make signoff` at 47931f2, whose stage inputs are de018f6's (runs, Run 30). Detailed routing, bounded at pass 45, repeated run 29's markers at every pass and ended with two shorts in the copy builder's prune logic in the south band. The ECO's first round started from -197.1 ps at SS and -30.4 ps hold at FF on the extraction and routed to no marker, but its incremental global route ended congested and lengthened 106 nets by more than 5 fF each (up to 85 fF), the 40 longest all in that band, so its routed database read -1,124.6 ps at SS. The second round's routing left 6,985 markers in the same band, and the run was stopped in the third round. So there is still no final database, hand-off view or signoff run of the mended RTL.
 
-Run 31 built the mended RTL again from an empty build folder at ec8221c, since run 30's build folder was gone with its machine (runs, Run 31). Placement wrote the same file as run 27's, and the tree, the route stage and every one of the 22 passes of detailed routing that it ran (bounded at pass 21, 16 markers left) gave run 29's figures. `make eco-reroute-probe` showed why run 30's ECO lengthened its nets: in a session that reads a routed database the global router takes every routed wire as a blockage, so on a trial edit of 619 cells in the south band 367 of the 1,747 rerouted nets grew by more than 30 um. With the wires detached none did. The ECO now detaches the routed wires during its incremental global route and attaches the kept ones again after it. Its first round on run 31's route made run 30's edits and global-routed its 1,731 nets in 19,512 um with no overflow. Its detailed routing started from 14,249 markers and was down to 922 after its twelfth pass, slowing, when it was stopped for the session to land, so there is still no routed ECO database, final database, hand-off view or signoff run of the mended RTL.
+Run 31 built the mended RTL again from an empty build folder at ec8221c, since run 30's build folder was gone with its machine (runs, Run 31). Placement wrote the same file as run 27's, and the tree, the route stage and every one of the 22 passes of detailed routing that it ran (bounded at pass 21, 16 markers left) gave run 29's figures. `make eco-reroute-probe` showed why run 30's ECO lengthened its nets: in a session that reads a routed database the global router takes every routed wire as a blockage, so on a trial edit of 619 cells in the south band 367 of the 1,747 rerouted nets grew by more than 30 um. With the wires detached none did. The ECO now detaches the routed wires during its incremental global route and attaches the kept ones again after it. Its first round on run 31's route made run 30's edits and global-routed its 1,731 nets in 19,512 um with no overflow. Its detailed routing started from 14,249 markers and was down to 796 after its thirteenth pass, slowing, when it was stopped for the session to land, so there is still no routed ECO database, final database, hand-off view or signoff run of the mended RTL.
 
 ## Releases
 
@@ -60,7 +60,7 @@ This is the state on final 15, built at 014af17, with main's later work in the s
 
 The block is not signed off as a whole. Main's RTL has no routed layout, and three of the project's own rows stay open in signoff/pending. The list below gives them first, then the weak points, and runs/history.rst traces the older ones.
 
-- The mended RTL of main has not passed a whole signoff run. Run 31 routed it again (16 markers left after pass 21 in the south band, -197.1 ps at SS and -30.4 ps hold at FF extracted), and the ECO no longer routes its nets around the routed wires (runs, Run 31). The ECO's first round, with the routed wires detached, made run 30's edits and global-routed them without overflow, but its detailed routing was down to 922 markers after twelve passes when it was stopped, so whether it routes clean is not known. No final database, hand-off view or signoff run of this RTL exists, so the shift port report and the integration notes' figures for it are not made either. The route stage's setup miss in that band (`u_copy_builder.m_attr_ok` from the walker, a logic path, which the ECO's resizing takes only to -121.3 ps on its own timing) is not changed. Final 15's `SIGNOFF PASS` is for the RTL before the mends.
+- The mended RTL of main has not passed a whole signoff run. Run 31 routed it again (16 markers left after pass 21 in the south band, -197.1 ps at SS and -30.4 ps hold at FF extracted), and the ECO no longer routes its nets around the routed wires (runs, Run 31). The ECO's first round, with the routed wires detached, made run 30's edits and global-routed them without overflow, but its detailed routing was down to 796 markers after thirteen passes when it was stopped, so whether it routes clean is not known. No final database, hand-off view or signoff run of this RTL exists, so the shift port report and the integration notes' figures for it are not made either. The route stage's setup miss in that band (`u_copy_builder.m_attr_ok` from the walker, a logic path, which the ECO's resizing takes only to -121.3 ps on its own timing) is not changed. Final 15's `SIGNOFF PASS` is for the RTL before the mends.
 - `start_utilization`: the floorplan holds 52.87% of the frozen outline since the vport mend, against the specification's 52% and the floorplan check's 0.5 points.
 
 - `clock_tree`: the clock tree check, as revised, misses four of its twelve figures on final 15 (`core_clk` at SS insertion 458.2 ps, at FF insertion 292.3 ps and skew 64.7 ps less the useful-skew buffers, `apb_clk` skew 87.0 ps at SS). On final 16 it misses the same four (483.4 ps, 309.2 ps, 64.2 ps and 84.0 ps). `make signoff` fails on this step alone. The band balance on main meets all twelve on estimated parasitics at the tree stage (clock tree 20), not yet routed.
